@@ -1,0 +1,263 @@
+Hekat-SFE specification
+=======================
+
+Hekat-SFE is a four-port SpaceFibre virtual-channel endpoint for the payload interface chip, in IHP SG13G2 at 125 MHz. Each port exchanges one 32-bit word with four K-flags per cycle in each direction with the lane PCS beside it, that is 4 Gbps each way per port and 16 Gbps for the block. The payload interconnect reaches the ports through a 128-bit AXI4-Stream in each direction, with port and channel in TDEST. The block also carries the payload processor's 144-bit mass-memory bus from its west edge to its east edge through two pipeline stages.
+
+The design has two levels. The port partition ``sfe_port`` is hardened once and placed four times (``u_port0`` to ``u_port3``). The top level ``hekat_sfe`` holds the four partitions and the shared logic. The ports, registers and their timing are given in the Hekat-SFE interface manual; this document gives the function behind them.
+
+Sizing
+------
+
+The number of virtual channels per port, ``NUM_VC`` in the package ``sfe_pkg``, sets the size. It may be 4, 8 or 16, since the buffers are divided evenly among the channels. It is a package constant, because a hardened block is instantiated without parameter overrides. The value was 16 for the first synthesis and is chosen from its cell counts (see the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - SRAM
+     - slots of 32 words
+     - slots per channel at ``NUM_VC`` = 16
+   * - transmit
+     - one 512x32
+     - 16
+     - 1
+   * - receive
+     - two 512x32 (even and odd words)
+     - 32
+     - 2
+   * - retry
+     - one 512x32
+     - none: words in line order
+     -
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8 ns in ``func``, 50 ns in ``shift``
+     - the partitions and all top logic except the register port front end
+   * - ``reg_clk``
+     - 50 ns in both modes
+     - the register port front end, asynchronous to ``clk``
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the logic leaves reset on the second clock edge after the pin rises. The partitions receive the synchronized core reset. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly.
+
+Each reset must be held low for at least 200 ns. The length is set by the register port. The core-in-reset flag that the front end samples must pass its two-stage synchronizer in ``reg_clk`` (up to three ``reg_clk`` edges, 150 ns) before the core leaves reset, so that an access in flight is answered with read data 0 and cannot be carried out a second time. For ``reg_rst_n`` the same length lets the core side see the request fall and finish its half of the handshake. Every other pipeline and handshake is cleared by the asynchronous assertion itself.
+
+A reset of one domain alone leaves the other running.
+
+- ``rst_n`` alone. Every port, queue and buffer of the core domain is cleared and every link goes to INIT; ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and the lanes send IDLE words. A register access in flight completes with read data 0 and no write, and a new request waits unacknowledged until the core leaves reset. After the reset the ports are disabled (CTRL is 0). Once enabled, each port restarts its link with the far end (see Link restart), so the far end also clears its state and no frame is taken for an old duplicate.
+- ``reg_rst_n`` alone. The front end's handshake state is cleared and ``reg_ack`` falls. An access in flight is abandoned, and a write may or may not have been done. The core's registers keep their values, and the core side finishes the handshake and does nothing more.
+
+In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. Every flip-flop is a scan flip-flop with reset. Clock gates are ``sg13g2_slgcp_1`` behind the ``sfe_clock_gate`` wrapper, with the scan enable on ``SCE``. Each partition has four chains on ``clk``; the top has three chains on ``clk`` and one on ``reg_clk``. The 20 chains reach the top's scan ports.
+
+Link protocol
+-------------
+
+Words
+~~~~~
+
+A control word has ``k = 0001`` and its code in byte 0. Bytes 1 and 2 are arguments. Byte 3 is a CRC-8 over bytes 0, 1 and 2 (polynomial x^8 + x^2 + x + 1, initial value 0, no reflection, no final inversion), except in the two end words, EDF and EBF, which carry a CRC-16 instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 50
+
+   * - word
+     - code
+     - byte 1
+     - byte 2 (and byte 3)
+   * - ACK
+     - 0x1C
+     - sequence number of the last frame accepted in order
+     - 0
+   * - NACK
+     - 0x3C
+     - sequence number expected next
+     - 0
+   * - SDF
+     - 0x5C
+     - [7:6] valid bytes of the last word minus one, [3:0] channel
+     - [7] end of packet, [4:0] data words minus one
+   * - EDF
+     - 0x7C
+     - sequence number
+     - CRC-16 [7:0], byte 3 CRC-16 [15:8]
+   * - SBF
+     - 0x9C
+     - 0
+     - 0
+   * - IDLE
+     - 0xBC
+     - 0
+     - 0
+   * - EBF
+     - 0xDC
+     - sequence number
+     - CRC-16 [7:0], byte 3 CRC-16 [15:8]
+   * - FCT
+     - 0xF7
+     - [3:0] channel
+     - cumulative count of the channel's freed slots, modulo 256
+   * - INIT
+     - 0xFB
+     - 0
+     - 0
+   * - INIT_ACK
+     - 0xFD
+     - 0
+     - 0
+
+A data frame is an SDF, 1 to 32 data words and an EDF. A broadcast frame is an SBF, two message words (bits 31:0 first) and an EBF. The CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no reflection, no final inversion) over the frame's start word, its data or message words and bytes 0 and 1 of its end word, byte 0 first in each word.
+
+The length, the last word's byte count and the end-of-packet flag are carried in the SDF rather than in the EDF, because the EDF has room only for the sequence number and the CRC-16. The transmit buffer offers only whole frames, so all three are known when the SDF is sent.
+
+A broadcast frame may be sent between two words of a data frame, which then resumes. A broadcast frame is never interrupted.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Data and broadcast frames share one 8-bit sequence number per direction. The number is given at the end word, so a broadcast that completes inside a data frame takes the lower number. At most 64 frames are unacknowledged at a time.
+
+The receiver keeps the number that it expects next, *E*. At a frame's end word with a good CRC:
+
+- a number equal to *E* accepts the frame (the data slot is committed, or the broadcast is passed to the top), *E* rises by one and an ACK with this number is pending;
+- a number behind *E* (*E* minus the number, modulo 256, from 1 to 128) is a duplicate: the frame is discarded and an ACK of *E* - 1 is pending;
+- any other number is a sequence error: the frame is discarded and a NACK is sent.
+
+A broadcast with a good CRC and number *E* is accepted only while the top can store it (``bc_rx_room``). Otherwise it is discarded, *E* stays, and a NACK is sent, so the far end replays it. An acknowledged broadcast therefore always reaches m_axis.
+
+These are frame errors: a bad CRC-16; a data word or end word outside a frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; a count of data words that differs from the SDF's; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame.
+
+An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
+
+Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*.
+
+Transmit and replay
+~~~~~~~~~~~~~~~~~~~
+
+Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
+
+An ACK of *s* releases space up to the replay start of frame *s* + 1, or up to the SDF of the open data frame, or up to the write pointer when nothing else is outstanding. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame.
+
+From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay.
+
+The data frame in progress when a NACK arrives is cut at the next word boundary. Its words sent so far are already stored and are sent again inside the replay. After the last replayed word the frame resumes from its first unsent word and ends with its EDF, so the far end receives it whole. The cut frame keeps its credit and its reserved retry space.
+
+NACK to replay. The first replayed word leaves the lane output 6 cycles after the NACK word is at the lane input: input register, decode, replay-start lookup (this register drives the SRAM read address), SRAM, read capture and output register. The requirement is 7 cycles at most.
+
+Retry space. The scheduler keeps a count of retry words that are free and not promised. A data frame of *n* words may be granted only while the count is at least *n* + 2 + 4, and the grant takes *n* + 2 at once. A broadcast may start only while the count is at least 4, and takes 4. Releases add the freed words. The words that an open data frame still needs are thus always reserved, so broadcasts inside an open data frame cannot fill the retry SRAM, and every grant leaves room for one broadcast.
+
+Credit
+~~~~~~
+
+One credit is one receive slot of the far end. The receiver keeps, per channel, a cumulative count of the slots it has made available, modulo 256. After a link restart the count starts at the channel's free slots; it rises by one each time the top has read a frame out of one of the channel's slots. Each FCT carries the current count, so a later FCT makes good a lost one. The transmitter counts the frames it has sent on each channel since the link restart; its credit is the last received count minus that, modulo 256. A replayed frame uses no new credit.
+
+The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and when a channel's count has not been sent for FCT_IDLE cycles. It also sends a channel's count whenever it rises.
+
+Link restart
+~~~~~~~~~~~~
+
+Each port has three link states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - sends
+     - leaves on
+   * - INIT
+     - INIT words
+     - a received INIT or INIT_ACK, to READY
+   * - READY
+     - INIT_ACK words
+     - a received INIT_ACK or any good word other than INIT, to ACTIVE
+   * - ACTIVE
+     - frames and control words, IDLE otherwise
+     - a received INIT, to READY after a clear
+
+A port is in INIT after reset and while it is disabled. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
+
+Since a port sends INIT only in INIT and the lane keeps word order, a far end that has reached ACTIVE can receive no stale INIT. A restart of one end therefore always restarts both ends before any frame is sent. Frames that were unacknowledged at the restart are lost, and the restart is reported in PORT_STATUS.
+
+Port partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``sfe_rx``
+     - input register, word decode, CRC checks, steering of data words to the receive buffer by channel, delivery of ACK, NACK and FCT words to the other units, link state
+   * - ``sfe_rxbuf``
+     - two receive SRAMs, even words in one and odd words in the other, one queue of slots per channel; reads 64 bits per cycle toward the top
+   * - ``sfe_credit``
+     - per-channel credit counters for the far end (raised by received FCT words) and FCT generation as the top drains the receive queues
+   * - ``sfe_sched``
+     - frame scheduler: priority first, then bandwidth reservation, gated by credit and retry space; one grant per cycle
+   * - ``sfe_txbuf``
+     - transmit SRAM, one queue of slots per channel, written by the top; offers whole frames only
+   * - ``sfe_tx``
+     - frame assembly (SDF, data, EDF with sequence number and CRC-16), control words and broadcast frames, output register
+   * - ``sfe_retry``
+     - retry SRAM, replay-start table, release on ACK, replay after NACK or timeout
+   * - ``sfe_bist_collar``
+     - registers the top's BIST commands at the partition edge, drives the SRAMs' BIST ports and compares read data
+   * - ``sfe_port_regs``
+     - the port registers behind ``cfg_*``
+
+Scheduler
+~~~~~~~~~
+
+A channel is eligible when a whole frame waits in its transmit queue, its credit is above zero, the retry space is at least the frame's length plus 6, the link is ACTIVE and no replay is in progress. Among eligible channels the scheduler takes the highest priority (VC_CFG[1:0]), then channels whose bandwidth account is not negative, then round robin from the channel after the last one granted. It grants one frame per cycle into a two-entry queue toward ``sfe_tx``.
+
+The grant loop closes in one cycle from registered state. A grant decrements the channel's credit and the retry space in the same cycle, so the next cycle's choice sees them. The per-channel comparisons and the decremented values are computed beside the arbiter. Credit returns and releases on ACK are registered before they join the loop, which can only understate what is available. Each channel's bandwidth account is a signed count that rises by the channel's reservation every cycle and falls by 256 for each data word sent on the channel, within -4096 to 4096. Only its registered sign bit enters the loop.
+
+Buffers
+~~~~~~~
+
+Each buffer is divided into slots of 32 words, and a frame occupies one slot whatever its length. A slot's descriptor, in flip-flops, holds the frame's length, the valid bytes of its last word and its end-of-packet flag. The receive buffer keeps the order in which frames were committed, and the top reads them in that order, 64 bits per cycle. A transmit slot is freed when the frame's EDF has been sent; the frame's words are then held in the retry SRAM. A receive slot is freed when the top has read the frame.
+
+Every SRAM read is captured by flip-flops at the macro's output pins with no logic between, since the SRAM's clock-to-output is 6.56 ns at the slow corner. The SRAM clock pins are driven about 1 ns early, which the read path needs and which also meets the SRAM's write-data and byte-mask hold time of about 1.0 ns at the slow corner.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``sfe_axis_in``
+     - s_axis input register, split of beats into words for the addressed port, a beat queue per port of at least 6 beats, and the registered ``s_axis_room`` vector
+   * - ``sfe_axis_out``
+     - merge of the partitions' 64-bit reads and the received broadcasts into m_axis beats
+   * - ``sfe_bcast``
+     - broadcast messages from s_axis to every port in the mask, and received broadcasts to m_axis with the receiving port
+   * - ``sfe_regs``
+     - register port front end in ``reg_clk``, the handshake into the core domain, and the configuration and status registers
+   * - ``sfe_mbist``
+     - one March controller for all 16 SRAMs through the partitions' BIST collars
+   * - ``sfe_mm_pipe``
+     - the 144-bit mass-memory bus, two register stages at the west and east edges
+
+Room and head-of-line blocking. With 16 channels each channel has one transmit slot, so a frame for a channel without credit could hold the s_axis beat queue of its port and stop every port. ``s_axis_room`` shows, per port and channel, room for a whole frame. It is exact from the cycle after a frame's first beat is accepted, so a source that checks it at every frame boundary never stalls s_axis, and it may send to other channels meanwhile, since beats of different channels may interleave at frame boundaries.
+
+Register crossing. The front end passes each access to the core domain with a four-phase request and acknowledge through two-stage synchronizers. The core-side read-data register has no reset and holds its value while the acknowledge is high, so a core reset cannot tear it. A synchronized core-in-reset flag in ``reg_clk`` completes an access in flight with read data 0 and no write, and holds new requests until the core leaves reset.
+
+BIST
+----
+
+The March C- test runs on all 16 SRAMs at once through their BIST ports: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). Writes use port A and reads port B. Each collar compares its four SRAMs' read data with the expected background and keeps a sticky fail flag per SRAM. The controller makes no access in the cycle before or after it changes ``bist_en``, as the SRAM requires. A start is refused unless every port is disabled and idle, so BIST can never overwrite frames in flight; afterwards every buffer restarts empty.
+
+Floorplan, clocking and grid
+----------------------------
+
+The floorplan, clock structure and power grid, with their main sizes derived, are given in the Hekat-SFE floorplan manual. In short: the die is a rectangle of about 1.6 to 1; the four partitions stand side by side on a 951.2 um pitch above a 70 um south strip, with 30 um channels; the top band runs along the north edge. Supply enters at five VDD and five VSS taps on the south edge. The static IR-drop requirement of 2% per rail at 1.25 times peak power is 1.6% at peak, shared as 1.45% for the top and 0.15% for the partition.
