@@ -2,6 +2,7 @@
   "top": "hekat_sfe",
   "files": [
     "rtl/sfe_pkg.sv",
+    "rtl/sfe_crc_pkg.sv",
     "rtl/sfe_sram_2p.sv",
     "rtl/sfe_clock_gate.sv",
     "rtl/sfe_sync.sv",
@@ -16,11 +17,17 @@
     "rtl/sfe_bist_collar.sv",
     "rtl/sfe_port_regs.sv",
     "rtl/sfe_port.sv",
+    "rtl/sfe_fifo.sv",
+    "rtl/sfe_txq_feed.sv",
     "rtl/sfe_axis_in.sv",
+    "rtl/sfe_rxq_collect.sv",
     "rtl/sfe_axis_out.sv",
     "rtl/sfe_bcast.sv",
+    "rtl/sfe_regs_front.sv",
+    "rtl/sfe_regs_core.sv",
     "rtl/sfe_regs.sv",
     "rtl/sfe_mbist.sv",
+    "rtl/sfe_mm_stage.sv",
     "rtl/sfe_mm_pipe.sv",
     "rtl/hekat_sfe.sv"
   ],

@@ -2,6 +2,7 @@
   "top": "sfe_port",
   "files": [
     "rtl/sfe_pkg.sv",
+    "rtl/sfe_crc_pkg.sv",
     "rtl/sfe_sram_2p.sv",
     "rtl/sfe_clock_gate.sv",
     "rtl/sfe_sync.sv",
@@ -33,11 +34,17 @@
   "bench": {
     "top": "hekat_sfe_tb",
     "files": [
+      "rtl/sfe_fifo.sv",
+      "rtl/sfe_txq_feed.sv",
       "rtl/sfe_axis_in.sv",
+      "rtl/sfe_rxq_collect.sv",
       "rtl/sfe_axis_out.sv",
       "rtl/sfe_bcast.sv",
+      "rtl/sfe_regs_front.sv",
+      "rtl/sfe_regs_core.sv",
       "rtl/sfe_regs.sv",
       "rtl/sfe_mbist.sv",
+      "rtl/sfe_mm_stage.sv",
       "rtl/sfe_mm_pipe.sv",
       "rtl/hekat_sfe.sv",
       "tb/hekat_sfe_tb.sv"

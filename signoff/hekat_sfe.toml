@@ -7,6 +7,9 @@ synth = "build/hekat_sfe/synth/hekat_sfe.v"
 def = "build/hekat_sfe/final/hekat_sfe.def"
 gds = "build/hekat_sfe/final/hekat_sfe.gds"
 
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -36,3 +39,57 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through sfe_reset_sync in their own domains"
+
+# drivers and loads of the neighbours, and the test ports' budgets (constraints manual)
+
+[[timing.port]]
+name = ["clk", "reg_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["lane*"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["mm_bus_*"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -7,6 +7,9 @@ synth = "build/sfe_port/synth/sfe_port.v"
 def = "build/sfe_port/final/sfe_port.def"
 gds = "build/sfe_port/final/sfe_port.gds"
 
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -29,3 +32,46 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the partition receives the core reset already synchronized at the top; it is asserted asynchronously"
+
+# port budgets, drivers and loads (derived in the constraints manual)
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["txq_*", "rxq_*", "bc_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "bist_*"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 21.5]
+output_ns = [0.0, 21.5]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,14 @@
+# clocks
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# shift
+# The tester holds scan enable and test mode high for the whole load and unload.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# tester budget
+set scan_delay 20.0
+
+source [file join [file dirname [info script]] hekat_sfe_io.sdc]

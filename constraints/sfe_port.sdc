@@ -1,0 +1,15 @@
+# clock
+create_clock -name clk -period 8.0 [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# scan off
+if {![info exists ::scan_free] || !$::scan_free} {
+    # The functional mode holds scan enable and test mode low. The layout flow sets scan_free to 1 to leave them free, so that shift paths are repaired with the rest.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# scan ports follow the top's test pins
+set scan_delay 3.5
+
+source [file join [file dirname [info script]] sfe_port_io.sdc]

@@ -1,0 +1,13 @@
+# clock
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# shift
+# The tester holds scan enable and test mode high for the whole load and unload.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# scan ports follow the top's tester budget
+set scan_delay 21.5
+
+source [file join [file dirname [info script]] sfe_port_io.sdc]

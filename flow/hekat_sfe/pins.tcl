@@ -1,0 +1,61 @@
+source flow/setup.tcl
+read_db $place_dir/2_macros.odb
+set block [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set partitions [instances_of $partition_master]
+set band_bottom [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]]
+
+proc ports {pattern} {
+  return [lsearch -all -inline -glob [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}] $pattern]
+}
+
+# scan ports above the chains they serve: the partitions' over their pins, the top's own
+# over the stripes of their registers
+proc place_scan_port {name x} {
+  global die_height
+  place_pin -pin_name $name -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+}
+set chain 0
+foreach partition $partitions {
+  set bits [llength [lsearch -all [lmap mterm [[$partition getMaster] getMTerms] {$mterm getName}] {scan_in*}]]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    foreach direction {in out} {
+      set pin [$partition findITerm "scan_$direction\[$bit\]"]
+      place_scan_port "scan_$direction\[$chain\]" [ord::dbu_to_microns [[$pin getBBox] xMin]]
+    }
+    incr chain
+  }
+}
+foreach share {0.0 0.33 0.67} {
+  place_scan_port "scan_in\[$chain\]" [expr {($share + 0.08) * $die_width}]
+  place_scan_port "scan_out\[$chain\]" [expr {($share + 0.25) * $die_width}]
+  incr chain
+}
+place_scan_port "scan_in\[$chain\]" [expr {0.45 * $die_width}]
+place_scan_port "scan_out\[$chain\]" [expr {0.47 * $die_width}]
+
+# lanes under their partition, the crossing bus along the north band's west and east edges,
+# clocks and resets at the centre of the north edge, everything else on the north edge
+set index 0
+foreach partition $partitions {
+  set box [$partition getBBox]
+  set_io_pin_constraint -pin_names [ports "lane${index}_*"] \
+    -region bottom:[ord::dbu_to_microns [expr {[$box xMin] + [um 10]}]]-[ord::dbu_to_microns [expr {[$box xMax] - [um 10]}]]
+  incr index
+}
+set band_span [expr {$band_bottom + 5}]-[expr {$die_height - 5}]
+set_io_pin_constraint -pin_names [ports mm_bus_in*] -region left:$band_span
+set_io_pin_constraint -pin_names [ports mm_bus_out*] -region right:$band_span
+set_io_pin_constraint -pin_names {clk rst_n reg_clk reg_rst_n} \
+  -region top:[expr {$die_width / 2 - 60}]-[expr {$die_width / 2 + 60}]
+set north {}
+foreach pattern {s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_en test_mode} {
+  set north [concat $north [ports $pattern]]
+}
+set_io_pin_constraint -pin_names $north -region top:*
+
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+write_db $place_dir/3_pins.odb
+exit

@@ -1,0 +1,52 @@
+# power slots: 29 TopMetal1 pitches of 3.28 um
+set slot_pitch 95.12
+set partition_pitch [expr {10 * $slot_pitch}]
+set channel_width 30.0
+set partition_width [expr {$partition_pitch - $channel_width}]
+set partition_count 4
+
+# placement grid
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.62
+
+# partition
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set partition_master sfe_port
+set band_shares {lane 0.50 middle 0.20 north 0.30}
+set sram_pin_halo 10.0
+set sram_east_halo 10.0
+
+# top: rows of the south strip, then the partitions, then the north band
+set south_strip_rows 19
+set north_band_min 100.0
+set max_aspect_ratio 1.7
+set partition_halo 3.78
+
+# signal layers
+set port_signal_layers Metal2-Metal5
+set top_signal_layers Metal2-TopMetal1
+
+# TopMetal1 straps: left edge in a slot, counted from the slot's west end on the die. The
+# partition's pair falls just east of its SRAM column, so that the rails of the strip beside
+# the column reach a strap of each net within a few microns.
+set partition_vdd_offset 47.0
+set partition_vss_offset 57.0
+set partition_strap_width 6.0
+set top_vdd_offset 67.0
+set top_vss_offset 0.5
+set top_strap_width 24.0
+set top_strap_keepout 2.0
+
+# TopMetal2 straps: bottom edge on the die
+set tm2_width 30.0
+set tm2_pitch 95.12
+set tm2_vdd_offset 80.0
+set tm2_vss_offset [expr {$tm2_vdd_offset + $tm2_pitch / 2}]
+set south_vdd_strap {2.0 32.0}
+set south_vss_strap {37.0 67.0}
+
+# supply taps on the south edge, as shares of the die width
+set tap_shares {0.1 0.3 0.5 0.7 0.9}
+set tap_pair_distance 100.0
+set supply_voltage 1.2
