@@ -22,6 +22,7 @@
     "rtl/sfe_axis_in.sv",
     "rtl/sfe_rxq_collect.sv",
     "rtl/sfe_axis_out.sv",
+    "rtl/sfe_two_entry_queue.sv",
     "rtl/sfe_bcast.sv",
     "rtl/sfe_regs_front.sv",
     "rtl/sfe_regs_core.sv",
