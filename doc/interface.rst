@@ -200,7 +200,7 @@ AXI4-Stream input
 
 ``s_axis_tdest[6]`` is the broadcast flag.
 
-Data (flag 0). ``s_axis_tdest[5:4]`` is the port and ``s_axis_tdest[3:0]`` the channel. A packet is cut into frames of 8 beats (128 bytes); the last frame of a packet may be shorter. ``s_axis_tkeep`` is all ones on every beat but a packet's last, where it is contiguous from byte 0 and not zero. A frame's beats are contiguous on s_axis. Beats of different channels may interleave at frame boundaries only, so that a source can switch to another channel whenever a frame is complete.
+Data (flag 0). ``s_axis_tdest[5:4]`` is the port and ``s_axis_tdest[3:0]`` the channel. A packet is cut into frames of 8 beats (128 bytes); the last frame of a packet may be shorter. ``s_axis_tkeep`` is all ones on every beat but a packet's last, where it is contiguous from byte 0 and not zero. A frame's beats are contiguous on s_axis. Beats of different channels may interleave at frame boundaries only, so that a source can switch to another channel whenever a frame is complete. The block counts beats in one counter for all channels: a frame ends after its 8th beat or at ``s_axis_tlast``, and the next data beat starts a new frame. A broadcast beat may stand anywhere, even between two beats of a data frame, and does not count. ``s_axis_tkeep`` is read only on a beat with ``s_axis_tlast``. Each port has a queue of 8 beats.
 
 The source must present the first beat of a frame (a packet's first beat, and its 9th, 17th and so on) only to a channel whose ``s_axis_room`` bit is 1 in that cycle. The bit for (*p*, *c*) is registered. It falls in the cycle after the first beat of a frame for (*p*, *c*) is accepted, and stays 0 until the channel's transmit slot is free again and no other frame for it is held in the block. A source that breaks the rule is not dropped: s_axis stalls until the slot frees, for every port. ``s_axis_tready`` may also fall when the beat queue of the addressed port is full, and is 0 while the core is in reset and while BIST runs.
 
@@ -213,18 +213,18 @@ Data beats carry ``m_axis_tdest`` = {0, port, channel}. A received frame leaves 
 
 A received broadcast is one beat with ``m_axis_tdest`` = {1, port, 0000}, where port is the port that received it, ``m_axis_tdata[63:0]`` the message, the upper bits 0, ``m_axis_tkeep`` = 16'h00FF and ``m_axis_tlast`` = 1.
 
-``m_axis_tvalid`` never falls without a transfer, and the beat stays unchanged while ``m_axis_tready`` is 0. The order between data beats and broadcasts of different ports is free.
+``m_axis_tvalid`` never falls without a transfer, and the beat stays unchanged while ``m_axis_tready`` is 0. Bytes outside ``m_axis_tkeep`` are 0. The order between data beats and broadcasts of different ports is free; the sources (four ports and the broadcasts) are served round robin at frame boundaries.
 
 Register port
 -------------
 
 The register port uses a four-phase handshake in ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. It then lowers ``reg_ack``, and the master may raise ``reg_req`` again only after that. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0. An access takes about 8 ``reg_clk`` cycles, since it crosses into the core domain and back through two-stage synchronizers.
 
-Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. A request made while the core is in reset waits, unacknowledged, until the core has left reset, and is then carried out.
+Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
 
 Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned: a write may or may not have taken effect. The core finishes its half of the handshake and starts no other access.
 
-Minimum reset length. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 200 ns (4 ``reg_clk`` periods, 25 ``clk`` periods). Both resets are released through two-stage synchronizers, so the first access is accepted on the third edge of the domain's clock after release.
+Minimum reset length. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 200 ns (4 ``reg_clk`` periods, 25 ``clk`` periods). Both resets are released through two-stage synchronizers. After ``rst_n``, s_axis accepts a beat on the third ``clk`` edge after release. After ``reg_rst_n``, a request is taken on the fifth ``reg_clk`` edge after release, because the front end must first learn again, through its synchronizer, that the core is out of reset. Writes return ``reg_rdata`` = 0.
 
 Registers
 ~~~~~~~~~
@@ -315,9 +315,9 @@ Port registers, at offset *a* in each port's window:
      - RO
      - [7:0] credit, [15:8] transmit slots used, [23:16] receive slots used
 
-Writes to CTRL take effect in the cycle after the core-side write. Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words. Data held for it in the top's queues is dropped.
+Writes to CTRL take effect in the cycle after the core-side write. Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, and a frame already started on m_axis is finished first. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
 
-A BIST start is refused, with STATUS[10] set, unless every port is disabled and idle and the top's s_axis and m_axis paths are empty. While BIST runs, ``s_axis_tready`` is 0, CTRL writes are ignored, and every lane sends IDLE words. When it ends, STATUS[9] is set, STATUS[11] is 1 if no SRAM failed, and every buffer is empty. STATUS[9], [10] and [11] clear at the next start.
+A BIST start is refused, with STATUS[10] set, unless every port is disabled and idle and the top's s_axis and m_axis paths are empty; a start while BIST runs is refused too. A refused start leaves STATUS[9] and [11] as they were. While BIST runs, ``s_axis_tready`` is 0, CTRL writes are ignored, and every lane sends IDLE words. A run takes about 5,150 ``clk`` cycles (41 us). When it ends, STATUS[9] is set, STATUS[11] is 1 if no SRAM failed, and every buffer is empty. STATUS[9], [10] and [11] clear when a start is accepted.
 
 Mass-memory bus
 ---------------
