@@ -36,8 +36,12 @@ set_input_delay {*}$outside -min 0.0 $slice_in
 set_output_delay {*}$outside -max 2.0 $slice_out
 set_output_delay {*}$outside -min 0.0 $slice_out
 
-# configuration bus, BIST collar and reset, north edge from the centre of the band
-set centre_in [get_ports {rst_n cfg_* bist_*} -filter "direction == input"]
+# reset, north edge, from the reset stage beside the partition
+set_input_delay {*}$outside -max 1.2 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# configuration bus and BIST collar, north edge from the centre of the band
+set centre_in [get_ports {cfg_* bist_*} -filter "direction == input"]
 set centre_out [get_ports {cfg_* bist_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 3.0 $centre_in
 set_input_delay {*}$outside -min 0.0 $centre_in

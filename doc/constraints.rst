@@ -167,8 +167,14 @@ The partition's budgets are derived from the top's. Every ``-min`` delay is 0.0 
      - 2.0 ns
      - ``sg13g2_buf_4``
      - 20 fF
+   * - reset
+     - ``rst_n``
+     - north
+     - 1.2 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
    * - centre of the band
-     - ``rst_n``, ``cfg_*``, ``bist_*``
+     - ``cfg_*``, ``bist_*``
      - north
      - 3.0 ns
      - ``sg13g2_buf_4``
@@ -210,7 +216,9 @@ Lane pins. The top's lane ports sit directly under the partition, in the south s
 
 Router-slice pins. The router slice stands in the top band directly above the partition. An input comes from a slice register through one repeater and up to 300 um of wire: 0.34 ns, 0.21 ns and 0.02 ns, that is 0.60 ns after derate and 0.90 ns with the clock term. An output crosses the same distance into a slice register, 0.47 ns with its setup time, 0.79 ns in all. The budget of 2.0 ns keeps about 1.1 ns in reserve for the top and leaves the partition 5.76 ns after uncertainty.
 
-Centre pins. The configuration bus, the BIST commands and the synchronized core reset come from the registers at the centre of the band. The farthest partition lies about 1.75 mm away along the route (1.43 mm across the band and 0.3 mm down). The register's 0.34 ns and 1.23 ns of buffered wire give 1.65 ns after derate and 1.95 ns with the clock term. The budget is 3.0 ns, which keeps about 1.0 ns in reserve. The BIST collar registers every ``bist_*`` input at the partition's edge, and the partition leaves 4.76 ns for its reset tree before the recovery check.
+Reset pin. Each partition's reset comes from its own reset stage in the top, placed beside the partition's ``rst_n`` pin, so that the reset's recovery path never crosses the die. The stage's register (0.34 ns), one repeater and up to 300 um of wire give 0.60 ns after derate and 0.90 ns with the clock term. The budget is 1.2 ns, which leaves the partition 6.56 ns after uncertainty for its reset tree of about 5,000 flip-flops. A placement with the reset timed from the centre of the band at 3.0 ns missed recovery by 0.29 ns inside the partition.
+
+Centre pins. The configuration bus and the BIST commands come from the registers at the centre of the band. The farthest partition lies about 1.75 mm away along the route (1.43 mm across the band and 0.3 mm down). The register's 0.34 ns and 1.23 ns of buffered wire give 1.65 ns after derate and 1.95 ns with the clock term. The budget is 3.0 ns, which keeps about 1.0 ns in reserve. The BIST collar registers every ``bist_*`` input at the partition's edge.
 
 Scan pins. The top's scan ports are on the north edge, and a chain runs from them through up to 1.75 mm of buffered wire to the partition. The partition's budget is the top's (2.0 ns in ``func``, 20.0 ns in ``shift``) with 1.5 ns added for that route.
 

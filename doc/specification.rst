@@ -8,7 +8,7 @@ The design has two levels. The port partition ``sfe_port`` is hardened once and 
 Sizing
 ------
 
-The number of virtual channels per port, ``NUM_VC`` in the package ``sfe_pkg``, sets the size. It may be 4, 8 or 16, since the buffers are divided evenly among the channels. It is a package constant, because a hardened block is instantiated without parameter overrides. The value was 16 for the first synthesis and is chosen from its cell counts (see the run records).
+The number of virtual channels per port, ``NUM_VC`` in the package ``sfe_pkg``, sets the size. It may be 4, 8 or 16, since the buffers are divided evenly among the channels and the channel index is a power of two. It is a package constant, because a hardened block is instantiated without parameter overrides. The value was 16 for the first synthesis and is chosen from its cell counts (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +137,16 @@ These are frame errors: a bad CRC-16; a data word or end word outside a frame; a
 
 An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
 
-Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*.
+Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*. Control words go out ahead of new frames, in the order NACK, ACK, FCT.
+
+After a frame error the open frame takes in words silently until its end word or a new start word. A bad CRC-8 on a control word outside a frame only sets the CRC error flag. A sequence error on an EBF discards the broadcast but not a data frame around it. ERR_COUNT counts each discarded frame once, sequence errors included (so frames still in flight after a NACK are counted); duplicates and refused broadcasts are not counted.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
+Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. The SRAM holds 32 bits, so whether each stored word is a control word (start or end word) or a data word is kept in a 512-bit register array beside it, written with the word and read with the replay. The space count starts at 511, not 512, so the write pointer never reaches the oldest stored word. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
 
-An ACK of *s* releases space up to the replay start of frame *s* + 1, or up to the SDF of the open data frame, or up to the write pointer when nothing else is outstanding. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame.
+An ACK of *s* releases space up to the replay start of frame *s* + 1, or up to the SDF of the open data frame, or up to the write pointer when nothing else is outstanding. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off. A NACK whose number lies outside the unacknowledged frames is ignored.
 
 From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay.
 
@@ -159,7 +161,7 @@ Credit
 
 One credit is one receive slot of the far end. The receiver keeps, per channel, a cumulative count of the slots it has made available, modulo 256. After a link restart the count starts at the channel's free slots; it rises by one each time the top has read a frame out of one of the channel's slots. Each FCT carries the current count, so a later FCT makes good a lost one. The transmitter counts the frames it has sent on each channel since the link restart; its credit is the last received count minus that, modulo 256. A replayed frame uses no new credit.
 
-The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and when a channel's count has not been sent for FCT_IDLE cycles. It also sends a channel's count whenever it rises.
+The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and every FCT_IDLE cycles (one timer for all channels). It also sends a channel's count whenever it rises. Channels with a count to send are served round robin. A received count that would give more credit than the channel has slots sets the credit-overflow flag.
 
 Link restart
 ~~~~~~~~~~~~
@@ -216,14 +218,14 @@ Port partition
 Scheduler
 ~~~~~~~~~
 
-A channel is eligible when a whole frame waits in its transmit queue, its credit is above zero, the retry space is at least the frame's length plus 6, the link is ACTIVE and no replay is in progress. Among eligible channels the scheduler takes the highest priority (VC_CFG[1:0]), then channels whose bandwidth account is not negative, then round robin from the channel after the last one granted. It grants one frame per cycle into a two-entry queue toward ``sfe_tx``.
+A channel is eligible when a whole frame waits in its transmit queue, its credit is above zero, the retry space is at least the frame's length plus 6, the link is ACTIVE and no replay is in progress. Among eligible channels the scheduler takes the highest priority (VC_CFG[1:0]), then channels whose bandwidth account is not negative, then round robin from the channel after the last one granted. It grants one frame per cycle into a two-entry queue toward ``sfe_tx``. A granted channel is masked for the next cycle while its credit and head frame are updated. Besides the retry space, the loop counts the 64 entries of the frame-start table: a data grant needs two free entries (its own and one for a broadcast), a broadcast one. ``sfe_tx`` keeps a ring of the 8 latest granted frames, so that a frame cut by a replay can resume from its first unsent word, which it reads again from the transmit SRAM.
 
-The grant loop closes in one cycle from registered state. A grant decrements the channel's credit and the retry space in the same cycle, so the next cycle's choice sees them. The per-channel comparisons and the decremented values are computed beside the arbiter. Credit returns and releases on ACK are registered before they join the loop, which can only understate what is available. Each channel's bandwidth account is a signed count that rises by the channel's reservation every cycle and falls by 256 for each data word sent on the channel, within -4096 to 4096. Only its registered sign bit enters the loop.
+The grant loop closes in one cycle from registered state. A grant decrements the channel's credit and the retry space in the same cycle, so the next cycle's choice sees them. The per-channel comparisons and the decremented values are computed beside the arbiter. Credit returns and releases on ACK are registered before they join the loop, which can only understate what is available. Each channel's bandwidth account is a signed count that rises by the channel's reservation every cycle and falls by 256 for each new data word sent on the channel (replayed words, SDF and EDF are not counted), within -4096 to 4096. Only its registered sign bit enters the loop.
 
 Buffers
 ~~~~~~~
 
-Each buffer is divided into slots of 32 words, and a frame occupies one slot whatever its length. A slot's descriptor, in flip-flops, holds the frame's length, the valid bytes of its last word and its end-of-packet flag. The receive buffer keeps the order in which frames were committed, and the top reads them in that order, 64 bits per cycle. A transmit slot is freed when the frame's EDF has been sent; the frame's words are then held in the retry SRAM. A receive slot is freed when the top has read the frame.
+Each buffer is divided into slots of 32 words, and a frame occupies one slot whatever its length. A slot's descriptor, in flip-flops, holds the frame's length, the valid bytes of its last word and its end-of-packet flag. The receive buffer keeps the order in which frames were committed, and the top reads them in that order, 64 bits per cycle. A transmit slot is freed when the frame's EDF has been sent; the frame's words are then held in the retry SRAM. A receive slot is freed when the top has read the frame. The transmit buffer takes frames only as contiguous words on ``txq``: a frame that starts on a channel without a free slot, or on a channel at or above ``NUM_VC``, is dropped to its last word, and a frame that reaches 32 words without ``txq_last`` is closed there and the rest dropped.
 
 Every SRAM read is captured by flip-flops at the macro's output pins with no logic between, since the SRAM's clock-to-output is 6.56 ns at the slow corner. The SRAM clock pins are driven about 1 ns early, which the read path needs and which also meets the SRAM's write-data and byte-mask hold time of about 1.0 ns at the slow corner.
 

@@ -54,7 +54,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["rst_n", "cfg_*", "bist_*"]
+name = ["rst_n"]
+input_ns = [0.0, 1.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_*", "bist_*"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
