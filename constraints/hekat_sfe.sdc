@@ -13,4 +13,11 @@ if {![info exists ::scan_free] || !$::scan_free} {
 # test pins
 set scan_delay 2.0
 
+# reset pins
+set reset_bound 8.0
+if {[info exists ::scan_free] && $::scan_free} {
+    # With test mode free the layout flow also sees the test-mode bypass, on which the reset pins drive every flip-flop across the die; that path takes the shift mode's bound.
+    set reset_bound 40.0
+}
+
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]

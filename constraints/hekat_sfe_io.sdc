@@ -68,8 +68,8 @@ set_output_delay {*}$regs -max $scan_delay [get_ports {scan_out[19]}]
 set_output_delay {*}$regs -min 0.0 [get_ports {scan_out[19]}]
 
 # resets
-# rst_n and reg_rst_n assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. One core period bounds every path from the pins, the bypass to the flip-flop resets in test mode included.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# rst_n and reg_rst_n assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. The bound is set by the mode: one core period in functional mode, where the pins reach only the synchronizers.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # No hold check, since nothing clocks the reset pins.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -11,4 +11,8 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # tester budget
 set scan_delay 20.0
 
+# reset pins
+# In test mode the reset pins bypass the synchronizers and drive every flip-flop across the die; the tester changes them only between shift cycles, so most of the 50 ns period is allowed.
+set reset_bound 40.0
+
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]

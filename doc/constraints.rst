@@ -243,9 +243,9 @@ Only the top has exceptions beyond case analysis. Each line carries its reason i
    * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
      - ``shift``
      - The tester holds both pins high for the whole load and unload.
-   * - ``set_max_delay 8.0 -ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n``
+   * - ``set_max_delay 8.0 -ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n`` (``func``), 40.0 (``shift``)
      - both
-     - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. One core period bounds every path from the pins, the test-mode bypass to the flip-flop resets included.
+     - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. In ``func`` the pins reach only the synchronizers, and one core period bounds them. In ``shift`` the test-mode bypass lets the pins drive every flip-flop across the die (about 2.5 ns to the farthest partition pin plus the partition's own reset tree); the tester changes them only between shift cycles, so 40 ns of the 50 ns period is allowed. The layout flow, which leaves test mode free, uses the 40 ns bound too.
    * - ``set_false_path -hold -from`` ``rst_n``, ``reg_rst_n``
      - both
      - Nothing clocks the reset pins, so there is no hold check to make.
