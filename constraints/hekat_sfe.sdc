@@ -6,8 +6,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # scan off
 if {![info exists ::scan_free] || !$::scan_free} {
-    # The functional mode holds scan enable and test mode low. The layout flow sets scan_free to 1 to leave them free, so that shift paths are repaired with the rest.
+    # The functional mode holds scan enable and test mode low.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # The layout flow sets scan_free to 1 and leaves scan enable free, so that shift paths are repaired with the rest. Test mode stays low there: it only selects the reset bypass, whose paths the shift mode bounds.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # test pins
@@ -15,9 +18,5 @@ set scan_delay 2.0
 
 # reset pins
 set reset_bound 8.0
-if {[info exists ::scan_free] && $::scan_free} {
-    # With test mode free the layout flow also sees the test-mode bypass, on which the reset pins drive every flip-flop across the die; that path takes the shift mode's bound.
-    set reset_bound 40.0
-}
 
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]

@@ -5,8 +5,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # scan off
 if {![info exists ::scan_free] || !$::scan_free} {
-    # The functional mode holds scan enable and test mode low. The layout flow sets scan_free to 1 to leave them free, so that shift paths are repaired with the rest.
+    # The functional mode holds scan enable and test mode low.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # The layout flow sets scan_free to 1 and leaves scan enable free, so that shift paths are repaired with the rest. Test mode stays low there: it only selects the reset bypass, whose paths the shift mode bounds.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # scan ports follow the top's test pins

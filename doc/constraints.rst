@@ -38,7 +38,7 @@ Two Tcl variables change what the files apply. Both are unset in sign-off.
      - effect
      - used by
    * - ``scan_free`` = 1
-     - the ``func`` files leave ``scan_en`` and ``test_mode`` free instead of holding them at 0, so that shift paths are timed at 8 ns and get hold repair with the rest
+     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at 8 ns and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound
      - the layout flow
    * - ``port_drivers`` = 0
      - the drive file is not sourced, so no port has a driving cell
@@ -245,7 +245,7 @@ Only the top has exceptions beyond case analysis. Each line carries its reason i
      - The tester holds both pins high for the whole load and unload.
    * - ``set_max_delay 8.0 -ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n`` (``func``), 40.0 (``shift``)
      - both
-     - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. In ``func`` the pins reach only the synchronizers, and one core period bounds them. In ``shift`` the test-mode bypass lets the pins drive every flip-flop across the die (about 2.5 ns to the farthest partition pin plus the partition's own reset tree); the tester changes them only between shift cycles, so 40 ns of the 50 ns period is allowed. The layout flow, which leaves test mode free, uses the 40 ns bound too.
+     - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. In ``func`` the pins reach only the synchronizers, and one core period bounds them. In ``shift`` the test-mode bypass lets the pins drive every flip-flop across the die (about 2.5 ns to the farthest partition pin plus the partition's own reset tree); the tester changes them only between shift cycles, so 40 ns of the 50 ns period is allowed.
    * - ``set_false_path -hold -from`` ``rst_n``, ``reg_rst_n``
      - both
      - Nothing clocks the reset pins, so there is no hold check to make.
