@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is at the slow corner as the layout flow times it (scan enable free, test mode low), with ideal clocks before the clock tree. Area is standard-cell area without the SRAMs or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-16
+     - f37ad26
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 430,825 / 742,786
+     - `First synthesis <synth-numvc.rst>`_
+   * - synth-4
+     - f37ad26 with ``NUM_VC`` = 4
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 315,355 / 730,246
+     - `First synthesis <synth-numvc.rst>`_
+   * - place-1
+     - 4c6907b
+     - ``sfe_port``
+     - placement
+     - -0.304
+     - -3.057
+     -
+     -
+     -
+     - 577,756
+     - `First placement <place-1.rst>`_
+   * - place-1
+     - 4c6907b
+     - ``hekat_sfe``
+     - placement
+     - +0.228
+     - 0
+     -
+     -
+     -
+     - 1,049,487
+     - `First placement <place-1.rst>`_
