@@ -5,7 +5,7 @@ BUILD := build
 
 THREADS ?= 4
 
-.PHONY: all synth place model signoff-early check clean
+.PHONY: all synth place model ci ci-function ci-early clean
 
 all: place
 
@@ -15,3 +15,18 @@ include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
+
+# continuous integration
+CI_OUT := $(BUILD)/ci
+CI_CHECKS := lock,design,bench
+
+ci: ci-function place ci-early check-floorplan check-floorplan-bad
+
+ci-function:
+	signoff run signoff/$(PORT).toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
+
+ci-early: place
+	signoff run signoff/$(PORT).toml -j $(THREADS) --early $(BUILD)/$(PORT)/place/$(PORT).def --out $(CI_OUT)/$(PORT).early
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D port_views=$(BUILD)/$(PORT)/place/views \
+	  --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(CI_OUT)/$(TOP).early

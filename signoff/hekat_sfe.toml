@@ -13,11 +13,15 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the routed partition's views; an early run may point at the placed ones
+[vars]
+port_views = "build/sfe_port/views"
+
 [[macro]]
 name = "sfe_port"
-lef = "build/sfe_port/views/sfe_port.lef"
+lef = "$port_views/sfe_port.lef"
 gds = "build/sfe_port/final/sfe_port.gds"
-lib = { slow = "build/sfe_port/views/sfe_port_slow.lib", typical = "build/sfe_port/views/sfe_port_typ.lib", fast = "build/sfe_port/views/sfe_port_fast.lib" }
+lib = { slow = "$port_views/sfe_port_slow.lib", typical = "$port_views/sfe_port_typ.lib", fast = "$port_views/sfe_port_fast.lib" }
 report = "build/signoff/sfe_port/report.json"
 
 [[mode]]
