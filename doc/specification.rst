@@ -135,7 +135,7 @@ A broadcast with a good CRC and number *E* is accepted only while the top can st
 
 These are frame errors: a bad CRC-16; a data word or end word outside a frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; a count of data words that differs from the SDF's; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame.
 
-An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
+An SDF or EDF inside an open broadcast is a lost delimiter (a frame error). An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
 
 Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*. Control words go out ahead of new frames, in the order NACK, ACK, FCT.
 
@@ -146,9 +146,9 @@ Transmit and replay
 
 Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. The SRAM holds 32 bits, so whether each stored word is a control word (start or end word) or a data word is kept in a 512-bit register array beside it, written with the word and read with the replay. The space count starts at 511, not 512, so the write pointer never reaches the oldest stored word. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
 
-An ACK of *s* releases space up to the replay start of frame *s* + 1, or up to the SDF of the open data frame, or up to the write pointer when nothing else is outstanding. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off. A NACK whose number lies outside the unacknowledged frames is ignored.
+An ACK of *s* releases space up to the replay start of frame *s* + 1. When no numbered frame is outstanding after *s*, it releases up to the SDF of the open data frame, else up to the SBF of an open broadcast, else up to the write pointer. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off, which leaves some single faults (a corrupted word after a refused broadcast) to stall the link. TIMEOUT must exceed a round trip plus a whole 512-word replay. A NACK of the next number to be given (a frame whose start word was lost while it is still being sent) replays from the first word of the open data frame or open broadcast. A NACK of any other number outside the unacknowledged frames is ignored.
 
-From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay.
+From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay: the SRAM read address is loaded again, the at most two words already read still leave, and control words wait for the first word of the new replay. An ACK during a replay releases space, but the replay still sends the released words, and nothing new is written until it ends.
 
 The data frame in progress when a NACK arrives is cut at the next word boundary. Its words sent so far are already stored and are sent again inside the replay. After the last replayed word the frame resumes from its first unsent word and ends with its EDF, so the far end receives it whole. The cut frame keeps its credit and its reserved retry space.
 
@@ -184,9 +184,9 @@ Each port has three link states.
      - frames and control words, IDLE otherwise
      - a received INIT, to READY after a clear
 
-A port is in INIT after reset and while it is disabled. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
+A port is in INIT after reset and while it is disabled. For the first 256 cycles in INIT (``LINK_FLUSH_CYCLES``) it sends INIT words and ignores every received word, since words still on the lane from before the restart (an INIT_ACK or an ACK of the old link) would otherwise move it on while the far end has not cleared. The flush must exceed the lane's round trip. INIT_ACK received in ACTIVE and INIT received in READY are ignored; the word that moves READY to ACTIVE is then handled as in ACTIVE. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
 
-Since a port sends INIT only in INIT and the lane keeps word order, a far end that has reached ACTIVE can receive no stale INIT. A restart of one end therefore always restarts both ends before any frame is sent. Frames that were unacknowledged at the restart are lost, and the restart is reported in PORT_STATUS.
+Since a port sends INIT only in INIT and the lane keeps word order, a far end that has reached ACTIVE receives no stale INIT. With the flush, a restart of one end restarts both ends before any frame is sent; the message model found a stale INIT_ACK moving a freshly reset end on without it. Frames that were unacknowledged at the restart are lost, and the restart is reported in PORT_STATUS.
 
 Port partition
 --------------
