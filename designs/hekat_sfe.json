@@ -60,13 +60,28 @@
   "bench": {
     "top": "hekat_sfe_tb",
     "files": [
+      "tb/sfe_lane_pkg.sv",
+      "tb/sfe_ref_model.sv",
+      "tb/sfe_far_end.sv",
+      "tb/sfe_axis_source.sv",
       "tb/hekat_sfe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=bcast",
+      "+test=nack",
+      "+test=credit",
+      "+test=lengths",
+      "+test=resets",
+      "+test=regreset",
+      "+test=bist",
+      "+test=restart",
+      "+test=room",
+      "+test=sched"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,10 @@
       "rtl/sfe_mm_stage.sv",
       "rtl/sfe_mm_pipe.sv",
       "rtl/hekat_sfe.sv",
+      "tb/sfe_lane_pkg.sv",
+      "tb/sfe_ref_model.sv",
+      "tb/sfe_far_end.sv",
+      "tb/sfe_axis_source.sv",
       "tb/hekat_sfe_tb.sv"
     ],
     "inc": [],
@@ -55,7 +59,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=bcast",
+      "+test=nack",
+      "+test=credit",
+      "+test=lengths",
+      "+test=resets",
+      "+test=regreset",
+      "+test=bist",
+      "+test=restart",
+      "+test=room",
+      "+test=sched"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,130 @@
+Hekat-SFE test plan
+===================
+
+The top-level testbench ``hekat_sfe_tb`` checks ``hekat_sfe`` from its ports alone, against the Hekat-SFE specification and the Hekat-SFE interface manual. It places the design once as ``dut`` and drives every port: four lanes, both AXI4-Stream directions, the mass-memory bus and the register port. It never looks inside the design, overrides no parameter and writes no file. It runs in the simulator with ``--binary --timing`` and takes ``+period_ns`` for ``clk``; ``reg_clk`` runs at 50 ns with an offset of 7.3 ns, so the two clocks drift through every phase. Every run prints one line per check and ends with ``BENCH PASS`` only if no check failed.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - job
+   * - far end (one per lane)
+     - A behavioural SpaceFibre endpoint written from the specification, section Link protocol: link restart with INIT, READY and ACTIVE; data and broadcast frames with CRC-16 and sequence numbers, preemption of its own data frames by broadcasts; ACK, NACK and FCT with cumulative counts; retry store in line order, replay after a NACK or its own timeout, resumption of a cut frame; receive slots freed after a set delay. It injects errors on request (below) and checks every word that the lane output carries.
+   * - reference model
+     - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, and the register values that the bench can predict.
+   * - AXI4-Stream source
+     - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
+   * - monitors
+     - Per-cycle checks of the outputs, listed below.
+
+Checks made in every run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outputs are judged from the first clock edge on which a reset has acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - check
+   * - lane outputs
+     - Every word is a data word or a control word with a known code, a correct CRC-8 and zero reserved bits; channels are below ``NUM_VC``. IDLE words in reset, while a port is disabled and while BIST runs. Frames are well formed, have a correct CRC-16, come in sequence order, respect the far end's credit (no frame for a channel without a free slot, no FCT count above the slots) and the retry window (at most 64 frames and 512 words unacknowledged). A frame accepted by the far end equals the next frame that s_axis took for that port and channel; a broadcast equals the next one for that port. ACKs and NACKs name frames that were sent. With strict checking, a NACK or a replay without a cause, and a missing ACK after the far end's timeout, fail.
+   * - NACK to replay
+     - For a NACK sent while no replay is under way, the first start word from the third cycle after the NACK on must be the first word of the earliest frame that the far end has not accepted, at most 7 cycles after the NACK word was at the lane input. A replay must keep sequence order to its end.
+   * - m_axis
+     - ``m_axis_tvalid`` is 0 in reset; a beat held without ``m_axis_tready`` does not change or fall. Data beats of one port and channel come in order with the expected data, TKEEP and TLAST, bytes outside TKEEP are 0, and the beats of one frame are contiguous. Broadcast beats carry TDEST {1, port, 0}, TKEEP 16'h00FF, TLAST and upper bits 0, in the order of the far end's broadcasts.
+   * - s_axis
+     - ``s_axis_tready`` is 0 in reset and while BIST runs. ``s_axis_room`` is 0 for a channel from the cycle after the first beat of a frame filled its last slot until the far end has seen that frame's data words (one cycle of margin for the slot release).
+   * - mass-memory bus
+     - ``mm_bus_out`` equals ``mm_bus_in`` of two cycles before, and 0 while the core is in reset (a bench model of the two-stage reset release).
+   * - register port
+     - ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on write acknowledges; ``reg_ack`` rises only after a request, falls only after the request falls, and falls at once when ``reg_rst_n`` asserts. Reads of fixed, reset and written values equal the reference model.
+   * - at the end
+     - Every frame and broadcast sent in either direction has been delivered exactly once; STATUS shows the ports linked and idle, PORT_STATUS shows ACTIVE without a replay, VC_STATUS shows full credit and empty slots.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's FCTs and hold receive slots.
+
+Runs
+----
+
+Each run is named by its plusargs. The bench's own generator is seeded from ``+seed`` (1 if absent) and the test name, so runs repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``+test=workload``
+     - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
+     - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
+     - Peak load for power; R1 figure
+   * - ``+test=errors``
+     - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld beyond TIMEOUT = 300; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
+     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. ERR_COUNT counts and clears on a write. The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
+     - Error cases of the plan; R3 counts
+   * - ``+test=bcast``
+     - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Finally m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames.
+     - Broadcasts preempt data frames on the lanes (several inside one frame); every port gets exactly its messages in order; the replays stay in order and deliver every frame and broadcast once; no deadlock; with m_axis held, broadcasts are refused (PORT_STATUS[15]) and every one reaches m_axis afterwards, with the held beat unchanged.
+     - R2, R7, S1 (case 1), S3 (case 3), S4 (case 4)
+   * - ``+test=nack``
+     - NACK at every word of an 8-word frame (SDF, each data word, EDF) on port 0 and of a 32-word frame on port 1; at each of the four words of a broadcast on port 2; on port 3 a NACK sent right after the far end's own EDF, so that an ACK and FCTs are pending in the DUT; then NACKs on every port at random words with traffic both ways.
+     - The NACK-to-replay bound of 7 cycles for each timed NACK (at least 60), the replay start, replay order, delivery once.
+     - R1
+   * - ``+test=credit``
+     - Port 0 channel 3 with held slots: one lost FCT between two slot releases, then two lost FCTs in a row (far end FCT_IDLE of 400 cycles). Port 1: m_axis held, then every FCT of the DUT lost for 350 cycles with FCT_IDLE = 500. Port 2 channel 5 without credit while every other channel of every port runs at line rate.
+     - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend restores every channel's credit. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles.
+     - R3, R5
+   * - ``+test=lengths``
+     - Packets of every length from 1 to 300 bytes through s_axis and from the far ends, spread over ports and channels, with gaps on ``lane<p>_rx_valid`` and s_axis, m_axis ready 70% of cycles, and random TKEEP on beats without TLAST.
+     - SDF length, byte count and end of packet on the lanes; TKEEP and TLAST on m_axis; TX_FRAMES, RX_FRAMES and REPLAYS.
+     - R6
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start state: ``rst_n`` alone for 200 ns in mid-traffic with a read made during it and a broadcast for a disabled port offered at release; ``reg_rst_n`` alone for 200 ns in the middle of a read; ``reg_rst_n`` in each of 12 register cycles of a read and of a write; both resets together for 200 ns; both in each of 12 register cycles of a read. Each reset is followed by a request that is up when it ends.
+     - The read waits for the core and returns ID; s_axis takes a beat on the third edge after release and drops the broadcast; abandoned accesses leave whole values; the access after each reset completes; traffic is undisturbed by ``reg_rst_n`` and restarts after ``rst_n``.
+     - Reset requirements
+   * - ``+test=regreset``
+     - The register map: ID, CONFIG, CTRL, STATUS, BIST_CTRL, BIST_RESULT, unlisted addresses, every port's TIMEOUT, FCT_IDLE and VC_CFG (reset values, writes with all bits set); then ``rst_n`` asserted in each of 56 ``clk`` cycles after a read request and after a write request; requests raised within two register edges of a core reset and 200 ns into it; the map again with traffic.
+     - Reset values, read-only and unlisted addresses, field widths. A read answers its value or 0, never a mixture; a write is never done on the reset core; early requests complete with 0 and no write; later ones wait past the reset and are carried out.
+     - R9
+   * - ``+test=bist``
+     - A start during traffic; after draining and disabling every port, a run, a second start and a CTRL write during it; traffic again; a start during that traffic.
+     - Refusals set STATUS[10] and change nothing (BIST_RESULT, CTRL, traffic, the last result); the run takes 4,500 to 7,000 cycles, keeps s_axis stalled and the lanes idle, passes with BIST_RESULT 0, ignores the CTRL write and leaves every buffer empty; the links restart and carry traffic.
+     - R8
+   * - ``+test=restart``
+     - Traffic until sequence numbers have advanced, then a 200 ns ``rst_n`` pulse while the far ends keep their state; then far ends 1 and 3 restart in mid-traffic; then port 2 disabled and enabled again.
+     - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
+     - S2 (case 2)
+   * - ``+test=room``
+     - Full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel.
+     - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered.
+     - R5, S5 (case 5)
+   * - ``+test=sched``
+     - Port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK: with priorities 3 and 2 on two channels; with the whole line reserved for one channel and none for the others; with equal settings.
+     - Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted.
+     - Scheduler rules
+
+Figures
+-------
+
+The workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound the power window. Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
+
+Limits of the bench
+-------------------
+
+- SRAM faults cannot be injected from the ports, so only a passing BIST run is checked; a fault that BIST would miss, or a fail flag stuck at 0, is not found.
+- Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
+- The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
+- The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
+- ERR_COUNT is checked to count and clear, not to an exact value.
+- ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
