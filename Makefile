@@ -10,6 +10,7 @@ THREADS ?= 4
 all: place
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
 include model/model.mk
 
