@@ -21,7 +21,7 @@ clean:
 CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench
 
-ci: ci-function place ci-early check-floorplan check-floorplan-bad
+ci: ci-function place ci-early check-floorplan check-floorplan-bad checks
 
 ci-function:
 	signoff run signoff/$(PORT).toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
