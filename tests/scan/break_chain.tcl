@@ -19,6 +19,8 @@ foreach statement $statements {
         set driver([dict get $pins $pin]) $name
       }
     }
+  } elseif {[regexp {^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$} $statement -> target source_net]} {
+    set alias($target) $source_net
   }
   incr index
 }
@@ -28,6 +30,10 @@ set net "scan_out\[$chain\]"
 set registers {}
 set inverters 0
 while {$net ne "scan_in\[$chain\]"} {
+  if {[info exists alias($net)]} {
+    set net $alias($net)
+    continue
+  }
   if {![info exists driver($net)]} {
     error "chain $chain: net $net has no driver"
   }
