@@ -40,6 +40,10 @@ foreach sdc $env(SYNTH_SDC) {
     read_sdc -read_dir /opt/signoff $sdc
 }
 
+# synthesis keeps a late derate 5% over that of layout, as room for what placement and the clock tree lose
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 synthesize -effort high -stages $out/stages
 
 # netlist, records and the guide for equivalence
