@@ -61,3 +61,47 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      -
      - 1,049,487
      - `First placement <place-1.rst>`_
+   * - ci-1
+     - 40d50f3
+     - ``sfe_port``
+     - placement
+     - -0.327
+     - -3.200
+     -
+     -
+     -
+     - 586,004
+     - `Second placement <place-2.rst>`_
+   * - ci-1
+     - 40d50f3
+     - ``hekat_sfe``
+     - placement
+     - +0.382
+     - 0
+     -
+     -
+     -
+     - 1,053,745
+     - `Second placement <place-2.rst>`_
+   * - place-2
+     - 8404a9e
+     - ``sfe_port``
+     - placement
+     - -0.203
+     - -2.416
+     -
+     -
+     -
+     - 570,197
+     - `Second placement <place-2.rst>`_
+   * - place-2
+     - 8404a9e
+     - ``hekat_sfe``
+     - placement
+     - +0.304
+     - 0
+     -
+     -
+     -
+     - 1,052,693
+     - `Second placement <place-2.rst>`_
