@@ -65,13 +65,14 @@
       "+test=nack",
       "+test=credit",
       "+test=lengths",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regreset",
       "+test=bist",
       "+test=restart",
       "+test=room",
       "+test=sched"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/sfe_ref_model.sv",

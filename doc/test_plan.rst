@@ -70,7 +70,7 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
      - Peak load for power; R1 figure
    * - ``+test=errors``
-     - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld beyond TIMEOUT = 300; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
+     - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
      - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. ERR_COUNT counts and clears on a write. The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
      - Error cases of the plan; R3 counts
    * - ``+test=bcast``
