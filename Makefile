@@ -19,13 +19,14 @@ clean:
 
 # continuous integration
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
+CI_THREADS := 8
 
 ci: ci-function place ci-early check-floorplan check-floorplan-bad checks
 
 ci-function:
-	signoff run signoff/$(PORT).toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
+	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
+	signoff run signoff/$(TOP).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
 
 ci-early: place
 	signoff run signoff/$(PORT).toml -j $(THREADS) --early $(BUILD)/$(PORT)/place/$(PORT).def --out $(CI_OUT)/$(PORT).early
