@@ -12,6 +12,7 @@ all: place
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/ir_workload.mk
 include model/model.mk
 
 clean:

@@ -1,0 +1,17 @@
+// the kit's model takes its delayed inputs from timing checks, which the simulator drops
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable <= GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
