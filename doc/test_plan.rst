@@ -43,7 +43,11 @@ Outputs are judged from the first clock edge on which a reset has acted.
    * - mass-memory bus
      - ``mm_bus_out`` equals ``mm_bus_in`` of two cycles before, and 0 while the core is in reset (a bench model of the two-stage reset release).
    * - register port
-     - ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on write acknowledges; ``reg_ack`` rises only after a request, falls only after the request falls, and falls at once when ``reg_rst_n`` asserts. Reads of fixed, reset and written values equal the reference model.
+     - ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on write acknowledges, and does not change while ``reg_ack`` stays 1 (checked on every ``reg_clk`` edge); ``reg_ack`` rises only after a request, falls only after the request falls, and falls at once when ``reg_rst_n`` asserts. Every third access keeps ``reg_req`` up for two more register cycles after the acknowledge, and ``reg_ack`` must stay 1 meanwhile (not in the workload run, whose window this would move). Reads of fixed, reset and written values equal the reference model.
+   * - FCT words
+     - A count that a channel has already sent is sent again only after a cause: a NACK of the DUT, a replay timeout (ACKs withheld), the link coming up, or the FCT_IDLE timer. Up to 6 repeats without a seen cause are let through, plus 4 for every FCT_IDLE interval (or 512 cycles, if shorter) since the count last changed, because the DUT sends a count that was already on offer once more and the bench cannot see the timer's phase. The run prints the longest such series.
+   * - replay order
+     - After a timed NACK that names a frame already sent, from the first replayed word until the replayed end word of the highest number sent before the replay, no end word with a higher number may leave (``replay_hold_line_order``).
    * - at the end
      - Every frame and broadcast sent in either direction has been delivered exactly once; STATUS shows the ports linked and idle, PORT_STATUS shows ACTIVE without a replay, VC_STATUS shows full credit and empty slots.
 
@@ -114,6 +118,84 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted.
      - Scheduler rules
 
+Directed cases from the protocol models
+---------------------------------------
+
+Each counterexample of the protocol models (Hekat-SFE protocol models, section Directed tests) is driven from the ports inside one of the twelve runs and judged by a check of the same name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - model case
+     - run
+     - check and how it is driven
+   * - ``link-no-replay-hold``
+     - ``errors``
+     - ``link_no_replay_hold``: port 3 quiet, TIMEOUT = 300, ACKs withheld, one 32-word frame. When the timeout replay's start word is seen, two broadcasts are offered. From the replayed start word on, no SBF may leave before the replayed EDF, which carries the frame's number; the first EBF carries the next number.
+   * - ``txpipe-no-replay-hold``
+     - ``nack``
+     - ``txpipe_no_replay_hold``: port 2, eight times a one-word frame with four broadcasts behind it, NACKed at its data word (the cycle after its SDF). Every replay keeps ``replay_hold_line_order``, is measured within 7 cycles, and at least one replay reaches its last numbered end word.
+   * - ``link-no-restart``
+     - ``restart``
+     - ``link_no_restart``: after the core reset and after port 2 is disabled and enabled, the far end sees no frame, ACK, NACK or FCT word before the DUT's first INIT, and the first end word after its clear carries 0 (a broadcast is offered at once).
+   * - ``txpipe-no-retry-space``
+     - ``bcast``
+     - ``txpipe_no_retry_space``: port 1 with ACKs withheld gets 14 full frames and 24 broadcasts, more than the 511 free words. With more than 472 words unacknowledged, no data frame may be left open at the far end: an open frame's words are reserved, so only broadcasts wait.
+   * - ``link-no-broadcast-room``
+     - ``bcast``
+     - ``link_no_broadcast_room``: while m_axis is held the DUT refuses broadcasts; at least one NACK names a broadcast, and after the drain every broadcast has reached m_axis exactly once.
+   * - ``link-no-open-broadcast``
+     - ``nack``
+     - ``link_no_open_broadcast``: port 3 quiet, four times a broadcast whose SBF the far end drops. The message word arrives outside a frame and the far end NACKs; the replay must start with that SBF within 7 cycles and deliver the broadcast once.
+   * - ``txpipe-no-open-broadcast``
+     - ``restart``
+     - ``txpipe_no_open_broadcast``: port 2 quiet, a broadcast offered on s_axis and a NACK of the next number sent 0 to 39 cycles later, one cycle apart, so that the NACK meets the broadcast before, at and after its SBF. Each time the broadcast is accepted once, with at most one replayed copy and no sequence error.
+   * - ``link-no-unnumbered-nack``
+     - ``nack``
+     - ``link_no_unnumbered_nack``: port 1 quiet, four times a 32-word frame whose SDF the far end drops, so it NACKs the next number while the frame is open. The replay must start with that SDF within 7 cycles; the frame resumes, ends with its number and is delivered once.
+   * - ``txpipe-no-unnumbered-nack``
+     - ``restart``
+     - ``txpipe_no_unnumbered_nack``: as ``txpipe_no_open_broadcast`` with a 16-word data frame and a NACK every second cycle from 0 to 38.
+   * - ``link-no-restart-flush``
+     - ``restart``
+     - ``link_no_restart_flush``: far end 0 sends INIT_ACK words through the core reset and for 150 cycles after the ports are enabled, as if left on the line, and the other far ends answer INIT at once. Every port must send at least 250 INIT words before its first INIT_ACK (the 256-cycle flush); the same after port 2 is enabled again.
+
+Answers to surviving mutants
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - survivor
+     - run
+     - check
+   * - ``sfe_credit`` pending flag not cleared when its FCT is taken (port 0)
+     - every run
+     - ``dut_fct_repeat_has_cause``
+   * - ``sfe_retry`` control flag of one retry row written as 0 (port 2, row 18)
+     - ``nack``
+     - ``retry_table_every_entry`` drives replays at 64 points of every port's store; a replayed start or end word with K-flags 0000 fails ``dut_frames_wellformed``
+   * - ``sfe_regs_front`` acknowledge dropped while ``reg_req`` is still 1
+     - every run but ``workload``
+     - ``reg_ack_held_with_req``, ``reg_rdata_held_with_ack``
+   * - ``sfe_port_regs`` clock gate of VC_CFG 8 always open (port 2)
+     - ``regreset``
+     - every VC_CFG of every port written with its own value, then TIMEOUT, FCT_IDLE and PORT_STATUS written, then all read back (``register_read_value``)
+   * - ``sfe_retry`` ``bc_open`` not cleared by a link restart (port 2)
+     - ``restart``
+     - ``restart_in_open_broadcast`` (far end 2 restarts on seeing an SBF), then ``txpipe_no_unnumbered_nack`` and ``txpipe_no_open_broadcast`` on port 2
+   * - ``sfe_rx`` no error for an SDF without a free receive slot (port 3)
+     - ``errors``
+     - ``frame_without_slot_nacked``, ``frame_without_slot_flagged`` (PORT_STATUS[13]), ``frame_without_slot_counted``: m_axis held until the far end's credit on port 3 channel 1 is used up, then one frame sent without credit
+   * - ``sfe_retry`` frame-start table entry 56 written for every other number (port 0)
+     - ``nack``
+     - ``retry_table_every_entry``: each far end rejects one frame for each of the 64 residues of its number (stepping by 5), so the replay starts from every table entry; ``replay_starts_at_oldest_frame`` judges the start
+   * - ``sfe_rx`` CRC and delimiter errors not counted (port 2)
+     - ``errors``
+     - ``err_count_per_error``: ERR_COUNT rises for every injected frame error on every port. This does not catch the mutant, since the sequence errors of the frames in flight behind the damaged one raise ERR_COUNT too; an exact count on a quiet port is still needed.
+
 Figures
 -------
 
@@ -126,5 +208,9 @@ Limits of the bench
 - Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
 - The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
-- ERR_COUNT is checked to count and clear, not to an exact value.
+- ERR_COUNT is checked to rise with every injected frame error and to clear, not to an exact value.
+- A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
+- The DUT repeats an FCT count that has not changed more often than the specification's list of occasions gives: up to 14 times in a row without a cause seen by the bench in ``+test=errors`` (7 in the workload), and in ``+test=credit`` port 1 sends one count 8 times in about 1,100 cycles with FCT_IDLE = 500 while m_axis is held. The check lets a few repeats through per FCT_IDLE interval and so catches a pending flag that is never cleared, but not a single extra repeat.
+- The frame-start table and the retry control flags are exercised by replays at many points, not by an exhaustive walk of every address.
+- Three mutants of the sign-off draw still survive: the ERR_COUNT one above and the two below. A retry control flag written as 0 in one row of port 2's store (addresses 144 to 151) is not reached by a replay that carries a start or end word from that row; an exhaustive walk would need replays placed by the far end at chosen retry addresses, which it cannot see. ``bc_open`` left set by a link restart on port 2 is not seen: after the restart the next SBF overwrites it, and the runs give the port no ACK or NACK of the next number between the handshake and that SBF.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
