@@ -11,10 +11,11 @@ The top level after placement (run place-1, made by the flow's picture stage and
 Not signed off. Both levels are synthesized and placed at full size from committed files by `make place`, and CI runs sign-off's function and early checks on them. The clock trees, routing, GDS and sign-off runs of both levels are open.
 
 Open items:
-- the testbench's `test=regreset` run fails 24 of 184 register reads after a core reset, listed in `signoff/pending`;
-- mutants and coverage are not yet in CI;
-- the IR-drop and current-density figures below use a default switching activity, not the workload's;
-- the outline (aspect 1.70) is not yet frozen; it is fixed at RTL freeze.
+- clock trees, routing, GDS and sign-off runs of both levels (work in progress, not in this commit);
+- the IR-drop estimate with the workload's activity puts the partition at 0.453% against its 0.15% share, with 59.6% of the DC limit on Metal5 at one middle-band spot; the power manual records it as not yet a result until the cells behind the spot are found (the top is at 0.396% against 1.45%);
+- mutant survivors: three at the top (a retry control-flag row, a broadcast-open flag after a restart, ERR_COUNT per error), five in the partition's draw; listed in the test plan;
+- the bench sees the partition repeat an unchanged FCT count more often than the specification's list of FCT causes allows (up to 14 repeats in the errors run); not yet judged;
+- coverage is not yet in CI, and the outline (aspect 1.70) is not yet frozen.
 
 ## Targets and results
 
@@ -28,19 +29,20 @@ Figures name the run (records in [runs/](runs/index.rst)) and the commit it was 
 | uncertainty | 240 ps setup, 50 ps hold | in both modes' constraints; sign-off `sdc` PASS | sign-off early, 40d50f3 |
 | modes | `func`, `shift` | both constrained; sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | sign-off early, 40d50f3 |
 | port delays | lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | at the mean clock arrival; sign-off `sdc` PASS | sign-off early, 40d50f3 |
-| `tx_line_mbps` | at least 15,800 | 15,873 | sign-off bench, 40d50f3 |
-| `rx_line_mbps` | at least 15,800 | 16,000 | sign-off bench, 40d50f3 |
-| `nack_to_replay_cycles` | at most 7 | 6 | sign-off bench, 40d50f3 |
+| `tx_line_mbps` | at least 15,800 | 15,882 | bench-1, c208e65 |
+| `rx_line_mbps` | at least 15,800 | 16,000 | bench-1, c208e65 |
+| `nack_to_replay_cycles` | at most 7 | 6 | bench-1, c208e65 |
 | cells per partition | estimate 24,000, ceiling 48,000 | 23,366 synthesized (`NUM_VC` = 16) | place-2, 8404a9e |
 | cells at the top | estimate 29,000, ceiling 58,000 | 26,904 synthesized | place-2, 8404a9e |
 | SRAM area per partition | at least 602,000 um2 | 602,601 um2 (four macros) | place-1, 4c6907b |
 | outline | about 1.6 to 1, 62% starting utilization | 3804.80 x 2241.54 um (1.70); partition 921.20 x 1810.62 um at 62.0% | place-1, 4c6907b |
-| static IR drop, top | 1.45% at peak | 1.290% estimate (activity 0.5) | place-2, 8404a9e |
-| static IR drop, partition | 0.15% at peak | 0.140% estimate (activity 0.5) | place-2, 8404a9e |
-| supply current density | under 56% of the DC limit at peak | 14.9% worst (partition VSS, Metal5), estimate | place-2, 8404a9e |
+| static IR drop, top | 1.45% at peak | 0.396% with the workload's activity (1.290% at a default activity of 0.5) | ir-peak (power manual); place-2, 8404a9e |
+| static IR drop, partition | 0.15% at peak | 0.453% with the workload's activity, not yet a result (0.140% at a default activity of 0.5) | ir-peak (power manual); place-2, 8404a9e |
+| supply current density | under 56% of the DC limit at peak | 59.6% (partition Metal5, one spot) with the workload's activity; 14.9% at activity 0.5 | ir-peak (power manual); place-2, 8404a9e |
 | layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | flow settings and placed pins checked by `make check-floorplan` | ci-1, 40d50f3 |
 | scan | 20 chains, full scan with clock gating | 4 chains per partition, 3 + 1 at the top; every chain shifts end to end in simulation | ci-1, 40d50f3 |
 | equivalence | placed netlist equal to RTL | equivalent at both levels (scan held off) | ci-1, 40d50f3 |
+| bench and mutants | all runs pass; 85% and 70% of mutants caught | 12 of 12 runs pass; top 29 of 30 and 18 of 20, partition passes the bars with 5 survivors | bench-1, c208e65 |
 | sign-off | SIGNOFF PASS at every level | not run: no level is routed | |
 
 ## Building
