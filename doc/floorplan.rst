@@ -1,7 +1,7 @@
 Hekat-SFE floorplan manual
 ==========================
 
-Hekat-SFE is placed as two levels. The port partition ``sfe_port`` is laid out once, and its abstract is placed four times (``u_port0`` to ``u_port3``) in the top level ``hekat_sfe``. This manual gives the outline of both levels, the placement of the SRAMs and pins, the power grid, the scan chains and the clock plan, with their main sizes derived. The figures in the results tables come from the placement run of the second synthesis (``make place``, ``NUM_VC`` = 16), and are estimates at placement: ideal clocks, parasitics estimated from the placement, and SRAM figures from the SRAM's Liberty and LEF views.
+Hekat-SFE is placed as two levels. The port partition ``sfe_port`` is laid out once, and its abstract is placed four times (``u_port0`` to ``u_port3``) in the top level ``hekat_sfe``. This manual gives the outline of both levels, the placement of the SRAMs and pins, the power grid, the scan chains and the clock plan, with their main sizes derived. The figures of the outline, grid and placement tables come from the placement run of the second synthesis (``make place``, ``NUM_VC`` = 16), and are estimates at placement: ideal clocks, parasitics estimated from the placement, and SRAM figures from the SRAM's Liberty and LEF views. The figures after routing come from the fifth synthesis and are extracted, as their section states.
 
 Power slots and pitch
 ---------------------
@@ -325,10 +325,46 @@ After the first global placement the chains are stitched by location. The regist
      - ``reg_clk``
      - 87
 
-Clocking
---------
+Placement
+---------
 
-``clk`` and ``reg_clk`` enter at the centre of the north edge. ``clk`` feeds the north band and, at their north edges, the partitions' ``clk`` pins, where each partition's own tree starts. ``reg_clk`` clocks only the register port's front end in the centre of the band. Placement times both clocks as ideal. The tree is built after placement; its plan for the SRAMs is that their clock pins are driven about 1 ns before their input registers, for the read path and for the write-data hold of about 1.0 ns. Scan shift uses the same roots at 20 MHz.
+Both levels are placed timing-driven at a target density of 0.65. At the top, the two stages of the crossing bus (``u_mm_pipe/u_mm_west`` and ``u_mm_pipe/u_mm_east``, 144 registers each) are held in regions 60 um wide at the west and east ends of the north band, so that each port path is short and the hop of the whole die width runs from register to register. Left to the placer, both stages stood at the centre, 1.9 mm from their ports, and the output paths missed by up to 1.3 ns.
+
+Synthesis keeps the units' ports, so the constant outputs of one unit reach the next through logic that is never folded away. Before the placement repairs, the loads of every constant net move to a tie cell of their own and the logic left without loads is removed (504 nets and 714 cells in the partition at the fourth synthesis). Sign-off holds such nets to the slew limit although they never switch. In the partition the repairs then buffer every wire over 500 um whatever its estimated slew, since wires routed through the crowded strip come out longer than estimated. The top's long wires are left to the slew limit, since a buffer every 500 um put 6,200 buffers into its band.
+
+The estimates of every stage use the platform's wire values with the technology LEF's cut resistances (20 ohm a cut from Via1 to Via4, Via3 included, 4 ohm on TopVia1 and 2.2 ohm on TopVia2), and the extraction reads the same from the database. The platform's own values are a tenth of these; with them, the resistance of long routed nets came out at a third of sign-off's, and the flow saw slews of 0.24 ns where sign-off saw 0.52 ns.
+
+Clock trees
+-----------
+
+``clk`` and ``reg_clk`` enter at the centre of the north edge. ``clk`` feeds the north band and, at their north edges, the partitions' ``clk`` pins, where each partition's own tree starts. ``reg_clk`` clocks only the register port's front end in the centre of the band. Placement times both clocks as ideal. The trees are built after placement, ``flow/<level>/clock.tcl``, from a trunk of ``sg13g2_buf_16`` placed by the script and leaves that the tree builder adds under the trunk's taps, at most 8 sinks a driver (the slow Liberty's fanout limit). Scan shift uses the same roots at 20 MHz.
+
+Clock gates are handled in two passes. The nets behind every clock gate are built first, so that the tree builder buffers a gate's output where its registers' slew needs it, and the trees under the taps are built second, so that they see each gate's delay and balance the ungated registers against it. Built in one pass, the gated registers came out 0.35 ns after the ungated ones.
+
+Partition
+~~~~~~~~~
+
+The registers are split into the three logic bands (lane, middle and north), each register to the band nearest by height, so that the cells of the strip beside the SRAMs join the band above or below them. Each band has one tap at the centre of its registers. The trunk runs from the ``clk`` pin along the north edge to the strip east of the SRAM column, down the strip to a spine point midway between the lane and north taps, and from there in three branches to the taps, a buffer every 500 um at most. The lane and north branches are equal in length; the middle branch, which is short, gets as many stages. Once the leaves are built, a buffer is put ahead of each tap whose registers are more than 50 ps early on the latest band.
+
+Each SRAM's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) have a buffer of their own on the SRAM's pin edge, which is fed from a trunk buffer on the way to the SRAM's band through repeaters along the way. The script tries each trunk buffer of the spine and the branch and keeps the one that gives the smallest lead of at least 0.95 ns over the registers at the SRAM's inputs, which satisfies the write-data hold of about 1.0 ns at the slow corner (at least 0.9 ns of lead) and gives the read path its time. The trunk, the taps and the SRAMs' buffers are kept as built by the later repairs.
+
+Top
+~~~
+
+The band's sinks are split from west to east into eight stripes that hold equal numbers of registers, a clock gate counting the registers behind it. Each stripe has a tap at the centre of its sinks, and the taps hang from a tree of equal branches along the band (pairs of taps, pairs of pairs, the band's root at the centre). The four partitions' ``clk`` pins are driven each from a buffer just above the pin, in pairs under a root midway between the pairs, so that all four branches are equal. Both trees hang from one root at the clock port.
+
+A partition's registers are clocked the insertion delay of its tree (the slow view's ``max_clock_tree_path``) after its ``clk`` pin, so the band's registers must wait as long. Delay cells (``sg13g2_dlygate4sd3_1``, then ``sg13g2_dlygate4sd1_1``) and then buffers are put ahead of the band's root until the band's mean register latency is within 50 ps of the partitions' pins plus the insertion delay. The delay cells scale with the corner within 5% of the buffers of the partition's tree, so the balance holds at the fast corner too. The stripes are levelled first in the same way as the partition's bands. ``reg_clk`` gets a tree of its own from its port.
+
+Routing
+-------
+
+After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
+
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. Global routing holds back 65% of Metal2 and 15% of Metal4 and above for pin access; Metal3 gives up 50% in the partition and 30% at the top, whose band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition. The global router's estimate of what detailed routing can fill stops it on the partition's strip, where the detailed router then finishes without a violation, so the partition's global route accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a quarter of the slew limit and 0.3 ns of setup in hand, since the detailed routes came out that much slower. The top's setup misses lie in its logic, and the cells that its setup repair added overfilled the band's routes, so the top repairs only slew, load and hold after global routing.
+
+Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract carries no antenna values, so the top puts a diode beside each of a partition's inputs and beside each top gate that a partition drives before it routes. Detailed routing runs on eight threads. The extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times (the top again without setup repair); the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
+
+The final database, DEF, netlist and parasitics of each level are written to ``build/<level>/final/``. The GDS is streamed with KLayout from the DEF, the kit's cell and SRAM layouts and, at the top, the partition's own GDS, whose via cells get the partition's name in front. The pins stand on both the drawing and the pin datatype of their layer through the kit's layer map, so no copy is needed. The partition's views for the top come from its routed layout: the abstract obstructs Metal1 to Metal5 and TopMetal1 over the outline except the partition's straps and the top's slot positions, and each corner's timing model is written in a session of its own, on the extracted wires, through the tree, and without the driving cells of the constraints.
 
 Timing at placement
 -------------------
@@ -369,6 +405,117 @@ Utilization after placement
      - 38,848, 1,003,011 um2
      - 90.0% (partitions counted whole)
      - 63.4%
+
+Results after routing
+---------------------
+
+The partition's figures come from ``make route-port`` on the fifth synthesis (4,946 flip-flops, 502 clock gates) and from the sign-off command's ``slack``, ``electrical``, ``clocks``, ``placement``, ``macros``, ``grid``, ``routing`` and ``antenna`` checks on that layout, which all passed; the other checks were not run. The flow's own figures are timed on its extraction, with the kit's cut resistances.
+
+.. list-table:: ``sfe_port`` after routing
+   :header-rows: 1
+
+   * - figure
+     - flow
+     - sign-off
+   * - setup, slow corner
+     - +0.062 ns, no failing endpoint
+     - +0.076 ns
+   * - hold, fast corner
+     - +0.105 ns
+     - +0.120 ns
+   * - overflow of global routing
+     - 9,082 tracks over the adjusted capacity on 4,702 gcell edges, none short of free tracks; the tightest gcell at 149%, beside the first receive SRAM
+     -
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - standard cells
+     - 35,941, 650,814 um2, 63.7% of their rows, 75.0% of the outline with the SRAMs
+     - 650,810 um2
+   * - register clock latency, slow corner
+     - 2.220 to 2.503 ns, spread 0.282 ns
+     - clock checks passed
+   * - register clock latency, fast corner
+     - 1.051 to 1.172 ns, spread 0.122 ns
+     -
+   * - insertion delay in the slow view
+     - 2.495 ns (``max_clock_tree_path``)
+     -
+   * - static drop at peak, activity 0.5, typical corner
+     - 148.1 mW; VDD 0.154%, VSS 0.169%
+     - not run
+   * - largest current density at peak
+     - 15.7% of the DC limit (VSS, Metal5), vias at most 3.0%
+     - not run
+
+.. list-table:: SRAM clock lead over the registers at their inputs (``make check-clocks``, same layout)
+   :header-rows: 1
+
+   * - SRAM
+     - slow
+     - typical
+     - fast
+   * - ``u_retry/u_sram_retry``
+     - 0.947 ns
+     - 0.599 ns
+     - 0.404 ns
+   * - ``u_rxbuf/u_sram_rx_even``
+     - 1.008 ns
+     - 0.647 ns
+     - 0.445 ns
+   * - ``u_rxbuf/u_sram_rx_odd``
+     - 1.010 ns
+     - 0.648 ns
+     - 0.446 ns
+   * - ``u_txbuf/u_sram_tx``
+     - 1.591 ns
+     - 1.035 ns
+     - 0.719 ns
+
+The transmit SRAM's lead is the coarsest, since the trunk buffer one stage later gave less than 0.95 ns. The routed partition draws more than the placed one (148.1 against 118.0 mW at the same activity), mostly in its clock tree and repair buffers, and its drop at this estimate exceeds its share of 0.15% by up to 0.019 points; the grid is unchanged from placement and is to be judged by sign-off's drop at the workload's power.
+
+The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. At the fourth synthesis a third of it stood beside the first receive SRAM, 900 nets had to cross that part of the strip, and global routing stopped. A region that held the scheduler north of that SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With overflow accepted, the detailed router routed that placement without a violation.
+
+The top's figures come from ``make route-top`` on the same partition views and from the same sign-off checks on its layout. The top is routed without a router violation, but it does not meet timing, and its band is overfull.
+
+.. list-table:: ``hekat_sfe`` after routing
+   :header-rows: 1
+
+   * - figure
+     - flow
+     - sign-off
+   * - setup, slow corner
+     - -1.038 ns, TNS -49.8 ns
+     - -1.090 ns, 103 of 25,409 endpoints; worst from ``u_axis_out/select[2]`` to ``u_axis_out/out_fields[34]``; ``s_axis_tready`` -0.267 ns from the core reset synchronizer
+   * - hold, fast corner
+     - -0.060 ns, TNS -5.8 ns
+     - -0.005 ns, 2 endpoints (scan data inside ``u_axis_out``)
+   * - slew
+     - 28 pins over the limit
+     - 51 pins at the slow corner, up to 0.94 ns
+   * - overflow of global routing
+     - first route: 14,647 tracks over the adjusted capacity on 11,068 gcell edges, 5 of them with more wires than free tracks; 4.5% of the die above what detailed routing can fill, the worst at 127%; after the repairs, 5% of the die up to 133%
+     -
+   * - router violations, antenna violations
+     - 0, 0
+     - routing and antenna checks passed
+   * - standard cells
+     - 49,658, 1,217,524 um2, 77.7% of their rows
+     - placement, macros, grid and clocks checks passed
+   * - band's register clock latency
+     - 3.580 to 4.066 ns at the slow corner (spread 0.486 ns), 1.686 to 1.971 ns at the fast corner
+     -
+   * - boundary skew (band against partition pins plus view)
+     - 0.208 ns slow, 0.069 ns typical, 0.001 ns fast (``make check-clocks``)
+     -
+   * - static drop at peak, activity 0.5, typical corner
+     - 850.7 mW; VDD 1.686%, VSS 1.810%
+     - not run
+   * - largest current density at peak
+     - 18.4% of the DC limit (VSS, Metal1), TopVia2 2.2%
+     - not run
+
+The band holds the partitions' router slices, the AXI4-Stream units and the crossing bus in 359 um, and after the tree, the hold buffers and the repairs its rows are 78% full. The global router found 1,232 nets that must cross from the west partition's column to the rest of the band against 1,139 tracks, and each repair on the routed layout overfilled it again (GRT-0232), so the top goes from the detailed route to its final layout without the repair rounds. The setup misses lie in the units' logic across the band (the merge of the partitions' reads in ``u_axis_out`` and the room vector in ``u_axis_in``), which the repairs cannot close without room. The drop at this estimate exceeds the top's share of 1.45%, since the routed design draws 850.7 mW against 629.5 mW at placement; the grid is as sized at placement.
 
 Flow
 ----
@@ -414,3 +561,67 @@ Flow
    * - drop and current density
      - ``flow/ir.tcl``
      - ``reports/ir.rpt``
+
+``make route-port`` and ``make route-top`` (``make route`` for both, ``make gds`` for the layouts alone) continue under ``build/<level>/route/``, each stage a database of its own and a log in ``route/logs/``, so that a run goes on from the stage whose script or input changed. Setup and hold of each stage are in ``route/reports/slack_<stage>.txt``. The views and the final layouts go where the sign-off configurations read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+   * - clock tree
+     - ``flow/<level>/clock.tcl``, ``flow/clock_trunk.tcl``
+     - ``1_clock.odb``
+   * - repair behind the tree
+     - ``flow/clock_repair.tcl``
+     - ``2_repair.odb``
+   * - global route, repair, antennas
+     - ``flow/global_route.tcl``
+     - ``3_global.odb``
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - ``4_detail.odb``
+   * - repair on the extracted wires
+     - ``flow/route_repair.tcl``
+     - ``5_repaired.odb``
+   * - fill and final layout
+     - ``flow/finish.tcl``
+     - ``final/<level>.odb``, ``.def``, ``.v``
+   * - reports and parasitics
+     - ``flow/route_reports.tcl``, ``flow/image.tcl``
+     - ``route/reports/summary.rpt``, ``final/<level>.spef``, ``final/<level>.png``
+   * - GDS
+     - ``flow/gds.py``
+     - ``final/<level>.gds``
+   * - partition views
+     - ``flow/abstract.tcl``, ``flow/timing_model.tcl``
+     - ``build/sfe_port/views/sfe_port.lef``, ``sfe_port_<corner>.lib``
+   * - drop and current density
+     - ``flow/ir.tcl``, ``flow/current_density.tcl``
+     - ``route/reports/ir.rpt``, ``em_<net>.csv``
+
+Checks of the routed levels
+---------------------------
+
+Three checks cover what sign-off does not measure across the hierarchy. ``make check-route`` runs them all; each has a target that runs it once on a spoiled input from ``tests/cases/`` and passes only if the check fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - holds
+     - spoiled input
+   * - ``check-current-density``
+     - ``scripts/check_current_density.tcl``
+     - every supply wire and via of each level at most 56% of the technology LEF's DC limit at peak (70% at 1.25 times peak), from sign-off's segment currents where a sign-off run has them, else from the flow's own drop analysis of the routed layout
+     - ``current_density_bad.tcl``: the partition's Metal4-to-Metal5 currents 40 times higher
+   * - ``check-clocks``
+     - ``scripts/check_clocks.tcl``
+     - at each corner, the SRAMs' lead over their input registers (at least 0.9 ns at the slow corner) and the top's registers against the partitions' pins plus the view's insertion delay (within 0.3 ns); it reports each level's register latency, spread and utilization
+     - ``clocks_bad.tcl``: the transmit SRAM clocked from a register leaf; ``clocks_bad_view.tcl``: a view whose tree is 1 ns slower
+   * - ``check-clock-slew``
+     - ``scripts/check_clock_slew.tcl``
+     - where a mode's constraints limit the slew on clock paths, every pin of the clock network at each corner and mode; the constraints set no such limit now, and each run says so
+     - ``clock_slew_bad.sdc``: the partition's constraints with a limit of 0.02 ns

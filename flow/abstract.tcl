@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $place_dir/8_placed.odb
+read_db $::env(FLOW_VIEW_DB)
 set block [ord::get_db_block]
 set views $::env(FLOW_VIEWS)
 file mkdir $views

@@ -5,7 +5,8 @@ SYNTH_ROOT ?= $(BUILD)
 SDC_ROOT ?= constraints
 PORT_PLACE := $(BUILD)/$(PORT)/place
 TOP_PLACE := $(BUILD)/$(TOP)/place
-PORT_VIEWS ?= $(PORT_PLACE)/views
+PLACE_VIEWS := $(PORT_PLACE)/views
+PORT_VIEWS ?= $(BUILD)/$(PORT)/views
 CORNERS := slow typ fast
 OPENROAD ?= openroad
 
@@ -14,7 +15,7 @@ OPENROAD ?= openroad
 place: place-port place-top
 
 place-port: $(PORT_PLACE)/reports/summary.rpt $(PORT_PLACE)/reports/ir.rpt $(PORT_PLACE)/$(PORT).png \
-  $(PORT_VIEWS)/$(PORT).lef $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+  $(PLACE_VIEWS)/$(PORT).lef $(foreach corner,$(CORNERS),$(PLACE_VIEWS)/$(PORT)_$(corner).lib)
 
 place-top: $(TOP_PLACE)/reports/summary.rpt $(TOP_PLACE)/reports/ir.rpt $(TOP_PLACE)/$(TOP).png
 
@@ -63,18 +64,19 @@ $(BUILD)/%/place/7_stitch.odb: $(BUILD)/%/place/6_global.odb flow/scan_stitch.tc
 $(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb flow/repair.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
 
-# partition views for the top: abstract, and a timing model of each corner in a session of its own
-$(PORT_VIEWS)/$(PORT).lef: $(PORT_PLACE)/8_placed.odb flow/abstract.tcl $(FLOW_COMMON)
-	$(call place_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_VIEWS=$(PORT_VIEWS))
+# Partition views of the placement, abstract and a timing model of each corner in a session of
+# its own. They are estimates with ideal clocks; the top is built from the routed partition's.
+$(PLACE_VIEWS)/$(PORT).lef: $(PORT_PLACE)/8_placed.odb flow/abstract.tcl $(FLOW_COMMON)
+	$(call place_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb)
 
-$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb flow/timing_model.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
-	$(call place_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_VIEWS=$(PORT_VIEWS) FLOW_CORNER=$*)
+$(PLACE_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb flow/timing_model.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
+	$(call place_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb FLOW_CORNER=$*)
 
 # reports at the slow corner, the picture, and the static drop and current density at peak load
 $(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb flow/reports.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
 	$(call place_stage,$*,flow/reports.tcl,9_reports)
 
-$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb flow/ir.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
+$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb flow/ir.tcl flow/current_density.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
 	$(call place_stage,$*,flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_PORT_POWER=$(PORT_PLACE)/reports/peak_power.txt)
 
 $(TOP_PLACE)/reports/ir.rpt: $(PORT_PLACE)/reports/ir.rpt
@@ -82,7 +84,7 @@ $(TOP_PLACE)/reports/ir.rpt: $(PORT_PLACE)/reports/ir.rpt
 define picture_rule
 $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/8_placed.odb flow/image.tcl flow/plan.tcl
 	rm -f $$@
-	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/place FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_IMAGE_DEF=$(BUILD)/$(1)/place/$(1).def FLOW_IMAGE=$$@ FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null > $(BUILD)/$(1)/place/logs/9_image.log 2>&1
 	@test -e $$@ || { tail -n 20 $(BUILD)/$(1)/place/logs/9_image.log; exit 1; }
 endef
@@ -108,3 +110,209 @@ check-floorplan-bad: $(PORT_PLACE)/8_placed.odb scripts/check_floorplan.tcl test
 	for item in macros pins keepouts chains; do \
 	  grep -q "^FAIL $$item" $(BUILD)/$(PORT)/check/check_floorplan.log || { echo "no failure of $$item"; exit 1; }; \
 	done
+
+# clock trees, routing and the final layout of both levels
+ROUTE_THREADS := 8
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+PYTHON ?= $(PYTHON_EXE)
+PORT_FINAL := $(BUILD)/$(PORT)/final
+TOP_FINAL := $(BUILD)/$(TOP)/final
+ROUTE_STAGES := 1_clock 2_repair 3_global 4_detail 5_repaired
+
+.PHONY: route route-port route-top gds
+
+route: route-port route-top
+
+route-port: $(PORT_FINAL)/$(PORT).gds $(BUILD)/$(PORT)/route/reports/summary.rpt $(PORT_FINAL)/$(PORT).png \
+  $(PORT_VIEWS)/$(PORT).lef $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+
+route-top: $(TOP_FINAL)/$(TOP).gds $(BUILD)/$(TOP)/route/reports/summary.rpt $(TOP_FINAL)/$(TOP).png
+
+gds: $(PORT_FINAL)/$(PORT).gds $(TOP_FINAL)/$(TOP).gds
+
+# run one stage of the route: level, script, log name, settings; timed at the slow and fast
+# corners unless the settings name others
+define route_stage
+	@mkdir -p $(BUILD)/$(1)/route/logs
+	rm -f $@
+	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/route FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER="slow fast" \
+	FLOW_SDC=$(SDC_ROOT)/$(1).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) $(4) \
+	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
+	$(PNR) $(2) < /dev/null > $(BUILD)/$(1)/route/logs/$(3).log 2>&1
+	@test -e $@ || { tail -n 40 $(BUILD)/$(1)/route/logs/$(3).log; exit 1; }
+endef
+
+ROUTE_SDC := $(SDC_ROOT)/%.sdc $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
+
+.SECONDARY: $(foreach level,$(PORT) $(TOP),$(foreach stage,$(ROUTE_STAGES),$(BUILD)/$(level)/route/$(stage).odb))
+
+$(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb flow/%/clock.tcl flow/clock_trunk.tcl $(FLOW_COMMON)
+	$(call route_stage,$*,flow/$*/clock.tcl,1_clock,FLOW_CORNER=slow)
+
+$(BUILD)/$(TOP)/route/1_clock.odb: $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+
+$(BUILD)/%/route/2_repair.odb: $(BUILD)/%/route/1_clock.odb flow/clock_repair.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+	$(call route_stage,$*,flow/clock_repair.tcl,2_repair)
+
+$(BUILD)/%/route/3_global.odb: $(BUILD)/%/route/2_repair.odb flow/global_route.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+	$(call route_stage,$*,flow/global_route.tcl,3_global)
+
+$(BUILD)/%/route/4_detail.odb: $(BUILD)/%/route/3_global.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call route_stage,$*,flow/detail_route.tcl,4_detail,FLOW_CORNER=slow)
+
+$(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb flow/route_repair.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+	$(call route_stage,$*,flow/route_repair.tcl,5_repaired)
+
+# final database, DEF and netlist with fill; reports and parasitics; GDS and picture
+define final_rules
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/5_repaired.odb flow/finish.tcl $(FLOW_COMMON)
+	$$(call route_stage,$(1),flow/finish.tcl,6_finish,FLOW_CORNER=slow)
+
+# the DEF and netlist come with the database; rules that read them name the database too,
+# since make takes a file without a recipe of its own as unchanged
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
+
+$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb flow/route_reports.tcl $(SDC_ROOT)/$(1).sdc $(FLOW_COMMON)
+	$$(call route_stage,$(1),flow/route_reports.tcl,7_reports)
+	cat $$@
+
+$(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/route/reports/summary.rpt
+
+$(BUILD)/$(1)/route/reports/ir.rpt: $(BUILD)/$(1)/final/$(1).spef flow/ir.tcl flow/current_density.tcl $(FLOW_COMMON)
+	$$(call route_stage,$(1),flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_IR_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  FLOW_IR_SPEF=$(BUILD)/$(1)/final/$(1).spef FLOW_PORT_POWER=$(BUILD)/$(PORT)/route/reports/peak_power.txt)
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/image.tcl flow/plan.tcl
+	rm -f $$@
+	FLOW_LEVEL=$(1) FLOW_IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def FLOW_IMAGE=$$@ FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null > $(BUILD)/$(1)/route/logs/8_image.log 2>&1
+	@test -e $$@ || { tail -n 20 $(BUILD)/$(1)/route/logs/8_image.log; exit 1; }
+endef
+$(foreach level,$(PORT) $(TOP),$(eval $(call final_rules,$(level))))
+
+$(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def flow/gds.py
+	rm -f $@
+	$(PYTHON) flow/gds.py --def $(PORT_FINAL)/$(PORT).def --top $(PORT) --lef $(KIT_LEF) --map $(LAYER_MAP) --library $(KIT_GDS) \
+	  --out $@ > $(BUILD)/$(PORT)/route/logs/8_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(PORT)/route/logs/8_gds.log; exit 1; }
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(PORT_FINAL)/$(PORT).gds $(PORT_VIEWS)/$(PORT).lef flow/gds.py
+	rm -f $@
+	$(PYTHON) flow/gds.py --def $(TOP_FINAL)/$(TOP).def --top $(TOP) --lef $(KIT_LEF) $(PORT_VIEWS)/$(PORT).lef --map $(LAYER_MAP) \
+	  --library $(KIT_GDS) --block $(PORT_FINAL)/$(PORT).gds \
+	  --out $@ > $(BUILD)/$(TOP)/route/logs/8_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(TOP)/route/logs/8_gds.log; exit 1; }
+
+# partition views for the top from the routed partition, a corner in each session
+$(PORT_VIEWS)/$(PORT).lef: $(PORT_FINAL)/$(PORT).odb flow/abstract.tcl $(FLOW_COMMON)
+	$(call route_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_CORNER=slow FLOW_VIEWS=$(PORT_VIEWS) FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb)
+
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spef flow/timing_model.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
+	$(call route_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_CORNER=$* FLOW_VIEWS=$(PORT_VIEWS) \
+	  FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb FLOW_VIEW_SPEF=$(PORT_FINAL)/$(PORT).spef)
+
+$(BUILD)/$(TOP)/route/reports/ir.rpt: $(BUILD)/$(PORT)/route/reports/ir.rpt
+
+# The project's own checks on the routed levels: current density of the supply wires and vias,
+# clock figures across the hierarchy, and clock slew where the constraints limit it. Each
+# also runs once on a spoiled input from tests/cases and passes only if the check fails there.
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SIGNOFF_RUNS := $(BUILD)/signoff
+MODE_SDC_func = $(SDC_ROOT)/$(1).sdc
+MODE_SDC_shift = $(SDC_ROOT)/$(1)_shift.sdc
+
+# segment currents of sign-off's drop analysis where a sign-off run has one, else the flow's own
+currents = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/ir/$(2).current.csv) $(BUILD)/$(1)/route/reports/em_$(2).csv)
+
+# run a check script: level, script, log, settings; the log's verdict lines are shown
+define run_check
+	@mkdir -p $(BUILD)/$(1)/check
+	$(4) CHECK_LEVEL=$(1) $(PNR) $(2) < /dev/null > $(BUILD)/$(1)/check/$(3).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|N/A)|checks|layers and nets' $(BUILD)/$(1)/check/$(3).log; \
+	  echo "$$status" > $(BUILD)/$(1)/check/$(3).status
+endef
+
+.PHONY: check-route check-current-density check-current-density-bad check-clocks check-clocks-bad \
+  check-clock-slew check-clock-slew-bad
+
+check-route: check-current-density check-clocks check-clock-slew
+
+# one rule a check run, each leaving the script's exit status in build/<level>/check/
+define current_density_rule
+$(BUILD)/$(1)/check/current_density.status: $(BUILD)/$(1)/route/reports/ir.rpt scripts/check_current_density.tcl flow/current_density.tcl
+	$$(call run_check,$(1),scripts/check_current_density.tcl,current_density,\
+	  CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_VDD=$$(call currents,$(1),VDD) CHECK_VSS=$$(call currents,$(1),VSS))
+endef
+
+define clocks_rule
+$(BUILD)/$(1)/check/clocks_$(2).status: $(CHECK_CLOCK_FILES)
+	$$(call run_check,$(1),scripts/check_clocks.tcl,clocks_$(2),CHECK_CORNER=$(2) CHECK_CELL_CORNER=$(CELL_CORNER_$(2)) \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_$(2)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	  CHECK_SDC=$(SDC_ROOT)/$(1).sdc CHECK_VIEWS=$(PORT_VIEWS))
+endef
+
+define clock_slew_rule
+$(BUILD)/$(1)/check/clock_slew_$(2)_$(3).status: $(CHECK_CLOCK_FILES) scripts/check_clock_slew.tcl
+	$$(call run_check,$(1),scripts/check_clock_slew.tcl,clock_slew_$(2)_$(3),CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  CHECK_SPEF=$(BUILD)/$(1)/final/$(1).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(PORT_VIEWS))
+endef
+
+CHECK_CLOCK_FILES := scripts/check_clocks.tcl $(PORT_FINAL)/$(PORT).spef $(TOP_FINAL)/$(TOP).spef \
+  $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+DENSITY_STATUS := $(foreach level,$(PORT) $(TOP),$(BUILD)/$(level)/check/current_density.status)
+CLOCKS_STATUS := $(foreach level,$(PORT) $(TOP),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/check/clocks_$(corner).status))
+SLEW_STATUS := $(foreach level,$(PORT) $(TOP),$(foreach mode,func shift,$(foreach corner,$(CORNERS),\
+  $(BUILD)/$(level)/check/clock_slew_$(mode)_$(corner).status)))
+$(foreach level,$(PORT) $(TOP),$(eval $(call current_density_rule,$(level))))
+$(foreach level,$(PORT) $(TOP),$(foreach corner,$(CORNERS),$(eval $(call clocks_rule,$(level),$(corner)))))
+$(foreach level,$(PORT) $(TOP),$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call clock_slew_rule,$(level),$(mode),$(corner))))))
+.PHONY: $(DENSITY_STATUS) $(CLOCKS_STATUS) $(SLEW_STATUS)
+
+check-current-density: $(DENSITY_STATUS)
+	! grep -vx 0 $^
+
+check-clocks: $(CLOCKS_STATUS)
+	! grep -vx 0 $^
+
+check-clock-slew: $(SLEW_STATUS)
+	! grep -vx 0 $^
+
+check-current-density-bad: $(BUILD)/$(PORT)/route/reports/ir.rpt scripts/check_current_density.tcl tests/cases/current_density_bad.tcl
+	@mkdir -p $(BUILD)/$(PORT)/check
+	CHECK_VDD=$(call currents,$(PORT),VDD) CHECK_BAD_VDD=$(BUILD)/$(PORT)/check/current_bad_VDD.csv \
+	  $(PNR) tests/cases/current_density_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/current_bad.log 2>&1
+	$(call run_check,$(PORT),scripts/check_current_density.tcl,current_density_bad,\
+	  CHECK_DB=$(PORT_FINAL)/$(PORT).odb CHECK_VDD=$(BUILD)/$(PORT)/check/current_bad_VDD.csv CHECK_VSS=$(call currents,$(PORT),VSS))
+	grep -qx 1 $(BUILD)/$(PORT)/check/current_density_bad.status
+	grep -q '^FAIL VDD Via4' $(BUILD)/$(PORT)/check/current_density_bad.log
+
+check-clocks-bad: $(CHECK_CLOCK_FILES) tests/cases/clocks_bad.tcl tests/cases/clocks_bad_view.tcl
+	@mkdir -p $(BUILD)/$(PORT)/check $(BUILD)/$(TOP)/check/views
+	CHECK_DB=$(PORT_FINAL)/$(PORT).odb CHECK_BAD_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb \
+	  $(PNR) tests/cases/clocks_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/clocks_bad_db.log 2>&1
+	$(call run_check,$(PORT),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb CHECK_SPEF=$(PORT_FINAL)/$(PORT).spef \
+	  CHECK_SDC=$(SDC_ROOT)/$(PORT).sdc CHECK_VIEWS=$(PORT_VIEWS))
+	grep -qx 1 $(BUILD)/$(PORT)/check/clocks_bad.status
+	grep -q '^FAIL sram lead .*sram_tx' $(BUILD)/$(PORT)/check/clocks_bad.log
+	CHECK_VIEWS=$(PORT_VIEWS) CHECK_BAD_VIEWS=$(BUILD)/$(TOP)/check/views \
+	  $(PNR) tests/cases/clocks_bad_view.tcl < /dev/null > $(BUILD)/$(TOP)/check/clocks_bad_view.log 2>&1
+	$(call run_check,$(TOP),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(TOP_FINAL)/$(TOP).odb CHECK_SPEF=$(TOP_FINAL)/$(TOP).spef \
+	  CHECK_SDC=$(SDC_ROOT)/$(TOP).sdc CHECK_VIEWS=$(BUILD)/$(TOP)/check/views)
+	grep -qx 1 $(BUILD)/$(TOP)/check/clocks_bad.status
+	grep -q '^FAIL boundary skew' $(BUILD)/$(TOP)/check/clocks_bad.log
+
+check-clock-slew-bad: $(PORT_FINAL)/$(PORT).spef scripts/check_clock_slew.tcl tests/cases/clock_slew_bad.sdc
+	$(call run_check,$(PORT),scripts/check_clock_slew.tcl,clock_slew_bad,CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_CELL_CORNER=$(CELL_CORNER_slow) CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(PORT_FINAL)/$(PORT).odb \
+	  CHECK_SPEF=$(PORT_FINAL)/$(PORT).spef CHECK_SDC=tests/cases/clock_slew_bad.sdc CHECK_VIEWS=$(PORT_VIEWS))
+	grep -qx 1 $(BUILD)/$(PORT)/check/clock_slew_bad.status

@@ -13,15 +13,86 @@ if {$level eq "hekat_sfe"} {
     [expr {$south_strip_rows * $row_height}]]]
 }
 
+# The crossing bus's two stages stand in regions at the west and east ends of the band, so
+# that each port path is short and the long hop runs from register to register. Left to the
+# placer, both stages sat at the centre, 1.9 mm from their ports.
+if {$level eq "hekat_sfe"} {
+  set core [$block getCoreArea]
+  set band_bottom [expr {[[[lindex [instances_of $partition_master] 0] getBBox] yMax] + [um $partition_halo]}]
+  foreach stage {u_mm_west u_mm_east} left [list [$core xMin] [expr {[$core xMax] - [um $crossing_stage_width]}]] {
+    set region [odb::dbRegion_create $block $stage]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $band_bottom [expr {$left + [um $crossing_stage_width]}] [$core yMax]
+    set group [odb::dbGroup_create $region $stage]
+    foreach inst [$block getInsts] {
+      if {[string match "u_mm_pipe/$stage.*" [$inst getName]]} {
+        $group addInst $inst
+      }
+    }
+    puts "$stage: [llength [$group getInsts]] registers in its region"
+  }
+}
+
+# Each port's slice of the router (its receive collector, transmit feed and broadcast
+# queues) is placed in a region over its partition. Left free in the long band, the
+# collectors of all four ports went to its west half and the feeds to its east half, and
+# their data crossed the band twice. The placer keeps every other cell out of a region, so
+# the regions leave the band's top strip and its centre to the stream units, registers and
+# buffers, and they are removed once the cells have their places.
+set slices {}
+if {$level eq "hekat_sfe"} {
+  set index 0
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach partition [instances_of $partition_master] {
+    set box [$partition getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    if {$right > $middle - [um $slice_centre_gap] && $right <= $middle} {
+      set right [expr {$middle - [um $slice_centre_gap]}]
+    }
+    if {$left < $middle + [um $slice_centre_gap] && $left >= $middle} {
+      set left [expr {$middle + [um $slice_centre_gap]}]
+    }
+    set left [expr {max($left, [$core xMin] + [um $crossing_stage_width])}]
+    set right [expr {min($right, [$core xMax] - [um $crossing_stage_width])}]
+    set slice "u_slice$index"
+    set region [odb::dbRegion_create $block $slice]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $band_bottom $right [expr {[$core yMax] - [um $slice_top_strip]}]
+    lappend slices $region
+    set group [odb::dbGroup_create $region $slice]
+    set prefixes [list "u_axis_out/gen_port\[$index\]." "u_axis_in/gen_port\[$index\]." \
+      "u_bcast/gen_tx\[$index\]." "u_bcast/gen_rx\[$index\]."]
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+    puts "$slice: [llength [$group getInsts]] cells in its region"
+    incr index
+  }
+}
+
 # timing-driven where the placer manages it, else by wire length alone
 set density 0.65
-if {[catch {global_placement -timing_driven -density $density} message]} {
+set keep_repairs [dict get {sfe_port {} hekat_sfe {-keep_resize_below_overflow 0}} $level]
+if {[catch {global_placement -timing_driven -density $density {*}$keep_repairs} message]} {
   puts "timing-driven global placement stopped: $message"
   puts "placing again by wire length"
   global_placement -density $density
 }
 if {$south_strip ne ""} {
   odb::dbBlockage_destroy $south_strip
+}
+foreach region $slices {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
 
 write_db $place_dir/6_global.odb

@@ -6,7 +6,7 @@ read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 if {$::env(FLOW_LEVEL) eq "hekat_sfe"} {
   read_lef $::env(FLOW_PORT_VIEWS)/$partition_master.lef
 }
-read_def $::env(FLOW_DIR)/$::env(FLOW_LEVEL).def
-# cells and blocks, without the grid over them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_DIR)/$::env(FLOW_LEVEL).png
+read_def $::env(FLOW_IMAGE_DEF)
+# cells, blocks and wires, without the grid over them
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
 exit

@@ -16,12 +16,17 @@ set partition_master sfe_port
 set band_shares {lane 0.50 middle 0.20 north 0.30}
 set sram_pin_halo 10.0
 set sram_east_halo 10.0
+set sram_pair_gap $row_height
 
 # top: rows of the south strip, then the partitions, then the north band
 set south_strip_rows 19
 set north_band_min 100.0
-set max_aspect_ratio 1.7
+set die_aspect_ratio 1.6
+set accepted_aspect_ratio {1.5 1.7}
 set partition_halo 3.78
+set crossing_stage_width 60.0
+set slice_top_strip 100.0
+set slice_centre_gap 180.0
 
 # signal layers
 set port_signal_layers Metal2-Metal5

@@ -3,24 +3,35 @@ source flow/plan.tcl
 
 set level $::env(FLOW_LEVEL)
 set place_dir $::env(FLOW_DIR)
+set level_dir [file dirname $place_dir]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# libraries of one corner
-set corner slow
+# libraries of one corner, or of several, each in a corner of its own
+set corners slow
 if {[info exists ::env(FLOW_CORNER)]} {
-  set corner $::env(FLOW_CORNER)
+  set corners $::env(FLOW_CORNER)
 }
+set corner [lindex $corners 0]
 set corner_names {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-lassign [dict get $corner_names $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
-if {$level eq "hekat_sfe"} {
-  read_liberty $::env(FLOW_PORT_VIEWS)/${partition_master}_$corner.lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $name]
+  }
+  lassign [dict get $corner_names $name] cell_corner sram_corner
+  read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
+  if {$level eq "hekat_sfe"} {
+    read_liberty {*}$corner_option $::env(FLOW_PORT_VIEWS)/${partition_master}_$name.lib
+  }
 }
 
 proc read_libraries_lef {} {
@@ -33,14 +44,48 @@ proc read_libraries_lef {} {
   }
 }
 
-proc load_timing {} {
+# The platform's wire values, with the technology LEF's cut resistances in place of its own,
+# which are a tenth of them; Via3, which the LEF leaves out, as its neighbours. The extraction
+# reads the cut resistances from the database.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_wire_values {} {
   global platform
+  source $platform/setRC.tcl
+  dict for {layer ohms} $::cut_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
 
+proc load_timing {} {
   # scan enable and test mode stay free, so that shift paths are timed and repaired too
   set ::scan_free 1
   read_sdc $::env(FLOW_SDC)
-  source $platform/setRC.tcl
-  set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+  set_wire_values
+  set_dont_use $::flow_dont_use
+}
+set flow_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# behind the clock tree: the port budgets follow the tree, so the constraints are read once
+# wires are estimated (-placement, -global_routing) or extracted (a SPEF file)
+proc load_clocked_timing {parasitics} {
+  set_wire_values
+  set_dont_use $::flow_dont_use
+  set ::scan_free 1
+  set ::clock_tree_built 1
+  foreach pass {1 2} {
+    if {[string match *.spef $parasitics]} {
+      read_spef $parasitics
+    } else {
+      estimate_parasitics $parasitics
+    }
+    if {$pass == 1} {
+      read_sdc $::env(FLOW_SDC)
+      set_propagated_clock [all_clocks]
+    }
+  }
 }
 
 proc instances_of {master_name} {
@@ -59,4 +104,20 @@ proc compare_names {a b} {
 
 proc um {value} {
   return [ord::microns_to_dbu $value]
+}
+
+# worst and total slack of each corner, printed and kept in the stage's reports
+proc report_slack {stage} {
+  global corners place_dir
+  file mkdir $place_dir/reports
+  set output [open $place_dir/reports/slack_$stage.txt w]
+  foreach name $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    set line [format "%s %s setup %.3f ns, tns %.3f ns; hold %.3f ns, tns %.3f ns" $stage $name \
+      [worst_slack -max {*}$option] [total_negative_slack -max {*}$option] \
+      [worst_slack -min {*}$option] [total_negative_slack -min {*}$option]]
+    puts $line
+    puts $output $line
+  }
+  close $output
 }

@@ -18,13 +18,14 @@ set partition [[ord::get_db] findMaster $partition_master]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 set partition_area [expr {[ord::dbu_to_microns [$partition getWidth]] * $partition_height}]
 
-# width from the partition pitch; the north band holds the top's cells at the starting
+# Width from the partition pitch. The north band holds the top's cells at the starting
 # utilization, with one row kept free along the north edge for the pins, and is made taller
-# where that keeps the die within the accepted aspect ratio
+# to give the die its aspect ratio. At 62% the band filled to 89% of its rows once the
+# repairs and the clock tree were in, and its setup repairs then had no room left.
 set die_width [expr {$partition_count * $partition_pitch}]
 set south_strip [expr {$south_strip_rows * $row_height}]
 set band_rows [expr {int(ceil($cell_area / ($target_utilization * $die_width) / $row_height)) + 1}]
-set aspect_rows [expr {int(ceil(($die_width / $max_aspect_ratio - $south_strip - $partition_height) / $row_height))}]
+set aspect_rows [expr {int(ceil(($die_width / $die_aspect_ratio - $south_strip - $partition_height) / $row_height))}]
 set north_band [expr {max($band_rows, $aspect_rows, ceil($north_band_min / $row_height)) * $row_height}]
 set die_height [expr {$south_strip + $partition_height + $north_band}]
 set core_right [expr {floor(($die_width - $site_width) / $site_width) * $site_width}]

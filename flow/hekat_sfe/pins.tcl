@@ -49,8 +49,13 @@ set_io_pin_constraint -pin_names [ports mm_bus_in*] -region left:$band_span
 set_io_pin_constraint -pin_names [ports mm_bus_out*] -region right:$band_span
 set_io_pin_constraint -pin_names {clk rst_n reg_clk reg_rst_n} \
   -region top:[expr {$die_width / 2 - 60}]-[expr {$die_width / 2 + 60}]
+# The stream ports stand either side of the clocks at the centre, next to the units that
+# serve them. Left free, the placer drew them to the west and east ends, and each pulled all
+# four ports' queues of its direction with it, across the whole band.
+set_io_pin_constraint -pin_names [ports s_axis_*] -region top:[expr {$die_width / 2 - 520}]-[expr {$die_width / 2 - 80}]
+set_io_pin_constraint -pin_names [ports m_axis_*] -region top:[expr {$die_width / 2 + 80}]-[expr {$die_width / 2 + 520}]
 set north {}
-foreach pattern {s_axis_* m_axis_* reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_en test_mode} {
+foreach pattern {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_en test_mode} {
   set north [concat $north [ports $pattern]]
 }
 set_io_pin_constraint -pin_names $north -region top:*

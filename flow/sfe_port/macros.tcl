@@ -25,10 +25,12 @@ set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set band_total [expr {$die_height - 4 * $sram_height}]
 set lane_band [expr {round([dict get $band_shares lane] * $band_total / $row_height) * $row_height}]
 set middle_band [expr {round([dict get $band_shares middle] * $band_total / $row_height) * $row_height}]
+# The SRAMs of a pair stand back to back one row apart: abutted, their Metal2 comes within
+# 0.06 um across the joint, and any gap under the n-well spacing breaks that rule instead.
 set retry_y $lane_band
-set receive_even_y [expr {$retry_y + $sram_height}]
+set receive_even_y [expr {$retry_y + $sram_height + $sram_pair_gap}]
 set receive_odd_y [expr {ceil(($receive_even_y + $sram_height + $middle_band) / $row_height) * $row_height}]
-set transmit_y [expr {$receive_odd_y + $sram_height}]
+set transmit_y [expr {$receive_odd_y + $sram_height + $sram_pair_gap}]
 set column [list \
   $retry $retry_y R0 \
   $receive_even $receive_even_y MX \

@@ -1,0 +1,161 @@
+# the technology LEF's layer resistances into the database, and its DC current limits in
+# amperes per micron of width or per cut into current_limit
+proc read_kit_layers {} {
+  global kit tech current_limit
+  set source [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      continue
+    }
+    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> per_square value]} {
+      [$tech findLayer $layer] setResistance $value
+    }
+    if {$layer ne "" && [regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> value]} {
+      set current_limit($layer) [expr {$value * 1e-3}]
+    }
+    if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $layer} {
+      set layer ""
+    }
+  }
+  close $source
+}
+
+# metal shapes of a supply net and of its blocks' pins, and its vias with their cuts, in microns
+proc supply_shapes {net} {
+  set shapes {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend shapes [list [[$box getTechLayer] getName] {*}[box_microns $box]]
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set cuts 0
+      set layers {}
+      lassign [$box getViaXY] x y
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          incr cuts
+        } else {
+          lappend layers [$layer getName]
+          lappend shapes [list [$layer getName] {*}[box_microns $part $x $y]]
+        }
+      }
+      lappend vias [list [lsort $layers] $cuts {*}[box_microns $box]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend shapes [list [$layer getName] {*}[box_microns $rect]]
+      }
+    }
+  }
+  return [list $shapes $vias]
+}
+
+proc box_microns {box {x 0} {y 0}} {
+  return [lmap value [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] {
+    ord::dbu_to_microns $value
+  }]
+}
+
+proc compare_levels {a b} {
+  global tech
+  return [expr {[[$tech findLayer $a] getRoutingLevel] - [[$tech findLayer $b] getRoutingLevel]}]
+}
+
+proc compare_numbers {a b} {
+  global tech
+  return [expr {[[$tech findLayer $a] getNumber] - [[$tech findLayer $b] getNumber]}]
+}
+
+proc keep_worst {name layer ratio place} {
+  upvar $name ratios
+  if {![dict exists $ratios $layer] || $ratio > [lindex [dict get $ratios $layer] 0]} {
+    dict set ratios $layer [list $ratio $place]
+  }
+}
+
+# current density of every piece against the limit: a wire piece by the narrowest box of its
+# layer under its middle (pins of abutting SRAMs make one piece), a via by its whole current
+# over its cuts
+proc current_density {net pieces_file} {
+  global current_limit tech
+  set bucket 20.0
+  lassign [supply_shapes $net] shapes vias
+  foreach shape $shapes {
+    lassign $shape layer left bottom right top
+    for {set i [expr {int($left / $bucket)}]} {$i <= int($right / $bucket)} {incr i} {
+      for {set j [expr {int($bottom / $bucket)}]} {$j <= int($top / $bucket)} {incr j} {
+        lappend wire_index($layer,$i,$j) [lrange $shape 1 end]
+      }
+    }
+  }
+  set number 0
+  foreach via $vias {
+    lassign $via layers cuts left bottom right top
+    for {set i [expr {int($left / $bucket)}]} {$i <= int($right / $bucket)} {incr i} {
+      for {set j [expr {int($bottom / $bucket)}]} {$j <= int($top / $bucket)} {incr j} {
+        lappend via_index([join $layers -],$i,$j) [list $number $cuts $left $bottom $right $top]
+      }
+    }
+    incr number
+  }
+
+  set ratios [dict create]
+  set source [open $pieces_file]
+  gets $source
+  while {[gets $source line] >= 0} {
+    lassign [split $line ,] from_layer x0 y0 to_layer x1 y1 current
+    set key [expr {int(($x0 + $x1) / 2 / $bucket)}],[expr {int(($y0 + $y1) / 2 / $bucket)}]
+    set point_key [expr {int($x0 / $bucket)}],[expr {int($y0 / $bucket)}]
+    if {$from_layer eq $to_layer} {
+      set width ""
+      foreach box [expr {[info exists wire_index($from_layer,$key)] ? $wire_index($from_layer,$key) : {}}] {
+        lassign $box left bottom right top
+        if {($x0 + $x1) / 2 >= $left - 0.01 && ($x0 + $x1) / 2 <= $right + 0.01
+            && ($y0 + $y1) / 2 >= $bottom - 0.01 && ($y0 + $y1) / 2 <= $top + 0.01} {
+          set side [expr {$y0 == $y1 ? $top - $bottom : $right - $left}]
+          if {$width eq "" || $side < $width} {
+            set width $side
+          }
+        }
+      }
+      if {$width eq ""} {
+        error "no $from_layer shape of [$net getName] holds the piece from $x0 $y0 to $x1 $y1"
+      }
+      keep_worst ratios $from_layer [expr {$current / $width / $current_limit($from_layer)}] "$x0 $y0"
+    } else {
+      set pair [join [lsort [list $from_layer $to_layer]] -]
+      set found ""
+      foreach via [expr {[info exists via_index($pair,$point_key)] ? $via_index($pair,$point_key) : {}}] {
+        lassign $via number cuts left bottom right top
+        if {$x0 >= $left - 0.01 && $x0 <= $right + 0.01 && $y0 >= $bottom - 0.01 && $y0 <= $top + 0.01} {
+          set found $via
+        }
+      }
+      if {$found eq ""} {
+        error "no via of [$net getName] between $from_layer and $to_layer at $x0 $y0"
+      }
+      lassign $found number cuts
+      set via_current($number) [expr {[info exists via_current($number)] ? $via_current($number) + $current : $current}]
+      set lower [lindex [lsort -command compare_levels [list $from_layer $to_layer]] 0]
+      set via_cuts($number) [list $cuts [[[$tech findLayer $lower] getUpperLayer] getName] "$x0 $y0"]
+    }
+  }
+  close $source
+  foreach number [array names via_current] {
+    lassign $via_cuts($number) cuts layer place
+    keep_worst ratios $layer [expr {$via_current($number) / $cuts / $current_limit($layer)}] $place
+  }
+  return $ratios
+}
+

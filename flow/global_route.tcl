@@ -1,0 +1,86 @@
+source flow/setup.tcl
+read_db $place_dir/2_repair.odb
+set block [ord::get_db_block]
+set reports $place_dir/reports
+file mkdir $reports
+
+# The partition's abstract carries no antenna values, so a top wire into one of its pins, or
+# out of one into a top gate, can break the rule unseen. Each gets a diode beside it.
+if {$level eq "hekat_sfe"} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach partition [instances_of $partition_master] {
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } else {
+        set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $partition ? $load : [continue]}}]
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set diode [odb::dbInst_create $block $diode_master "antenna_[incr diodes]"]
+        [$diode findITerm A] connect $net
+        set x [$box xMin]
+        set y [$box yMin]
+        if {[$target getInst] eq $partition} {
+          set edge [[$partition getBBox] yMax]
+          set y [expr {$y >= $edge - [um 1] ? $edge + [um [expr {$partition_halo + $row_height}]] : [[$partition getBBox] yMin] - [um [expr {$partition_halo + $row_height}]]}]
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "diodes at the partitions' pins: $diodes"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+load_clocked_timing -placement
+set_routing_layers -signal [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level]
+
+# Capacity held back for pin access on Metal2 and Metal3, where the rows and the SRAMs' pins
+# crowd the tracks; a flat 0.2 had detailed routing take twice as long. The top's band carries
+# the crossing bus and the slices' traffic to the centre on its horizontal layers, over 1,100
+# nets beside each outer partition, so Metal3 gives up less there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 [dict get {sfe_port 0.5 hekat_sfe 0.3} $level]
+set_global_routing_layer_adjustment Metal4-[lindex [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -] 1] 0.15
+# The router's estimate of what detailed routing can fill stops it on the partition's strip,
+# where the detailed router then finishes clean, so the partition accepts overflow here and
+# the detailed route and the router's checker judge it. At the top, accepted overflow came
+# back as detours that cost 1.5 ns of setup, so the top stops on it.
+global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[dict get {sfe_port -allow_congestion hekat_sfe {}} $level]
+estimate_parasitics -global_routing
+report_slack routed
+
+# Repairs on the routes' wires, whose nets are routed again at the end. The partition's
+# detailed routes came out up to a quarter slower in slew and 0.26 ns worse in setup than these
+# estimates, so its repairs keep that much in hand. The top's setup misses lie in its logic,
+# and the cells that its setup repair added here overfilled the band's routes, so the top
+# repairs only slew, load and hold here.
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
+if {$level eq $partition_master} {
+  repair_timing -setup -setup_margin 0.3
+}
+repair_timing -hold -hold_margin [dict get {sfe_port 0.1 hekat_sfe 0.05} $level]
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $reports/antenna_global.rpt
+
+estimate_parasitics -global_routing
+report_slack global
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_global.rpt
+write_db $place_dir/3_global.odb
+exit
