@@ -148,3 +148,320 @@ Known limits
 ~~~~~~~~~~~~
 
 A mutant of the partition's final netlist of 23:42 with one NAND gate in ``u_sched`` replaced by a NOR gate, run by hand with a budget of 600 s, ended without an answer after 412 s, which the target counts as a failure.
+
+Gate after detailed routing
+---------------------------
+
+CI runs the layout flow of both levels through detailed routing and then ``make check-route-gate`` (``flow/check_route.mk``). The gate fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router DRC marker or negative slack, unless ``signoff/pending`` lists the item. It reads what the flow has left and never starts the flow, so a missing database or report fails it. ``GATE_FINAL_<level>`` and ``GATE_REPORTS_<level>`` on the make command line select another final folder or report folder, and ``GATE_LEVELS`` selects the levels.
+
+Each level is checked in five sessions of the router, each on 2 threads. One session reads the final database (``build/<level>/final/<level>.odb``) and the router's report (``build/<level>/route/reports/route_drc.rpt``) and checks the layout. Each of the other four times one mode (``func``, ``shift``) at one corner (slow, fast), as sign-off does, with only that corner's cell and SRAM libraries and, at the top, the partition's timing view of that corner from ``build/sfe_port/views``. A timing session reads the final database, its parasitics (``build/<level>/final/<level>.spef``) and the mode's constraints file in place, with ``clock_tree_built`` set and the clocks propagated. ``scan_free`` is left unset, so the functional mode holds scan enable at 0 as in sign-off. The parasitics must not be older than the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - session
+     - fails when
+   * - ``route-<level>-macros``
+     - layout
+     - a macro is not placed (PLACED, FIRM or LOCKED), reaches outside the core, has an edge off the manufacturing grid, overlaps another macro, or has a standard cell over it
+   * - ``route-<level>-supply-pins``
+     - layout
+     - a power or ground pin of any instance is on no net, or on a net of the other kind
+   * - ``route-<level>-grid-<net>``
+     - layout
+     - the grid check finds a shape of the supply net cut off from the rest
+   * - ``route-<level>-unrouted``
+     - layout
+     - a signal net with two or more pins has no wire
+   * - ``route-<level>-drc``
+     - layout
+     - the router's report holds a marker, or a fresh DRC check of the router on the final database finds one
+   * - ``route-<level>-unmatched-<mode>``
+     - each corner
+     - a query written in the constraints (``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``, ``get_clocks``, ``get_lib_cells``) returns nothing, or the timer warns of an object not found while it reads them
+   * - ``route-<level>-unconstrained-<mode>``
+     - each corner
+     - the timer's check of the constraints counts an unconstrained endpoint
+   * - ``route-<level>-setup-<corner>-<mode>``
+     - that mode and corner
+     - the worst setup slack is below zero; the line gives WNS, TNS and the number of failing endpoints, and the log lists up to ten failing endpoints of each path group
+   * - ``route-<level>-hold-<corner>-<mode>``
+     - that mode and corner
+     - the same for hold
+
+Each item prints one line that starts with PASS, FAIL or PENDING, and each session ends with a count. A row of ``signoff/pending`` is a key, spaces and a reason, and a row whose key is exactly an item's turns that item's failure into a PENDING line. Rows with other keys, such as the sign-off command's, which contain a colon, are left alone, and a missing file has no rows. A row without a reason lists nothing. A row whose item passes, or that names no item of the gate, is printed as STALE, so that it can be removed, and does not fail the gate. An item that cannot be checked (a missing file, a report that cannot be read, constraints that stop with an error) fails whatever the list says. A session exits with 0 when every item passed or is pending, 1 when an item failed, and 2 when an item could not be checked. Logs and exit status go to ``build/<level>/check/route_gate_<session>.{log,status}``, and the fresh DRC report and the grid check's markers to ``build/<level>/check/route_gate/``.
+
+``make check-route-gate-bad`` spoils a copy of the partition's final database with ``tests/cases/route_bad.tcl``. The second SRAM by name is moved one database unit off the origin of the first, the third is unplaced, one standard cell's power pin is taken off its net, a floating 2 um square of VDD is added on TopMetal2, and the wires of one signal net are removed. The script also writes constraints that source the partition's functional constraints and add a false path to a missing pin, remove the output delay of ``lane_tx_data[0]``, and set an output delay of 9.0 ns on ``lane_tx_data[1]`` and an early input delay of -3.0 ns on ``lane_rx_data[0]``. A pending list of its own lists the unrouted net, the VSS grid, which is not spoiled, and a key that names no item. The target passes only if the layout session exits with 1 and fails the macros, supply pins, VDD grid and DRC items, shows the unrouted net as pending and the two stale rows, and the functional slow session exits with 1 and fails the unmatched, unconstrained, setup and hold items.
+
+The gate does not find a net whose wire misses one of its pins, since only a net with no wire at all counts as unrouted, and a query written with ``-quiet`` is not judged, because the timer resolves plain names with such queries itself. The router's report is taken as it stands, so it must come from the route that made the database. Timing uses the flow's own parasitics, not sign-off's extraction, and the typical corner is not timed.
+
+Results of the gate
+~~~~~~~~~~~~~~~~~~~
+
+The gate was run on 24 December 2026 at about 04:05 UTC, at commit 305e373 with the layout scripts of the work tree, on copies of both levels' final folders and of the partition views, taken at 03:54. The top's final folder had been written at 03:33. The partition's own router report was being rewritten by a new route during these runs, so the gate read an empty report in its place, as the route of 03:57 had left one. The fresh DRC check of the partition's database found no marker either. ``signoff/pending`` did not exist, so no item was pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - ``sfe_port``
+     - 6 pass
+     - setup 0.062 ns, hold 0.303 ns
+     - setup 3.287 ns, hold 0.105 ns
+     - setup 26.806 ns, hold 0.303 ns
+     - setup 27.639 ns, hold 0.105 ns
+   * - ``hekat_sfe``
+     - 6 pass
+     - **setup -1.038 ns**, TNS -46.716 ns, 112 endpoints; hold 0.032 ns
+     - setup 1.860 ns, **hold -0.059 ns**, TNS -5.601 ns, 211 endpoints
+     - setup 2.168 ns, hold 0.032 ns
+     - setup 5.582 ns, **hold -0.059 ns**, TNS -5.602 ns, 211 endpoints
+
+No constraint of either level matched nothing. The top fails the unconstrained item in both modes with two endpoints, ``s_axis_tkeep[0]``, an input port that drives nothing in this netlist, and the D pin of ``u_regs/u_front.u_core_ready_sync.stage1``. That pin is reached from ``rst_n`` through one buffer, and a report of its path shows the reset bound of 8.0 ns met with 7.26 ns to spare; why the timer still counts it as unconstrained was not examined. The partition passes every item.
+
+The sessions took the times below (wall clock, one session at a time, on a machine shared with other builds). The whole target took 16 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout session
+     - four timing sessions
+     - peak memory
+   * - ``sfe_port``
+     - 1.3 s
+     - 3.3 s
+     - 0.23 GB
+   * - ``hekat_sfe``
+     - 3.8 s
+     - 7.6 s
+     - 0.46 GB
+
+``make check-route-gate-bad`` passed on the copy of the partition in 2 s. The layout session reported three macro faults (the moved SRAM off the grid and over the first, the third unplaced), one supply pin on no net, one part of VDD cut off and 905 markers in the fresh DRC check. The functional slow session reported one query that matches nothing, one unconstrained endpoint, setup -4.553 ns and hold -4.463 ns.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times each level alone, and the top sees each partition only through its timing view. The flat timing check times the whole design at once, so that the paths between the levels are timed from real registers at both ends and the partitions' own paths are timed with the clock that the top delivers. ``scripts/flat_timing.tcl`` reads both levels' final netlists (``build/<level>/final/<level>.v``), links the top with the partition's netlist in each of its four instances, and reads the top's SPEF and, once for each instance by its path, the partition's SPEF. A session times one mode at one corner, with the cell and SRAM libraries of that corner only (``slow_1p08V_125C``, or ``fast_1p32V_m40C`` with the SRAM's ``fast_1p32V_m55C``). The mode's constraints file is read where it stands, with ``clock_tree_built`` set and the clocks propagated, and with ``scan_free`` and ``port_drivers`` unset, as in sign-off. On-chip variation is the constraints' own 5% derate on cell and net delays, early and late, which the check reads back from the timer.
+
+The check prints the worst path of each figure in full, with the clock paths expanded, and ends with a verdict line for each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fails when
+   * - ``parasitics``
+     - a driver that has a load lacks parasitics in whole or in part, or reading a SPEF file gives a warning
+   * - ``derates``
+     - the derates in force are not 0.95 early and 1.05 late on both cell and net delays
+   * - ``setup``, ``hold``
+     - the worst slack of the whole design is below zero; the line gives WNS, TNS and the failing endpoints out of all
+   * - ``u_port<p> in setup``, ``in hold``
+     - a path through an input pin of the instance, from the top's logic or from a port, has negative slack
+   * - ``u_port<p> out setup``, ``out hold``
+     - the same for a path through an output pin
+   * - ``u_port<p> inside setup``, ``inside hold``
+     - the same for a path that starts and ends on cells of the instance
+   * - ``unconstrained``
+     - the timer counts an unconstrained endpoint
+   * - ``run``
+     - the check cannot run, for a missing file, a design that does not link, a report line that it cannot parse or a figure without a path
+
+Setup figures include recovery and clock-gating setup checks, and hold figures include removal and clock-gating hold. The script exits with 1 when any item fails.
+
+Differences from the levels' own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three differences are expected, and the snapshot below shows each of them.
+
+The port budgets count from the mean clock arrival at the registers that the timer sees. Flat, these are the partitions' registers as well as the top's, so the top's ports are timed against another reference than in the top's own timing. At the slow corner the partitions' registers are clocked 0.39 ns earlier on average than the top's, and the reference moves 0.24 ns earlier. Input hold and output setup at the top's ports are then 0.24 ns worse flat, and input setup and output hold 0.24 ns better. At the fast corner the shift is about 0.06 ns.
+
+The timing view has one endpoint for each partition pin. Flat, every register behind the pin is an endpoint of its own, so a failing pin becomes many failing endpoints.
+
+A partition's own paths are not in its view, so the top's timing never sees them. Flat, they are timed with the clock that arrives through the top's tree. Reconvergence pessimism removal takes the derate off the common part of the tree, so only the slew at the partition's clock pin differs from the partition's own timing. Where that slew changes the partition's own tree, hold inside a partition can be worse flat than alone, and only this check sees it.
+
+Running
+~~~~~~~
+
+``flow/flat_timing.mk`` holds the targets. Each run uses 4 threads and is stopped after 1,800 s. ``FLAT_TOP_DIR`` and ``FLAT_PORT_DIR`` on the make command line select other final folders than ``build/hekat_sfe/final`` and ``build/sfe_port/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - output in ``build/hekat_sfe/check/``
+   * - ``make check-flat-timing``
+     - both modes at the slow and fast corners; fails if any run fails
+     - ``flat_timing_<mode>_<corner>.log`` and ``.status``
+   * - ``make check-flat-timing-bad``
+     - ``func`` at the slow corner with a spoiled partition SPEF; passes only if that run fails inside the partition at the spoiled net
+     - ``flat_timing_bad.log`` and ``.status``, ``flat_timing_bad.spef``
+
+A status file holds the script's exit status, or 2 where the log has no closing count. The spoiled SPEF is written by ``tests/cases/flat_timing_bad.tcl``. It times the partition alone on its own clock, takes the endpoint of its worst register-to-register path and multiplies every resistance of the net into that endpoint by 10,000. The bad run must exit with 1, pass no ``inside setup`` item and fail one at that endpoint.
+
+Results on the snapshot
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made on 24 December 2026 at about 04:10 UTC with ``make check-flat-timing`` and ``make check-flat-timing-bad``, with ``FLAT_TOP_DIR`` and ``FLAT_PORT_DIR`` set to copies of both levels' final folders taken at 03:54, the same copies as in the results of the gate after detailed routing. The figures are the snapshot's, not those of a finished build. Each run timed 103,107 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS, TNS, failing endpoints
+     - hold WNS, TNS, failing endpoints
+     - items failed
+   * - ``func`` slow
+     - **-1.038 ns**, -56.188 ns, 204
+     - **-0.190 ns**, -0.190 ns, 1
+     - 4 of 29
+   * - ``func`` fast
+     - 1.749 ns
+     - **-0.075 ns**, -5.056 ns, 214
+     - 2 of 29
+   * - ``shift`` slow
+     - 2.168 ns
+     - **-0.190 ns**, -0.190 ns, 1
+     - 2 of 29
+   * - ``shift`` fast
+     - 5.582 ns
+     - **-0.075 ns**, -5.058 ns, 214
+     - 2 of 29
+
+Every run passed the parasitics and derate items. The linked design held 528 drivers without parasitics, all in the partitions and none with a load. They are the unused ``A_DOUT`` pins of the 16 SRAMs and one dangling clock buffer beside each SRAM. Every run failed the unconstrained item on the same two endpoints as the top's own timing, ``s_axis_tkeep[0]`` and the D pin of ``u_regs/u_front.u_core_ready_sync.stage1``.
+
+The worst slack across and inside each partition in ``func``, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance and corner
+     - in setup
+     - in hold
+     - out setup
+     - out hold
+     - inside setup
+     - inside hold
+   * - ``u_port0`` slow
+     - **-0.425**
+     - 0.667
+     - 2.434
+     - 0.213
+     - 0.062
+     - 0.303
+   * - ``u_port1`` slow
+     - 0.402
+     - 0.703
+     - 2.423
+     - 0.364
+     - 0.062
+     - 0.303
+   * - ``u_port2`` slow
+     - 0.345
+     - 0.604
+     - 2.454
+     - 0.339
+     - 0.062
+     - 0.303
+   * - ``u_port3`` slow
+     - 0.073
+     - 0.597
+     - 1.938
+     - 0.711
+     - 0.062
+     - 0.303
+   * - ``u_port0`` fast
+     - 3.673
+     - 0.163
+     - 3.599
+     - 0.027
+     - 4.238
+     - 0.105
+   * - ``u_port1`` fast
+     - 3.644
+     - 0.209
+     - 3.612
+     - 0.108
+     - 4.238
+     - 0.105
+   * - ``u_port2`` fast
+     - 3.706
+     - 0.134
+     - 3.602
+     - 0.179
+     - 4.238
+     - 0.105
+   * - ``u_port3`` fast
+     - 3.711
+     - 0.131
+     - 3.753
+     - 0.366
+     - 4.238
+     - 0.105
+
+The one failure across a boundary is the recovery of ``u_port0``'s reset tree from the reset stage beside it, ``u_port0_reset.stages[1]`` to 116 ``RESET_B`` pins in ``u_sched``, ``u_retry``, ``u_rx``, ``u_credit``, ``u_tx`` and ``u_txbuf``. In ``shift`` every boundary and inside figure passes, and the hold figures are within 1 ps of those of ``func``.
+
+The table below sets the flat figures beside the top's and the partition's own timing of the same snapshot, from the results of the gate after detailed routing and from sessions of the router with the same settings, in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat
+     - top with the partition's view
+     - partition alone
+     - cause of the difference
+   * - slow setup
+     - -1.038 ns, TNS -56.188 ns, 204 endpoints
+     - -1.038 ns, TNS -46.716 ns, 112 endpoints
+     - 0.062 ns
+     - the failing ``rst_n`` and ``txq_vc[3]`` pins of ``u_port0`` are 118 endpoints flat, the registers of its reset tree and two clock gates; 24 ``s_axis_room`` endpoints, up to 0.22 ns short alone, pass flat by the moved reference
+   * - slow hold
+     - -0.190 ns
+     - 0.032 ns
+     - 0.303 ns
+     - ``scan_in[17]`` into ``u_bcast``, 0.046 ns alone, loses 0.24 ns to the moved reference
+   * - fast hold
+     - -0.075 ns, TNS -5.056 ns, 214 endpoints
+     - -0.059 ns, TNS -5.601 ns, 211 endpoints
+     - 0.105 ns
+     - 208 top-level endpoints fail in both; the moved reference adds six ``mm_bus_in`` paths flat and clears three output paths
+   * - ``u_port0`` recovery from its reset stage, slow
+     - -0.425 ns
+     - -0.425 ns
+     -
+     - none
+   * - ``u_port0`` out hold
+     - 0.213 ns slow, 0.027 ns fast
+     - 0.211 ns slow, 0.026 ns fast
+     -
+     - none beyond 2 ps
+   * - ``lane0`` input hold, slow
+     - 0.667 ns
+     - 0.903 ns
+     -
+     - the moved reference
+   * - inside a partition
+     - setup 0.062 ns and hold 0.303 ns slow, 4.238 ns and 0.105 ns fast, in every instance
+     - not timed
+     - the same to 1 ps
+     - none
+
+In this snapshot the partitions' own paths time the same flat as alone, and the paths across the boundaries agree with the view to 2 ps. Every difference comes from the port reference or from the count of endpoints.
+
+The spoiled SPEF scaled the two resistors of ``u_sched/_04805_``, the net into ``u_sched/space_ok[1]``, from 41.6 and 42.2 ohm to 416 and 422 kohm. The bad run failed ``inside setup`` at that register in all four instances at -3.049 ns, against 0.062 ns on the good SPEF, and exited with 1, so ``make check-flat-timing-bad`` passed.
+
+One run took 7 to 12 s of wall clock and at most 1.2 GB of memory (1,195,280 kB resident) with 4 threads, on a machine shared with other builds; ``func`` at the slow corner took 11.7 s and 1.19 GB in its first run. The whole ``make check-flat-timing`` took 39 s.
+
+Known limits
+~~~~~~~~~~~~
+
+The wires are the flow's single extraction of each level, used at both corners, while sign-off extracts again with the largest resistance and capacitance at the slow corner and the smallest at the fast one, so the figures are close to sign-off's but not the same. The check does not judge pulse width, slew, capacitance or fanout. The same SPEF serves all four instances, which have the same layout. OpenSTA 3.1.0 was tried on the same script and inputs and left the top's ports and many nets without parasitics, because it did not match the SPEF's names of the top's instances, whose names contain the hierarchy divider, and it then stopped with a crash, so the check runs in the router.

@@ -63,8 +63,9 @@ proc check_outline {} {
   set rows [expr {$height / $row_height}]
   result outline [near $rows [expr {round($rows)}]] [format "height %.2f um, %.2f rows" $height $rows]
   if {$level eq "hekat_sfe"} {
-    result outline [expr {$width / $height >= 1.5 - 0.005 && $width / $height <= $::max_aspect_ratio + 0.005}] \
-      [format "aspect ratio %.3f, accepted 1.5 to %.1f" [expr {$width / $height}] $::max_aspect_ratio]
+    lassign $::accepted_aspect_ratio aspect_low aspect_high
+    result outline [expr {$width / $height >= $aspect_low - 0.005 && $width / $height <= $aspect_high + 0.005}] \
+      [format "aspect ratio %.3f, accepted %.1f to %.1f" [expr {$width / $height}] $aspect_low $aspect_high]
   }
 }
 
