@@ -12,6 +12,8 @@ all: place
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/check_route.mk
+include flow/flat_timing.mk
 include flow/ir_workload.mk
 include model/model.mk
 
@@ -23,7 +25,9 @@ CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants
 CI_THREADS := 8
 
-ci: ci-function place ci-early check-floorplan check-floorplan-bad checks
+# function, placement with the early sign-off, routing of both levels with the flow's gate,
+# then the netlist checks on the routed netlists
+ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
 
 ci-function:
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
@@ -33,3 +37,24 @@ ci-early: place
 	signoff run signoff/$(PORT).toml -j $(THREADS) --early $(BUILD)/$(PORT)/place/$(PORT).def --out $(CI_OUT)/$(PORT).early
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D port_views=$(BUILD)/$(PORT)/place/views \
 	  --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(CI_OUT)/$(TOP).early
+
+# sign-off of both levels from the sources, the partition first since the top's levels check
+# reads its run; then the project's own checks on the final layouts. A sign-off run ends with
+# status 0 on OPEN, so the verdicts are read from its log.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_THREADS := 8
+.PHONY: signoff signoff-port signoff-top signoff-checks
+
+signoff: signoff-port signoff-top signoff-checks
+
+signoff-port: route-port
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(PORT) | tee $(BUILD)/signoff-$(PORT).log
+	tail -n 1 $(BUILD)/signoff-$(PORT).log | grep -q '^SIGNOFF PASS'
+
+signoff-top: route-top signoff-port
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-$(TOP).log
+	tail -n 1 $(BUILD)/signoff-$(TOP).log | grep -q '^SIGNOFF PASS'
+
+signoff-checks: route
+	$(MAKE) -k check-route check-current-density-bad check-clocks-bad check-clock-slew-bad \
+	  check-flat-timing check-flat-timing-bad check-route-gate checks

@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "TKEEP is contiguous from byte 0 and never zero, so its first bit is always 1 (interface manual, AXI4-Stream input)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

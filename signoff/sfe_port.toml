@@ -27,11 +27,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the partition receives the core reset already synchronized at the top; it is asserted asynchronously"
+# rst_n comes from the top's reset stage for this partition, on clk, and is timed with its
+# input budget (recovery and removal), so it has no [[crossing]] entry
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's registers are 16 bits wide; the configuration bus carries the top's 32-bit write data to all of them"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode selects only the reset bypass, which is in the top's reset stages; the pin stays so that the partition has the top's scan pins"
 
 # port budgets, drivers and loads (derived in the constraints manual)
 
