@@ -20,3 +20,11 @@ set scan_delay 2.0
 set reset_bound 8.0
 
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]
+
+# Scan enable settles within a shift cycle. Its setup paths are timed by the shift mode at
+# 50 ns in sign-off, where the functional mode holds it low, so the flow does not repair
+# them at 8 ns: the setup repairs chased the partitions' scan-enable pins there and strung
+# buffers through the band. Its hold paths stay in the flow.
+if {[info exists ::scan_free] && $::scan_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -34,7 +34,7 @@ if {$level eq "hekat_sfe"} {
 }
 
 # Each port's slice of the router (its receive collector, transmit feed and broadcast
-# queues) is placed in a region over its partition. Left free in the long band, the
+# queues) and its partition's reset stage are placed in a region over its partition. Left free in the long band, the
 # collectors of all four ports went to its west half and the feeds to its east half, and
 # their data crossed the band twice. The placer keeps every other cell out of a region, so
 # the regions leave the band's top strip and its centre to the stream units, registers and
@@ -62,7 +62,7 @@ if {$level eq "hekat_sfe"} {
     lappend slices $region
     set group [odb::dbGroup_create $region $slice]
     set prefixes [list "u_axis_out/gen_port\[$index\]." "u_axis_in/gen_port\[$index\]." \
-      "u_bcast/gen_tx\[$index\]." "u_bcast/gen_rx\[$index\]."]
+      "u_bcast/gen_tx\[$index\]." "u_bcast/gen_rx\[$index\]." "u_port${index}_reset."]
     foreach inst [$block getInsts] {
       set name [string map {\\ {}} [$inst getName]]
       foreach prefix $prefixes {
@@ -85,14 +85,21 @@ if {[catch {global_placement -timing_driven -density $density {*}$keep_repairs} 
   puts "placing again by wire length"
   global_placement -density $density
 }
-if {$south_strip ne ""} {
-  odb::dbBlockage_destroy $south_strip
-}
 foreach region $slices {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+
+# The slices' cells crowd against their regions' edges, and the first routes overflowed
+# there. Placed once more from where they stand, without the regions, they spread out and
+# keep their order.
+if {[llength $slices] > 0} {
+  global_placement -incremental -timing_driven -density $density {*}$keep_repairs
+}
+if {$south_strip ne ""} {
+  odb::dbBlockage_destroy $south_strip
 }
 
 write_db $place_dir/6_global.odb

@@ -82,5 +82,9 @@ check_antennas -report_file $reports/antenna_global.rpt
 estimate_parasitics -global_routing
 report_slack global
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_global.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 3 > $reports/paths_global.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 3 >> $reports/paths_global.rpt
 write_db $place_dir/3_global.odb
 exit

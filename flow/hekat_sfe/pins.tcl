@@ -50,10 +50,24 @@ set_io_pin_constraint -pin_names [ports mm_bus_out*] -region right:$band_span
 set_io_pin_constraint -pin_names {clk rst_n reg_clk reg_rst_n} \
   -region top:[expr {$die_width / 2 - 60}]-[expr {$die_width / 2 + 60}]
 # The stream ports stand either side of the clocks at the centre, next to the units that
-# serve them. Left free, the placer drew them to the west and east ends, and each pulled all
-# four ports' queues of its direction with it, across the whole band.
-set_io_pin_constraint -pin_names [ports s_axis_*] -region top:[expr {$die_width / 2 - 520}]-[expr {$die_width / 2 - 80}]
-set_io_pin_constraint -pin_names [ports m_axis_*] -region top:[expr {$die_width / 2 + 80}]-[expr {$die_width / 2 + 520}]
+# serve them, in bus order and evenly spaced, alternately on Metal2 and Metal4. Left free,
+# the placer drew them to the west and east ends, and each pulled all four ports' queues of
+# its direction with it, across the whole band. Packed by the pin placer near their
+# registers, they left the router 74 shorts at the die's edge.
+proc place_stream_ports {pattern left right} {
+  global die_height
+  set names [lsort -dictionary [ports $pattern]]
+  set step [expr {($right - $left) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+    place_pin -pin_name $name -layer $layer -location [list [expr {$left + ($index + 0.5) * $step}] $die_height] \
+      -force_to_die_boundary
+    incr index
+  }
+}
+place_stream_ports s_axis_* [expr {$die_width / 2 - 520}] [expr {$die_width / 2 - 80}]
+place_stream_ports m_axis_* [expr {$die_width / 2 + 80}] [expr {$die_width / 2 + 520}]
 set north {}
 foreach pattern {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* scan_en test_mode} {
   set north [concat $north [ports $pattern]]
