@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $place_dir/5_repaired.odb
+read_db $place_dir/6_eco.odb
 set block [ord::get_db_block]
 set final_dir $level_dir/final
 file mkdir $final_dir

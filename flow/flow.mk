@@ -121,7 +121,7 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 PYTHON ?= $(PYTHON_EXE)
 PORT_FINAL := $(BUILD)/$(PORT)/final
 TOP_FINAL := $(BUILD)/$(TOP)/final
-ROUTE_STAGES := 1_clock 2_repair 3_global 4_detail 5_repaired
+ROUTE_STAGES := 1_clock 2_repair 3_global 4_detail 5_repaired 6_eco
 
 .PHONY: route route-port route-top gds
 
@@ -167,9 +167,13 @@ $(BUILD)/%/route/4_detail.odb: $(BUILD)/%/route/3_global.odb flow/detail_route.t
 $(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb flow/route_repair.tcl $(ROUTE_SDC) $(FLOW_COMMON)
 	$(call route_stage,$*,flow/route_repair.tcl,5_repaired)
 
+# the last limit violations, repaired net by net on the routed database
+$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb flow/eco.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+	$(call route_stage,$*,flow/eco.tcl,6_eco)
+
 # final database, DEF and netlist with fill; reports and parasitics; GDS and picture
 define final_rules
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/5_repaired.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$$(call route_stage,$(1),flow/finish.tcl,6_finish,FLOW_CORNER=slow)
 
 # the DEF and netlist come with the database; rules that read them name the database too,

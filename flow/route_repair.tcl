@@ -5,31 +5,57 @@ set signal_layers [split [dict get [list $partition_master $port_signal_layers h
 
 # Detours in crowded places leave a few wires slower than their global routes promised. They
 # are repaired on the extracted wires and routed again, the rest of the wiring kept, until
-# the extracted layout meets the limits and its slack, at most three times. The new wires
-# detour too, up to four times their length in the strip, so the repair keeps 40% of the
-# slew limit in hand. The top's band is too full for the incremental route of such a round
-# (GRT-0232), so the top is only timed here and goes on as detailed-routed.
+# the extracted layout meets the limits and its slack, with no router marker and no antenna
+# violation, at most three times. The new wires detour too, up to four times their length in
+# the partition's strip, so the repair keeps 40% of the slew limit in hand. The extraction
+# refuses a layout with shorts, so a round after markers only routes again.
+proc router_markers {} {
+  set file [open $::reports/route_drc.rpt]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# At the top, such a round put buffers into the clock trunk and strung the reset net through
+# fifty of them, and setup went from -0.41 to -1.58 ns: the top's rounds only route again
+# for router markers and antenna violations, and what timing is left goes to the ECO.
+set timing_rounds [expr {$level eq $partition_master}]
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $place_dir/4_detail.spef
-  load_clocked_timing $place_dir/4_detail.spef
-  report_slack detailed_$round
-  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set violators [regexp -all {VIOLATED} $limits]
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  puts [format "round %d: %d pins over a limit, setup %.3f ns, hold %.3f ns" $round $violators $setup $hold]
-  if {($violators == 0 && $setup >= 0 && $hold >= 0) || $level ne $partition_master} {
+  set markers [router_markers]
+  set antennas [check_antennas]
+  set violators 0
+  set setup 0.0
+  set hold 0.0
+  if {$markers == 0} {
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $place_dir/4_detail.spef
+    load_clocked_timing $place_dir/4_detail.spef
+    report_slack detailed_$round
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set violators [regexp -all {VIOLATED} $limits]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+  }
+  puts [format "round %d: %d router markers, %d antenna nets, %d pins over a limit, setup %.3f ns, hold %.3f ns" \
+    $round $markers $antennas $violators $setup $hold]
+  if {$markers == 0 && $antennas == 0 && (($violators == 0 && $setup >= 0 && $hold >= 0) || !$timing_rounds)} {
     break
   }
 
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin 40 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.05
+  if {$markers == 0 && $timing_rounds} {
+    repair_design -slew_margin 40 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
+  if {$antennas > 0} {
+    unset_dont_use sg13g2_antennanp
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    set_dont_use $flow_dont_use
+  }
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
 }
