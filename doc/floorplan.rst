@@ -48,22 +48,22 @@ The partition's height follows from its synthesized area at 62% starting utiliza
    * - item
      - value
    * - standard cells after synthesis, tie cells included
-     - 430,822 um2 (23,316 cells, 4,929 flip-flops)
+     - 433,123 um2 (23,424 cells, 4,946 flip-flops)
    * - four SRAMs (685.49 x 219.77 um each)
      - 602,601 um2
    * - outline at 62%
-     - 1,033,423 / 0.62 = 1,666,811 um2
+     - 1,035,724 / 0.62 = 1,670,523 um2
    * - height at 921.2 um width
-     - 1809.4 um, rounded up to 479 rows of 3.78 um: 1810.62 um
+     - 1813.4 um, rounded up to 480 rows of 3.78 um: 1814.40 um
    * - outline
-     - 921.2 x 1810.62 um, 1.668 mm2
+     - 921.2 x 1814.40 um, 1.671 mm2
 
 The core is one row in from the north and south edges, where the pins stand, and one site in from the west and east edges, so that no rail reaches the outline.
 
 SRAM column and bands
 ~~~~~~~~~~~~~~~~~~~~~
 
-The four SRAMs stand in a column against the west edge of the core (x = 0.48 um). Every SRAM pin lies on the bottom edge of the macro on Metal2, so the orientation sets which band a pin edge faces. The column is split into two back-to-back pairs, and the logic bands between them take the space that the column leaves (1810.62 - 4 x 219.77 = 931.54 um) in the shares 50, 20 and 30%.
+The four SRAMs stand in a column against the west edge of the core (x = 0.48 um). Every SRAM pin lies on the bottom edge of the macro on Metal2, so the orientation sets which band a pin edge faces. The column is split into two back-to-back pairs, and the logic bands between them take the space that the column leaves (1814.40 - 4 x 219.77 = 935.32 um) in the shares 50, 20 and 30%. The two SRAMs of a pair stand one row (3.78 um) apart. Abutted, their Metal2 comes within 0.06 um across the joint and the kit's deck flagged 2,070 spacing errors along the two joints; a gap narrower than the n-well spacing would break that rule instead, and the pin halos cut the row in the gap.
 
 .. list-table:: SRAM column, from south to north
    :header-rows: 1
@@ -78,27 +78,27 @@ The four SRAMs stand in a column against the west edge of the core (x = 0.48 um)
      -
    * - retry (``u_sram_retry``)
      - N
-     - 464.94 um
+     - 468.72 um
      - lane band
    * - first receive (``u_sram_rx_even``)
      - FS
-     - 684.71 um
+     - 692.27 um
      - middle band
    * - middle band (receive buffer control), 187.94 um
      -
-     - 904.48 um
+     - 912.04 um
      -
    * - second receive (``u_sram_rx_odd``)
      - N
-     - 1092.42 um
+     - 1099.98 um
      - middle band
    * - transmit (``u_sram_tx``)
      - FS
-     - 1312.19 um
+     - 1323.53 um
      - north band
-   * - north band (top interface, transmit buffer write side), 278.66 um
+   * - north band (top interface, transmit buffer write side), 271.10 um
      -
-     - 1531.96 um
+     - 1543.30 um
      -
 
 Each SRAM has a 10 um halo along its pin edge and along its east side, as a hard placement blockage and as cut rows, so that the 379 Metal2 pins of each edge keep room for their wires. The strip east of the column is 921.2 - 685.97 - 10 = 225.2 um wide and carries the north-south wiring on Metal2 and Metal4. It holds cells at the placer's density. A partial blockage (at most 40% cells) was tried there, and the detailed placer emptied the strip instead, moving cells by up to 723 um.
@@ -122,17 +122,19 @@ From south to north the die holds a strip of 19 rows (71.82 um) with the lane po
    * - item
      - value
    * - top's own standard cells after synthesis
-     - 708,434 um2 (25,561 cells, 11,679 flip-flops)
+     - 743,804 um2 (26,904 cells, 12,257 flip-flops)
    * - north band at 62% of the top's cells
-     - 81 rows, 306.2 um
-   * - north band at the accepted aspect ratio of 1.7
-     - 3804.8 / 1.7 - 71.82 - 1810.62 = 355.7 um, 95 rows, 359.10 um
+     - 85 rows, 321.3 um
+   * - north band for a die of 1.6 to 1
+     - 3804.8 / 1.6 - 71.82 - 1814.40 = 491.78 um, 131 rows, 495.18 um
    * - die
-     - 3804.8 x 2241.54 um, 8.529 mm2, aspect ratio 1.70
+     - 3804.8 x 2381.40 um, 9.061 mm2, aspect ratio 1.60
    * - starting utilization of the north band
-     - 51.9%
+     - 39.5%
+   * - starting utilization of the die, all standard cells and SRAMs
+     - 4 x (433,123 + 602,601) + 743,804 = 4,886,700 um2, 53.9%
 
-The band takes the larger of the two heights. Because the pitch fixes the width and the partitions at 62% are 1810.62 um tall, a band at 62% would give an aspect ratio of 1.74, outside the accepted 1.5 to 1.7. The taller band also gives the top room for scan, which adds 15 um2 to each of its 11,679 flip-flops (+25% of its area). With the band at 62% and the south strip open to the placer, the placement of the first synthesis filled the rows to 82%, put logic into the south strip and missed the clock by 22 ns on wires across the die.
+The band takes the larger of the two heights. The pitch fixes the width, and the partitions are sized at 62% of their own outline (1814.40 um tall), so the band is the only free term. A die at 62% over all standard cells and SRAMs would be 7.88 mm2, 2071 um tall at this width (1.84 to 1), outside the accepted 1.5 to 1.7, and its band would be about as full as the first top was. The band is therefore sized for a die of 1.6 to 1, which leaves the top 53.9% overall and 39.5% in its band. The top needs the room: its placement repairs add about 40% to its area (long wires across the band), and scan, the clock tree and the hold repairs add more. In the first routed top, whose band started at 51.9% (aspect ratio 1.70), the band's rows were 77.7% full after routing, global routing took 725 s, and setup missed by 1.04 ns after detailed routing.
 
 The channels, the 15 um edges beside the outer partitions and a one-row halo above and below the partitions are a hard placement blockage. The south strip is blocked for global placement and opened again for the lane ports' buffers.
 
@@ -151,7 +153,13 @@ Pins
    * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
      - north, within 60 um of the centre
      - Metal2, Metal4
-   * - ``s_axis_*``, ``m_axis_*``, ``reg_*``, ``scan_en``, ``test_mode``
+   * - ``s_axis_*``
+     - north, from 520 um to 80 um west of the centre
+     - Metal2, Metal4
+   * - ``m_axis_*``
+     - north, from 80 um to 520 um east of the centre
+     - Metal2, Metal4
+   * - ``reg_*``, ``scan_en``, ``test_mode``
      - north
      - Metal2, Metal4
    * - ``scan_in[c]``, ``scan_out[c]``
@@ -329,6 +337,10 @@ Placement
 ---------
 
 Both levels are placed timing-driven at a target density of 0.65. At the top, the two stages of the crossing bus (``u_mm_pipe/u_mm_west`` and ``u_mm_pipe/u_mm_east``, 144 registers each) are held in regions 60 um wide at the west and east ends of the north band, so that each port path is short and the hop of the whole die width runs from register to register. Left to the placer, both stages stood at the centre, 1.9 mm from their ports, and the output paths missed by up to 1.3 ns.
+
+Each port's slice of the router stands over its partition: the receive collector (``u_axis_out/gen_port[p]``), the transmit feed (``u_axis_in/gen_port[p]``), the broadcast queues (``u_bcast/gen_tx[p]``, ``u_bcast/gen_rx[p]``) and the partition's reset stage (``u_port<p>_reset``), 2,717 cells a slice. Global placement holds each slice in a region over its partition's width, up to 100 um below the die's north edge, with the regions of the two inner slices ending 180 um short of the centre. The placer keeps every other cell out of a region, so the band's top strip and its centre remain for the stream units, the registers and the buffers. The regions are then removed, and a second, incremental global placement spreads the cells that crowd against the regions' edges while keeping their order, with the south strip still blocked. Without the regions, the collectors of all four ports went to the band's west half and the feeds to its east half, following the stream ports, so that their data crossed the band twice. With them, global routing of the top took 16 s, against 725 s before.
+
+At the top, global placement keeps none of its own timing repairs (``-keep_resize_below_overflow 0``). It had strung 11,000 buffers into chains on side paths, and the repairs after placement work on the plain netlist instead.
 
 Synthesis keeps the units' ports, so the constant outputs of one unit reach the next through logic that is never folded away. Before the placement repairs, the loads of every constant net move to a tie cell of their own and the logic left without loads is removed (504 nets and 714 cells in the partition at the fourth synthesis). Sign-off holds such nets to the slew limit although they never switch. In the partition the repairs then buffer every wire over 500 um whatever its estimated slew, since wires routed through the crowded strip come out longer than estimated. The top's long wires are left to the slew limit, since a buffer every 500 um put 6,200 buffers into its band.
 
