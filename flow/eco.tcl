@@ -4,18 +4,29 @@ set block [ord::get_db_block]
 set reports $place_dir/reports
 set signal_layers [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -]
 
-# Only the nets over a limit are repaired, with their drivers; every other net and cell keeps
-# its wiring and place. A repair round over the whole top put buffers into the clock trunk
-# and strung the reset net through fifty of them. The new wires can leave a net just over
-# the limit again, so the round repeats, at most three times.
-for {set round 1} {$round <= 3} {incr round} {
+# Sign-off's slow corner scales the extracted capacitance by 1.12, and its slews came out up to
+# 9% above the flow's on the same layout, so the limit here is 0.44 ns for the 0.5 ns of the
+# constraints; the same reasoning sets the setup margin.
+set eco_slew_limit 0.44
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
+# Only the nets over a limit, or on paths within the margins, are repaired, with their
+# drivers; every other net and cell keeps its wiring and place. A repair round over the whole
+# top put buffers into the clock trunk and strung the reset net through fifty of them. The
+# new wires can leave a net just over the limit again, so the round repeats, at most three
+# times. The partition's own repair rounds meet sign-off's limits and slack, so it passes
+# through unchanged.
+set eco_rounds [dict get {sfe_port 0 hekat_sfe 3} $level]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $place_dir/6_eco.spef
   load_clocked_timing $place_dir/6_eco.spef
   report_slack eco_$round
+  set_max_transition $eco_slew_limit [current_design]
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-  # the nets of the pins over a limit
+  # the nets of the pins over a limit, the clock trees left to their own stage
   set eco_nets {}
   foreach line [split $limits "\n"] {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
@@ -29,11 +40,28 @@ for {set round 1} {$round <= 3} {incr round} {
       error "no pin or port $name of the limit report"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {$net ne "" && [get_property $pin clocks] eq ""} {
       dict set eco_nets [sta::sta_to_db_net $net] 1
     }
   }
-  puts "round $round: [dict size $eco_nets] nets over a limit"
+  set limit_nets [dict size $eco_nets]
+
+  # the nets driven along paths within the margins
+  set paths [concat \
+    [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin] \
+    [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_margin]]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_property $pin clocks] eq ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set eco_nets [sta::sta_to_db_net $net] 1
+        }
+      }
+    }
+  }
+  puts "round $round: $limit_nets nets over a limit, [llength $paths] paths within the margins, [dict size $eco_nets] nets to repair"
   if {[dict size $eco_nets] == 0} {
     break
   }
@@ -52,7 +80,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -cap_margin 20
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   # new and resized cells are legalized among the others, which stay where they are
   dict for {inst master} $old_cells {
@@ -72,8 +102,9 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
 }
-check_antennas -report_file $reports/antenna.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+if {$eco_rounds > 0} {
+  check_antennas -report_file $reports/antenna.rpt
+}
 
 write_db $place_dir/6_eco.odb
 exit
