@@ -86,7 +86,8 @@ proc keep_worst {name layer ratio place} {
 
 # current density of every piece against the limit: a wire piece by the narrowest box of its
 # layer under its middle (pins of abutting SRAMs make one piece), a via by its whole current
-# over its cuts
+# over its cuts. The drop analysis also joins the rails to nodes inside the standard cells'
+# supply pins; those pieces are no wire of the grid and are counted apart.
 proc current_density {net pieces_file} {
   global current_limit tech
   set bucket 20.0
@@ -110,13 +111,28 @@ proc current_density {net pieces_file} {
     incr number
   }
 
+  # standard cells, for the pieces that the drop analysis runs inside their supply pins
+  foreach inst [[$net getBlock] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [box_microns [$inst getBBox]]
+    lassign $box left bottom right top
+    for {set i [expr {int($left / $bucket)}]} {$i <= int($right / $bucket)} {incr i} {
+      for {set j [expr {int($bottom / $bucket)}]} {$j <= int($top / $bucket)} {incr j} {
+        lappend cell_index($i,$j) $box
+      }
+    }
+  }
+  set ::cell_pieces 0
+  set ::cell_current 0.0
+
   set ratios [dict create]
   set source [open $pieces_file]
   gets $source
   while {[gets $source line] >= 0} {
     lassign [split $line ,] from_layer x0 y0 to_layer x1 y1 current
     set key [expr {int(($x0 + $x1) / 2 / $bucket)}],[expr {int(($y0 + $y1) / 2 / $bucket)}]
-    set point_key [expr {int($x0 / $bucket)}],[expr {int($y0 / $bucket)}]
     if {$from_layer eq $to_layer} {
       set width ""
       foreach box [expr {[info exists wire_index($from_layer,$key)] ? $wire_index($from_layer,$key) : {}}] {
@@ -129,17 +145,45 @@ proc current_density {net pieces_file} {
           }
         }
       }
+      if {$width eq "" && $from_layer eq "Metal1"} {
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach box [expr {[info exists cell_index($key)] ? $cell_index($key) : {}}] {
+          lassign $box left bottom right top
+          if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            incr ::cell_pieces
+            set ::cell_current [expr {max($::cell_current, abs($current))}]
+            set width inside
+            break
+          }
+        }
+        if {$width eq "inside"} {
+          continue
+        }
+      }
       if {$width eq ""} {
         error "no $from_layer shape of [$net getName] holds the piece from $x0 $y0 to $x1 $y1"
       }
       keep_worst ratios $from_layer [expr {$current / $width / $current_limit($from_layer)}] "$x0 $y0"
     } else {
       set pair [join [lsort [list $from_layer $to_layer]] -]
+      # The analysis puts a via's piece between nodes of the two layers' grids, which may lie
+      # a few microns beside the via itself: the piece goes to the nearest via of its pair of
+      # layers within 10 um of its middle.
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
       set found ""
-      foreach via [expr {[info exists via_index($pair,$point_key)] ? $via_index($pair,$point_key) : {}}] {
-        lassign $via number cuts left bottom right top
-        if {$x0 >= $left - 0.01 && $x0 <= $right + 0.01 && $y0 >= $bottom - 0.01 && $y0 <= $top + 0.01} {
-          set found $via
+      set nearest 10.0
+      for {set i [expr {int($x / $bucket) - 1}]} {$i <= int($x / $bucket) + 1} {incr i} {
+        for {set j [expr {int($y / $bucket) - 1}]} {$j <= int($y / $bucket) + 1} {incr j} {
+          foreach via [expr {[info exists via_index($pair,$i,$j)] ? $via_index($pair,$i,$j) : {}}] {
+            lassign $via number cuts left bottom right top
+            set distance [expr {hypot(max($left - $x, 0, $x - $right), max($bottom - $y, 0, $y - $top))}]
+            if {$distance <= $nearest} {
+              set nearest $distance
+              set found $via
+            }
+          }
         }
       }
       if {$found eq ""} {

@@ -23,8 +23,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_spef $place_dir/6_eco.spef
   load_clocked_timing $place_dir/6_eco.spef
   report_slack eco_$round
+
+  # Test mode is held low by case analysis, which takes its net out of the limit reports;
+  # sign-off checks that net's slew all the same.
   set_max_transition $eco_slew_limit [current_design]
+  set held_ports [get_ports -quiet test_mode]
+  if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+  }
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+  }
 
   # the nets of the pins over a limit, the clock trees left to their own stage
   set eco_nets {}
@@ -80,7 +90,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental -allow_congestion
+  if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+  }
   repair_design -cap_margin 20
+  if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 

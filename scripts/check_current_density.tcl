@@ -29,6 +29,8 @@ if {[catch {
     if {[dict size $ratios] == 0} {
       error "no segment of $net in $currents"
     }
+    puts [format "left out: %d pieces of %s inside standard cells' supply pins, at most %.3g A each" \
+      $::cell_pieces $net $::cell_current]
     foreach layer [lsort -command compare_numbers [dict keys $ratios]] {
       lassign [dict get $ratios $layer] ratio place
       result "$net $layer" [expr {$ratio <= $peak_share}] [format "%.1f%% of the DC limit at peak, %.1f%% at 1.25 times peak, worst at %s" \

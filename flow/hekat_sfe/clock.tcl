@@ -85,11 +85,25 @@ foreach pin [lsort -real -index 1 [lmap pin $partition_pins {list $pin [lindex [
   lappend trunk $node
   lappend nodes [list $node $x $driver_y]
 }
+# A branch longer than 400 um gets a repeater halfway, on both sides alike: from the
+# midpoint between two pairs, each 950 um away, the trunk reached the pairs with 0.52 ns of
+# slew against the limit of 0.5 ns.
+set repeater_span 400.0
 while {[llength $nodes] > 1} {
   set upper {}
   foreach {left right} $nodes {
     set x [expr {([lindex $left 1] + [lindex $right 1]) / 2}]
-    set node [insert_buffer -buffer_cell $trunk_cell -load_pins [list [input_pin [lindex $left 0]] [input_pin [lindex $right 0]]] \
+    set children {}
+    foreach child [list $left $right] {
+      lassign $child child_inst child_x
+      if {abs($x - $child_x) > $repeater_span} {
+        set child_inst [insert_buffer -buffer_cell $trunk_cell -load_pins [list [input_pin $child_inst]] \
+          -location [list [expr {($x + $child_x) / 2}] $driver_y] -buffer_name clock_repeater -net_name clock_repeater]
+        lappend trunk $child_inst
+      }
+      lappend children [input_pin $child_inst]
+    }
+    set node [insert_buffer -buffer_cell $trunk_cell -load_pins $children \
       -location [list $x $driver_y] -buffer_name clock_partitions -net_name clock_partitions]
     lappend trunk $node
     lappend upper [list $node $x $driver_y]
