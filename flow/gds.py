@@ -85,5 +85,8 @@ result = db.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(arguments.top)
 result_top.copy_tree(top)
-result.write(arguments.out)
+# no time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(arguments.out, save_options)
 print(f"wrote {arguments.out}: {result.cells()} cells")
