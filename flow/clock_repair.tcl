@@ -7,7 +7,42 @@ report_slack tree
 # write-data hold needs it at sign-off, and 0.05 ns at the top, which has no SRAM of its own
 set hold_margin [dict get {sfe_port 0.1 hekat_sfe 0.05} $level]
 repair_design -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
+
+# At the top, the reset trees that repair_design has just built stay as they are during the
+# setup repair: rebuffering strung a branch of the core reset through 20 buffers to the
+# s_axis_tready gate, which then missed by 0.21 ns. The partition's repairs leave its reset
+# tree alone.
+set block [ord::get_db_block]
+set stack {}
+foreach net [expr {$level eq "hekat_sfe" ? [$block getNets] : {}}] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend stack $net
+      break
+    }
+  }
+}
+set reset_nets [dict create]
+while {[llength $stack] > 0} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[dict exists $reset_nets $net]} {
+    continue
+  }
+  dict set reset_nets $net 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend stack [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts "reset tree nets held: [dict size $reset_nets]"
+dict for {net value} $reset_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.1
+dict for {net value} $reset_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -123,7 +123,7 @@ PORT_FINAL := $(BUILD)/$(PORT)/final
 TOP_FINAL := $(BUILD)/$(TOP)/final
 ROUTE_STAGES := 1_clock 2_repair 3_global 4_detail 5_repaired 6_eco
 
-.PHONY: route route-port route-top gds
+.PHONY: route route-port route-top gds doc-picture
 
 route: route-port route-top
 
@@ -197,6 +197,13 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/image.tcl flow/p
 	@test -e $$@ || { tail -n 20 $(BUILD)/$(1)/route/logs/8_image.log; exit 1; }
 endef
 $(foreach level,$(PORT) $(TOP),$(eval $(call final_rules,$(level))))
+
+# the README's picture of the routed top, by the same stage at 800 pixels; committed
+doc-picture: $(TOP_FINAL)/$(TOP).odb flow/image.tcl
+	FLOW_LEVEL=$(TOP) FLOW_IMAGE_DEF=$(TOP_FINAL)/$(TOP).def FLOW_IMAGE=doc/images/$(TOP)_routed.png FLOW_IMAGE_WIDTH=800 \
+	  FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null \
+	  > $(BUILD)/$(TOP)/route/logs/8_doc_picture.log 2>&1
+	test -s doc/images/$(TOP)_routed.png
 
 $(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def flow/gds.py
 	rm -f $@

@@ -8,5 +8,6 @@ if {$::env(FLOW_LEVEL) eq "hekat_sfe"} {
 }
 read_def $::env(FLOW_IMAGE_DEF)
 # cells, blocks and wires, without the grid over them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
 exit
