@@ -48,22 +48,22 @@ The partition's height follows from its synthesized area at 62% starting utiliza
    * - item
      - value
    * - standard cells after synthesis, tie cells included
-     - 433,123 um2 (23,424 cells, 4,946 flip-flops)
+     - 431,176 um2 (23,290 cells, 4,946 flip-flops)
    * - four SRAMs (685.49 x 219.77 um each)
      - 602,601 um2
    * - outline at 62%
-     - 1,035,724 / 0.62 = 1,670,523 um2
+     - 1,033,777 / 0.62 = 1,667,382 um2
    * - height at 921.2 um width
-     - 1813.4 um, rounded up to 480 rows of 3.78 um: 1814.40 um
+     - 1810.0 um, rounded up to 479 rows of 3.78 um: 1810.62 um
    * - outline
-     - 921.2 x 1814.40 um, 1.671 mm2
+     - 921.2 x 1810.62 um, 1.668 mm2
 
 The core is one row in from the north and south edges, where the pins stand, and one site in from the west and east edges, so that no rail reaches the outline.
 
 SRAM column and bands
 ~~~~~~~~~~~~~~~~~~~~~
 
-The four SRAMs stand in a column against the west edge of the core (x = 0.48 um). Every SRAM pin lies on the bottom edge of the macro on Metal2, so the orientation sets which band a pin edge faces. The column is split into two back-to-back pairs, and the logic bands between them take the space that the column leaves (1814.40 - 4 x 219.77 = 935.32 um) in the shares 50, 20 and 30%. The two SRAMs of a pair stand one row (3.78 um) apart. Abutted, their Metal2 comes within 0.06 um across the joint and the kit's deck flagged 2,070 spacing errors along the two joints; a gap narrower than the n-well spacing would break that rule instead, and the pin halos cut the row in the gap.
+The four SRAMs stand in a column against the west edge of the core (x = 0.48 um). Every SRAM pin lies on the bottom edge of the macro on Metal2, so the orientation sets which band a pin edge faces. The column is split into two back-to-back pairs, and the logic bands between them take the space that the column leaves (1810.62 - 4 x 219.77 = 931.54 um) in the shares 50, 20 and 30%. The two SRAMs of a pair stand one row (3.78 um) apart. Abutted, their Metal2 comes within 0.06 um across the joint and the kit's deck flagged 2,070 spacing errors along the two joints; a gap narrower than the n-well spacing would break that rule instead, and the pin halos cut the row in the gap.
 
 .. list-table:: SRAM column, from south to north
    :header-rows: 1
@@ -78,27 +78,27 @@ The four SRAMs stand in a column against the west edge of the core (x = 0.48 um)
      -
    * - retry (``u_sram_retry``)
      - N
-     - 468.72 um
+     - 464.94 um
      - lane band
    * - first receive (``u_sram_rx_even``)
      - FS
-     - 692.27 um
+     - 688.49 um
      - middle band
    * - middle band (receive buffer control), 187.94 um
      -
-     - 912.04 um
+     - 908.26 um
      -
    * - second receive (``u_sram_rx_odd``)
      - N
-     - 1099.98 um
+     - 1096.20 um
      - middle band
    * - transmit (``u_sram_tx``)
      - FS
-     - 1323.53 um
+     - 1319.75 um
      - north band
    * - north band (top interface, transmit buffer write side), 271.10 um
      -
-     - 1543.30 um
+     - 1539.52 um
      -
 
 Each SRAM has a 10 um halo along its pin edge and along its east side, as a hard placement blockage and as cut rows, so that the 379 Metal2 pins of each edge keep room for their wires. The strip east of the column is 921.2 - 685.97 - 10 = 225.2 um wide and carries the north-south wiring on Metal2 and Metal4. It holds cells at the placer's density. A partial blockage (at most 40% cells) was tried there, and the detailed placer emptied the strip instead, moving cells by up to 723 um.
@@ -124,17 +124,17 @@ From south to north the die holds a strip of 19 rows (71.82 um) with the lane po
    * - top's own standard cells after synthesis
      - 743,804 um2 (26,904 cells, 12,257 flip-flops)
    * - north band at 62% of the top's cells
-     - 85 rows, 321.3 um
+     - 85 rows, 321.30 um
    * - north band for a die of 1.6 to 1
-     - 3804.8 / 1.6 - 71.82 - 1814.40 = 491.78 um, 131 rows, 495.18 um
+     - 3804.8 / 1.6 - 71.82 - 1810.62 = 495.56 um, 132 rows, 498.96 um
    * - die
      - 3804.8 x 2381.40 um, 9.061 mm2, aspect ratio 1.60
    * - starting utilization of the north band
-     - 39.5%
+     - 39.2%
    * - starting utilization of the die, all standard cells and SRAMs
-     - 4 x (433,123 + 602,601) + 743,804 = 4,886,700 um2, 53.9%
+     - 4 x (431,176 + 602,601) + 743,804 = 4,878,912 um2, 53.8%
 
-The band takes the larger of the two heights. The pitch fixes the width, and the partitions are sized at 62% of their own outline (1814.40 um tall), so the band is the only free term. A die at 62% over all standard cells and SRAMs would be 7.88 mm2, 2071 um tall at this width (1.84 to 1), outside the accepted 1.5 to 1.7, and its band would be about as full as the first top was. The band is therefore sized for a die of 1.6 to 1, which leaves the top 53.9% overall and 39.5% in its band. The top needs the room: its placement repairs add about 40% to its area (long wires across the band), and scan, the clock tree and the hold repairs add more. In the first routed top, whose band started at 51.9% (aspect ratio 1.70), the band's rows were 77.7% full after routing, global routing took 725 s, and setup missed by 1.04 ns after detailed routing.
+The band takes the larger of the two heights. The pitch fixes the width, and the partitions are sized at 62% of their own outline (1810.62 um tall), so the band is the only free term. A die at 62% over all standard cells and SRAMs would be 7.87 mm2, 2068 um tall at this width (1.84 to 1), outside the accepted 1.5 to 1.7, and its band would be about as full as the first top was. The band is therefore sized for a die of 1.6 to 1, which leaves the top 53.8% overall and 39.2% in its band. The top needs the room: its placement repairs add about 40% to its area (long wires across the band), and scan, the clock tree and the hold repairs add more. In the first routed top, whose band started at 51.9% (aspect ratio 1.70), the band's rows were 77.7% full after routing, global routing took 725 s, and setup missed by 1.04 ns after detailed routing.
 
 The channels, the 15 um edges beside the outer partitions and a one-row halo above and below the partitions are a hard placement blockage. The south strip is blocked for global placement and opened again for the lane ports' buffers.
 

@@ -263,3 +263,25 @@ Floorplan, clocking and grid
 ----------------------------
 
 The floorplan, clock structure and power grid, with their main sizes derived, are given in the Hekat-SFE floorplan manual. In short: the die is a rectangle of about 1.6 to 1; the four partitions stand side by side on a 951.2 um pitch above a 70 um south strip, with 30 um channels; the top band runs along the north edge. Supply enters at five VDD and five VSS taps on the south edge. The static IR-drop requirement of 2% per rail at 1.25 times peak power is 1.6% at peak, shared as 1.45% for the top and 0.15% for the partition.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 02c80df. Its last change corrected the credit count after a link restart, which the testbench's restart run showed. Later changes to the RTL need a reason from a report, a review finding or a failing test.
+
+The outline is fixed with it, from the synthesized netlists of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - starting utilization
+   * - ``sfe_port``
+     - 921.20 x 1810.62 um
+     - 62.0% over its standard cells and SRAMs
+   * - ``hekat_sfe``
+     - 3804.80 x 2381.40 um, 1.60 to 1, 30 um channels between the partitions
+     - 53.8% over all standard cells and SRAMs of the die, 39.2% in the north band
+
+At 62% over all standard cells and SRAMs the die would be 7.87 mm2, 2068 um tall at the width that the partition pitch sets (1.84 to 1), outside the accepted 1.5 to 1.7. The partitions keep 62% of their own outline, and the north band takes the height that a die of 1.6 to 1 leaves, which the top's repairs and clock tree need (see the floorplan manual, section Outline of the top level).

@@ -8,16 +8,16 @@ set signal_layers [split [dict get [list $partition_master $port_signal_layers h
 # 9% above the flow's on the same layout, so the limit here is 0.44 ns for the 0.5 ns of the
 # constraints; the same reasoning sets the setup margin.
 set eco_slew_limit 0.44
-set eco_setup_margin 0.1
-set eco_hold_margin 0.05
+set eco_setup_margin [dict get {sfe_port 0.0 hekat_sfe 0.1} $level]
+set eco_hold_margin [dict get {sfe_port 0.0 hekat_sfe 0.05} $level]
 
 # Only the nets over a limit, or on paths within the margins, are repaired, with their
 # drivers; every other net and cell keeps its wiring and place. A repair round over the whole
 # top put buffers into the clock trunk and strung the reset net through fifty of them. The
 # new wires can leave a net just over the limit again, so the round repeats, at most three
-# times. The partition's own repair rounds meet sign-off's limits and slack, so it passes
-# through unchanged.
-set eco_rounds [dict get {sfe_port 0 hekat_sfe 3} $level]
+# times. The partition's own repair rounds meet sign-off's slack, so there the ECO repairs
+# only the nets over a limit: three pins came out up to 0.026 ns over at sign-off's slow corner.
+set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $place_dir/6_eco.spef
@@ -118,9 +118,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
 }
-if {$eco_rounds > 0} {
-  check_antennas -report_file $reports/antenna.rpt
-}
+check_antennas -report_file $reports/antenna.rpt
 
 write_db $place_dir/6_eco.odb
 exit
