@@ -22,7 +22,7 @@ clean:
 
 # continuous integration
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 CI_THREADS := 8
 
 # function, placement with the early sign-off, routing of both levels with the flow's gate,

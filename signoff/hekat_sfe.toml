@@ -13,6 +13,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the kit's extra rules are left to the partitions' own runs, as at a release; over 50,000
+# cells and 9 mm2 they would add about an hour to each run of the top
+[decks]
+extra_rules = false
+
 # the routed partition's views; an early run may point at the placed ones
 [vars]
 port_views = "build/sfe_port/views"
@@ -42,6 +47,22 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 what = "unread_input"
 names = ["s_axis_tkeep[0]"]
 reason = "TKEEP is contiguous from byte 0 and never zero, so its first bit is always 1 (interface manual, AXI4-Stream input)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.access_ack", "u_regs.u_front.access_req"]
+reason = "four-phase request and acknowledge between the register port's front end (reg_clk) and its core (clk), each through sfe_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.access_addr", "u_regs.u_front.access_we", "u_regs.u_front.access_wdata"]
+reason = "held from before the request rises until the acknowledge has fallen; the core reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_rdata"]
+to = ["u_regs.u_front.reg_rdata"]
+reason = "held while the acknowledge is high; the front end loads it on its synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -102,3 +123,25 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# code that no input reaches
+
+[[coverage.exclude]]
+module = "sfe_bist_collar"
+text = ["capture[i] != {32{data_delay[1]}}"]
+reason = "a BIST mismatch needs a faulty SRAM; the kit's SRAM model has no faults and none can be injected from the ports"
+
+[[coverage.exclude]]
+module = "sfe_tx"
+text = ["end else if (link_clear) begin"]
+reason = "link_clear rises on the edge that moves the link state to INIT or READY, so it never meets ACTIVE here"
+
+[[coverage.exclude]]
+module = "sfe_txbuf"
+text = ["(start & ~start_ok) | (accept & at_limit)"]
+reason = "sfe_axis_in offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words"
+
+# Each partition is a load at its supply pins, with the power of the partition's own sign-off
+# run on the workload (power_mw at the typical corner); its Liberty view carries no power.
+[power]
+macro_mw.sfe_port = 28.24

@@ -88,3 +88,20 @@ input_ns = [0.0, 21.5]
 output_ns = [0.0, 21.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# code that no input of the assembled design reaches
+
+[[coverage.exclude]]
+module = "sfe_bist_collar"
+text = ["capture[i] != {32{data_delay[1]}}"]
+reason = "a BIST mismatch needs a faulty SRAM; the kit's SRAM model has no faults and none can be injected from the ports"
+
+[[coverage.exclude]]
+module = "sfe_tx"
+text = ["end else if (link_clear) begin"]
+reason = "link_clear rises on the edge that moves the link state to INIT or READY, so it never meets ACTIVE here"
+
+[[coverage.exclude]]
+module = "sfe_txbuf"
+text = ["(start & ~start_ok) | (accept & at_limit)"]
+reason = "the top offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words"
