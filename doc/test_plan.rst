@@ -54,7 +54,7 @@ Outputs are judged from the first clock edge on which a reset has acted.
 Error injection
 ~~~~~~~~~~~~~~~
 
-Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's FCTs and hold receive slots.
+Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. It can also send an SDF whose length names one word more or fewer than the frame carries, with both CRCs good over the words sent, place its broadcasts at a chosen word of its data frames, send only IDLE or only INIT words, and NACK the next number in the second word of a new link. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's ACKs or FCTs and hold receive slots.
 
 Runs
 ----
@@ -161,6 +161,49 @@ Each counterexample of the protocol models (Hekat-SFE protocol models, section D
      - ``restart``
      - ``link_no_restart_flush``: far end 0 sends INIT_ACK words through the core reset and for 150 cycles after the ports are enabled, as if left on the line, and the other far ends answer INIT at once. Every port must send at least 250 INIT words before its first INIT_ACK (the 256-cycle flush); the same after port 2 is enabled again.
 
+Directed cases for coverage and mutants
+---------------------------------------
+
+These cases reach branches that the runs above left unreached, answer mutants that survived them, and check the FCT counts after a far-end restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - check
+     - run
+     - how it is driven and what it requires
+   * - ``error_injected``, ``error_flag_set``, ``err_count_per_error``
+     - ``errors``
+     - Port 0, far-end traffic on: an SDF naming one word fewer than sent and one naming one more; a lost broadcast message word; a K-flag misuse on a message word; a broadcast placed after the first data word and one placed before the EDF, each losing its EBF; broadcasts only, back to back, the first losing its EBF; the SDF of a one-word frame lost, so that its EDF arrives outside a frame. Each is answered by a NACK and sets the delimiter or K-flag flag.
+   * - ``duplicates_acknowledged``
+     - ``errors``
+     - Port 1 quiet, the DUT's ACKs lost at the far end, whose timeout is 150 cycles: one data frame, then one broadcast, each sent again by the far end after the DUT took it. The DUT acknowledges the duplicates with no NACK and no rise of ERR_COUNT.
+   * - ``credit_overflow_every_channel``
+     - ``errors``
+     - On every channel of every port, one FCT count three above the slots; PORT_STATUS[13] must be set each time, and is cleared before the next.
+   * - ``error_counted_once``
+     - ``errors``
+     - Every port quiet, one frame with a CRC error and then one frame whose SDF names one word more than it carries, with nothing behind either: one NACK, and ERR_COUNT at exactly 1 after the replay.
+   * - ``retry_flag_walk``
+     - ``nack``
+     - On every port, 11 rounds of 32 one-word frames (three retry words each) sent to a deaf far end and replayed whole after its NACK. The rounds cover two turns of the 512-word store, so every address holds a start or end word in one replay; a control flag read back as 0 sends that word as a data word.
+   * - ``restart_credit_within_slots``
+     - ``restart``
+     - Port 3, far end sending one-word frames. m_axis is held until every receive slot is full and then released, and the far end restarts 8 to 15 cycles later, once for each delay, while the reader frees a slot every second cycle. No FCT count after a restart may give more credit than the channel has free slots (``dut_fct_within_slots`` names each one). On the earlier RTL, which counted a slot freed in the cycle before the restart twice, it found 4 counts above the slots in the 8 restarts of a scratch build.
+   * - ``s_axis_frame_dropped_for_disabled_port``
+     - ``restart``
+     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
+   * - ``link_stays_in_init``, ``link_up_sends_counts``, ``link_stays_in_ready``
+     - ``restart``
+     - Port 1 disabled and enabled against a far end that sends only IDLE words: after the flush the port sends only INIT and PORT_STATUS shows INIT. One INIT word then moves the port to READY and the next IDLE word to ACTIVE, and the far end must have every channel's count within 200 cycles. Port 1 is disabled and enabled again against a far end that sends only INIT words: the port sends only INIT_ACK and shows READY, and comes up on the far end's first FCT.
+   * - ``nack_after_restart_replays_nothing``
+     - ``restart``
+     - Port 2: a broadcast offered alone, and the far end restarted 0 to 15 cycles after s_axis took it, so that the restart meets the broadcast before, inside and after its words. In the second word of each new link the far end NACKs the next number. Nothing is open on the new link, so at most the cut broadcast (4 words) may follow, and the port ends idle.
+   * - ``s_axis_takes_first_edge_in_test_mode``
+     - ``resets``
+     - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes.
+
 Answers to surviving mutants
 ----------------------------
 
@@ -174,9 +217,9 @@ Answers to surviving mutants
    * - ``sfe_credit`` pending flag not cleared when its FCT is taken (port 0)
      - every run
      - ``dut_fct_repeat_has_cause``
-   * - ``sfe_retry`` control flag of one retry row written as 0 (port 2, row 18)
+   * - ``sfe_retry`` control flag of address 146 written as 0 (port 2, row 18)
      - ``nack``
-     - ``retry_table_every_entry`` drives replays at 64 points of every port's store; a replayed start or end word with K-flags 0000 fails ``dut_frames_wellformed``
+     - ``retry_flag_walk`` replays a start or end word from every address of every port's store; the word comes back with K-flags 0000 and fails ``dut_frames_wellformed``
    * - ``sfe_regs_front`` acknowledge dropped while ``reg_req`` is still 1
      - every run but ``workload``
      - ``reg_ack_held_with_req``, ``reg_rdata_held_with_ack``
@@ -185,7 +228,7 @@ Answers to surviving mutants
      - every VC_CFG of every port written with its own value, then TIMEOUT, FCT_IDLE and PORT_STATUS written, then all read back (``register_read_value``)
    * - ``sfe_retry`` ``bc_open`` not cleared by a link restart (port 2)
      - ``restart``
-     - ``restart_in_open_broadcast`` (far end 2 restarts on seeing an SBF), then ``txpipe_no_unnumbered_nack`` and ``txpipe_no_open_broadcast`` on port 2
+     - ``nack_after_restart_replays_nothing``: a restart inside the broadcast leaves ``bc_open`` set, and the NACK of the next number then replays old words from the stale broadcast start, which fail ``dut_frames_wellformed``
    * - ``sfe_rx`` no error for an SDF without a free receive slot (port 3)
      - ``errors``
      - ``frame_without_slot_nacked``, ``frame_without_slot_flagged`` (PORT_STATUS[13]), ``frame_without_slot_counted``: m_axis held until the far end's credit on port 3 channel 1 is used up, then one frame sent without credit
@@ -194,7 +237,79 @@ Answers to surviving mutants
      - ``retry_table_every_entry``: each far end rejects one frame for each of the 64 residues of its number (stepping by 5), so the replay starts from every table entry; ``replay_starts_at_oldest_frame`` judges the start
    * - ``sfe_rx`` CRC and delimiter errors not counted (port 2)
      - ``errors``
-     - ``err_count_per_error``: ERR_COUNT rises for every injected frame error on every port. This does not catch the mutant, since the sequence errors of the frames in flight behind the damaged one raise ERR_COUNT too; an exact count on a quiet port is still needed.
+     - ``error_counted_once``: without the error no NACK is sent and ERR_COUNT stays 0
+   * - ``sfe_sched`` credit-overflow compare stuck at 0 (one channel)
+     - ``errors``
+     - ``credit_overflow_every_channel``
+   * - ``sfe_rx`` READY-to-ACTIVE condition ``d_good & ~d_init`` inverted for ``link_up_event``, and ``d_init_ack`` stuck at 1
+     - ``restart``
+     - ``link_up_sends_counts`` (no link-up event, so the counts wait for the FCT_IDLE timer), ``link_stays_in_init``, ``link_stays_in_ready``
+
+Coverage
+--------
+
+Sign-off's coverage check merges the twelve runs and counts each module once, however many instances it has. It requires 90% of the lines and 90% of the branches at each level. The figures below are from run ``coverage-1`` (Hekat-SFE run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``hekat_sfe``
+     - 100% (1,979 of 1,979)
+     - 99.7% (665 of 667)
+   * - ``sfe_port``
+     - 100% (1,405 of 1,405)
+     - 99.5% (427 of 429)
+
+Each level's sign-off configuration excludes three branches that no input reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - module
+     - branch
+     - reason
+   * - ``sfe_bist_collar``
+     - fail flag set on a read mismatch
+     - A mismatch needs a faulty SRAM. The kit's SRAM model has no faults, and none can be injected from the ports.
+   * - ``sfe_tx``
+     - idle output while ``link_clear`` is 1 in ACTIVE
+     - ``link_clear`` rises on the edge that moves the link state to INIT or READY, so it never meets ACTIVE.
+   * - ``sfe_txbuf``
+     - a frame refused at its first word or cut at 32 words
+     - The top offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words.
+
+Two branches of ``sfe_rx`` can be reached but are not: an EDF while no data frame is open and an open broadcast is being dropped, and an EBF while no broadcast is open and the open data frame is being dropped. Each needs two or three faults in one frame (for example a K-flag misuse in a data word and the loss of the SBF of a broadcast placed after it), and the far end injects one fault at a time.
+
+Mutant results
+--------------
+
+From run ``coverage-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw of 30
+     - control draw of 20
+     - survivors
+   * - ``hekat_sfe``
+     - 30 caught, 1 more proved equivalent
+     - 19 caught
+     - 107
+   * - ``sfe_port``
+     - 28 caught
+     - 20 caught, 1 more proved equivalent
+     - 15, 23
+
+No test can catch the survivors, because none changes an output:
+
+- ``hekat_sfe`` 107, ``~link_clear`` stuck at 1 in ``lookup_valid`` of port 2's retry unit. The partition's ``link_active``, which the same expression takes, already contains ``~link_clear``.
+- ``sfe_port`` 15, the bandwidth accounts without their reset. ``link_clear`` is 1 in every cycle in which a port is disabled, as every reset leaves it, and clears the accounts before the port can grant.
+- ``sfe_port`` 23, a transmit descriptor without its reset. A descriptor is written when its frame closes, two cycles before the frame is offered to the scheduler, and until then its value reaches no output.
 
 Figures
 -------
@@ -208,9 +323,9 @@ Limits of the bench
 - Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
 - The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
-- ERR_COUNT is checked to rise with every injected frame error and to clear, not to an exact value.
+- ERR_COUNT is checked to an exact value only for a single damaged frame on a quiet port. With traffic it is checked to rise with every injected frame error and to clear.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
 - The DUT repeats an FCT count that has not changed more often than the specification's list of occasions gives: up to 14 times in a row without a cause seen by the bench in ``+test=errors`` (7 in the workload), and in ``+test=credit`` port 1 sends one count 8 times in about 1,100 cycles with FCT_IDLE = 500 while m_axis is held. The check lets a few repeats through per FCT_IDLE interval and so catches a pending flag that is never cleared, but not a single extra repeat.
-- The frame-start table and the retry control flags are exercised by replays at many points, not by an exhaustive walk of every address.
-- Three mutants of the sign-off draw still survive: the ERR_COUNT one above and the two below. A retry control flag written as 0 in one row of port 2's store (addresses 144 to 151) is not reached by a replay that carries a start or end word from that row; an exhaustive walk would need replays placed by the far end at chosen retry addresses, which it cannot see. ``bc_open`` left set by a link restart on port 2 is not seen: after the restart the next SBF overwrites it, and the runs give the port no ACK or NACK of the next number between the handshake and that SBF.
+- The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
+- A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
