@@ -79,7 +79,8 @@ $(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb flow/reports
 $(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb flow/ir.tcl flow/current_density.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
 	$(call place_stage,$*,flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_PORT_POWER=$(PORT_PLACE)/reports/peak_power.txt)
 
-$(TOP_PLACE)/reports/ir.rpt: $(PORT_PLACE)/reports/ir.rpt
+# the top's drop analysis runs at the typical corner, with the partition's typical view
+$(TOP_PLACE)/reports/ir.rpt: $(PORT_PLACE)/reports/ir.rpt $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
 
 define picture_rule
 $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/8_placed.odb flow/image.tcl flow/plan.tcl
