@@ -246,7 +246,7 @@ proc check_pins {} {
 }
 
 # SRAM column against the west edge, retry N, receive even FS, receive odd N, transmit FS, each
-# pair back to back; at the top the partitions in orientation N on the slot pitch
+# pair back to back one gap apart; at the top the partitions in orientation N on the slot pitch
 proc check_macros {} {
   global level sram_master partition_master partition_pitch channel_width south_strip_rows row_height
   set block [ord::get_db_block]
@@ -270,8 +270,10 @@ proc check_macros {} {
       set previous_top $y1
     }
     if {[llength $order] == 8} {
-      result macros [expr {[near [lindex $order 1] [lindex $order 2]] && [near [lindex $order 5] [lindex $order 6]]}] \
-        "retry and first receive SRAM back to back, second receive and transmit SRAM back to back"
+      result macros [expr {[near [expr {[lindex $order 2] - [lindex $order 1]}] $::sram_pair_gap]
+                           && [near [expr {[lindex $order 6] - [lindex $order 5]}] $::sram_pair_gap]}] \
+        [format "retry and first receive SRAM back to back, second receive and transmit SRAM back to back, %.2f um apart" \
+          $::sram_pair_gap]
     }
   } else {
     set index 0
