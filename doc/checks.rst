@@ -97,38 +97,31 @@ Running
 Results
 -------
 
-The runs below were made on 24 December 2026 at 00:25 UTC, at commit 6a2691e, with the layout scripts as they stood, not yet committed, in the work tree that built the databases. Neither level had finished its flow, since global routing had stopped at both. The partition's netlist was written from ``build/sfe_port/route/2_repair.odb`` (00:18, 33,411 cells and SRAMs, 4,946 scan registers), synthesized from the RTL of that commit. The top's was written from ``build/hekat_sfe/route/2_repair.odb`` (23:43 the day before, 48,647 instances with the four partitions). The times are the wall-clock times of the simulator and checker runs, on a machine shared with other builds.
+The runs below were made on 24 December 2026 at 07:34 UTC, at commit 35fb827, on the final netlists of run ``route-2`` (``make checks``, 4 threads).
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-     - time
    * - four-state reset, RTL
-     - pass, 1,174 cycles checked, links up at cycle 444, frame returned
-     - 0.4 s
+     - pass, 1,174 cycles checked
    * - four-state reset, netlists
-     - pass, 1,174 cycles checked, links up at cycle 444, frame returned
-     - 1.3 s
+     - pass, 1,174 cycles checked
    * - four-state reset, ``m_axis_tvalid`` undriven
-     - fails as it must, from the first cycle checked (cycle 26)
-     - 1.2 s
+     - fails as it must, in all 1,174 cycles checked
    * - scan shift, ``sfe_port``
      - pass, chains of 1,236, 1,237, 1,236 and 1,237 registers
-     - 0.8 s
    * - scan shift, ``hekat_sfe``
-     - **fail**, all 20 chains (see below)
-     - 2.3 s
+     - pass, all 20 chains (16 through the partitions, 4,056, 4,057 and 4,057 registers on ``clk`` and 87 on ``reg_clk`` at the top)
    * - scan shift, partition chain 1 opened
      - fails as it must, chain 1 alone
-     - 0.9 s
    * - equivalence, ``sfe_port``
-     - pass
-     - 6.2 s
+     - EQUIVALENT
    * - equivalence, ``hekat_sfe``
-     - pass
-     - 6.8 s
+     - EQUIVALENT
+
+An earlier run, at 00:25 UTC on the layouts of that time, failed every chain of the top. The cause and fix follow.
 
 Scan shift of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +130,7 @@ Every chain of the top fails, and no leading one arrives. Chain 19 shows 0 at cy
 
 In ``2_repair.odb``, ``test_mode`` reaches only ``u_port3``. The ``test_mode`` pins of ``u_port0`` to ``u_port2`` are driven by tie-low cells (``u_port0_15909`` on ``net15909``, ``u_port1_15908``, ``u_port2_15907``). The select pins of the six reset bypass multiplexers (``_1538_`` in ``u_core_reset``, ``_1552_`` in ``u_reg_reset``, and ``_1544_``, ``_1547_``, ``_1541_``, ``_1550_`` in the four partition reset stages) are tied low as well. In shift, the resets therefore come from the synchronizers' second stages, which are scan registers. Once the fill has shifted zeros into them they hold every register of the top and the partitions in reset, so the chains stay at 0. The simulation shows ``u_port0.rst_n`` at 0 in every one of the 12,211 shift cycles.
 
-The ties first appear in ``8_placed.odb``. The placement's repair step ties every net whose simulated logic value is constant, and that value includes the layout constraints' case analysis, which holds ``test_mode`` at 0. The buffered copies of ``test_mode`` are therefore taken for constants, while the port's own net, which no cell drives, is left. The equivalence proof, which holds ``test_mode`` at 0, cannot see the fault.
+The ties first appear in ``8_placed.odb``. The placement's repair step ties every net whose simulated logic value is constant, and that value includes the layout constraints' case analysis, which holds ``test_mode`` at 0. The buffered copies of ``test_mode`` are therefore taken for constants, while the port's own net, which no cell drives, is left. The equivalence proof, which holds ``test_mode`` at 0, cannot see the fault. The repair step now lifts the case analysis on ``test_mode`` while it looks for constants and sets it again afterwards (``flow/repair.tcl``), and the top's chains shift end to end.
 
 Equivalence of an older partition netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +191,8 @@ The gate does not find a net whose wire misses one of its pins, since only a net
 
 Results of the gate
 ~~~~~~~~~~~~~~~~~~~
+
+On the final layouts of run ``route-2`` (commit a85981f) every item of both levels passes, but for the top's unconstrained endpoints: 2 in ``func`` and 6 in ``shift``, listed in ``signoff/pending`` with their cause. The runs below are an earlier snapshot.
 
 The gate was run on 24 December 2026 at about 04:05 UTC, at commit 305e373 with the layout scripts of the work tree, on copies of both levels' final folders and of the partition views, taken at 03:54. The top's final folder had been written at 03:33. The partition's own router report was being rewritten by a new route during these runs, so the gate read an empty report in its place, as the route of 03:57 had left one. The fresh DRC check of the partition's database found no marker either. ``signoff/pending`` did not exist, so no item was pending.
 
@@ -275,6 +270,8 @@ The check prints the worst path of each figure in full, with the clock paths exp
      - the check cannot run, for a missing file, a design that does not link, a report line that it cannot parse or a figure without a path
 
 Setup figures include recovery and clock-gating setup checks, and hold figures include removal and clock-gating hold. The script exits with 1 when any item fails.
+
+On the final layouts of run ``route-2`` (commit a85981f) the flat runs fail on two items only: hold -0.020 ns from ``s_axis_tvalid`` into a clock gate of ``u_axis_in`` at the fast corner in both modes, and the two unconstrained endpoints that the gate also counts. Inside every partition instance setup and hold pass. The first item follows from the port reference described below; both stand in ``signoff/pending``.
 
 Differences from the levels' own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

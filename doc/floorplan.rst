@@ -338,7 +338,7 @@ Placement
 
 Both levels are placed timing-driven at a target density of 0.65. At the top, the two stages of the crossing bus (``u_mm_pipe/u_mm_west`` and ``u_mm_pipe/u_mm_east``, 144 registers each) are held in regions 60 um wide at the west and east ends of the north band, so that each port path is short and the hop of the whole die width runs from register to register. Left to the placer, both stages stood at the centre, 1.9 mm from their ports, and the output paths missed by up to 1.3 ns.
 
-Each port's slice of the router stands over its partition: the receive collector (``u_axis_out/gen_port[p]``), the transmit feed (``u_axis_in/gen_port[p]``), the broadcast queues (``u_bcast/gen_tx[p]``, ``u_bcast/gen_rx[p]``) and the partition's reset stage (``u_port<p>_reset``), 2,717 cells a slice. Global placement holds each slice in a region over its partition's width, up to 100 um below the die's north edge, with the regions of the two inner slices ending 180 um short of the centre. The placer keeps every other cell out of a region, so the band's top strip and its centre remain for the stream units, the registers and the buffers. The regions are then removed, and a second, incremental global placement spreads the cells that crowd against the regions' edges while keeping their order, with the south strip still blocked. Without the regions, the collectors of all four ports went to the band's west half and the feeds to its east half, following the stream ports, so that their data crossed the band twice. With them, global routing of the top took 16 s, against 725 s before.
+Each port's slice of the router stands over its partition: the receive collector (``u_axis_out/gen_port[p]``), the transmit feed (``u_axis_in/gen_port[p]``), the broadcast queues (``u_bcast/gen_tx[p]``, ``u_bcast/gen_rx[p]``) and the partition's reset stage (``u_port<p>_reset``), 2,717 cells a slice. Global placement holds each slice in a region over its partition's width, up to 100 um below the die's north edge, with the regions of the two inner slices ending 180 um short of the centre. The placer keeps every other cell out of a region, so the band's top strip and its centre remain for the stream units, the registers and the buffers. The regions are then removed, and a second, incremental global placement spreads the cells that crowd against the regions' edges while keeping their order, with the south strip still blocked. Without the regions, the collectors of all four ports went to the band's west half and the feeds to its east half, following the stream ports, so that their data crossed the band twice. With them, global routing of the top took 15 s, against 725 s before.
 
 At the top, global placement keeps none of its own timing repairs (``-keep_resize_below_overflow 0``). It had strung 11,000 buffers into chains on side paths, and the repairs after placement work on the plain netlist instead.
 
@@ -372,9 +372,9 @@ Routing
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
 
-The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. Global routing holds back 65% of Metal2 and 15% of Metal4 and above for pin access; Metal3 gives up 50% in the partition and 30% at the top, whose band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition. The global router's estimate of what detailed routing can fill stops it on the partition's strip, where the detailed router then finishes without a violation, so the partition's global route accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a quarter of the slew limit and 0.3 ns of setup in hand, since the detailed routes came out that much slower. The top's setup misses lie in its logic, and the cells that its setup repair added overfilled the band's routes, so the top repairs only slew, load and hold after global routing.
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. Global routing holds back 65% of Metal2 and 15% of Metal4 and above for pin access; Metal3 gives up 50% in the partition and 30% at the top, whose band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition. The global router's estimate of what detailed routing can fill stops it on the partition's strip, where the detailed router then finishes without a violation, so the partition's global route accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a quarter of the slew limit and 0.3 ns of setup in hand, since the detailed routes came out that much slower. At the top, whose band was once overfilled by setup repairs here, only slew, load and hold are repaired after global routing.
 
-Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract carries no antenna values, so the top puts a diode beside each of a partition's inputs and beside each top gate that a partition drives before it routes. Detailed routing runs on eight threads. The extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times (the top again without setup repair); the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
+Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract carries no antenna values, so the top puts a diode beside each of a partition's inputs and beside each top gate that a partition drives before it routes. Detailed routing runs on eight threads. In the partition the extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times; the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The top's rounds only route again, and the ECO stage follows at both levels (section Results after routing). The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
 
 The final database, DEF, netlist and parasitics of each level are written to ``build/<level>/final/``. The GDS is streamed with KLayout from the DEF, the kit's cell and SRAM layouts and, at the top, the partition's own GDS, whose via cells get the partition's name in front. The pins stand on both the drawing and the pin datatype of their layer through the kit's layer map, so no copy is needed. The partition's views for the top come from its routed layout: the abstract obstructs Metal1 to Metal5 and TopMetal1 over the outline except the partition's straps and the top's slot positions, and each corner's timing model is written in a session of its own, on the extracted wires, through the tree, and without the driving cells of the constraints.
 
@@ -421,46 +421,40 @@ Utilization after placement
 Results after routing
 ---------------------
 
-The partition's figures come from ``make route-port`` on the fifth synthesis (4,946 flip-flops, 502 clock gates) and from the sign-off command's ``slack``, ``electrical``, ``clocks``, ``placement``, ``macros``, ``grid``, ``routing`` and ``antenna`` checks on that layout, which all passed; the other checks were not run. The flow's own figures are timed on its extraction, with the kit's cut resistances.
+The figures below come from run ``route-2`` (``make route``, commit a85981f) and, where marked, from the sign-off run ``signoff-1`` on the same layouts. The flow's own timing uses its extraction with nominal rules; sign-off's uses the slow corner's maximum RC and the fast corner's minimum RC. The run records give the history.
 
-.. list-table:: ``sfe_port`` after routing
+.. list-table::
    :header-rows: 1
 
    * - figure
-     - flow
-     - sign-off
-   * - setup, slow corner
-     - +0.062 ns, no failing endpoint
-     - +0.076 ns
-   * - hold, fast corner
-     - +0.105 ns
-     - +0.120 ns
-   * - overflow of global routing
-     - 9,082 tracks over the adjusted capacity on 4,702 gcell edges, none short of free tracks; the tightest gcell at 149%, beside the first receive SRAM
-     -
-   * - router violations, antenna violations
-     - 0, 0
-     - 0, 0
+     - ``sfe_port``
+     - ``hekat_sfe``
    * - standard cells
-     - 35,941, 650,814 um2, 63.7% of their rows, 75.0% of the outline with the SRAMs
-     - 650,810 um2
-   * - register clock latency, slow corner
-     - 2.220 to 2.503 ns, spread 0.282 ns
-     - clock checks passed
-   * - register clock latency, fast corner
-     - 1.051 to 1.172 ns, spread 0.122 ns
+     - 35,243, 649,840 um2, 64.2% of their rows
+     - 52,935, 1,241,875 um2, 58.8% of the rows
+   * - setup, slow corner (flow; sign-off)
+     - +0.078 ns; +0.136 ns
+     - +0.120 ns; -0.106 ns on 3 endpoints (open)
+   * - hold, fast corner (flow; sign-off)
+     - +0.103 ns; +0.112 ns
+     - +0.058 ns; +0.086 ns
+   * - global routing
+     - 15 s, overflow accepted in the strip
+     - 15 s, no overflow
+   * - detailed routing
+     - 88 s, no marker
+     - 18 s, no marker
+   * - antenna violations, pins over a limit (flow)
+     - 0, 0
+     - 0, 0
+   * - register clock latency, slow corner (sign-off)
+     - 2.509 ns mean, skew 0.409 ns
+     - 3.968 ns mean, skew 0.338 ns
+   * - boundary skew, band against the partitions' registers (``make check-clocks``)
      -
-   * - insertion delay in the slow view
-     - 2.495 ns (``max_clock_tree_path``)
-     -
-   * - static drop at peak, activity 0.5, typical corner
-     - 148.1 mW; VDD 0.154%, VSS 0.169%
-     - not run
-   * - largest current density at peak
-     - 15.7% of the DC limit (VSS, Metal5), vias at most 3.0%
-     - not run
+     - 0.118 ns slow, -0.029 ns typical, -0.101 ns fast
 
-.. list-table:: SRAM clock lead over the registers at their inputs (``make check-clocks``, same layout)
+.. list-table:: SRAM clock lead over the registers at their inputs (``make check-clocks``, route-2)
    :header-rows: 1
 
    * - SRAM
@@ -468,66 +462,25 @@ The partition's figures come from ``make route-port`` on the fifth synthesis (4,
      - typical
      - fast
    * - ``u_retry/u_sram_retry``
-     - 0.947 ns
-     - 0.599 ns
-     - 0.404 ns
-   * - ``u_rxbuf/u_sram_rx_even``
      - 1.008 ns
-     - 0.647 ns
-     - 0.445 ns
-   * - ``u_rxbuf/u_sram_rx_odd``
-     - 1.010 ns
      - 0.648 ns
      - 0.446 ns
+   * - ``u_rxbuf/u_sram_rx_even``
+     - 1.130 ns
+     - 0.734 ns
+     - 0.507 ns
+   * - ``u_rxbuf/u_sram_rx_odd``
+     - 0.833 ns
+     - 0.542 ns
+     - 0.380 ns
    * - ``u_txbuf/u_sram_tx``
-     - 1.591 ns
-     - 1.035 ns
-     - 0.719 ns
+     - 0.982 ns
+     - 0.624 ns
+     - 0.423 ns
 
-The transmit SRAM's lead is the coarsest, since the trunk buffer one stage later gave less than 0.95 ns. The routed partition draws more than the placed one (148.1 against 118.0 mW at the same activity), mostly in its clock tree and repair buffers, and its drop at this estimate exceeds its share of 0.15% by up to 0.019 points; the grid is unchanged from placement and is to be judged by sign-off's drop at the workload's power.
+The second receive SRAM's lead is 0.833 ns at the slow corner, under the 0.9 ns that the script aims at; sign-off's hold check of its inputs passes, and the miss is listed as open. The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. A region that held the scheduler north of the first receive SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With overflow accepted, the detailed router routes the strip without a violation.
 
-The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. At the fourth synthesis a third of it stood beside the first receive SRAM, 900 nets had to cross that part of the strip, and global routing stopped. A region that held the scheduler north of that SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With overflow accepted, the detailed router routed that placement without a violation.
-
-The top's figures come from ``make route-top`` on the same partition views and from the same sign-off checks on its layout. The top is routed without a router violation, but it does not meet timing, and its band is overfull.
-
-.. list-table:: ``hekat_sfe`` after routing
-   :header-rows: 1
-
-   * - figure
-     - flow
-     - sign-off
-   * - setup, slow corner
-     - -1.038 ns, TNS -49.8 ns
-     - -1.090 ns, 103 of 25,409 endpoints; worst from ``u_axis_out/select[2]`` to ``u_axis_out/out_fields[34]``; ``s_axis_tready`` -0.267 ns from the core reset synchronizer
-   * - hold, fast corner
-     - -0.060 ns, TNS -5.8 ns
-     - -0.005 ns, 2 endpoints (scan data inside ``u_axis_out``)
-   * - slew
-     - 28 pins over the limit
-     - 51 pins at the slow corner, up to 0.94 ns
-   * - overflow of global routing
-     - first route: 14,647 tracks over the adjusted capacity on 11,068 gcell edges, 5 of them with more wires than free tracks; 4.5% of the die above what detailed routing can fill, the worst at 127%; after the repairs, 5% of the die up to 133%
-     -
-   * - router violations, antenna violations
-     - 0, 0
-     - routing and antenna checks passed
-   * - standard cells
-     - 49,658, 1,217,524 um2, 77.7% of their rows
-     - placement, macros, grid and clocks checks passed
-   * - band's register clock latency
-     - 3.580 to 4.066 ns at the slow corner (spread 0.486 ns), 1.686 to 1.971 ns at the fast corner
-     -
-   * - boundary skew (band against partition pins plus view)
-     - 0.208 ns slow, 0.069 ns typical, 0.001 ns fast (``make check-clocks``)
-     -
-   * - static drop at peak, activity 0.5, typical corner
-     - 850.7 mW; VDD 1.686%, VSS 1.810%
-     - not run
-   * - largest current density at peak
-     - 18.4% of the DC limit (VSS, Metal1), TopVia2 2.2%
-     - not run
-
-The band holds the partitions' router slices, the AXI4-Stream units and the crossing bus in 359 um, and after the tree, the hold buffers and the repairs its rows are 78% full. The global router found 1,232 nets that must cross from the west partition's column to the rest of the band against 1,139 tracks, and each repair on the routed layout overfilled it again (GRT-0232), so the top goes from the detailed route to its final layout without the repair rounds. The setup misses lie in the units' logic across the band (the merge of the partitions' reads in ``u_axis_out`` and the room vector in ``u_axis_in``), which the repairs cannot close without room. The drop at this estimate exceeds the top's share of 1.45%, since the routed design draws 850.7 mW against 629.5 mW at placement; the grid is as sized at placement.
+At the top, repair rounds over the whole routed layout put buffers into the clock trunk and strung the reset net through fifty buffers, so the top's rounds after detailed routing only route again for router markers and antenna violations. The ECO stage (``flow/eco.tcl``) then repairs, on the routed database, only the nets over the slew limit, aimed at 0.44 ns for sign-off's maximum RC, and the nets on paths within 0.1 ns of setup or 0.05 ns of hold, with every other net held and every old cell locked; the clock trees are never touched. In the partition it repairs only the nets over the limit. During the setup repair after the clock tree, the top's reset trees are held as repair_design built them, since rebuffering had strung a branch of the core reset through 20 buffers to the ``s_axis_tready`` gate.
 
 Flow
 ----
@@ -627,8 +580,8 @@ Three checks cover what sign-off does not measure across the hierarchy. ``make c
      - spoiled input
    * - ``check-current-density``
      - ``scripts/check_current_density.tcl``
-     - every supply wire and via of each level at most 56% of the technology LEF's DC limit at peak (70% at 1.25 times peak), from sign-off's segment currents where a sign-off run has them, else from the flow's own drop analysis of the routed layout
-     - ``current_density_bad.tcl``: the partition's Metal4-to-Metal5 currents 40 times higher
+     - every supply wire and via of each level at most 56% of the technology LEF's DC limit at peak (70% at 1.25 times peak), from sign-off's segment currents where a sign-off run has them, else from the flow's own drop analysis of the routed layout. A via's piece goes to the nearest via of its two layers within 10 um, since the analysis puts its ends on the layers' grids beside the via; the pieces that run inside standard cells' supply pins are no wire of the grid, and their number and largest current are printed apart
+     - ``current_density_bad.tcl``: the partition's Metal4-to-Metal5 currents 100 times higher
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
      - at each corner, the SRAMs' lead over their input registers (at least 0.9 ns at the slow corner) and the top's registers against the partitions' pins plus the view's insertion delay (within 0.3 ns); it reports each level's register latency, spread and utilization

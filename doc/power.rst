@@ -89,6 +89,37 @@ The figures below come from ``make ir-peak`` on the placed databases of both lev
 
 The top stays well inside its share. The partition does not: its drop is three times its share although its power is a quarter of the estimate at an activity of 0.5, and its worst drop and current density sit at one place in the middle band (x = 415 to 428 um, y = 986 to 990 um), at the Metal5 via-stack pads of the TopMetal1 straps. That points to a dense group of cells with a high propagated activity there rather than to the grid, so the partition's figures are not yet taken as a result.
 
+Sign-off on the routed layouts
+------------------------------
+
+Sign-off runs the workload on each level's final netlist with its extracted parasitics, at the typical corner, and takes the static drop of each supply net at that power (run ``signoff-1``, commit a85981f). The partition's supplies are fed over its TopMetal1 straps, its pins; the top's over the five VDD and five VSS tap pins on the south edge's TopMetal2 straps, with each partition a load of its own run's power. The current density of every supply wire and via comes from the same analysis's segment currents, against the technology LEF's DC limits (``make check-current-density``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - drop VDD
+     - drop VSS
+     - share
+     - worst current density
+   * - ``sfe_port``
+     - 28.24 mW
+     - 0.041% (0.487 mV)
+     - 0.036% (0.436 mV)
+     - 0.15%
+     - 10.2% of the limit (Metal1, VSS), 12.8% at 1.25 times peak
+   * - ``hekat_sfe``
+     - 164.2 mW (51.2 mW of its own, 113.0 mW in the partitions)
+     - 0.230% (2.76 mV)
+     - 0.660% (7.92 mV)
+     - 1.45%
+     - 19.5% of the limit (Metal1, VDD), 24.4% at 1.25 times peak; TopMetal1 11.1%, TopVia2 0.9%
+
+The partition's drop at placement with the workload's activity (0.453%, above) does not recur: sign-off's activity comes from the simulation of the netlist itself, and its analysis of the routed grid gives a tenth of that estimate. The top's figures include the partitions' 113 mW, which flow from the taps over the top's TopMetal2 and TopMetal1 to the partitions' straps.
+
+The workload injects a NACK about every 500 cycles per port, so replays take a small share of the line. A port's line carries one word a cycle whether the word is new or replayed, and a replay reads the retry SRAM in place of the transmit SRAM, so continuous replays, the specification's peak, are expected to change the power little; this was not simulated.
+
 What the estimate leaves out
 ----------------------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Timing is at the slow corner as the layout flow times it (scan enable free, test mode low), with ideal clocks before the clock tree. Area is standard-cell area without the SRAMs or partitions.
+One row per run that reached a stage. Timing is at the slow corner as the layout flow times it (scan enable free, test mode low), with ideal clocks before the clock tree, except for the sign-off rows, whose figures are sign-off's own. Hold is at the fast corner once the clock tree is built. Area is standard-cell area without the SRAMs or partitions.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,58 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      -
      - 1,052,693
      - `Second placement <place-2.rst>`_
+   * - route-1
+     - d156078 (work tree)
+     - ``hekat_sfe``
+     - detailed route
+     - -1.038
+     - -49.796
+     - -0.060
+     - 0
+     - 0
+     - 1,217,524
+     - `First routed layouts <route-1.rst>`_
+   * - route-2
+     - a85981f
+     - ``sfe_port``
+     - GDS
+     - +0.078
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 649,840
+     - `First routed layouts <route-1.rst>`_
+   * - route-2
+     - a85981f
+     - ``hekat_sfe``
+     - GDS
+     - +0.120
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,241,875
+     - `First routed layouts <route-1.rst>`_
+   * - signoff-1
+     - a85981f
+     - ``sfe_port``
+     - sign-off, OPEN
+     - +0.136
+     - 0
+     - +0.112
+     - 
+     - 0
+     - 649,840
+     - `First sign-off <signoff-1.rst>`_
+   * - signoff-1
+     - a85981f
+     - ``hekat_sfe``
+     - sign-off, OPEN
+     - -0.106
+     - 0
+     - +0.086
+     - 
+     - 0
+     - 1,241,875
+     - `First sign-off <signoff-1.rst>`_

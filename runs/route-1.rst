@@ -1,7 +1,7 @@
 First routed layouts of both levels
 ===================================
 
-Runs ``route-1`` (the first routed top, from the layout scripts that were later committed as d156078, without their final changes) and ``route-2`` (``make route`` from commit 7a50b0d, 8 threads, with the RTL frozen at 02c80df). Timing is the flow's own: the slow and fast corners on its extraction with the nominal rules, with scan enable free at the top and the clocks propagated. The sign-off figures of the same layouts are in the sign-off record.
+Runs ``route-1`` (the first routed top, from the layout scripts that were later committed as d156078, without their final changes) and ``route-2`` (``make route`` from commit a85981f, 8 threads, with the RTL frozen at 02c80df). Timing is the flow's own: the slow and fast corners on its extraction with the nominal rules, with scan enable free at the top and the clocks propagated. The sign-off figures of the same layouts are in the sign-off record.
 
 Partition
 ---------
@@ -24,7 +24,7 @@ The fixes, in the order that the placement and global-route reports called for t
 - repeaters on the partition branch of the top's clock trunk;
 - the reset trees held during the setup repair after the clock tree (rebuffering had strung a branch of the core reset through 20 buffers to the ``s_axis_tready`` gate, -0.21 ns after routing).
 
-The partition of ``route-2``: 35,241 standard cells (649,818 um2), setup +0.078 ns, hold +0.103 ns, no router marker, no antenna violation, no pin over a limit after three repair rounds.
+The partition of ``route-2``: 35,243 standard cells (649,840 um2), setup +0.078 ns, hold +0.103 ns, no router marker, no antenna violation, no pin over a limit after three repair rounds and the ECO (two nets over its slew limit of 0.44 ns).
 
 .. list-table::
    :header-rows: 1
@@ -34,25 +34,25 @@ The partition of ``route-2``: 35,241 standard cells (649,818 um2), setup +0.078 
      - route-2
    * - standard cells (area)
      - 49,658 (1,217,524 um2)
-     - 53,126 (1,246,137 um2)
+     - 52,935 (1,241,875 um2)
    * - rows used, whole core
      - 77.7% (band 359.10 um)
-     - 59.0% (band 498.96 um)
+     - 58.8% (band 498.96 um)
    * - global route
      - 725 s
-     - 24 s, no overflow
+     - 15 s, no overflow
    * - detailed route
      - 54 s, 0 markers
-     - 20 s, 0 markers, 0 antenna violations
+     - 18 s, 0 markers, 0 antenna violations
    * - setup, slow corner
      - -1.038 ns, TNS -49.796 ns
-     - +0.103 ns
+     - +0.120 ns
    * - hold, fast corner
      - -0.060 ns, TNS -5.804 ns
-     - +0.051 ns
+     - +0.058 ns
    * - pins over a limit
      - 51
-     - 0 (ECO: 31 nets, then 0)
+     - 0 (ECO: 25 nets, then 1, then 0)
 
 The band's own registers reach their clock within 0.08 ns of the partitions' registers at the slow corner (``make check-clocks``: 3.627 ns against 1.120 + 2.428 ns).
 
