@@ -15,7 +15,9 @@ Not signed off. Both levels are built from committed files by `make route` to ro
 - the flat timing check across the hierarchy: hold -0.020 ns at one input of the top, where the flat port reference includes the partitions' registers;
 - the gate after routing counts 2 (func) and 6 (shift) endpoints without a timing check in the router's timer, which sign-off's constrained check does not see as unconstrained;
 - one SRAM's clock lead in the partition is 0.833 ns against the 0.9 ns that the plan's 1 ns lead allows;
-- coverage is in CI from this commit; the mutant survivors that remain are listed in the test plan.
+- coverage is in CI from this commit; the three mutant survivors that remain are shown in the test plan to change no output;
+- the bench sees the partition repeat an unchanged FCT count more often than the specification's list of occasions gives (test plan, section Limits of the bench); not yet judged against the RTL;
+- the top's run leaves out the kit's extra DRC rules, as a release does over 10,000 cells (the partition's run includes them).
 
 RTL freeze is declared at commit 02c80df (specification, section RTL freeze), with the outline 3804.80 x 2381.40 um (1.60 to 1) and partitions of 921.20 x 1810.62 um.
 
