@@ -11,7 +11,9 @@ all: place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/bist.mk
 include flow/flow.mk
+include flow/cell_growth.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/ir_workload.mk
