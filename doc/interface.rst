@@ -1,328 +1,499 @@
 Hekat-SFE interface
 ===================
 
-This manual gives what is seen at every port and register of ``hekat_sfe`` and of the port partition ``sfe_port``. Every port is sampled or driven on the rising edge of its clock. Bus bits are numbered from 0 at the least significant end, and byte *i* of a word is bits ``8*i+7:8*i``.
+This manual gives what is seen at every port and register of ``hekat_sfe`` and of the port partition ``sfe_port``, and the outcome wherever two requests can meet on one register or resource. Every port is sampled or driven on the rising edge of its clock. Bus bits are numbered from 0 at the least significant end, and byte *i* of a word is bits ``8*i+7:8*i``.
 
-``NUM_VC`` is the number of virtual channels per port, a constant of the package ``sfe_pkg`` (see the specification, section Sizing). Channel fields are always 4 bits wide; channel numbers of ``NUM_VC`` and above are never used.
+``NUM_VC`` is the number of virtual channels per port, a constant of the package ``sfe_pkg`` (see the specification, section Sizing). It is 16, and CONFIG reads it. Channel fields are always 4 bits wide; channel numbers of ``NUM_VC`` and above are never used.
 
 Top-level ports
 ---------------
 
+The value in reset is the value while the domain of the port's clock is in reset, and until its first transfer after the reset.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 6 8 10 52
+   :widths: 20 5 9 8 12 46
 
    * - port
      - dir
      - width
      - clock
+     - in reset
      - meaning
    * - ``clk``
      - in
      - 1
      -
-     - core clock, 125 MHz
+     -
+     - core clock, 125 MHz (20 MHz in the shift mode)
    * - ``rst_n``
      - in
      - 1
+     -
      -
      - core reset, active low, asserted asynchronously
    * - ``reg_clk``
      - in
      - 1
      -
+     -
      - register port clock, 20 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
+     -
      -
      - register port reset, active low, asserted asynchronously
    * - ``lane<p>_rx_valid``
      - in
      - 1
      - clk
+     -
      - a word from lane *p*'s PCS in this cycle (*p* = 0 to 3)
    * - ``lane<p>_rx_data``
      - in
      - 32
      - clk
+     -
      - the received word
    * - ``lane<p>_rx_k``
      - in
      - 4
      - clk
+     -
      - K-flags of the received word, bit *i* for byte *i*
    * - ``lane<p>_tx_data``
      - out
      - 32
      - clk
+     - IDLE word
      - the transmitted word; a word is sent in every cycle
    * - ``lane<p>_tx_k``
      - out
      - 4
      - clk
+     - 0001
      - K-flags of the transmitted word
    * - ``s_axis_tvalid``
      - in
      - 1
      - clk
+     -
      - AXI4-Stream input
    * - ``s_axis_tready``
      - out
      - 1
      - clk
-     -
+     - 0
+     - the block takes the beat; driven by a flip-flop, gated by the synchronized core reset
    * - ``s_axis_tdata``
      - in
      - 128
      - clk
+     -
      - byte 0 is the first byte of the beat
    * - ``s_axis_tkeep``
      - in
      - 16
      - clk
      -
+     - read only on a beat with ``s_axis_tlast``; bit 0 is never read and taken as 1
    * - ``s_axis_tlast``
      - in
      - 1
      - clk
      -
+     - last beat of a packet
    * - ``s_axis_tdest``
      - in
      - 7
      - clk
+     -
      - broadcast flag, port, channel (see below)
    * - ``s_axis_room``
      - out
      - 4 x ``NUM_VC``
      - clk
+     - 0
      - bit ``p*NUM_VC + c``: channel *c* of port *p* can take a frame
    * - ``m_axis_tvalid``
      - out
      - 1
      - clk
+     - 0
      - AXI4-Stream output
    * - ``m_axis_tready``
      - in
      - 1
      - clk
      -
+     -
    * - ``m_axis_tdata``
      - out
      - 128
      - clk
+     - 0
      -
    * - ``m_axis_tkeep``
      - out
      - 16
      - clk
+     - 0
      -
    * - ``m_axis_tlast``
      - out
      - 1
      - clk
+     - 0
      -
    * - ``m_axis_tdest``
      - out
      - 7
      - clk
+     - 0
      -
    * - ``mm_bus_in``
      - in
      - 144
      - clk
+     -
      - mass-memory bus from the payload processor (west edge)
    * - ``mm_bus_out``
      - out
      - 144
      - clk
+     - 0
      - ``mm_bus_in`` delayed by exactly two ``clk`` cycles (east edge)
    * - ``reg_req``
      - in
      - 1
      - reg_clk
+     -
      - register access request
    * - ``reg_we``
      - in
      - 1
      - reg_clk
+     -
      - 1 for a write
    * - ``reg_addr``
      - in
      - 12
      - reg_clk
+     -
      - word address
    * - ``reg_wdata``
      - in
      - 32
      - reg_clk
+     -
      - write data
    * - ``reg_ack``
      - out
      - 1
      - reg_clk
+     - 0
      - acknowledge
    * - ``reg_rdata``
      - out
      - 32
      - reg_clk
-     - read data, valid while ``reg_ack`` is 1 after a read
+     - 0
+     - read data, valid while ``reg_ack`` is 1 after a read, 0 otherwise
    * - ``scan_en``
      - in
      - 1
+     -
      -
      - scan shift enable (0 in functional mode)
    * - ``test_mode``
      - in
      - 1
      -
+     -
      - test mode: resets come straight from the pins (0 in functional mode)
    * - ``scan_in``
      - in
      - 20
+     -
      -
      - scan chain inputs
    * - ``scan_out``
      - out
      - 20
      -
-     - scan chain outputs
+     -
+     - scan chain outputs; the chains are stitched in the layout, so the RTL drives 0
+
+The assignment of the scan chains to the scan ports and their lengths are given in the Hekat-SFE integration notes, section Scan.
 
 Lanes
 -----
 
-A lane word is 32 bits with four K-flags. A data word has ``k = 0000``. A control word has ``k = 0001``, and byte 0 holds its code. Every other K-flag pattern is a K-flag misuse. The block sends a word in every ``clk`` cycle and samples a word in every cycle in which ``lane<p>_rx_valid`` is 1; there is no back-pressure toward the lane. The word formats, the link restart, the sequence numbers and the credit rules are in the specification, section Link protocol.
+A lane word is 32 bits with four K-flags. A data word has ``k = 0000``. A control word has ``k = 0001``, and byte 0 holds its code. Every other K-flag pattern is a K-flag misuse. The block sends a word in every ``clk`` cycle and samples a word in every cycle in which ``lane<p>_rx_valid`` is 1; a cycle with ``lane<p>_rx_valid`` = 0 carries no word. There is no back-pressure toward the lane. The word formats, the link restart, the sequence numbers and the credit rules are in the specification, section Link protocol.
 
-After ``rst_n`` and while port *p* is disabled, ``lane<p>_tx_data`` carries IDLE words. When the port is enabled it starts the link restart handshake.
+After ``rst_n`` and while port *p* is disabled, ``lane<p>_tx_data`` carries IDLE words. When the port is enabled it starts the link restart handshake. For its first 256 cycles in INIT it sends INIT words and ignores every received word.
 
 AXI4-Stream input
 -----------------
 
 ``s_axis_tdest[6]`` is the broadcast flag.
 
-Data (flag 0). ``s_axis_tdest[5:4]`` is the port and ``s_axis_tdest[3:0]`` the channel. A packet is cut into frames of 8 beats (128 bytes); the last frame of a packet may be shorter. ``s_axis_tkeep`` is all ones on every beat but a packet's last, where it is contiguous from byte 0 and not zero. A frame's beats are contiguous on s_axis. Beats of different channels may interleave at frame boundaries only, so that a source can switch to another channel whenever a frame is complete. The block counts beats in one counter for all channels: a frame ends after its 8th beat or at ``s_axis_tlast``, and the next data beat starts a new frame. A broadcast beat may stand anywhere, even between two beats of a data frame, and does not count. ``s_axis_tkeep`` is read only on a beat with ``s_axis_tlast``. Each port has a queue of 8 beats.
+Data (flag 0). ``s_axis_tdest[5:4]`` is the port and ``s_axis_tdest[3:0]`` the channel. The block cuts a packet into frames of 8 beats (128 bytes); the last frame of a packet may be shorter. ``s_axis_tkeep`` is all ones on every beat but a packet's last, where it is contiguous from byte 0 and not zero. A frame's beats are contiguous on s_axis. Beats of different channels may interleave at frame boundaries only, so that a source can switch to another channel whenever a frame is complete. The block counts beats in one counter for all channels: a frame ends after its 8th beat or at ``s_axis_tlast``, and the next data beat starts a new frame, whatever its TDEST. A beat with another TDEST inside a frame is therefore taken as part of that frame, and the source must not send one. A broadcast beat may stand anywhere, even between two beats of a data frame, and does not count. Each port has a queue of 8 beats.
 
-The source must present the first beat of a frame (a packet's first beat, and its 9th, 17th and so on) only to a channel whose ``s_axis_room`` bit is 1 in that cycle. The bit for (*p*, *c*) is registered. It falls in the cycle after the first beat of a frame for (*p*, *c*) is accepted, and stays 0 until the channel's transmit slot is free again and no other frame for it is held in the block. A source that breaks the rule is not dropped: s_axis stalls until the slot frees, for every port. ``s_axis_tready`` may also fall when the beat queue of the addressed port is full, and is 0 while the core is in reset and while BIST runs.
+The source must present the first beat of a frame (a packet's first beat, and its 9th, 17th and so on) only to a channel whose ``s_axis_room`` bit is 1 in that cycle. The bit for (*p*, *c*) is registered. It falls in the cycle after the first beat of a frame for (*p*, *c*) is accepted, and stays 0 until the channel's transmit slot is free again and no other frame for it is held in the block. Every bit of port *p* is 0 while the port is disabled, and every bit is 0 while BIST runs. A source that breaks the rule is not dropped: the beat waits in the input register and s_axis stalls, for every port, until the slot frees.
 
-Broadcast (flag 1). ``s_axis_tdest[3:0]`` is the mask of ports that send the message, and must not be zero. The message is ``s_axis_tdata[63:0]`` of a single beat with ``s_axis_tlast`` = 1; ``s_axis_tkeep`` and the upper data bits are ignored. Each port in the mask sends it as one broadcast frame, in the order that broadcasts were accepted.
+``s_axis_tready`` is 0 while the core is in reset and while BIST runs. It also falls, one beat later, when the input register holds a beat that cannot move on: a first beat whose channel has no room, a beat for a port whose beat queue cannot take it, or a broadcast that a port of its mask has no room for. Inside a frame a beat is taken only while its port's queue can hold it and the beats already taken for it with two to spare.
+
+Broadcast (flag 1). ``s_axis_tdest[3:0]`` is the mask of ports that send the message, and must not be zero; ``s_axis_tdest[5:4]`` is ignored. The message is ``s_axis_tdata[63:0]`` of a single beat with ``s_axis_tlast`` = 1; ``s_axis_tkeep`` and the upper data bits are ignored. Each enabled port in the mask sends it as one broadcast frame, in the order that broadcasts were accepted. A broadcast moves on only when every enabled port of its mask has room in its broadcast queue, which holds two messages. A port takes a message from its queue only while its link is ACTIVE.
 
 AXI4-Stream output
 ------------------
 
-Data beats carry ``m_axis_tdest`` = {0, port, channel}. A received frame leaves as contiguous beats with four words each, the last beat holding what remains; ``m_axis_tkeep`` is contiguous from byte 0. ``m_axis_tlast`` is 1 on the last beat of a packet. Frames of different ports or channels may interleave; the frames of one channel of one port stay in order, so the payload interconnect can rebuild each packet with its ``TKEEP`` and ``TLAST`` per ``TDEST``.
+Data beats carry ``m_axis_tdest`` = {0, port, channel}. A frame is sent on m_axis only once the top has collected all of it, and it leaves as contiguous beats with four words each, the last beat holding what remains; ``m_axis_tkeep`` is contiguous from byte 0. ``m_axis_tlast`` is 1 on the last beat of a packet. Frames of different ports or channels may interleave at frame boundaries; the frames of one channel of one port stay in order, so the payload interconnect can rebuild each packet with its ``TKEEP`` and ``TLAST`` per ``TDEST``.
 
-A received broadcast is one beat with ``m_axis_tdest`` = {1, port, 0000}, where port is the port that received it, ``m_axis_tdata[63:0]`` the message, the upper bits 0, ``m_axis_tkeep`` = 16'h00FF and ``m_axis_tlast`` = 1.
+A received broadcast is one beat with ``m_axis_tdest`` = {1, port, 0000}, where port is the port that received it, ``m_axis_tdata[63:0]`` the message, the upper bits 0, ``m_axis_tkeep`` = 16'h00FF and ``m_axis_tlast`` = 1. Each port keeps up to four received broadcasts for m_axis. A broadcast that arrives while its port's store is full is refused at the lane and replayed by the far end (specification, section Sequence numbers).
 
-``m_axis_tvalid`` never falls without a transfer, and the beat stays unchanged while ``m_axis_tready`` is 0. Bytes outside ``m_axis_tkeep`` are 0. The order between data beats and broadcasts of different ports is free; the sources (four ports and the broadcasts) are served round robin at frame boundaries.
-
-Register port
--------------
-
-The register port uses a four-phase handshake in ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. It then lowers ``reg_ack``, and the master may raise ``reg_req`` again only after that. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0. An access takes about 8 ``reg_clk`` cycles, since it crosses into the core domain and back through two-stage synchronizers.
-
-Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
-
-Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned: a write may or may not have taken effect. The core finishes its half of the handshake and starts no other access.
-
-Minimum reset length. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 200 ns (4 ``reg_clk`` periods, 25 ``clk`` periods). Both resets are released through two-stage synchronizers. After ``rst_n``, s_axis accepts a beat on the third ``clk`` edge after release. After ``reg_rst_n``, a request is taken on the fifth ``reg_clk`` edge after release, because the front end must first learn again, through its synchronizer, that the core is out of reset. Writes return ``reg_rdata`` = 0.
-
-Registers
-~~~~~~~~~
-
-``reg_addr`` is a word address. Unlisted addresses read 0 and ignore writes. RO registers ignore writes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 8 60
-
-   * - address
-     - name
-     - type
-     - content
-   * - 0x000
-     - ID
-     - RO
-     - 0x53464531
-   * - 0x001
-     - CTRL
-     - RW
-     - [3:0] port enables, reset 0
-   * - 0x002
-     - STATUS
-     - RO
-     - [3:0] link up per port, [7:4] port idle per port, [8] BIST running, [9] BIST done, [10] BIST refused, [11] BIST passed
-   * - 0x003
-     - BIST_CTRL
-     - WO
-     - writing 1 to bit 0 starts the March test; reads 0
-   * - 0x004
-     - BIST_RESULT
-     - RO
-     - bit ``4p+i``: SRAM *i* of port *p* failed (0 retry, 1 receive even, 2 receive odd, 3 transmit)
-   * - 0x005
-     - CONFIG
-     - RO
-     - [4:0] ``NUM_VC``
-   * - 0x100 + 0x100 *p* + *a*
-     - port *p*, register *a*
-     - see below
-     - the partition register *a* (*a* below 0x100) of port *p*
-
-Port registers, at offset *a* in each port's window:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 8 60
-
-   * - offset
-     - name
-     - type
-     - content
-   * - 0x00
-     - PORT_STATUS
-     - RO, W1C
-     - [1:0] link state (0 INIT, 1 READY, 2 ACTIVE), [2] replay in progress, and sticky flags, cleared by writing 1: [8] link restart, [9] CRC error, [10] delimiter error, [11] K-flag misuse, [12] sequence error, [13] credit overflow, [14] timeout, [15] broadcast refused
-   * - 0x01
-     - TIMEOUT
-     - RW
-     - [15:0] replay timeout in ``clk`` cycles, reset 1024
-   * - 0x02
-     - FCT_IDLE
-     - RW
-     - [15:0] FCT resend interval in ``clk`` cycles, reset 2048
-   * - 0x03
-     - ERR_COUNT
-     - RO, WC
-     - [15:0] frames discarded for errors, saturating; any write clears it
-   * - 0x04
-     - TX_FRAMES
-     - RO
-     - new frames sent (replays not counted), wrapping
-   * - 0x05
-     - RX_FRAMES
-     - RO
-     - frames accepted, wrapping
-   * - 0x06
-     - REPLAYS
-     - RO
-     - replays started, wrapping
-   * - 0x10 + *c*
-     - VC_CFG *c*
-     - RW
-     - [1:0] priority (3 highest), reset 0; [15:8] bandwidth reservation in 1/256 of the line, reset 16
-   * - 0x20 + *c*
-     - VC_STATUS *c*
-     - RO
-     - [7:0] credit, [15:8] transmit slots used, [23:16] receive slots used
-
-Writes to CTRL take effect in the cycle after the core-side write. Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, and a frame already started on m_axis is finished first. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
-
-A BIST start is refused, with STATUS[10] set, unless every port is disabled and idle and the top's s_axis and m_axis paths are empty; a start while BIST runs is refused too. A refused start leaves STATUS[9] and [11] as they were. While BIST runs, ``s_axis_tready`` is 0, CTRL writes are ignored, and every lane sends IDLE words. A run takes about 5,150 ``clk`` cycles (41 us). When it ends, STATUS[9] is set, STATUS[11] is 1 if no SRAM failed, and every buffer is empty. STATUS[9], [10] and [11] clear when a start is accepted.
+``m_axis_tvalid`` never falls without a transfer, except at a core reset, and the beat stays unchanged while ``m_axis_tready`` is 0. Bytes outside ``m_axis_tkeep`` are 0.
 
 Mass-memory bus
 ---------------
 
-``mm_bus_out`` in cycle *n* + 2 equals ``mm_bus_in`` in cycle *n*. Both stages reset to 0.
+``mm_bus_out`` in cycle *n* + 2 equals ``mm_bus_in`` in cycle *n*. Both stages reset to 0 with the core reset. Nothing else in the block acts on the bus.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake in ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. It then lowers ``reg_ack``, and the master may raise ``reg_req`` again only after that. ``reg_rdata`` is 0 whenever ``reg_ack`` is 0, and after a write. The access crosses into the core domain and back through two-stage synchronizers. One access is carried at a time, so two accesses never meet.
+
+The table below counts ``reg_clk`` edges from the edge E0 that takes the request: the first edge that samples ``reg_req`` at 1 while the front end is idle, has seen the core drop the acknowledge of the last access, and knows the core to be out of reset. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at E0. The figures hold when each synchronizer resolves at its first edge; each crossing can add one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - top registers (page 0) and unused pages
+     - port registers (pages 1 to 4)
+   * - ``reg_ack`` rises, with ``reg_rdata``
+     - E3
+     - E4
+   * - ``reg_ack`` falls, with ``reg_rdata``
+     - at the first edge that samples ``reg_req`` at 0
+     - the same
+   * - earliest edge that takes the next request
+     - E6, the third edge after ``reg_ack`` rose
+     - E7
+   * - a written register takes its new value
+     - at the fourth ``clk`` edge after E0
+     - at the sixth ``clk`` edge after E0
+
+A master that lowers ``reg_req`` as soon as it sees ``reg_ack`` and raises it again as soon as it sees ``reg_ack`` low thus completes an access every 6 ``reg_clk`` cycles (300 ns) to the top registers and every 7 (350 ns) to the port registers. A request withdrawn before ``reg_ack`` rises is still carried out; ``reg_ack`` then rises for one cycle.
+
+Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
+
+Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned: a write may or may not have taken effect. The core finishes its half of the handshake and starts no other access. The core's registers keep their values.
+
+Minimum reset length. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 200 ns (4 ``reg_clk`` periods, 25 ``clk`` periods), with both clocks running. Both resets are released through two-stage synchronizers. After ``rst_n``, s_axis accepts a beat on the third ``clk`` edge after release, and the partitions leave reset two ``clk`` edges after the top. After ``reg_rst_n``, a request is taken on the fifth ``reg_clk`` edge after release, because the front end must first learn again, through its synchronizer, that the core is out of reset.
+
+Registers
+~~~~~~~~~
+
+``reg_addr`` is a word address. Page 0 (0x000 to 0x0FF) holds the top registers, and pages 1 to 4 (0x100 to 0x4FF) the registers of ports 0 to 3. Unlisted addresses, and every address from 0x500 up, read 0 and ignore writes. RO registers ignore writes. No read has a side effect, and no field clears when it is read. Unused bits read 0.
+
+.. list-table:: Top registers
+   :header-rows: 1
+   :widths: 9 13 8 13 57
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields and side effects
+   * - 0x000
+     - ID
+     - RO
+     - 0x53464531
+     - fixed value
+   * - 0x001
+     - CTRL
+     - RW
+     - 0x00000000
+     - [3:0] enable of port 0 to 3. A write is ignored while BIST runs (STATUS[8]). Clearing a bit disables and clears the port (section Port enable).
+   * - 0x002
+     - STATUS
+     - RO
+     - 0x00000000
+     - [3:0] link up (ACTIVE) per port; [7:4] port idle per port; [8] BIST running; [9] BIST done; [10] BIST refused; [11] BIST passed. Bits 7:4 read 1 a few cycles after reset, since disabled ports are idle. Bits 7:0 follow the partitions two ``clk`` cycles late.
+   * - 0x003
+     - BIST_CTRL
+     - WO
+     -
+     - writing 1 to bit 0 requests a BIST start (section BIST); writing 0 does nothing; reads 0
+   * - 0x004
+     - BIST_RESULT
+     - RO
+     - 0x00000000
+     - bit ``4p+i``: SRAM *i* of port *p* failed the last BIST run (0 retry, 1 receive even, 2 receive odd, 3 transmit); cleared when a start is accepted
+   * - 0x005
+     - CONFIG
+     - RO
+     - 0x00000010
+     - [4:0] ``NUM_VC``
+   * - 0x100 x (*p* + 1) + *a*
+     - port *p*, register *a*
+     - see below
+     - see below
+     - the port register at offset *a* (*a* below 0x100) of port *p*
+
+Port registers, at offset *a* in each port's window. Bits 31:16 of a write are ignored. A port's registers keep their values while the port is disabled, and only the core reset sets them to their reset values.
+
+.. list-table:: Port registers
+   :header-rows: 1
+   :widths: 9 13 10 13 55
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields and side effects
+   * - 0x00
+     - PORT_STATUS
+     - RO; W1C on [15:8]
+     - 0x00000000
+     - [1:0] link state (0 INIT, 1 READY, 2 ACTIVE); [2] replay in progress; [15:8] sticky flags below, each cleared by writing 1 to it
+   * - 0x01
+     - TIMEOUT
+     - RW
+     - 0x00000400
+     - [15:0] replay timeout in ``clk`` cycles; 0 turns the timeout off. A new value is loaded at the timer's next restart.
+   * - 0x02
+     - FCT_IDLE
+     - RW
+     - 0x00000800
+     - [15:0] interval in ``clk`` cycles after which every channel's FCT count is sent again. A new value is loaded when the running interval ends, and in every cycle in which the link is not ACTIVE; 0 stops the resend after the running interval.
+   * - 0x03
+     - ERR_COUNT
+     - RO; any write clears it
+     - 0x00000000
+     - [15:0] frames discarded for errors, saturating at 0xFFFF
+   * - 0x04
+     - TX_FRAMES
+     - RO
+     - 0x00000000
+     - new data and broadcast frames sent, replays not counted; 32 bits, wrapping
+   * - 0x05
+     - RX_FRAMES
+     - RO
+     - 0x00000000
+     - data and broadcast frames accepted; 32 bits, wrapping
+   * - 0x06
+     - REPLAYS
+     - RO
+     - 0x00000000
+     - replays started, after a NACK or a timeout, a restarted replay counted again; 32 bits, wrapping
+   * - 0x10 + *c*
+     - VC_CFG *c*
+     - RW
+     - 0x00001000
+     - [1:0] priority (3 highest); [15:8] bandwidth reservation in 1/256 of the line
+   * - 0x20 + *c*
+     - VC_STATUS *c*
+     - RO
+     - 0x00000000
+     - [7:0] credit; [15:8] transmit slots used; [23:16] receive slots used
+
+.. list-table:: Sticky flags of PORT_STATUS
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - bit
+     - flag
+     - set when, while the link is ACTIVE
+   * - 8
+     - link restart
+     - an INIT word arrives, so the far end has restarted the link; disabling the port does not set it
+   * - 9
+     - CRC error
+     - a frame's CRC-16 is wrong, or a control word's CRC-8 is wrong
+   * - 10
+     - delimiter error
+     - a word out of place: a data or end word outside a frame, a frame whose word count differs from its start word's, an EDF inside an open broadcast, or a start word inside an open frame; the last does not count while a NACK has been sent since the last accepted frame
+   * - 11
+     - K-flag misuse
+     - a word arrives with a K-flag pattern other than 0000 or 0001
+   * - 12
+     - sequence error
+     - an end word carries a number that is neither the expected one nor a duplicate
+   * - 13
+     - credit overflow
+     - a received FCT count gives a channel more credit than it has slots, or a data frame arrives for a channel with no free receive slot
+   * - 14
+     - timeout
+     - a replay starts because no ACK or NACK came for TIMEOUT cycles
+   * - 15
+     - broadcast refused
+     - a received broadcast is discarded because the top could not store it
+
+Port enable. Writes to CTRL act in the top in the cycle after the core-side write, and in the partition one cycle later. Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words. Its ``s_axis_room`` bits fall. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, even if the port is enabled again before that end, and a frame already started on m_axis is finished first. The port's broadcast queues in both directions are emptied. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
+
+BIST
+~~~~
+
+A BIST start is refused, with STATUS[10] set, unless every port is disabled (CTRL[3:0] = 0) and idle (STATUS[7:4] = 1111), and the top's s_axis and m_axis paths are empty, which includes no beat waiting on m_axis. A start while BIST runs is refused too, and the run goes on. A refused start changes nothing else: STATUS[9] and [11] and BIST_RESULT keep their values. While BIST runs, ``s_axis_tready`` and ``s_axis_room`` are 0, CTRL writes are ignored, and every lane sends IDLE words. A run takes about 5,150 ``clk`` cycles (41 us). When it ends, STATUS[8] falls, STATUS[9] is set, STATUS[11] is 1 if no SRAM failed, and every buffer is empty; the ports stay disabled until CTRL is written. STATUS[9], [10] and [11] and BIST_RESULT clear when a start is accepted. A core reset stops a run and clears its results. The procedure is given in the Hekat-SFE integration notes, section Memory BIST.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register or resource. Where it says that the order is free, a testbench must accept any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - requests
+     - outcome
+   * - a write of 1 to a PORT_STATUS flag and the event that sets it, in one cycle
+     - the flag stays set
+   * - a write to ERR_COUNT and a frame error, in one cycle
+     - ERR_COUNT becomes 1
+   * - a read of TX_FRAMES, RX_FRAMES, REPLAYS or ERR_COUNT while it counts
+     - the value of the cycle after the partition receives the read; the two halves of a 32-bit counter always agree
+   * - a write to TIMEOUT while the replay timer runs
+     - the running count is kept, and the new value is loaded at the next ACK, NACK or replay start, and in every cycle in which nothing is unacknowledged or the link is not ACTIVE
+   * - a write to FCT_IDLE while its interval runs
+     - the running interval ends as it started, and the new value is used from then on
+   * - a write to VC_CFG during traffic
+     - the new reservation is added to the channel's bandwidth account from the second cycle after the partition receives the write, and the new priority enters the grant from the third; the account keeps its value, and frames already granted are sent as granted
+   * - a CTRL write and a running BIST
+     - the write is ignored and CTRL keeps its value
+   * - a BIST start and traffic, or a BIST start and a running BIST
+     - the start is refused (section BIST)
+   * - a register access and a running BIST
+     - carried out; only CTRL writes and BIST starts are refused
+   * - two s_axis data frames for different channels of one port
+     - they enter the port's transmit buffer in the order of s_axis; their order on the lane is set by the scheduler (priority, then bandwidth reservation, then round robin) and by credit, so it is free
+   * - two s_axis data frames for one channel
+     - sent on the lane in the order of s_axis; the second may start on s_axis only once ``s_axis_room`` shows the slot free again
+   * - an s_axis data frame and a broadcast for one port
+     - the order on the lane is free: a broadcast preempts a data frame at the next word boundary and may leave ahead of data accepted before it; broadcasts to one port keep their order of acceptance
+   * - a broadcast for a port whose link is not ACTIVE
+     - it waits in the port's broadcast queue; a third broadcast for that port holds s_axis for every port until the link is ACTIVE or the port is disabled
+   * - transmitted frames and the control words of the receive direction, on one lane
+     - control words go out ahead of new frames, in the order NACK, ACK, FCT; from the decode of a NACK until the first replayed word has left, no broadcast or control word starts (specification, section Transmit and replay)
+   * - received data frames and received broadcasts of one port
+     - the order on m_axis between them is free; the frames of one channel keep their order, and so do the broadcasts of one port
+   * - frames of several ports and received broadcasts, for m_axis
+     - served round robin at frame boundaries among the four ports and the broadcasts; a frame's beats are never split
+   * - a port disabled in the middle of an s_axis frame for it
+     - the rest of the frame is taken and dropped, even if the port is enabled again before its end
+   * - a port disabled while one of its frames is on m_axis
+     - that frame is finished; then the port's collected data is dropped, and the port delivers nothing new before that
+   * - ``rst_n`` during traffic
+     - every transfer of the core domain ends at once: ``s_axis_tready`` and ``m_axis_tvalid`` fall, the latter without a transfer, every link goes to INIT and ``mm_bus_out`` is 0
+   * - ``reg_rst_n`` during traffic
+     - traffic goes on; the register port is as described under Register port
+   * - a register access and ``rst_n`` or ``reg_rst_n``
+     - section Register port
 
 Partition ports
 ---------------
@@ -404,7 +575,7 @@ The partition ``sfe_port`` is placed four times as ``u_port0`` to ``u_port3``. I
    * - ``bc_tx_valid``, ``bc_tx_data``, ``bc_tx_ready``
      - in, in, out
      - 1, 64, 1
-     - a broadcast message to send; taken when valid and ready are both 1
+     - a broadcast message to send; taken when valid and ready are both 1. Ready is 1 only while the link is ACTIVE and the port holds no other message
    * - ``bc_rx_valid``, ``bc_rx_data``
      - out
      - 1, 64
@@ -416,7 +587,7 @@ The partition ``sfe_port`` is placed four times as ``u_port0`` to ``u_port3``. I
    * - ``cfg_enable``
      - in
      - 1
-     - port enable; 0 clears the port
+     - port enable, registered at the partition's edge; 0 clears the port from the next cycle
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 8, 32

@@ -1,0 +1,460 @@
+Hekat-SFE integration notes
+===========================
+
+Hekat-SFE is placed on the payload interface chip as one hard block, the top level ``hekat_sfe``. It holds the four port partitions (``u_port0`` to ``u_port3``) and its own logic, and it is delivered with the views listed at the end of these notes. What is seen at the ports and registers is given in the Hekat-SFE interface manual, and the timing budgets of the ports in the Hekat-SFE timing constraints. These notes give what the chip must provide around the block: room, pins, supply, clocks, resets and test access.
+
+Unless a figure names another run, it comes from run ``signoff-1``, the first sign-off of both levels, on the layouts of commit a85981f (run ``route-2``). Neither level is signed off yet. The open items of that run are listed in its run record; none of them concerns the outline, the pins or the supply taps.
+
+Outline
+-------
+
+The block is a rectangle of 3804.80 x 2381.40 um (9.061 mm2, aspect ratio 1.60), with its origin at the south-west corner. Its rows of standard cells cover 3803.52 x 2373.84 um, starting 0.48 um from the west edge and 3.78 um from the south edge. The four partitions are 921.20 x 1810.62 um each and stand in orientation N side by side, with 30 um channels between them and a 71.82 um strip south of them. The north band above the partitions, from y = 1882.44 um to the north edge, holds the top's own logic. The figures were read from the DEF of the top (``DIEAREA`` and the placement of the four partitions) and from the partition's DEF and abstract.
+
+.. list-table:: Placement of the partitions in the block
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner
+     - orientation
+     - lane pins below it
+   * - ``u_port0``
+     - (15.00, 71.82) um
+     - N
+     - ``lane0_*``
+   * - ``u_port1``
+     - (966.20, 71.82) um
+     - N
+     - ``lane1_*``
+   * - ``u_port2``
+     - (1917.40, 71.82) um
+     - N
+     - ``lane2_*``
+   * - ``u_port3``
+     - (2868.60, 71.82) um
+     - N
+     - ``lane3_*``
+
+Pins
+----
+
+The block has 1,077 signal pins and two supply pins (``VDD`` and ``VSS``) of five shapes each. Every signal pin is a rectangle of 0.20 x 0.72 um at the edge, with its long side pointing into the block. The table below summarizes the PINS section of the top's final DEF by group. The span is the range of pin centres along the edge, measured from the south-west corner.
+
+.. list-table:: Signal pins by group
+   :header-rows: 1
+   :widths: 30 8 16 8 22
+
+   * - group
+     - edge
+     - layer
+     - pins
+     - span along the edge
+   * - ``lane0_rx_*`` (valid, data, k)
+     - south
+     - Metal2
+     - 37
+     - x = 379.20 to 469.44 um
+   * - ``lane0_tx_*`` (data, k)
+     - south
+     - Metal2
+     - 36
+     - x = 360.00 to 853.44 um
+   * - ``lane1_rx_*``
+     - south
+     - Metal4
+     - 37
+     - x = 1329.60 to 1419.84 um
+   * - ``lane1_tx_*``
+     - south
+     - Metal4
+     - 36
+     - x = 1310.40 to 1803.84 um
+   * - ``lane2_rx_*``
+     - south
+     - Metal4
+     - 37
+     - x = 2280.96 to 2371.20 um
+   * - ``lane2_tx_*``
+     - south
+     - Metal4
+     - 36
+     - x = 2261.76 to 2755.20 um
+   * - ``lane3_rx_*``
+     - south
+     - Metal4
+     - 37
+     - x = 3232.32 to 3322.56 um
+   * - ``lane3_tx_*``
+     - south
+     - Metal4
+     - 36
+     - x = 3213.12 to 3706.56 um
+   * - ``test_mode``
+     - north
+     - Metal2
+     - 1
+     - x = 63.36 um
+   * - ``scan_in``
+     - north
+     - Metal4
+     - 20
+     - x = 72.48 to 3616.80 um
+   * - ``scan_out``
+     - north
+     - Metal4
+     - 20
+     - x = 187.68 to 3732.00 um
+   * - ``s_axis_*`` (with ``s_axis_room``)
+     - north
+     - Metal2 and Metal4 alternately
+     - 218
+     - x = 1383.36 to 1821.60 um
+   * - ``scan_en``
+     - north
+     - Metal4
+     - 1
+     - x = 1746.24 um
+   * - ``clk``
+     - north
+     - Metal2
+     - 1
+     - x = 1872.00 um
+   * - ``reg_rst_n``
+     - north
+     - Metal2
+     - 1
+     - x = 1956.48 um
+   * - ``reg_clk``
+     - north
+     - Metal4
+     - 1
+     - x = 1962.24 um
+   * - ``rst_n``
+     - north
+     - Metal2
+     - 1
+     - x = 1962.24 um
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - north
+     - Metal2 and Metal4
+     - 79
+     - x = 1968.96 to 2073.60 um, between the ``m_axis_*`` pins
+   * - ``m_axis_*``
+     - north
+     - Metal2 and Metal4 alternately
+     - 154
+     - x = 1983.84 to 2421.12 um
+   * - ``mm_bus_in``
+     - west
+     - Metal3 (71), Metal5 (73)
+     - 144
+     - y = 1887.90 to 2332.26 um
+   * - ``mm_bus_out``
+     - east
+     - Metal3 (72), Metal5 (72)
+     - 144
+     - y = 1887.90 to 2335.62 um
+
+The lane pins of each port lie under its partition, the stream and register pins around the centre of the north edge, and the crossing bus at both ends of the north band. ``rst_n`` and ``reg_clk`` share one position on different layers. The pins of the lanes and of the north edge were placed by the layout flow within the regions of the floorplan manual (section Pins of the top level), so their exact positions can move between layouts while their edges and regions stay.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses every routing layer of the kit over its whole outline, so the chip may neither route nor place anything over it. Within the block the layers are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signals
+     - supply
+   * - Metal1
+     - cell pins only
+     - rails along every row
+   * - Metal2 to Metal4
+     - partitions and top
+     - the SRAMs' own supply pins on Metal4
+   * - Metal5
+     - partitions and top
+     - straps over each SRAM in the partitions
+   * - TopMetal1
+     - top only (9,031 um of signal wire in run ``signoff-1``)
+     - the top's 24 um straps (40 VDD, 39 VSS) over the whole height, and the partitions' 6 um straps
+   * - TopMetal2
+     - none
+     - 30 um straps west to east, one of each net every 95.12 um, and one of each net along the south edge
+
+The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, as the layout flow's settings give; sign-off's routing check passed both levels in run ``signoff-1``. The top's TopMetal1 straps run to the north and south edges, and its TopMetal2 straps run to the west and east edges. Chip wiring beside the block on those layers must therefore keep the kit's spacing from the outline itself. The ends of these straps are not supply entry points.
+
+Supply taps
+-----------
+
+Supply enters the block only at five VDD and five VSS taps on the south edge, where the chip's core-pad rails land. Each tap is a 20 x 30 um pin shape on TopMetal2, on one of the two TopMetal2 straps that run along the whole south edge. The VDD strap spans y = 2 to 32 um and the VSS strap y = 37 to 67 um. Sign-off's drop analysis takes each tap shape as an ideal source, so the drop in the chip's rails up to the taps adds to the block's own figures and is not part of them.
+
+The currents below are those of sign-off's drop analysis in run ``signoff-1``. Sign-off reports the segment currents of the grid but no current per source, so each tap's current was summed from the segments that leave its shape. The sum over the five taps of each net is 136.8 mA, the total power of 164.2 mW at 1.2 V. That power is the testbench's workload (typical corner, activity of the final netlist's simulation), not the specification's peak load. These figures stand until a run at peak load replaces them.
+
+.. list-table:: Supply taps and their currents in the workload (run ``signoff-1``)
+   :header-rows: 1
+
+   * - net
+     - centre x
+     - centre y
+     - shape on TopMetal2
+     - current
+   * - VDD
+     - 330.48 um
+     - 17.00 um
+     - x = 320.48 to 340.48 um, y = 2 to 32 um
+     - 26.3 mA
+   * - VDD
+     - 1091.44 um
+     - 17.00 um
+     - x = 1081.44 to 1101.44 um
+     - 27.0 mA
+   * - VDD
+     - 1852.40 um
+     - 17.00 um
+     - x = 1842.40 to 1862.40 um
+     - 27.9 mA
+   * - VDD
+     - 2613.36 um
+     - 17.00 um
+     - x = 2603.36 to 2623.36 um
+     - 27.4 mA
+   * - VDD
+     - 3374.32 um
+     - 17.00 um
+     - x = 3364.32 to 3384.32 um
+     - 28.1 mA
+   * - VSS
+     - 430.48 um
+     - 52.00 um
+     - x = 420.48 to 440.48 um, y = 37 to 67 um
+     - 27.6 mA
+   * - VSS
+     - 1191.44 um
+     - 52.00 um
+     - x = 1181.44 to 1201.44 um
+     - 27.9 mA
+   * - VSS
+     - 1952.40 um
+     - 52.00 um
+     - x = 1942.40 to 1962.40 um
+     - 27.8 mA
+   * - VSS
+     - 2713.36 um
+     - 52.00 um
+     - x = 2703.36 to 2723.36 um
+     - 27.6 mA
+   * - VSS
+     - 3474.32 um
+     - 52.00 um
+     - x = 3464.32 to 3484.32 um
+     - 26.0 mA
+
+At this power the block's static drop was 0.230% on VDD and 0.660% on VSS, and the largest current density on TopVia2 was 0.9% of the technology LEF's DC limit (``make check-current-density`` on the segment currents of that run). The grid was sized at placement for an activity of 0.5 on every net, 629.5 mW (the floorplan manual, section Static drop and current density at peak), which is 3.8 times the workload's power. Scaled to that power in the same shares, each tap would carry 100 to 108 mA. That is an estimate, not an analysis.
+
+The VDD taps lie 2 um from the south edge, so a chip rail on TopMetal2 reaches them directly from the south. The VSS taps lie behind the VDD strap on the same layer, so a VSS rail on TopMetal2 cannot reach them from the south edge without crossing VDD. Under each VSS tap TopMetal1 is free of the block's shapes from the edge to the tap's top (within 10 um of the tap's centre in x, from y = 0 to 67 um, read from the DEF), so a VSS rail can enter on TopMetal1 under the VDD strap and rise into the tap through TopVia2 within the tap's shape. That crossing has not been checked against the kit's rules.
+
+Clocks
+------
+
+The block has two clocks, ``clk`` (125 MHz in ``func``, 20 MHz in ``shift``) and ``reg_clk`` (20 MHz in both modes), which are asynchronous to each other. The chip must not balance one against the other.
+
+The port budgets of the timing constraints are counted from the mean clock arrival at the block's registers, not from the clock pins. The chip's registers that face the block's ports must therefore be clocked at the time the block's registers are, that is, at the block's clock pin plus the insertion delay below. Any difference at a corner is taken from, or added to, the port budgets (3.2 ns for the lanes, 4.0 ns for the AXI4-Stream ports, 4.4 ns for the crossing bus and 20 ns for the register port). The spread of the block's port registers around their mean is already inside the block's own timing.
+
+.. list-table:: Clock insertion delay, mean over the registers, from the clock pin (run ``signoff-1``)
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+     - largest distance of a port register from the mean
+   * - ``clk``
+     - 3.968 ns
+     - 2.566 ns
+     - 1.777 ns
+     - 0.149 ns slow, 0.098 ns typical, 0.069 ns fast
+   * - ``reg_clk``
+     - 0.383 ns
+     - 0.244 ns
+     - 0.164 ns
+     - 0.009 ns slow
+
+``clk`` reaches the partitions' clock pins first and the band's registers later, by delay cells ahead of the band's tree, so that the band's registers line up with the partitions' registers. ``make check-clocks`` on the layouts of run ``route-2`` gave the figures below, with the partition's tree taken from its timing view. They are timed on the layout flow's own extraction, which is why the top's mean differs slightly from sign-off's.
+
+.. list-table:: Balance of ``clk`` inside the block (``make check-clocks``, layouts of run ``route-2``)
+   :header-rows: 1
+
+   * - corner
+     - partition clock pins
+     - partition tree (view)
+     - partition registers
+     - top registers
+   * - slow
+     - 1.037 ns
+     - 2.726 ns
+     - 3.763 ns
+     - 3.881 ns
+   * - typical
+     - 0.716 ns
+     - 1.879 ns
+     - 2.595 ns
+     - 2.567 ns
+   * - fast
+     - 0.533 ns
+     - 1.396 ns
+     - 1.928 ns
+     - 1.827 ns
+
+The insertion delay of ``clk`` is 2.23 times as long at the slow corner as at the fast one. A chip tree that scales differently across the corners leaves a difference at one corner or the other, which comes off the port budgets. In ``shift`` both clocks run at 20 MHz with the same trees. The timing constraints model the clock ports' drivers as ``sg13g2_buf_8``; sign-off found at most 65.9 ps of transition at a register's clock pin at the typical corner in run ``signoff-1``.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain (``sfe_reset_sync``). The logic of the top leaves reset on the second clock edge after the pin rises, and each partition, which has a reset stage of its own beside it, two ``clk`` edges later. ``rst_n`` also reaches the ``reg_clk`` domain through a two-stage synchronizer, as the core-in-reset flag of the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - first access after release
+   * - ``rst_n``
+     - 200 ns (25 ``clk`` periods)
+     - an s_axis beat on the third ``clk`` edge; the ports stay disabled until CTRL is written
+   * - ``reg_rst_n``
+     - 200 ns (4 ``reg_clk`` periods)
+     - a register request on the fifth ``reg_clk`` edge
+
+The minimum length is the specification's. It lets the core-in-reset flag pass its synchronizer in ``reg_clk`` (up to three edges, 150 ns) before the core leaves reset, and it assumes that both clocks run during the reset. Either reset may be asserted alone, and the other domain keeps running (the specification, section Clocks, resets and modes). In ``func`` the reset pins reach only the synchronizers, bounded at 8.0 ns.
+
+In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive every flip-flop of the block directly, bounded at 40 ns in ``shift``. The tester must therefore change ``rst_n`` and ``reg_rst_n`` only between shift cycles, and hold both high while shifting.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop with reset, and every clock gate is open while ``scan_en`` is 1. There are 20 chains, each on one clock, with no chain mixing clocks, so no lockup latch is needed. Partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``.
+
+.. list-table:: Chains (``make scan-sim`` on the final netlists of run ``route-2``)
+   :header-rows: 1
+
+   * - scan ports
+     - chain
+     - clock
+     - length
+   * - 0 to 15
+     - chain *c* mod 4 of ``u_port<c/4>``
+     - ``clk``
+     - 1,236 (even *c*) or 1,237 (odd *c*)
+   * - 16, 17, 18
+     - the top's own
+     - ``clk``
+     - 4,056, 4,057, 4,057
+   * - 19
+     - the top's own
+     - ``reg_clk``
+     - 87
+
+The chains hold all 32,041 flip-flops of the block. A load or unload takes 4,057 shift cycles, 203 us at 20 MHz.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - scan port budget
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8 ns, ``reg_clk`` 50 ns
+     - not used
+   * - ``shift``
+     - 1
+     - 1
+     - both 50 ns
+     - 20.0 ns of the 50 ns period, in and out
+
+The scan shift check of the Hekat-SFE reset, scan and equivalence checks passed a pattern through all 20 chains with both clocks from one 20 MHz source. Capture (``scan_en`` at 0 with ``test_mode`` at 1), fault coverage and the order of registers along a chain are not checked by the project. The chains are stitched by the layout flow, so the RTL drives ``scan_out`` to 0 and only the netlists shift.
+
+Memory BIST
+-----------
+
+The March C- test of all 16 SRAMs is run from the register port. The registers are those of the Hekat-SFE interface manual, section Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - access
+     - check
+   * - 1
+     - write CTRL (0x001) = 0
+     - every port is disabled; its lane sends IDLE words
+   * - 2
+     - read STATUS (0x002) until bits 7:4 are 1111
+     - every port is idle; the payload interconnect must also take every beat that m_axis offers and send nothing on s_axis
+   * - 3
+     - write BIST_CTRL (0x003) = 1
+     - the start request
+   * - 4
+     - read STATUS
+     - bit 8 set: the test runs; bit 10 set: the start was refused, so go back to step 2
+   * - 5
+     - read STATUS until bit 9 is set
+     - the test has ended, about 5,150 ``clk`` cycles (41 us) after the start
+   * - 6
+     - read STATUS bit 11 and BIST_RESULT (0x004)
+     - bit 11 set: every SRAM passed; otherwise bit ``4p+i`` of BIST_RESULT names SRAM *i* of port *p* (0 retry, 1 receive even, 2 receive odd, 3 transmit)
+   * - 7
+     - write CTRL with the ports to enable
+     - each enabled port restarts its link; every buffer is empty
+
+While the test runs, ``s_axis_tready`` and every ``s_axis_room`` bit are 0, CTRL writes are ignored, and the lanes send IDLE words. The port registers and the crossing bus are not affected.
+
+In run ``signoff-1`` sign-off's simulation of the final netlist, without delays, ran the testbench's BIST test with four seeds. Each passed, and the end was seen 5,150 ``clk`` cycles after the start. Run ``bist-1`` followed the procedure above on the final netlists of the same layouts with the delays of the slow and of the fast corner. Both runs ended with STATUS = 0x00000AF0 and BIST_RESULT = 0, and a run with one read-data bit forced in one SRAM of each partition named exactly those four SRAMs.
+
+Mass-memory bus
+---------------
+
+The 144-bit bus from the payload processor enters on the west edge (``mm_bus_in``) and leaves on the east edge (``mm_bus_out``) with a fixed latency of two ``clk`` cycles: ``mm_bus_out`` in cycle *n* + 2 equals ``mm_bus_in`` in cycle *n*. It passes two register stages (``sfe_mm_pipe``, with one ``sfe_mm_stage`` at each end of the north band) and no logic. Its input and output budgets are 4.4 ns each, with ``sg13g2_buf_8`` drivers and 20 fF loads in the timing constraints.
+
+Both stages are reset by the core reset, so ``mm_bus_out`` is 0 from the assertion of ``rst_n``. After release the west stage takes ``mm_bus_in`` on the third ``clk`` edge, and ``mm_bus_out`` carries it from the fourth. In ``shift`` both stages are in the scan chains, so ``mm_bus_out`` follows the shifted data. BIST, the port enables and the register port have no effect on the bus.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels to ``build/handoff/``. The top's netlist holds each partition as a block, so the partition's views come with the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - view
+     - corners or modes
+     - known limits
+   * - GDS
+     - none
+     - Streamed from the final DEF with the kit's cell and SRAM layouts and the partition's own GDS. It holds no metal fill, since sign-off leaves out the kit's density rules. The top's DRC ran the kit's main rules only, and the extra rules ran on the partition alone. DRC and LVS passed at both levels in run ``signoff-1``.
+   * - LEF abstract
+     - none
+     - The block uses every routing layer over its outline (section Keep-outs and routing over the block), and its only supply pins are the ten taps. The VSS taps can be reached only as section Supply taps describes.
+   * - Liberty
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C, with the SRAM's fast view at -55 C)
+     - The top's Liberty is a timing model of the boundary paths, without power data and without the driving cells of the constraints. It is written on the SPEF of its corner with scan enable free, so one model serves both modes. Sign-off times with its own extraction of the same kind, so the arcs can differ slightly from sign-off's timing.
+   * - netlist without supply pins
+     - none
+     - The layout's netlist, for simulation and timing. It contains the scan chains, so ``scan_en`` and ``test_mode`` must be held at 0 in functional simulation.
+   * - netlist with supply pins
+     - none
+     - The same netlist with the supply connections of every instance, for LVS and simulation with supplies.
+   * - SPEF
+     - slow, typical, fast
+     - One extraction with the kit's rules, which are nominal only. The slow and fast files scale its capacitance by 1.12 and 0.88 and keep its resistance, as sign-off does. The partitions' wires are in the partition's SPEF.
+   * - SDC
+     - ``func``, ``shift``, each at the slow, typical and fast corner
+     - The block's constraints as the timer resolves them on the routed layout, with the clock trees built. The port budgets count from one register at the mean clock arrival of that corner, so the files belong to this layout. The reasons for the exceptions are written only in the block's own constraint files and in the timing constraints manual.
+
+The block's power at chip level must be taken from the Hekat-SFE power at peak load, since no Liberty view carries power.
