@@ -14,6 +14,8 @@ include tools/checks.mk
 include tools/bist.mk
 include flow/flow.mk
 include flow/cell_growth.mk
+include flow/handoff.mk
+include flow/drop_maps.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/ir_workload.mk
