@@ -31,7 +31,7 @@ define gate_timing_rule
 $(BUILD)/$(1)/check/route_gate_$(2)_$(3).status: scripts/check_route.tcl
 	$$(call gate_session,$(1),route_gate_$(2)_$(3),CHECK_MODE=$(2) CHECK_CORNER=$(3) \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_DB=$(GATE_FINAL_$(1))/$(1).odb \
-	  CHECK_SPEF=$(GATE_FINAL_$(1))/$(1).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(GATE_VIEWS))
+	  CHECK_SPEF=$(GATE_FINAL_$(1))/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(GATE_VIEWS))
 endef
 
 GATE_STATUS := $(foreach level,$(GATE_LEVELS),$(BUILD)/$(level)/check/route_gate_layout.status \

@@ -4,9 +4,8 @@ set block [ord::get_db_block]
 set reports $place_dir/reports
 set signal_layers [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -]
 
-# Sign-off's slow corner scales the extracted capacitance by 1.12, and its slews came out up to
-# 9% above the flow's on the same layout, so the limit here is 0.44 ns for the 0.5 ns of the
-# constraints; the same reasoning sets the setup margin.
+# The rounds time each corner on sign-off's parasitics. Rerouted nets detour in the partition's
+# strip, so the repair still aims 12% under the constraints' 0.5 ns slew limit.
 set eco_slew_limit 0.44
 set eco_setup_margin [dict get {sfe_port 0.0 hekat_sfe 0.1} $level]
 set eco_hold_margin [dict get {sfe_port 0.0 hekat_sfe 0.05} $level]
@@ -18,6 +17,25 @@ set eco_hold_margin [dict get {sfe_port 0.0 hekat_sfe 0.05} $level]
 # times. The partition's own repair rounds meet sign-off's slack, so there the ECO repairs
 # only the nets over a limit: three pins came out up to 0.026 ns over at sign-off's slow corner.
 set eco_rounds 3
+set previous_limit_nets {}
+proc upsize_driver {net} {
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$driver eq ""} {
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family kind size]} {
+    return
+  }
+  foreach larger {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$larger]
+    if {$larger > $size && $master ne "NULL"} {
+      puts "upsized [$inst getName] from ${family}_$size to ${family}_$larger on [$net getName]"
+      $inst swapMaster $master
+      return
+    }
+  }
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $place_dir/6_eco.spef
@@ -54,7 +72,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set eco_nets [sta::sta_to_db_net $net] 1
     }
   }
-  set limit_nets [dict size $eco_nets]
+  set limit_nets $eco_nets
 
   # the nets driven along paths within the margins
   set paths [concat \
@@ -71,7 +89,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
-  puts "round $round: $limit_nets nets over a limit, [llength $paths] paths within the margins, [dict size $eco_nets] nets to repair"
+  puts "round $round: [dict size $limit_nets] nets over a limit, [llength $paths] paths within the margins, [dict size $eco_nets] nets to repair"
   if {[dict size $eco_nets] == 0} {
     break
   }
@@ -97,6 +115,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[llength $held_ports]} {
     set_case_analysis 0 $held_ports
   }
+
+  # A net that the last round's repair_design left over a limit, a short one whose route
+  # detours where its estimate does not, gets its driver a size larger.
+  foreach net [dict keys $limit_nets] {
+    if {[dict exists $previous_limit_nets $net]} {
+      upsize_driver $net
+    }
+  }
+  set previous_limit_nets $limit_nets
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 

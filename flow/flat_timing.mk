@@ -8,8 +8,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SDC_func := $(SDC_ROOT)/$(TOP).sdc
 FLAT_SDC_shift := $(SDC_ROOT)/$(TOP)_shift.sdc
-FLAT_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_TOP_DIR)/$(TOP).spef \
-  $(FLAT_PORT_DIR)/$(PORT).v $(FLAT_PORT_DIR)/$(PORT).spef $(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc
+FLAT_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_PORT_DIR)/$(PORT).v \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_PORT_DIR)/$(PORT)_$(corner).spef) $(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc
 
 # one run: log name, mode, corner, settings that replace the defaults. A log without the closing
 # count gets status 2, since the router can stop on a script error with status 0.
@@ -17,8 +17,8 @@ define flat_timing_run
 	@mkdir -p $(FLAT_OUT)
 	CHECK_LEVEL=$(TOP) CHECK_PORT=$(PORT) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(FLAT_SDC_$(2)) \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_THREADS=$(FLAT_THREADS) \
-	  CHECK_TOP_NETLIST=$(FLAT_TOP_DIR)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_TOP_DIR)/$(TOP).spef \
-	  CHECK_PORT_NETLIST=$(FLAT_PORT_DIR)/$(PORT).v CHECK_PORT_SPEF=$(FLAT_PORT_DIR)/$(PORT).spef $(4) \
+	  CHECK_TOP_NETLIST=$(FLAT_TOP_DIR)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_TOP_DIR)/$(TOP)_$(3).spef \
+	  CHECK_PORT_NETLIST=$(FLAT_PORT_DIR)/$(PORT).v CHECK_PORT_SPEF=$(FLAT_PORT_DIR)/$(PORT)_$(3).spef $(4) \
 	  /usr/bin/time -f "check time %e s, peak memory %M kB" timeout $(FLAT_TIME_LIMIT) \
 	  $(PNR) scripts/flat_timing.tcl < /dev/null > $(FLAT_OUT)/$(1).log 2>&1; \
 	  status=$$?; \
@@ -47,7 +47,7 @@ check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_SDC_func) tests/cases/flat_timing_b
 	@mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_BAD_SPEF) $(FLAT_BAD_SPEF).endpoint
 	CHECK_PORT=$(PORT) CHECK_CELL_CORNER=$(CELL_CORNER_slow) CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) \
-	  CHECK_PORT_NETLIST=$(FLAT_PORT_DIR)/$(PORT).v CHECK_PORT_SPEF=$(FLAT_PORT_DIR)/$(PORT).spef CHECK_BAD_SPEF=$(FLAT_BAD_SPEF) \
+	  CHECK_PORT_NETLIST=$(FLAT_PORT_DIR)/$(PORT).v CHECK_PORT_SPEF=$(FLAT_PORT_DIR)/$(PORT)_slow.spef CHECK_BAD_SPEF=$(FLAT_BAD_SPEF) \
 	  $(PNR) tests/cases/flat_timing_bad.tcl < /dev/null > $(FLAT_OUT)/flat_timing_bad_spef.log 2>&1
 	test -s $(FLAT_BAD_SPEF).endpoint
 	$(call flat_timing_run,flat_timing_bad,func,slow,CHECK_PORT_SPEF=$(FLAT_BAD_SPEF))

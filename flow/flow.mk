@@ -108,7 +108,7 @@ check-floorplan-bad: $(PORT_PLACE)/8_placed.odb scripts/check_floorplan.tcl test
 	CHECK_LEVEL=$(PORT) CHECK_DB=$(BUILD)/$(PORT)/check/floorplan_bad.odb \
 	  $(PNR) scripts/check_floorplan.tcl < /dev/null > $(BUILD)/$(PORT)/check/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^FAIL|checks' $(BUILD)/$(PORT)/check/check_floorplan.log; test $$status -eq 1
-	for item in macros pins keepouts chains; do \
+	for item in outline macros pins keepouts chains; do \
 	  grep -q "^FAIL $$item" $(BUILD)/$(PORT)/check/check_floorplan.log || { echo "no failure of $$item"; exit 1; }; \
 	done
 
@@ -185,7 +185,7 @@ $(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb flow/route
 	$$(call route_stage,$(1),flow/route_reports.tcl,7_reports)
 	cat $$@
 
-$(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/route/reports/summary.rpt
+$(BUILD)/$(1)/final/$(1).spef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef): $(BUILD)/$(1)/route/reports/summary.rpt
 
 $(BUILD)/$(1)/route/reports/ir.rpt: $(BUILD)/$(1)/final/$(1).spef flow/ir.tcl flow/current_density.tcl $(FLOW_COMMON)
 	$$(call route_stage,$(1),flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_IR_DB=$(BUILD)/$(1)/final/$(1).odb \
@@ -266,7 +266,7 @@ endef
 define clocks_rule
 $(BUILD)/$(1)/check/clocks_$(2).status: $(CHECK_CLOCK_FILES)
 	$$(call run_check,$(1),scripts/check_clocks.tcl,clocks_$(2),CHECK_CORNER=$(2) CHECK_CELL_CORNER=$(CELL_CORNER_$(2)) \
-	  CHECK_SRAM_CORNER=$(SRAM_CORNER_$(2)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_$(2)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(2).spef \
 	  CHECK_SDC=$(SDC_ROOT)/$(1).sdc CHECK_VIEWS=$(PORT_VIEWS))
 endef
 
@@ -274,10 +274,10 @@ define clock_slew_rule
 $(BUILD)/$(1)/check/clock_slew_$(2)_$(3).status: $(CHECK_CLOCK_FILES) scripts/check_clock_slew.tcl
 	$$(call run_check,$(1),scripts/check_clock_slew.tcl,clock_slew_$(2)_$(3),CHECK_MODE=$(2) CHECK_CORNER=$(3) \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb \
-	  CHECK_SPEF=$(BUILD)/$(1)/final/$(1).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(PORT_VIEWS))
+	  CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(PORT_VIEWS))
 endef
 
-CHECK_CLOCK_FILES := scripts/check_clocks.tcl $(PORT_FINAL)/$(PORT).spef $(TOP_FINAL)/$(TOP).spef \
+CHECK_CLOCK_FILES := scripts/check_clocks.tcl $(foreach corner,$(CORNERS),$(PORT_FINAL)/$(PORT)_$(corner).spef $(TOP_FINAL)/$(TOP)_$(corner).spef) \
   $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
 DENSITY_STATUS := $(foreach level,$(PORT) $(TOP),$(BUILD)/$(level)/check/current_density.status)
 CLOCKS_STATUS := $(foreach level,$(PORT) $(TOP),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/check/clocks_$(corner).status))
@@ -311,20 +311,20 @@ check-clocks-bad: $(CHECK_CLOCK_FILES) tests/cases/clocks_bad.tcl tests/cases/cl
 	CHECK_DB=$(PORT_FINAL)/$(PORT).odb CHECK_BAD_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb \
 	  $(PNR) tests/cases/clocks_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/clocks_bad_db.log 2>&1
 	$(call run_check,$(PORT),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
-	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb CHECK_SPEF=$(PORT_FINAL)/$(PORT).spef \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb CHECK_SPEF=$(PORT_FINAL)/$(PORT)_slow.spef \
 	  CHECK_SDC=$(SDC_ROOT)/$(PORT).sdc CHECK_VIEWS=$(PORT_VIEWS))
 	grep -qx 1 $(BUILD)/$(PORT)/check/clocks_bad.status
 	grep -q '^FAIL sram lead .*sram_tx' $(BUILD)/$(PORT)/check/clocks_bad.log
 	CHECK_VIEWS=$(PORT_VIEWS) CHECK_BAD_VIEWS=$(BUILD)/$(TOP)/check/views \
 	  $(PNR) tests/cases/clocks_bad_view.tcl < /dev/null > $(BUILD)/$(TOP)/check/clocks_bad_view.log 2>&1
 	$(call run_check,$(TOP),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
-	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(TOP_FINAL)/$(TOP).odb CHECK_SPEF=$(TOP_FINAL)/$(TOP).spef \
+	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(TOP_FINAL)/$(TOP).odb CHECK_SPEF=$(TOP_FINAL)/$(TOP)_slow.spef \
 	  CHECK_SDC=$(SDC_ROOT)/$(TOP).sdc CHECK_VIEWS=$(BUILD)/$(TOP)/check/views)
 	grep -qx 1 $(BUILD)/$(TOP)/check/clocks_bad.status
 	grep -q '^FAIL boundary skew' $(BUILD)/$(TOP)/check/clocks_bad.log
 
-check-clock-slew-bad: $(PORT_FINAL)/$(PORT).spef scripts/check_clock_slew.tcl tests/cases/clock_slew_bad.sdc
+check-clock-slew-bad: $(PORT_FINAL)/$(PORT)_slow.spef scripts/check_clock_slew.tcl tests/cases/clock_slew_bad.sdc
 	$(call run_check,$(PORT),scripts/check_clock_slew.tcl,clock_slew_bad,CHECK_MODE=func CHECK_CORNER=slow \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_slow) CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(PORT_FINAL)/$(PORT).odb \
-	  CHECK_SPEF=$(PORT_FINAL)/$(PORT).spef CHECK_SDC=tests/cases/clock_slew_bad.sdc CHECK_VIEWS=$(PORT_VIEWS))
+	  CHECK_SPEF=$(PORT_FINAL)/$(PORT)_slow.spef CHECK_SDC=tests/cases/clock_slew_bad.sdc CHECK_VIEWS=$(PORT_VIEWS))
 	grep -qx 1 $(BUILD)/$(PORT)/check/clock_slew_bad.status

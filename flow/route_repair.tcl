@@ -6,9 +6,11 @@ set signal_layers [split [dict get [list $partition_master $port_signal_layers h
 # Detours in crowded places leave a few wires slower than their global routes promised. They
 # are repaired on the extracted wires and routed again, the rest of the wiring kept, until
 # the extracted layout meets the limits and its slack, with no router marker and no antenna
-# violation, at most three times. The new wires detour too, up to four times their length in
-# the partition's strip, so the repair keeps 40% of the slew limit in hand. The extraction
-# refuses a layout with shorts, so a round after markers only routes again.
+# violation, at most three times. The rounds time each corner on sign-off's parasitics, so
+# the repair keeps only 15% of the slew limit in hand: with 40%, a round buffered 1,412 nets,
+# their new routes crowded the strip beside the SRAM column, and setup went from -0.06 to
+# -0.98 ns in two rounds. The extraction refuses a layout with shorts, so a round after
+# markers only routes again.
 proc router_markers {} {
   set file [open $::reports/route_drc.rpt]
   set count [regexp -all {violation type} [read $file]]
@@ -44,7 +46,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   global_route -start_incremental -allow_congestion
   if {$markers == 0 && $timing_rounds} {
-    repair_design -slew_margin 40 -cap_margin 20
+    repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
   }

@@ -5,9 +5,13 @@ set block [ord::get_db_block]
 set reports $place_dir/reports
 file mkdir $reports
 
-# parasitics of the routed metal, written for the views and read back by the timer
+# parasitics of the routed metal, and a copy for each of sign-off's corners, written for the
+# views and the checks and read back by the timer
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $final_dir/$level.spef
+foreach name {slow typ fast} {
+  write_corner_parasitics $final_dir/$level.spef $name $final_dir
+}
 load_clocked_timing $final_dir/$level.spef
 report_slack final
 
@@ -20,6 +24,16 @@ foreach name $corners {
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+# worst endpoints, setup at the slow corner and hold at the fast one, for the correlation with sign-off
+foreach {name delay} {slow max fast min} {
+  set output [open $reports/endpoints_$name.tsv w]
+  foreach path [find_timing_paths -corner $name -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    puts $output [format "%s\t%.4f\t%s\t%s" $delay [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  close $output
+}
 report_clock_skew -digits 3 > $reports/final_clock.rpt
 report_clock_latency -digits 3 >> $reports/final_clock.rpt
 report_wire_length -summary > $reports/final_wires.rpt

@@ -48,14 +48,66 @@ proc read_libraries_lef {} {
 # which are a tenth of them; Via3, which the LEF leaves out, as its neighbours. The extraction
 # reads the cut resistances from the database.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast
+# corner by 0.88, resistance unchanged; estimates and extracted wires are scaled alike here,
+# so that each corner is repaired on the wires that sign-off will time.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc set_wire_values {} {
-  global platform
-  source $platform/setRC.tcl
-  dict for {layer ohms} $::cut_resistance {
-    if {$layer ne "Cont"} {
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  global platform corners capacitance_scale
+  set file [open $platform/setRC.tcl]
+  set settings [read $file]
+  close $file
+  foreach name $corners {
+    set scale [dict get $capacitance_scale $name]
+    set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    foreach line [split $settings "\n"] {
+      if {![regexp {^\s*(set_(layer|wire)_rc)\s+(.*)$} $line -> command kind arguments]} {
+        continue
+      }
+      set arguments [regexp -inline -all {\S+} $arguments]
+      set index [lsearch -exact $arguments -capacitance]
+      if {$index >= 0} {
+        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+      }
+      $command {*}$arguments {*}$option
     }
+    dict for {layer ohms} $::cut_resistance {
+      if {$layer ne "Cont"} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] {*}$option
+      }
+    }
+  }
+  dict for {layer ohms} $::cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# the extracted wires of a corner: a copy of the SPEF with its capacitance unit scaled
+proc write_corner_parasitics {spef name folder} {
+  set scale [dict get $::capacitance_scale $name]
+  set copy $folder/[file rootname [file tail $spef]]_$name.spef
+  set input [open $spef]
+  set output [open $copy w]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  return $copy
+}
+
+proc read_corner_parasitics {spef} {
+  global corners place_dir
+  foreach name $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    read_spef {*}$option [write_corner_parasitics $spef $name $place_dir]
   }
 }
 
@@ -77,7 +129,7 @@ proc load_clocked_timing {parasitics} {
   set ::clock_tree_built 1
   foreach pass {1 2} {
     if {[string match *.spef $parasitics]} {
-      read_spef $parasitics
+      read_corner_parasitics $parasitics
     } else {
       estimate_parasitics $parasitics
     }
