@@ -18,6 +18,10 @@ set sram_pin_halo 10.0
 set sram_east_halo 10.0
 set sram_pair_gap $row_height
 
+# The outline was fixed at the RTL freeze: 479 rows gave 62.0% starting utilization over the
+# standard cells and SRAMs of the frozen netlist, and later RTL fixes keep it.
+set partition_rows 479
+
 # top: rows of the south strip, then the partitions, then the north band
 set south_strip_rows 19
 set north_band_min 100.0

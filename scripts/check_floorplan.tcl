@@ -53,6 +53,8 @@ proc limit_layer {key} {
   return $layer
 }
 
+set channel_limit 40.0
+
 proc check_outline {} {
   global level partition_width partition_pitch partition_count target_utilization row_height
   set block [ord::get_db_block]
@@ -67,6 +69,41 @@ proc check_outline {} {
     result outline [expr {$width / $height >= $aspect_low - 0.005 && $width / $height <= $aspect_high + 0.005}] \
       [format "aspect ratio %.3f, accepted %.1f to %.1f" [expr {$width / $height}] $aspect_low $aspect_high]
   }
+  set area_limit [limit_goal die_area_um2]
+  result outline [expr {$width * $height <= $area_limit}] \
+    [format "die area %.0f um2, at most %.0f um2" [expr {$width * $height}] $area_limit]
+
+  # channels between the partitions and beside the outer ones
+  if {$level eq "hekat_sfe"} {
+    set edges [list 0.0]
+    foreach partition [lsort -command compare_left [instances_of $::partition_master]] {
+      lassign [box $partition] x0 y0 x1 y1
+      lappend edges $x0 $x1
+    }
+    lappend edges $width
+    set widest 0.0
+    foreach {left right} $edges {
+      set widest [expr {max($widest, $right - $left)}]
+    }
+    result outline [expr {[llength $edges] > 2 && $widest <= $::channel_limit}] \
+      [format "%d partitions, widest channel or edge gap %.2f um, at most %.0f um" [expr {[llength $edges] / 2 - 1}] $widest $::channel_limit]
+  }
+}
+
+proc compare_left {a b} {
+  return [expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}]
+}
+
+# the limit of a goal in the level's locked limits
+proc limit_goal {figure} {
+  global level
+  set source [open signoff/$level.limits.toml]
+  set text [read $source]
+  close $source
+  if {![regexp "figure\\s*=\\s*\"$figure\"\\s*\\nmax\\s*=\\s*(\[0-9.\]+)" $text -> limit]} {
+    error "no goal on $figure in signoff/$level.limits.toml"
+  }
+  return $limit
 }
 
 proc check_utilization {} {
@@ -77,8 +114,8 @@ proc check_utilization {} {
     result utilization 0 "the floorplan recorded no starting utilization"
   } elseif {$level eq "sfe_port"} {
     set start [$property getValue]
-    result utilization [expr {$start <= $target_utilization + 0.001 && $start >= $target_utilization - 0.01}] \
-      [format "starting utilization %.1f%% of the outline, target %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+    result utilization [expr {abs($start - $target_utilization) <= 0.005}] \
+      [format "starting utilization %.1f%% of the outline, target %.0f%% within half a point" [expr {100 * $start}] [expr {100 * $target_utilization}]]
   } else {
     set start [$property getValue]
     result utilization [expr {$start <= $target_utilization + 0.001}] \

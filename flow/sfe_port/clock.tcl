@@ -110,10 +110,12 @@ estimate_parasitics -placement
 
 # SRAM clocks ahead of their registers: each SRAM's buffer, on its pin edge, is fed in turn
 # from each trunk buffer on the way to its band, through repeaters along the way, and stays
-# on the one that gives the smallest lead of at least sram_lead
+# on the one that gives the smallest lead of at least sram_lead. The leads estimated here fell
+# by up to 0.25 ns once routed and extracted (u_sram_rx_odd from 1.078 to 0.833 ns), so the aim
+# is 0.25 ns over the 0.9 ns that the checks require.
 proc feed_srams {} {
   global sram_pins sram_band sram_feed spine branch
-  set sram_lead 0.95
+  set sram_lead 1.15
   dict for {name pins} $sram_pins {
     set chosen ""
     foreach buffer [concat $spine $branch([dict get $sram_band $name])] {
@@ -178,6 +180,36 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# The feed search leaves a buffer without a load where remove_buffers took out the chain
+# behind it; those go, as do the ones that drove only them.
+set removed 0
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![string match *clock_sram_feed* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+        lappend unloaded $inst
+      }
+    }
+  }
+  if {[llength $unloaded] == 0} {
+    break
+  }
+  foreach inst $unloaded {
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+puts "feed buffers without a load removed: $removed"
+estimate_parasitics -placement
 
 # latency of each band's registers and of each SRAM's clock pins, and the SRAMs' lead
 foreach band {lane middle north} {

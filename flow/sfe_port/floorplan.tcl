@@ -19,9 +19,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# width from the partition pitch, height from the starting utilization
-set needed_height [expr {($cell_area + $sram_area) / ($target_utilization * $partition_width)}]
-set total_rows [expr {int(ceil($needed_height / $row_height))}]
+# width from the partition pitch, height as frozen with the RTL
+set total_rows $partition_rows
 set die_height [expr {$total_rows * $row_height}]
 set core_right [expr {floor(($partition_width - $site_width) / $site_width) * $site_width}]
 set sram_column [expr {4 * [ord::dbu_to_microns [[[lindex [instances_of $sram_master] 0] getMaster] getHeight]]}]

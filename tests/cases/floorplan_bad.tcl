@@ -1,6 +1,6 @@
-# a placed partition spoiled in four ways that the floorplan check must name: the first
+# a placed partition spoiled in five ways that the floorplan check must name: the first
 # receive SRAM turned to N, a lane output moved to the north edge, a cell dropped into an SRAM's
-# pin halo, and a scan chain cut at one register
+# pin halo, a scan chain cut at one register, and the outline 100 um taller than its goal allows
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 100000}]]
 
 write_db $::env(CHECK_BAD_DB)
 exit
