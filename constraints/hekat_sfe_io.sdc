@@ -24,6 +24,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set regs [at_mean_arrival reg_clk]
 
+# A flat timing of both levels counts from the register that the top timed alone counts
+# from, which is the clock that the chip balances to; the partitions' registers would move
+# the mean by up to 0.1 ns.
+if {[info exists ::port_reference]} {
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set regs [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference reg_clk]]]
+}
+
 # lanes, south edge
 set_input_delay {*}$core -max 3.2 [get_ports lane*_rx_*]
 set_input_delay {*}$core -min 0.0 [get_ports lane*_rx_*]

@@ -80,6 +80,19 @@ if {[catch {
   # the port reference, and again after them, since a load set after the SPEF is timed wrongly
   # until the SPEF is read again.
   set ::clock_tree_built 1
+  set ::port_reference {}
+  set source [open $::env(CHECK_REFERENCE)]
+  foreach line [split [string trim [read $source]] \n] {
+    if {![regexp {^(clk|reg_clk) (\S+)$} $line -> clock pin]} {
+      error "$::env(CHECK_REFERENCE): unparsed line: $line"
+    }
+    dict set ::port_reference $clock $pin
+  }
+  close $source
+  if {[dict size $::port_reference] != 2} {
+    error "$::env(CHECK_REFERENCE) names no reference for both clocks"
+  }
+  puts "port budgets from [join [lmap {clock pin} $::port_reference {format "%s at %s" $clock $pin}] {, }], as the top timed alone"
   set reads [list [list $::env(CHECK_TOP_SPEF)]]
   foreach instance $instances {
     lappend reads [list -path $instance $::env(CHECK_PORT_SPEF)]
@@ -183,7 +196,7 @@ if {[catch {
   }
   verdict derates $derate_passed "[join $derate_text {, }]; 0.950 early and 1.050 late wanted"
 
-  # port reference, which the constraints take from the registers of both levels
+  # mean clock arrival of each level's registers; the port budgets count from the top's
   foreach clock [all_clocks] {
     set top {}
     set inner {}
