@@ -80,8 +80,8 @@
       "+test=regreset",
       "+test=bist",
       "+test=restart",
-      "+test=room",
-      "+test=sched"
+      "+test=room_sched",
+      "+test=peak"
     ],
     "timescale": "1ns/1ps"
   },

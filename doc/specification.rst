@@ -161,7 +161,7 @@ Credit
 
 One credit is one receive slot of the far end. The receiver keeps, per channel, a cumulative count of the slots it has made available, modulo 256. After a link restart the count starts at the channel's free slots; it rises by one each time the top has read a frame out of one of the channel's slots. Each FCT carries the current count, so a later FCT makes good a lost one. The transmitter counts the frames it has sent on each channel since the link restart; its credit is the last received count minus that, modulo 256. A replayed frame uses no new credit.
 
-The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and every FCT_IDLE cycles (one timer for all channels). It also sends a channel's count whenever it rises. Channels with a count to send are served round robin. A received count that would give more credit than the channel has slots sets the credit-overflow flag.
+The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and every FCT_IDLE cycles (one timer for all channels). It also sends a channel's count whenever it rises. Each of these causes sends a channel's count once, so a count that has been sent is not sent again until it rises or another cause arrives. Channels with a count to send are served round robin. A received count that would give more credit than the channel has slots sets the credit-overflow flag.
 
 Link restart
 ~~~~~~~~~~~~

@@ -45,7 +45,7 @@ Outputs are judged from the first clock edge on which a reset has acted.
    * - register port
      - ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on write acknowledges, and does not change while ``reg_ack`` stays 1 (checked on every ``reg_clk`` edge); ``reg_ack`` rises only after a request, falls only after the request falls, and falls at once when ``reg_rst_n`` asserts. Every third access keeps ``reg_req`` up for two more register cycles after the acknowledge, and ``reg_ack`` must stay 1 meanwhile (not in the workload run, whose window this would move). Reads of fixed, reset and written values equal the reference model.
    * - FCT words
-     - A count that a channel has already sent is sent again only after a cause: a NACK of the DUT, a replay timeout (ACKs withheld), the link coming up, or the FCT_IDLE timer. Up to 6 repeats without a seen cause are let through, plus 4 for every FCT_IDLE interval (or 512 cycles, if shorter) since the count last changed, because the DUT sends a count that was already on offer once more and the bench cannot see the timer's phase. The run prints the longest such series.
+     - A count that a channel has already sent is sent again only after a cause: a NACK of the DUT or a replay timeout since the channel's last FCT, or the FCT_IDLE timer. A timeout is seen as ACKs withheld by the far end, or as a frame replayed with no NACK of the far end in the 2,000 cycles before. The bench cannot see the timer's phase, but the timer's resends of one channel lie a whole interval apart, less the few cycles of round robin before each, so two repeats without a NACK or timeout that lie closer than half the lowest FCT_IDLE since the earlier one fail ``dut_fct_repeat_has_cause``. The check is off while FCT_IDLE is under 128. The run prints how many repeats had no NACK or timeout before them and how many of those the timer cannot explain.
    * - replay order
      - After a timed NACK that names a frame already sent, from the first replayed word until the replayed end word of the highest number sent before the replay, no end word with a higher number may leave (``replay_hold_line_order``).
    * - at the end
@@ -72,7 +72,11 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
    * - ``+test=workload``
      - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
      - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
-     - Peak load for power; R1 figure
+     - Throughput figures; R1 figure
+   * - ``+test=peak``
+     - The peak load defined below. Far ends send packets of 128 to 1,024 bytes on every channel, 5% of them broadcasts, at line rate. s_axis carries single 128-byte frames on random channels, up to 64 waiting per port, and broadcasts in every cycle where the room rule holds back every data frame; m_axis is always ready; ``mm_bus_in`` is inverted in every cycle. Each far end loses the new frames of a stretch of 150 to 300 cycles, NACKs at its end, and starts the next stretch as soon as the replay has ended. A warm-up of 1,500 cycles, then a window of 3,000 cycles (24 us).
+     - In the window: ``s_axis_tvalid`` and ``m_axis_tready`` are 1 in every cycle; every bit of ``mm_bus_out`` changes in every cycle; each lane output carries at least 96% non-IDLE words and each lane input at least 99%; on each port at least 30% of the words sent are replays, after at least 5 NACKs. All checks of every run stay on, and the drain at the end and the frame counters are checked as in the workload run. Prints, per port, the words sent, replayed and received, the NACKs, the bit changes on the lane outputs and inputs and the s_axis and m_axis beats, and the figures ``peak_start_ns``, ``peak_end_ns``, ``peak_tx_line_mbps``, ``peak_rx_line_mbps`` and ``peak_replayed_percent``.
+     - Peak load for power
    * - ``+test=errors``
      - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
      - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. ERR_COUNT counts and clears on a write. The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
@@ -87,7 +91,7 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - R1
    * - ``+test=credit``
      - Port 0 channel 3 with held slots: one lost FCT between two slot releases, then two lost FCTs in a row (far end FCT_IDLE of 400 cycles). Port 1: m_axis held, then every FCT of the DUT lost for 350 cycles with FCT_IDLE = 500. Port 2 channel 5 without credit while every other channel of every port runs at line rate.
-     - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend restores every channel's credit. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles.
+     - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend brings the far end's count up to the DUT's latest on every channel. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles.
      - R3, R5
    * - ``+test=lengths``
      - Packets of every length from 1 to 300 bytes through s_axis and from the far ends, spread over ports and channels, with gaps on ``lane<p>_rx_valid`` and s_axis, m_axis ready 70% of cycles, and random TKEEP on beats without TLAST.
@@ -109,14 +113,17 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Traffic until sequence numbers have advanced, then a 200 ns ``rst_n`` pulse while the far ends keep their state; then far ends 1 and 3 restart in mid-traffic; then port 2 disabled and enabled again.
      - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
      - S2 (case 2)
-   * - ``+test=room``
-     - Full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel.
-     - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered.
-     - R5, S5 (case 5)
-   * - ``+test=sched``
-     - Port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK: with priorities 3 and 2 on two channels; with the whole line reserved for one channel and none for the others; with equal settings.
-     - Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted.
-     - Scheduler rules
+   * - ``+test=room_sched``
+     - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
+     - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered. Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted. In the bursts over every channel, each reserved channel is granted once before any other channel (``reserved_channels_first``).
+     - R5, S5 (case 5), scheduler rules
+
+Peak load
+~~~~~~~~~
+
+The peak load is every lane at line rate in both directions while every port replays continuously, both AXI4-Stream directions saturated and every bit of the mass-memory bus toggling in every cycle. From the decode of a NACK until the last replayed word has left, a port starts no new frame, so a line that only replayed would carry nothing new, and its retry SRAM would hold the same frames until the far end accepted them. Continuous replays are therefore taken as the most replay traffic that keeps frames moving and the line full: each port alternates between new frames, which the far end loses, and the replay of those frames after its NACK, so about half the words on each lane output are replays. Each replay leaves about four idle words on the line (section Figures), one replay every 300 to 600 cycles, so a lane output carries about 99% non-IDLE words. Because new frames take only half of each line, the ports accept about 0.5 s_axis beats per cycle; s_axis is saturated in that ``s_axis_tvalid`` is 1 in every cycle, with a data beat wherever the room rule allows one and a broadcast beat otherwise. m_axis is ready in every cycle and carries every word that the four lane inputs deliver.
+
+The power window is the run's window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``. The throughput figures ``tx_line_mbps`` and ``rx_line_mbps`` stay with the error-free workload run, and the peak run prints its line rates under their own names.
 
 Directed cases from the protocol models
 ---------------------------------------
@@ -175,7 +182,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - how it is driven and what it requires
    * - ``error_injected``, ``error_flag_set``, ``err_count_per_error``
      - ``errors``
-     - Port 0, far-end traffic on: an SDF naming one word fewer than sent and one naming one more; a lost broadcast message word; a K-flag misuse on a message word; a broadcast placed after the first data word and one placed before the EDF, each losing its EBF; broadcasts only, back to back, the first losing its EBF; the SDF of a one-word frame lost, so that its EDF arrives outside a frame. Each is answered by a NACK and sets the delimiter or K-flag flag.
+     - Port 0, far-end traffic on: an SDF naming one word fewer than sent and one naming one more; a lost broadcast message word; a K-flag misuse on a message word; a broadcast placed after the first data word and one placed before the EDF, each losing its EBF; broadcasts only, back to back, the first losing its EBF; the SDF of a one-word frame lost, so that its EDF arrives outside a frame. Each is answered by a NACK and sets the delimiter or K-flag flag. Before the placed broadcasts and the one-word frame the far end's queue is emptied (``far_queue_empties``), and the placed broadcasts are queued one at a time: a second broadcast at the same place, or a longer frame left in the queue, would close or cut the frame before the word that the case needs.
    * - ``duplicates_acknowledged``
      - ``errors``
      - Port 1 quiet, the DUT's ACKs lost at the far end, whose timeout is 150 cycles: one data frame, then one broadcast, each sent again by the far end after the DUT took it. The DUT acknowledges the duplicates with no NACK and no rise of ERR_COUNT.
@@ -241,6 +248,9 @@ Answers to surviving mutants
    * - ``sfe_sched`` credit-overflow compare stuck at 0 (one channel)
      - ``errors``
      - ``credit_overflow_every_channel``
+   * - ``sfe_sched`` bit 5 of one channel's bandwidth account stuck at 0, and the upper clamp's compare inverted
+     - ``room_sched``
+     - ``reserved_channels_first``: with a reservation of 32 the account steps by 32, so bit 5 stuck at 0 holds it negative after the channel's first frame; with the compare inverted an unreserved channel's account stays at the upper limit. Either puts an unreserved channel among the first grants or leaves a reserved one out. The two were caught by chance in ``+test=restart`` until the FCT change moved that run's timing.
    * - ``sfe_rx`` READY-to-ACTIVE condition ``d_good & ~d_init`` inverted for ``link_up_event``, and ``d_init_ack`` stuck at 1
      - ``restart``
      - ``link_up_sends_counts`` (no link-up event, so the counts wait for the FCT_IDLE timer), ``link_stays_in_init``, ``link_stays_in_ready``
@@ -248,7 +258,7 @@ Answers to surviving mutants
 Coverage
 --------
 
-Sign-off's coverage check merges the twelve runs and counts each module once, however many instances it has. It requires 90% of the lines and 90% of the branches at each level. The figures below are from run ``coverage-1`` (Hekat-SFE run records).
+Sign-off's coverage check merges the twelve runs and counts each module once, however many instances it has. It requires 90% of the lines and 90% of the branches at each level. The figures below are from sign-off's bench, coverage and mutant checks of both levels after the FCT change in ``sfe_credit`` and the addition of the ``peak`` and ``room_sched`` runs; run ``coverage-1`` (Hekat-SFE run records) gave the same coverage before them.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +267,7 @@ Sign-off's coverage check merges the twelve runs and counts each module once, ho
      - lines
      - branches
    * - ``hekat_sfe``
-     - 100% (1,979 of 1,979)
+     - 100% (1,978 of 1,978)
      - 99.7% (665 of 667)
    * - ``sfe_port``
      - 100% (1,405 of 1,405)
@@ -287,7 +297,7 @@ Two branches of ``sfe_rx`` can be reached but are not: an EDF while no data fram
 Mutant results
 --------------
 
-From run ``coverage-1``.
+From the same checks as the coverage above.
 
 .. list-table::
    :header-rows: 1
@@ -298,23 +308,22 @@ From run ``coverage-1``.
      - survivors
    * - ``hekat_sfe``
      - 30 caught, 1 more proved equivalent
-     - 19 caught
-     - 107
+     - 20 caught, 1 more proved equivalent
+     - none
    * - ``sfe_port``
      - 28 caught
      - 20 caught, 1 more proved equivalent
      - 15, 23
 
-No test can catch the survivors, because none changes an output:
+The top's control mutant 107 (``~link_clear`` stuck at 1 in ``lookup_valid`` of port 2's retry unit) was a survivor in run ``coverage-1`` and is now proved equivalent: the partition's ``link_active``, which the same expression takes, already contains ``~link_clear``. No test can catch the partition's survivors, because neither changes an output:
 
-- ``hekat_sfe`` 107, ``~link_clear`` stuck at 1 in ``lookup_valid`` of port 2's retry unit. The partition's ``link_active``, which the same expression takes, already contains ``~link_clear``.
 - ``sfe_port`` 15, the bandwidth accounts without their reset. ``link_clear`` is 1 in every cycle in which a port is disabled, as every reset leaves it, and clears the accounts before the port can grant.
 - ``sfe_port`` 23, a transmit descriptor without its reset. A descriptor is written when its frame closes, two cycles before the frame is offered to the scheduler, and until then its value reaches no output.
 
 Figures
 -------
 
-The workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound the power window. Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
+The workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound its measurement window. The peak run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, which bound the power window, and its own line rates and replay share (section Peak load). Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
 
 Limits of the bench
 -------------------
@@ -325,7 +334,9 @@ Limits of the bench
 - The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
 - ERR_COUNT is checked to an exact value only for a single damaged frame on a quiet port. With traffic it is checked to rise with every injected frame error and to clear.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
-- The DUT repeats an FCT count that has not changed more often than the specification's list of occasions gives: up to 14 times in a row without a cause seen by the bench in ``+test=errors`` (7 in the workload), and in ``+test=credit`` port 1 sends one count 8 times in about 1,100 cycles with FCT_IDLE = 500 while m_axis is held. The check lets a few repeats through per FCT_IDLE interval and so catches a pending flag that is never cleared, but not a single extra repeat.
+- The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
+- In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.
+- In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
 - The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
 - A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
