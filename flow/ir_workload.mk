@@ -6,7 +6,7 @@ POWER_MODELS := $(POWER_KIT)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(POWER_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/power/sg13g2_slgcp_1.sv
 POWER_SOURCES := $(shell jq -r '.files[], .bench.files[]' designs/$(TOP).json) tests/power/hekat_sfe_power_tb.sv
 POWER_WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
-POWER_TEST := +test=workload +period_ns=8
+POWER_TEST := +test=peak +period_ns=8
 
 .PHONY: activity ir-peak
 
@@ -31,8 +31,8 @@ $(POWER_DIR)/workload.saif: $(POWER_DIR)/obj/power_bench
 	grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { tail -n 30 $(POWER_DIR)/workload.log; exit 1; }
 	/usr/bin/time -f "run time %e s, peak memory %M kB" \
 	  $< $(POWER_TEST) +activity=$@ < /dev/null > $(POWER_DIR)/activity.log 2>&1
-	start=$$(sed -n 's/^FIGURE window_start_ns //p' $(POWER_DIR)/workload.log); \
-	  end=$$(sed -n 's/^FIGURE window_end_ns //p' $(POWER_DIR)/workload.log); \
+	start=$$(sed -n 's/^FIGURE peak_start_ns //p' $(POWER_DIR)/workload.log); \
+	  end=$$(sed -n 's/^FIGURE peak_end_ns //p' $(POWER_DIR)/workload.log); \
 	  grep -qx "ACTIVITY window from $$start ns to $$end ns" $(POWER_DIR)/activity.log \
 	  || { echo "FAIL activity window differs from the run's $$start to $$end ns"; rm -f $@; exit 1; }; \
 	  echo "$$start $$end" > $(POWER_DIR)/window.txt

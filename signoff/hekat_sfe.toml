@@ -141,7 +141,12 @@ module = "sfe_txbuf"
 text = ["(start & ~start_ok) | (accept & at_limit)"]
 reason = "sfe_axis_in offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words"
 
-# Each partition is a load at its supply pins, with the power of the partition's own sign-off
-# run on the workload (power_mw at the typical corner); its Liberty view carries no power.
+# Power and drop at the specification's peak load, over the peak run's steady window. Each
+# partition is a load at its supply pins with the power of the partition's own sign-off run
+# on that run (power_mw at the typical corner, as u_port0, the copy whose lane outputs toggle
+# most); its Liberty view carries no power.
 [power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 macro_mw.sfe_port = 28.24

@@ -105,3 +105,11 @@ reason = "link_clear rises on the edge that moves the link state to INIT or READ
 module = "sfe_txbuf"
 text = ["(start & ~start_ok) | (accept & at_limit)"]
 reason = "the top offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words"
+
+# Power and drop at the specification's peak load: the bench's peak run over its steady
+# window (test plan, section Peak load). The partition is tested as u_port0; the four copies'
+# line and stream activity in that window lie within 1.5% of each other.
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -14,10 +14,10 @@ module hekat_sfe_power_tb;
   initial begin
     if ($value$plusargs("activity=%s", activity_file)) begin
       $dumpfile(activity_file);
-      wait (bench.window_open);
+      wait (bench.peak_open);
       window_start = $realtime;
       $dumpvars(0, bench.dut);
-      wait (!bench.window_open);
+      wait (!bench.peak_open);
       $display("ACTIVITY window from %0d ns to %0d ns", longint'(window_start), longint'($realtime));
       $finish;
     end
