@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began, by read
      - With one transmit slot per channel, a frame for a channel without credit fills its port's beat queue and stops s_axis for every port.
      - medium
      - The registered ``s_axis_room`` vector; a source sends a frame only to a channel with room.
-     - bench ``test=credit`` (one channel without credit while the rest run at line rate), ``test=room``
+     - bench ``test=credit`` (one channel without credit while the rest run at line rate), ``test=room_sched``
    * - R6
      - 32-bit buffers keep neither the last word's byte count nor the end of packet, so TKEEP and TLAST cannot be rebuilt.
      - medium
@@ -86,4 +86,4 @@ The plan was reviewed against the requirements before design work began, by read
      - The room bit still shows room in the cycle after a frame is accepted, and is checked only at a packet's start, so a source obeying it can still block s_axis.
      - medium
      - The room bit is exact from the cycle after a frame's first beat is accepted, is checked at every frame boundary, and frames of different channels may interleave at frame boundaries.
-     - bench ``test=room``
+     - bench ``test=room_sched``

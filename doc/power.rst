@@ -118,7 +118,7 @@ Sign-off runs the workload on each level's final netlist with its extracted para
 
 The partition's drop at placement with the workload's activity (0.453%, above) does not recur: sign-off's activity comes from the simulation of the netlist itself, and its analysis of the routed grid gives a tenth of that estimate. The top's figures include the partitions' 113 mW, which flow from the taps over the top's TopMetal2 and TopMetal1 to the partitions' straps.
 
-The workload injects a NACK about every 500 cycles per port, so replays take a small share of the line. A port's line carries one word a cycle whether the word is new or replayed, and a replay reads the retry SRAM in place of the transmit SRAM, so continuous replays, the specification's peak, are expected to change the power little; this was not simulated.
+The figures above come from the workload run, which injects a NACK about every 500 cycles per port. Sign-off's power and drop now come from the bench's peak run (test plan, section Peak load), in which every port alternates new frames with their replays, both streams are saturated and the mass-memory bus toggles every cycle; its figures are in the run records from run signoff-2 on.
 
 What the estimate leaves out
 ----------------------------

@@ -267,7 +267,20 @@ The floorplan, clock structure and power grid, with their main sizes derived, ar
 RTL freeze
 ----------
 
-The RTL is frozen at commit 02c80df. Its last change corrected the credit count after a link restart, which the testbench's restart run showed. Later changes to the RTL need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 02c80df. Its last change corrected the credit count after a link restart, which the testbench's restart run showed. Later changes to the RTL need a reason from a report, a review finding or a failing test. Two have been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 3ea9e66
+     - ``sfe_axis_out`` clears each port's bytes outside TKEEP ahead of the beat multiplexer
+     - sign-off's setup report of run signoff-1: -0.106 ns from ``select`` to ``out_fields`` through the TKEEP decode
+   * - 8542b49
+     - ``sfe_credit`` leaves the channel held in its FCT register out of the round robin, so an FCT taken in the first cycle of its offer is not sent twice
+     - the bench check ``dut_fct_repeat_has_cause``, which every run failed
 
 The outline is fixed with it, from the synthesized netlists of that commit:
 
@@ -283,5 +296,7 @@ The outline is fixed with it, from the synthesized netlists of that commit:
    * - ``hekat_sfe``
      - 3804.80 x 2381.40 um, 1.60 to 1, 30 um channels between the partitions
      - 53.8% over all standard cells and SRAMs of the die, 39.2% in the north band
+
+The partition keeps its 479 rows after the later RTL changes (62.0% over the netlist of commit 8542b49). Over the placed and routed netlists, with scan, clock trees and repairs, the standard cells and SRAMs of both levels fill 69.2% of the die (run route-3: 35,822 cells and 657,856 um2 in each partition, 53,823 cells and 1,229,535 um2 at the top, 16 SRAMs of 150,650 um2).
 
 At 62% over all standard cells and SRAMs the die would be 7.87 mm2, 2068 um tall at the width that the partition pitch sets (1.84 to 1), outside the accepted 1.5 to 1.7. The partitions keep 62% of their own outline, and the north band takes the height that a die of 1.6 to 1 leaves, which the top's repairs and clock tree need (see the floorplan manual, section Outline of the top level).
