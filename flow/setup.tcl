@@ -18,6 +18,12 @@ set corner_names {
   typ {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
+# The kit's standard-cell Liberty (revision 0.1.4) unless a stage names another folder;
+# the partition's timing views name the flow platform's copy (revision 0.1.3), which sign-off
+# times with, so that the top sees the partition as sign-off does.
+if {![info exists cell_liberty_dir]} {
+  set cell_liberty_dir $kit/sg13g2_stdcell/lib
+}
 set corner_option {}
 if {[llength $corners] > 1} {
   define_corners {*}$corners
@@ -27,7 +33,7 @@ foreach name $corners {
     set corner_option [list -corner $name]
   }
   lassign [dict get $corner_names $name] cell_corner sram_corner
-  read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty {*}$corner_option $cell_liberty_dir/sg13g2_stdcell_$cell_corner.lib
   read_liberty {*}$corner_option $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
   if {$level eq "hekat_sfe"} {
     read_liberty {*}$corner_option $::env(FLOW_PORT_VIEWS)/${partition_master}_$name.lib
