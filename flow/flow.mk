@@ -199,12 +199,11 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/image.tcl flow/p
 endef
 $(foreach level,$(PORT) $(TOP),$(eval $(call final_rules,$(level))))
 
-# the README's picture of the routed top, by the same stage at 800 pixels; committed
-doc-picture: $(TOP_FINAL)/$(TOP).odb flow/image.tcl
-	FLOW_LEVEL=$(TOP) FLOW_IMAGE_DEF=$(TOP_FINAL)/$(TOP).def FLOW_IMAGE=doc/images/$(TOP)_routed.png FLOW_IMAGE_WIDTH=800 \
-	  FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null \
-	  > $(BUILD)/$(TOP)/route/logs/8_doc_picture.log 2>&1
-	test -s doc/images/$(TOP)_routed.png
+# the README's pictures, drawn from the final GDS of each level with every level of the
+# hierarchy, so that the top shows its partitions' contents; committed
+doc-picture: $(TOP_FINAL)/$(TOP).gds $(PORT_FINAL)/$(PORT).gds scripts/gds_picture.py
+	$(PYTHON) scripts/gds_picture.py --gds $(TOP_FINAL)/$(TOP).gds --out doc/images/$(TOP)_routed.png --width 800 --layers 10/0,30/0,50/0
+	$(PYTHON) scripts/gds_picture.py --gds $(PORT_FINAL)/$(PORT).gds --out doc/images/$(PORT)_routed.png --width 300 --layers 10/0,50/0,126/0,134/0
 
 $(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def flow/gds.py
 	rm -f $@
