@@ -5,9 +5,20 @@ BUILD := build
 
 THREADS ?= 4
 
-.PHONY: all synth place model ci ci-function ci-early clean
+.PHONY: all synth place model ci ci-function ci-early clean FORCE
 
 all: place
+
+# A stage is redone when the content of a source file that it reads changes, not its date: a
+# rule names a source through $(call src,FILE ...), a stamp under build/.src that holds the
+# file's hash and is rewritten only when the hash changes. A missing source fails the stamp.
+SRC_STAMPS := $(BUILD)/.src
+src = $(patsubst %,$(SRC_STAMPS)/%.sha256,$(1))
+$(SRC_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+# stamps and stage databases are kept between runs
+.SECONDARY:
 
 include tools/tools.mk
 include tools/checks.mk

@@ -8,7 +8,7 @@ GROWTH_STAGES = synthesis:synth/$(1).v 4_scan:place/4_scan.odb 6_global:place/6_
 # One session a database. A missing one gets its row and fails the target, and the next
 # stage is compared with the last that was read.
 define cell_growth_rule
-$(BUILD)/$(1)/reports/cell_growth.txt: scripts/cell_growth.tcl
+$(BUILD)/$(1)/reports/cell_growth.txt: $(call src,scripts/cell_growth.tcl)
 	@mkdir -p $(BUILD)/$(1)/reports/cell_growth
 	rm -f $$@ $(BUILD)/$(1)/reports/buffer_trees.txt $(BUILD)/$(1)/reports/cell_growth/*
 	@status=0; previous=; \

@@ -8,8 +8,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SDC_func := $(SDC_ROOT)/$(TOP).sdc
 FLAT_SDC_shift := $(SDC_ROOT)/$(TOP)_shift.sdc
-FLAT_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_PORT_DIR)/$(PORT).v \
-  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_PORT_DIR)/$(PORT)_$(corner).spef) $(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc
+FLAT_INPUTS := $(call src,scripts/flat_timing.tcl) $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_PORT_DIR)/$(PORT).v \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_PORT_DIR)/$(PORT)_$(corner).spef) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc)
 
 # one run: log name, mode, corner, settings that replace the defaults. A log without the closing
 # count gets status 2, since the router can stop on a script error with status 0.
@@ -29,8 +29,8 @@ endef
 
 # the register that the top timed alone counts its port budgets from, for each mode and corner
 define port_reference_rule
-$(FLAT_OUT)/port_reference_$(1)_$(2).txt: scripts/port_reference.tcl $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_TOP_DIR)/$(TOP)_$(2).spef \
-  $(PORT_VIEWS)/$(PORT)_$(2).lib $(FLAT_SDC_$(1)) $(SDC_ROOT)/$(TOP)_io.sdc
+$(FLAT_OUT)/port_reference_$(1)_$(2).txt: $(call src,scripts/port_reference.tcl) $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_TOP_DIR)/$(TOP)_$(2).spef \
+  $(PORT_VIEWS)/$(PORT)_$(2).lib $(call src,$(FLAT_SDC_$(1))) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc)
 	@mkdir -p $(FLAT_OUT)
 	rm -f $$@
 	CHECK_LEVEL=$(TOP) CHECK_PORT=$(PORT) CHECK_CORNER=$(2) CHECK_SDC=$(FLAT_SDC_$(1)) CHECK_THREADS=$(FLAT_THREADS) \
@@ -43,7 +43,7 @@ $(FLAT_OUT)/port_reference_$(1)_$(2).txt: scripts/port_reference.tcl $(FLAT_TOP_
 endef
 
 define flat_timing_rule
-$(FLAT_OUT)/flat_timing_$(1)_$(2).status: $(FLAT_INPUTS) $(FLAT_SDC_$(1)) $(FLAT_OUT)/port_reference_$(1)_$(2).txt
+$(FLAT_OUT)/flat_timing_$(1)_$(2).status: $(FLAT_INPUTS) $(call src,$(FLAT_SDC_$(1))) $(FLAT_OUT)/port_reference_$(1)_$(2).txt
 	$$(call flat_timing_run,flat_timing_$(1)_$(2),$(1),$(2))
 endef
 
@@ -59,7 +59,7 @@ check-flat-timing: $(FLAT_STATUS)
 # a partition SPEF with one net 10,000 times as resistive; the run must fail at its endpoint
 FLAT_BAD_SPEF := $(FLAT_OUT)/flat_timing_bad.spef
 
-check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_SDC_func) $(FLAT_OUT)/port_reference_func_slow.txt tests/cases/flat_timing_bad.tcl
+check-flat-timing-bad: $(FLAT_INPUTS) $(call src,$(FLAT_SDC_func)) $(FLAT_OUT)/port_reference_func_slow.txt $(call src,tests/cases/flat_timing_bad.tcl)
 	@mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_BAD_SPEF) $(FLAT_BAD_SPEF).endpoint
 	CHECK_PORT=$(PORT) CHECK_CELL_CORNER=$(CELL_CORNER_slow) CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) \

@@ -34,56 +34,56 @@ endef
 
 FLOW_COMMON := flow/setup.tcl flow/plan.tcl
 
-$(BUILD)/%/place/1_floorplan.odb: flow/%/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/1_floorplan.odb: $(call src,flow/%/floorplan.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/floorplan.tcl,1_floorplan)
 
 $(PORT_PLACE)/1_floorplan.odb: $(SYNTH_ROOT)/$(PORT)/synth/$(PORT).v
 $(TOP_PLACE)/1_floorplan.odb: $(SYNTH_ROOT)/$(TOP)/synth/$(TOP).v \
   $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT)_slow.lib
 
-$(BUILD)/%/place/2_macros.odb: $(BUILD)/%/place/1_floorplan.odb flow/%/macros.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/2_macros.odb: $(BUILD)/%/place/1_floorplan.odb $(call src,flow/%/macros.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/macros.tcl,2_macros)
 
-$(BUILD)/%/place/3_pins.odb: $(BUILD)/%/place/2_macros.odb flow/%/pins.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/3_pins.odb: $(BUILD)/%/place/2_macros.odb $(call src,flow/%/pins.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/pins.tcl,3_pins)
 
-$(BUILD)/%/place/4_scan.odb: $(BUILD)/%/place/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/4_scan.odb: $(BUILD)/%/place/3_pins.odb $(call src,flow/scan_swap.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/scan_swap.tcl,4_scan)
 
-$(BUILD)/%/place/5_grid.odb: $(BUILD)/%/place/4_scan.odb flow/%/grid.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/5_grid.odb: $(BUILD)/%/place/4_scan.odb $(call src,flow/%/grid.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/grid.tcl,5_grid)
 
 .SECONDARY: $(foreach level,$(PORT) $(TOP),$(foreach stage,$(PLACE_STAGES),$(BUILD)/$(level)/place/$(stage).odb))
 
-$(BUILD)/%/place/6_global.odb: $(BUILD)/%/place/5_grid.odb flow/global_place.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
+$(BUILD)/%/place/6_global.odb: $(BUILD)/%/place/5_grid.odb $(call src,flow/global_place.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/global_place.tcl,6_global)
 
-$(BUILD)/%/place/7_stitch.odb: $(BUILD)/%/place/6_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD)/%/place/7_stitch.odb: $(BUILD)/%/place/6_global.odb $(call src,flow/scan_stitch.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/scan_stitch.tcl,7_stitch)
 
-$(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb flow/repair.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
+$(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/repair.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
 
 # Partition views of the placement, abstract and a timing model of each corner in a session of
 # its own. They are estimates with ideal clocks; the top is built from the routed partition's.
-$(PLACE_VIEWS)/$(PORT).lef: $(PORT_PLACE)/8_placed.odb flow/abstract.tcl $(FLOW_COMMON)
+$(PLACE_VIEWS)/$(PORT).lef: $(PORT_PLACE)/8_placed.odb $(call src,flow/abstract.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb)
 
-$(PLACE_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb flow/timing_model.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
+$(PLACE_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb $(call src,flow/timing_model.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb FLOW_CORNER=$*)
 
 # reports at the slow corner, the picture, and the static drop and current density at peak load
-$(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb flow/reports.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
+$(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/reports.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/reports.tcl,9_reports)
 
-$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb flow/ir.tcl flow/current_density.tcl $(SDC_ROOT)/%.sdc $(FLOW_COMMON)
+$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/ir.tcl) $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_PORT_POWER=$(PORT_PLACE)/reports/peak_power.txt)
 
 # the top's drop analysis runs at the typical corner, with the partition's typical view
 $(TOP_PLACE)/reports/ir.rpt: $(PORT_PLACE)/reports/ir.rpt $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
 
 define picture_rule
-$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/8_placed.odb flow/image.tcl flow/plan.tcl
+$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/8_placed.odb $(call src,flow/image.tcl) $(call src,flow/plan.tcl)
 	rm -f $$@
 	FLOW_LEVEL=$(1) FLOW_IMAGE_DEF=$(BUILD)/$(1)/place/$(1).def FLOW_IMAGE=$$@ FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null > $(BUILD)/$(1)/place/logs/9_image.log 2>&1
@@ -92,7 +92,7 @@ endef
 $(foreach level,$(PORT) $(TOP),$(eval $(call picture_rule,$(level))))
 
 # the floorplan and scan targets on the placed levels, and once on a spoiled partition
-check-floorplan: $(PORT_PLACE)/8_placed.odb $(TOP_PLACE)/8_placed.odb scripts/check_floorplan.tcl
+check-floorplan: $(PORT_PLACE)/8_placed.odb $(TOP_PLACE)/8_placed.odb $(call src,scripts/check_floorplan.tcl)
 	for level in $(PORT) $(TOP); do \
 	  CHECK_LEVEL=$$level CHECK_DB=$(BUILD)/$$level/place/8_placed.odb \
 	  $(PNR) scripts/check_floorplan.tcl < /dev/null > $(BUILD)/$$level/place/logs/check_floorplan.log 2>&1; \
@@ -100,7 +100,7 @@ check-floorplan: $(PORT_PLACE)/8_placed.odb $(TOP_PLACE)/8_placed.odb scripts/ch
 	  test $$status -eq 0 || exit 1; \
 	done
 
-check-floorplan-bad: $(PORT_PLACE)/8_placed.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl
+check-floorplan-bad: $(PORT_PLACE)/8_placed.odb $(call src,scripts/check_floorplan.tcl) $(call src,tests/cases/floorplan_bad.tcl)
 	mkdir -p $(BUILD)/$(PORT)/check
 	CHECK_DB=$(PORT_PLACE)/8_placed.odb CHECK_BAD_DB=$(BUILD)/$(PORT)/check/floorplan_bad.odb \
 	  $(PNR) tests/cases/floorplan_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/floorplan_bad.log 2>&1
@@ -151,47 +151,47 @@ ROUTE_SDC := $(SDC_ROOT)/%.sdc $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
 
 .SECONDARY: $(foreach level,$(PORT) $(TOP),$(foreach stage,$(ROUTE_STAGES),$(BUILD)/$(level)/route/$(stage).odb))
 
-$(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb flow/%/clock.tcl flow/clock_trunk.tcl $(FLOW_COMMON)
+$(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb $(call src,flow/%/clock.tcl) $(call src,flow/clock_trunk.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/$*/clock.tcl,1_clock,FLOW_CORNER=slow)
 
 $(BUILD)/$(TOP)/route/1_clock.odb: $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
 
-$(BUILD)/%/route/2_repair.odb: $(BUILD)/%/route/1_clock.odb flow/clock_repair.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+$(BUILD)/%/route/2_repair.odb: $(BUILD)/%/route/1_clock.odb $(call src,flow/clock_repair.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/clock_repair.tcl,2_repair)
 
-$(BUILD)/%/route/3_global.odb: $(BUILD)/%/route/2_repair.odb flow/global_route.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+$(BUILD)/%/route/3_global.odb: $(BUILD)/%/route/2_repair.odb $(call src,flow/global_route.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/global_route.tcl,3_global)
 
-$(BUILD)/%/route/4_detail.odb: $(BUILD)/%/route/3_global.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/%/route/4_detail.odb: $(BUILD)/%/route/3_global.odb $(call src,flow/detail_route.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/detail_route.tcl,4_detail,FLOW_CORNER=slow)
 
-$(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb flow/route_repair.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+$(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/route_repair.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/route_repair.tcl,5_repaired)
 
 # the last limit violations, repaired net by net on the routed database
-$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb flow/eco.tcl $(ROUTE_SDC) $(FLOW_COMMON)
+$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/eco.tcl,6_eco)
 
 # final database, DEF and netlist with fill; reports and parasitics; GDS and picture
 define final_rules
-$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/6_eco.odb $(call src,flow/finish.tcl) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/finish.tcl,6_finish,FLOW_CORNER=slow)
 
 # the DEF and netlist come with the database; rules that read them name the database too,
 # since make takes a file without a recipe of its own as unchanged
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
 
-$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb flow/route_reports.tcl $(SDC_ROOT)/$(1).sdc $(FLOW_COMMON)
+$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/route_reports.tcl) $(call src,$(SDC_ROOT)/$(1).sdc) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/route_reports.tcl,7_reports)
 	cat $$@
 
 $(BUILD)/$(1)/final/$(1).spef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).spef): $(BUILD)/$(1)/route/reports/summary.rpt
 
-$(BUILD)/$(1)/route/reports/ir.rpt: $(BUILD)/$(1)/final/$(1).spef flow/ir.tcl flow/current_density.tcl $(FLOW_COMMON)
+$(BUILD)/$(1)/route/reports/ir.rpt: $(BUILD)/$(1)/final/$(1).spef $(call src,flow/ir.tcl) $(call src,flow/current_density.tcl) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_IR_DB=$(BUILD)/$(1)/final/$(1).odb \
 	  FLOW_IR_SPEF=$(BUILD)/$(1)/final/$(1).spef FLOW_PORT_POWER=$(BUILD)/$(PORT)/route/reports/peak_power.txt)
 
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/image.tcl flow/plan.tcl
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/image.tcl) $(call src,flow/plan.tcl)
 	rm -f $$@
 	FLOW_LEVEL=$(1) FLOW_IMAGE_DEF=$(BUILD)/$(1)/final/$(1).def FLOW_IMAGE=$$@ FLOW_PORT_VIEWS=$(PORT_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/image.tcl < /dev/null > $(BUILD)/$(1)/route/logs/8_image.log 2>&1
@@ -201,26 +201,26 @@ $(foreach level,$(PORT) $(TOP),$(eval $(call final_rules,$(level))))
 
 # the README's pictures, drawn from the final GDS of each level with every level of the
 # hierarchy, so that the top shows its partitions' contents; committed
-doc-picture: $(TOP_FINAL)/$(TOP).gds $(PORT_FINAL)/$(PORT).gds scripts/gds_picture.py
+doc-picture: $(TOP_FINAL)/$(TOP).gds $(PORT_FINAL)/$(PORT).gds $(call src,scripts/gds_picture.py)
 	$(PYTHON) scripts/gds_picture.py --gds $(TOP_FINAL)/$(TOP).gds --out doc/images/$(TOP)_routed.png --width 800 --layers 10/0,30/0,50/0
 	$(PYTHON) scripts/gds_picture.py --gds $(PORT_FINAL)/$(PORT).gds --out doc/images/$(PORT)_routed.png --width 300 --layers 10/0,50/0,126/0,134/0
 
-$(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def flow/gds.py
+$(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def $(call src,flow/gds.py)
 	rm -f $@
 	$(PYTHON) flow/gds.py --def $(PORT_FINAL)/$(PORT).def --top $(PORT) --lef $(KIT_LEF) --map $(LAYER_MAP) --library $(KIT_GDS) \
 	  --out $@ > $(BUILD)/$(PORT)/route/logs/8_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(PORT)/route/logs/8_gds.log; exit 1; }
 
-$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(PORT_FINAL)/$(PORT).gds $(PORT_VIEWS)/$(PORT).lef flow/gds.py
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(PORT_FINAL)/$(PORT).gds $(PORT_VIEWS)/$(PORT).lef $(call src,flow/gds.py)
 	rm -f $@
 	$(PYTHON) flow/gds.py --def $(TOP_FINAL)/$(TOP).def --top $(TOP) --lef $(KIT_LEF) $(PORT_VIEWS)/$(PORT).lef --map $(LAYER_MAP) \
 	  --library $(KIT_GDS) --block $(PORT_FINAL)/$(PORT).gds \
 	  --out $@ > $(BUILD)/$(TOP)/route/logs/8_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(TOP)/route/logs/8_gds.log; exit 1; }
 
 # partition views for the top from the routed partition, a corner in each session
-$(PORT_VIEWS)/$(PORT).lef: $(PORT_FINAL)/$(PORT).odb flow/abstract.tcl $(FLOW_COMMON)
+$(PORT_VIEWS)/$(PORT).lef: $(PORT_FINAL)/$(PORT).odb $(call src,flow/abstract.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_CORNER=slow FLOW_VIEWS=$(PORT_VIEWS) FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb)
 
-$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spef flow/timing_model.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spef $(call src,flow/timing_model.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_CORNER=$* FLOW_VIEWS=$(PORT_VIEWS) \
 	  FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb FLOW_VIEW_SPEF=$(PORT_FINAL)/$(PORT).spef)
 
@@ -257,7 +257,7 @@ check-route: check-current-density check-clocks check-clock-slew
 
 # one rule a check run, each leaving the script's exit status in build/<level>/check/
 define current_density_rule
-$(BUILD)/$(1)/check/current_density.status: $(BUILD)/$(1)/route/reports/ir.rpt scripts/check_current_density.tcl flow/current_density.tcl
+$(BUILD)/$(1)/check/current_density.status: $(BUILD)/$(1)/route/reports/ir.rpt $(call src,scripts/check_current_density.tcl) $(call src,flow/current_density.tcl)
 	$$(call run_check,$(1),scripts/check_current_density.tcl,current_density,\
 	  CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_VDD=$$(call currents,$(1),VDD) CHECK_VSS=$$(call currents,$(1),VSS))
 endef
@@ -270,13 +270,13 @@ $(BUILD)/$(1)/check/clocks_$(2).status: $(CHECK_CLOCK_FILES)
 endef
 
 define clock_slew_rule
-$(BUILD)/$(1)/check/clock_slew_$(2)_$(3).status: $(CHECK_CLOCK_FILES) scripts/check_clock_slew.tcl
+$(BUILD)/$(1)/check/clock_slew_$(2)_$(3).status: $(CHECK_CLOCK_FILES) $(call src,scripts/check_clock_slew.tcl)
 	$$(call run_check,$(1),scripts/check_clock_slew.tcl,clock_slew_$(2)_$(3),CHECK_MODE=$(2) CHECK_CORNER=$(3) \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb \
 	  CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(PORT_VIEWS))
 endef
 
-CHECK_CLOCK_FILES := scripts/check_clocks.tcl $(foreach corner,$(CORNERS),$(PORT_FINAL)/$(PORT)_$(corner).spef $(TOP_FINAL)/$(TOP)_$(corner).spef) \
+CHECK_CLOCK_FILES := $(call src,scripts/check_clocks.tcl) $(foreach corner,$(CORNERS),$(PORT_FINAL)/$(PORT)_$(corner).spef $(TOP_FINAL)/$(TOP)_$(corner).spef) \
   $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
 DENSITY_STATUS := $(foreach level,$(PORT) $(TOP),$(BUILD)/$(level)/check/current_density.status)
 CLOCKS_STATUS := $(foreach level,$(PORT) $(TOP),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/check/clocks_$(corner).status))
@@ -296,7 +296,7 @@ check-clocks: $(CLOCKS_STATUS)
 check-clock-slew: $(SLEW_STATUS)
 	! grep -vx 0 $^
 
-check-current-density-bad: $(BUILD)/$(PORT)/route/reports/ir.rpt scripts/check_current_density.tcl tests/cases/current_density_bad.tcl
+check-current-density-bad: $(BUILD)/$(PORT)/route/reports/ir.rpt $(call src,scripts/check_current_density.tcl) $(call src,tests/cases/current_density_bad.tcl)
 	@mkdir -p $(BUILD)/$(PORT)/check
 	CHECK_VDD=$(call currents,$(PORT),VDD) CHECK_BAD_VDD=$(BUILD)/$(PORT)/check/current_bad_VDD.csv \
 	  $(PNR) tests/cases/current_density_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/current_bad.log 2>&1
@@ -305,7 +305,7 @@ check-current-density-bad: $(BUILD)/$(PORT)/route/reports/ir.rpt scripts/check_c
 	grep -qx 1 $(BUILD)/$(PORT)/check/current_density_bad.status
 	grep -q '^FAIL VDD Via4' $(BUILD)/$(PORT)/check/current_density_bad.log
 
-check-clocks-bad: $(CHECK_CLOCK_FILES) tests/cases/clocks_bad.tcl tests/cases/clocks_bad_view.tcl
+check-clocks-bad: $(CHECK_CLOCK_FILES) $(call src,tests/cases/clocks_bad.tcl) $(call src,tests/cases/clocks_bad_view.tcl)
 	@mkdir -p $(BUILD)/$(PORT)/check $(BUILD)/$(TOP)/check/views
 	CHECK_DB=$(PORT_FINAL)/$(PORT).odb CHECK_BAD_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb \
 	  $(PNR) tests/cases/clocks_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/clocks_bad_db.log 2>&1
@@ -322,7 +322,7 @@ check-clocks-bad: $(CHECK_CLOCK_FILES) tests/cases/clocks_bad.tcl tests/cases/cl
 	grep -qx 1 $(BUILD)/$(TOP)/check/clocks_bad.status
 	grep -q '^FAIL boundary skew' $(BUILD)/$(TOP)/check/clocks_bad.log
 
-check-clock-slew-bad: $(PORT_FINAL)/$(PORT)_slow.spef scripts/check_clock_slew.tcl tests/cases/clock_slew_bad.sdc
+check-clock-slew-bad: $(PORT_FINAL)/$(PORT)_slow.spef $(call src,scripts/check_clock_slew.tcl) $(call src,tests/cases/clock_slew_bad.sdc)
 	$(call run_check,$(PORT),scripts/check_clock_slew.tcl,clock_slew_bad,CHECK_MODE=func CHECK_CORNER=slow \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_slow) CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(PORT_FINAL)/$(PORT).odb \
 	  CHECK_SPEF=$(PORT_FINAL)/$(PORT)_slow.spef CHECK_SDC=tests/cases/clock_slew_bad.sdc CHECK_VIEWS=$(PORT_VIEWS))

@@ -34,13 +34,13 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call handoff_parasitics,$(1)) &: $(BUILD)/$(1)/final/$(1).odb flow/handoff_parasitics.tcl $(FLOW_COMMON)
+$(call handoff_parasitics,$(1)) &: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/handoff_parasitics.tcl) $(call src,$(FLOW_COMMON))
 	$$(call handoff_stage,$(1),flow/handoff_parasitics.tcl,parasitics,$(call handoff_parasitics,$(1)),FLOW_CORNER=typ)
 endef
 
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef flow/handoff_sdc.tcl \
-  $(call MODE_SDC_$(2),$(1)) $(SDC_ROOT)/$(1)_io.sdc $(SDC_ROOT)/$(1)_drive.sdc $(FLOW_COMMON) \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call src,flow/handoff_sdc.tcl) \
+  $(call src,$(call MODE_SDC_$(2),$(1))) $(call src,$(SDC_ROOT)/$(1)_io.sdc) $(call src,$(SDC_ROOT)/$(1)_drive.sdc) $(call src,$(FLOW_COMMON)) \
   $(if $(filter $(TOP),$(1)),$(PORT_VIEWS)/$(PORT)_$(3).lib)
 	$$(call handoff_stage,$(1),flow/handoff_sdc.tcl,sdc_$(2)_$(3),$$@,FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_SDC=$(call MODE_SDC_$(2),$(1)))
 endef
@@ -59,11 +59,11 @@ $(HANDOFF_DIR)/$(PORT)/$(PORT)_%.lib: $(PORT_VIEWS)/$(PORT)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb flow/handoff_abstract.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb $(call src,flow/handoff_abstract.tcl) $(call src,$(FLOW_COMMON))
 	$(call handoff_stage,$(TOP),flow/handoff_abstract.tcl,abstract,$@,FLOW_CORNER=typ)
 
 $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.spef $(PORT_VIEWS)/$(PORT)_%.lib \
-  flow/handoff_timing_model.tcl $(SDC_ROOT)/$(TOP).sdc $(SDC_ROOT)/$(TOP)_io.sdc $(FLOW_COMMON)
+  $(call src,flow/handoff_timing_model.tcl) $(call src,$(SDC_ROOT)/$(TOP).sdc) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc) $(call src,$(FLOW_COMMON))
 	$(call handoff_stage,$(TOP),flow/handoff_timing_model.tcl,timing_model_$*,$@,FLOW_CORNER=$* FLOW_SDC=$(SDC_ROOT)/$(TOP).sdc)
 
 # Each view is read back once: the abstract in the placer, the timing views against the level's
@@ -83,13 +83,13 @@ endef
 corner_settings = CHECK_CORNER=$(1) CHECK_CELL_CORNER=$(CELL_CORNER_$(1)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(1))
 
 define lef_check_rule
-$(HANDOFF_CHECK)/$(1)_lef.status: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(BUILD)/$(1)/final/$(1).def scripts/check_views.tcl
+$(HANDOFF_CHECK)/$(1)_lef.status: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(BUILD)/$(1)/final/$(1).def $(call src,scripts/check_views.tcl)
 	$$(call view_check,$(1),lef,CHECK_VIEW=lef CHECK_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef CHECK_DEF=$(BUILD)/$(1)/final/$(1).def \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v)
 endef
 
 define liberty_check_rule
-$(HANDOFF_CHECK)/$(1)_liberty_$(2).status: $(call handoff_views,$(1)) $(call handoff_views,$(PORT)) scripts/check_views.tcl
+$(HANDOFF_CHECK)/$(1)_liberty_$(2).status: $(call handoff_views,$(1)) $(call handoff_views,$(PORT)) $(call src,scripts/check_views.tcl)
 	$$(call view_check,$(1),liberty_$(2)_flat,CHECK_VIEW=liberty CHECK_SIDE=flat $(call corner_settings,$(2)) \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
 	  CHECK_FIGURES=$(HANDOFF_CHECK)/$(1)_liberty_$(2).figures)
@@ -99,7 +99,7 @@ $(HANDOFF_CHECK)/$(1)_liberty_$(2).status: $(call handoff_views,$(1)) $(call han
 endef
 
 define sdc_check_rule
-$(HANDOFF_CHECK)/$(1)_sdc_$(2)_$(3).status: $(call handoff_views,$(1)) $(call handoff_views,$(PORT)) scripts/check_views.tcl
+$(HANDOFF_CHECK)/$(1)_sdc_$(2)_$(3).status: $(call handoff_views,$(1)) $(call handoff_views,$(PORT)) $(call src,scripts/check_views.tcl)
 	$$(call view_check,$(1),sdc_$(2)_$(3)_original,CHECK_VIEW=sdc CHECK_SIDE=original $(call corner_settings,$(3)) \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) \
 	  CHECK_FIGURES=$(HANDOFF_CHECK)/$(1)_sdc_$(2)_$(3).figures)
@@ -125,7 +125,7 @@ check-views: $(LEF_STATUS) $(LIBERTY_STATUS) $(SDC_STATUS)
 # each read-back once on a spoiled view of the top, where it must fail
 VIEWS_BAD := $(HANDOFF_CHECK)/bad
 
-check-views-bad: $(call handoff_views,$(TOP)) $(call handoff_views,$(PORT)) scripts/check_views.tcl tests/cases/views_bad.tcl
+check-views-bad: $(call handoff_views,$(TOP)) $(call handoff_views,$(PORT)) $(call src,scripts/check_views.tcl) $(call src,tests/cases/views_bad.tcl)
 	@mkdir -p $(VIEWS_BAD)
 	tclsh tests/cases/views_bad.tcl liberty $(HANDOFF_DIR)/$(TOP)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_slow.lib
 	tclsh tests/cases/views_bad.tcl lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef

@@ -14,7 +14,7 @@ activity: $(POWER_DIR)/workload.saif
 
 ir-peak: $(PORT_PLACE)/reports/ir_peak.rpt $(TOP_PLACE)/reports/ir_peak.rpt
 
-$(POWER_DIR)/obj/power_bench: $(POWER_MODELS) $(POWER_SOURCES)
+$(POWER_DIR)/obj/power_bench: $(filter $(POWER_KIT)/%,$(POWER_MODELS)) $(call src,$(filter-out $(POWER_KIT)/%,$(POWER_MODELS))) $(call src,$(POWER_SOURCES))
 	@mkdir -p $(POWER_DIR)
 	rm -rf $(POWER_DIR)/obj
 	/usr/bin/time -f "build time %e s, peak memory %M kB" \
@@ -53,10 +53,10 @@ define ir_peak_stage
 	cat $@
 endef
 
-$(PORT_PLACE)/reports/ir_peak.rpt: $(PORT_PLACE)/8_placed.odb $(POWER_DIR)/workload.saif flow/ir_workload.tcl \
-  flow/current_density.tcl $(SDC_ROOT)/$(PORT).sdc $(FLOW_COMMON)
+$(PORT_PLACE)/reports/ir_peak.rpt: $(PORT_PLACE)/8_placed.odb $(POWER_DIR)/workload.saif $(call src,flow/ir_workload.tcl) \
+  $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
 	$(call ir_peak_stage,$(PORT))
 
 $(TOP_PLACE)/reports/ir_peak.rpt: $(TOP_PLACE)/8_placed.odb $(PORT_PLACE)/reports/ir_peak.rpt $(POWER_DIR)/workload.saif \
-  flow/ir_workload.tcl flow/current_density.tcl $(SDC_ROOT)/$(TOP).sdc $(FLOW_COMMON)
+  $(call src,flow/ir_workload.tcl) $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/$(TOP).sdc) $(call src,$(FLOW_COMMON))
 	$(call ir_peak_stage,$(TOP))

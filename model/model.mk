@@ -14,11 +14,11 @@ MODEL_RUNS :=
 define model_run
 MODEL_RUNS += $(MODEL_DIR)/$(1).pass
 
-$(MODEL_DIR)/$(1).pass: model/$(2).m model/model.mk
+$(MODEL_DIR)/$(1).pass: $(call src,model/$(2).m) $(call src,model/model.mk)
 	@command -v rumur > /dev/null || { echo "model: rumur is missing (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 	rm -f $$@
-	sed -e '' $(3) $$< > $(MODEL_DIR)/$(1).m
+	sed -e '' $(3) model/$(2).m > $(MODEL_DIR)/$(1).m
 	rumur --threads $(4) --deadlock-detection off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	cc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 	timeout $(MODEL_LIMIT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; echo "exit $$$$?" >> $(MODEL_DIR)/$(1).log
