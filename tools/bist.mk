@@ -16,7 +16,7 @@ BIST_MISSING := $(filter-out $(wildcard $(BIST_LAYOUT)),$(BIST_LAYOUT))
 
 bist-sim: bist-sim-slow bist-sim-fast bist-sim-bad
 
-bist-sdf-slow bist-sdf-fast: bist-sdf-%: tests/bist/write_sdf.tcl | $(BIST_MISSING)
+bist-sdf-slow bist-sdf-fast: bist-sdf-%: $(call src,tests/bist/write_sdf.tcl) | $(BIST_MISSING)
 	@mkdir -p $(BIST)
 	@for file in $(BIST_LAYOUT); do echo "$$file of $$(date -r $$file '+%F %T')"; done
 	BIST_CORNER=$* BIST_DIR=$(BIST) BIST_THREADS=$(BIST_THREADS) BIST_SDC=$(SDC_ROOT)/$(TOP).sdc \

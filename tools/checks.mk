@@ -69,7 +69,7 @@ xcheck-netlist: check-netlist-$(PORT) check-netlist-$(TOP)
 	@grep -qx 0 $(XCHECK)/netlist.status
 	@grep -q '^PASS control outputs' $(XCHECK)/netlist.log
 
-xcheck-bad: check-netlist-$(PORT) check-netlist-$(TOP) tests/xcheck/undrive.tcl
+xcheck-bad: check-netlist-$(PORT) check-netlist-$(TOP) $(call src,tests/xcheck/undrive.tcl)
 	@mkdir -p $(XCHECK)
 	tclsh tests/xcheck/undrive.tcl $(CHECK_NETLIST_$(TOP)) $(XCHECK)/$(TOP)_undriven.v m_axis_tvalid
 	$(call xcheck_run,bad,$(XCHECK_NETLISTS) $(XCHECK)/$(TOP)_undriven.v)
@@ -91,14 +91,14 @@ endef
 
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
-scan-sim-$(PORT): check-netlist-$(PORT) tests/scan/chain_lengths.tcl
+scan-sim-$(PORT): check-netlist-$(PORT) $(call src,tests/scan/chain_lengths.tcl)
 	@mkdir -p $(SCAN)
 	tclsh tests/scan/chain_lengths.tcl $(CHECK_SCAN_REPORT_$(PORT)) $(CHECK_NETLIST_$(PORT)) > $(SCAN)/$(PORT).lengths
 	$(call scan_run,$(PORT),$(CHECK_NETLIST_$(PORT)),$(PORT)_scan_tb,$(SCAN)/$(PORT).lengths)
 	@grep -qx 0 $(SCAN)/$(PORT).status
 	@grep -q '^PASS scan shift' $(SCAN)/$(PORT).log
 
-scan-sim-$(TOP): check-netlist-$(PORT) check-netlist-$(TOP) tests/scan/chain_lengths.tcl
+scan-sim-$(TOP): check-netlist-$(PORT) check-netlist-$(TOP) $(call src,tests/scan/chain_lengths.tcl)
 	@mkdir -p $(SCAN)
 	tclsh tests/scan/chain_lengths.tcl $(CHECK_SCAN_REPORT_$(TOP)) $(CHECK_NETLIST_$(TOP)) \
 	  $(CHECK_SCAN_REPORT_$(PORT)) $(CHECK_NETLIST_$(PORT)) > $(SCAN)/$(TOP).lengths
@@ -106,7 +106,7 @@ scan-sim-$(TOP): check-netlist-$(PORT) check-netlist-$(TOP) tests/scan/chain_len
 	@grep -qx 0 $(SCAN)/$(TOP).status
 	@grep -q '^PASS scan shift' $(SCAN)/$(TOP).log
 
-scan-sim-bad: check-netlist-$(PORT) tests/scan/chain_lengths.tcl tests/scan/break_chain.tcl
+scan-sim-bad: check-netlist-$(PORT) $(call src,tests/scan/chain_lengths.tcl) $(call src,tests/scan/break_chain.tcl)
 	@mkdir -p $(SCAN)
 	tclsh tests/scan/chain_lengths.tcl $(CHECK_SCAN_REPORT_$(PORT)) $(CHECK_NETLIST_$(PORT)) > $(SCAN)/bad.lengths
 	tclsh tests/scan/break_chain.tcl $(CHECK_NETLIST_$(PORT)) $(SCAN)/$(PORT)_broken.v 1
@@ -130,7 +130,7 @@ EQUIV_BOXES_$(TOP) := --blackbox $(PORT)
 
 equiv: $(addprefix equiv-,$(CHECK_LEVELS))
 
-$(addprefix equiv-,$(CHECK_LEVELS)): equiv-%: check-netlist-% tools/eqcheck/job.tcl tools/eqcheck/without_scan_out.tcl
+$(addprefix equiv-,$(CHECK_LEVELS)): equiv-%: check-netlist-% $(call src,tools/eqcheck/job.tcl) $(call src,tools/eqcheck/without_scan_out.tcl)
 	rm -rf $(EQUIV)/$*
 	mkdir -p $(EQUIV)/$*/in
 	tclsh tools/eqcheck/without_scan_out.tcl $(CHECK_NETLIST_$*) $(EQUIV)/$*/in/net.v

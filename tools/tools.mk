@@ -26,7 +26,7 @@ synth-port: $(PORT_SYNTH)/$(PORT).v
 
 synth-top: $(TOP_SYNTH)/$(TOP).v
 
-$(PORT_SYNTH)/$(PORT).v: tools/synth.tcl $(PORT_RTL) $(PORT_SDC) constraints/$(PORT)_io.sdc constraints/$(PORT)_drive.sdc
+$(PORT_SYNTH)/$(PORT).v: $(call src,tools/synth.tcl) $(call src,$(PORT_RTL)) $(call src,$(PORT_SDC)) $(call src,constraints/$(PORT)_io.sdc) $(call src,constraints/$(PORT)_drive.sdc)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(PORT) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VIEWS= \
@@ -35,7 +35,7 @@ $(PORT_SYNTH)/$(PORT).v: tools/synth.tcl $(PORT_RTL) $(PORT_SDC) constraints/$(P
 	$(SYNTH) tools/synth.tcl > $(@D)/$(PORT).log 2>&1 || { tail -20 $(@D)/$(PORT).log; exit 1; }
 	grep -h 'FLOW-040\|Warning' $(@D)/$(PORT).log || true
 
-$(TOP_SYNTH)/$(TOP).v: tools/synth.tcl $(TOP_RTL) $(TOP_SDC) constraints/$(TOP)_io.sdc constraints/$(TOP)_drive.sdc $(PORT_LIB)
+$(TOP_SYNTH)/$(TOP).v: $(call src,tools/synth.tcl) $(call src,$(TOP_RTL)) $(call src,$(TOP_SDC)) $(call src,constraints/$(TOP)_io.sdc) $(call src,constraints/$(TOP)_drive.sdc) $(PORT_LIB)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VIEWS="$(PORT_LIB)" \
