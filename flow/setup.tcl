@@ -18,12 +18,9 @@ set corner_names {
   typ {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-# The kit's standard-cell Liberty (revision 0.1.4) unless a stage names another folder;
-# the partition's timing views name the flow platform's copy (revision 0.1.3), which sign-off
-# times with, so that the top sees the partition as sign-off does.
-if {![info exists cell_liberty_dir]} {
-  set cell_liberty_dir $kit/sg13g2_stdcell/lib
-}
+# The standard-cell Liberty that sign-off times with: the flow platform's copy (revision 0.1.3),
+# not the kit's newer one (0.1.4), so that every stage repairs the delays that sign-off will see.
+set cell_liberty_dir $platform/lib
 set corner_option {}
 if {[llength $corners] > 1} {
   define_corners {*}$corners

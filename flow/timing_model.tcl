@@ -1,4 +1,3 @@
-set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 source flow/setup.tcl
 read_db $::env(FLOW_VIEW_DB)
 set views $::env(FLOW_VIEWS)

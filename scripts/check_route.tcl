@@ -2,6 +2,8 @@ source flow/plan.tcl
 set level $::env(CHECK_LEVEL)
 set_thread_count $::env(CHECK_THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the standard-cell Liberty that sign-off times with, the flow platform\'s copy
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set out_dir $::env(CHECK_OUT)
 file mkdir $out_dir
 
@@ -256,7 +258,7 @@ if {!$timing} {
 set spef_file $::env(CHECK_SPEF)
 set sdc_file $::env(CHECK_SDC)
 if {[catch {
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
+  read_liberty $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
   read_liberty $kit/sg13g2_sram/lib/${sram_master}_$::env(CHECK_SRAM_CORNER).lib
   if {$level ne $partition_master} {
     need_file $::env(CHECK_VIEWS)/${partition_master}_$corner.lib

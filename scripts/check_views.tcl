@@ -1,5 +1,7 @@
 source flow/plan.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the standard-cell Liberty that sign-off times with, the flow platform\'s copy
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set level $::env(CHECK_LEVEL)
 set view $::env(CHECK_VIEW)
 set side [expr {[info exists ::env(CHECK_SIDE)] ? $::env(CHECK_SIDE) : ""}]
@@ -30,7 +32,7 @@ proc um {dbu} {
 # the libraries of the corner, with the partition's view at the top
 proc read_libraries {} {
   global kit level partition sram
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  set files [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
     $kit/sg13g2_sram/lib/${sram}_$::env(CHECK_SRAM_CORNER).lib]
   if {$level ne $partition} {
     lappend files $::env(CHECK_PORT_VIEWS)/${partition}_$::env(CHECK_CORNER).lib

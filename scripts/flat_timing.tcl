@@ -1,4 +1,6 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the standard-cell Liberty that sign-off times with, the flow platform\'s copy
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set level $::env(CHECK_LEVEL)
 set partition $::env(CHECK_PORT)
 set corner $::env(CHECK_CORNER)
@@ -51,7 +53,7 @@ proc report_lines {command patterns} {
 
 if {[catch {
   set_thread_count $::env(CHECK_THREADS)
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  set libraries [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib]
   set inputs [list {*}$libraries $::env(CHECK_PORT_NETLIST) $::env(CHECK_TOP_NETLIST) \
     $::env(CHECK_PORT_SPEF) $::env(CHECK_TOP_SPEF) $::env(CHECK_SDC)]
