@@ -120,7 +120,7 @@ scan-sim-bad: check-netlist-$(PORT) $(call src,tests/scan/chain_lengths.tcl) $(c
 # inputs in its working folder, so it runs in the real folder with its inputs in in/.
 EQUIV := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/checks/equiv
 EQUIV_BUDGET := 3600
-CHECK_CELL_LIB := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
 EQUIV_RTL_$(PORT) = $(PORT_RTL)
 EQUIV_RTL_$(TOP) = $(TOP_RTL)

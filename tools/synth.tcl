@@ -5,7 +5,7 @@ set_thread_count $env(SYNTH_THREADS)
 # libraries, slow corner
 set cells $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set srams $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach view $env(SYNTH_VIEWS) {
     read_liberty $view
 }
