@@ -47,11 +47,15 @@ set top_vss_offset 0.5
 set top_strap_width 24.0
 set top_strap_keepout 2.0
 
-# TopMetal2 straps: bottom edge on the die
-set tm2_width 30.0
+# TopMetal2 straps: bottom edge on the die. They stand in pairs, VSS just above VDD, so that
+# each net's lowest crossing over the partitions lies within one crossing pitch of the south
+# strip; sign-off's drop analysis joins a strap's nodes only to their nearest neighbours, and
+# with VSS half a pitch away its crossings were fed from the north alone (run record grid-1).
+set tm2_width 25.0
 set tm2_pitch 95.12
+set tm2_pair_gap 5.0
 set tm2_vdd_offset 80.0
-set tm2_vss_offset [expr {$tm2_vdd_offset + $tm2_pitch / 2}]
+set tm2_vss_offset [expr {$tm2_vdd_offset + $tm2_width + $tm2_pair_gap}]
 set south_vdd_strap {2.0 32.0}
 set south_vss_strap {37.0 67.0}
 
