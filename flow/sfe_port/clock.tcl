@@ -222,9 +222,13 @@ dict for {name pins} $sram_pins {
 report_clock_latency
 report_clock_skew
 
-# the trunk and the SRAMs' buffers stay as built
-set_dont_touch [concat $spine {*}[lmap band {lane middle north} {concat $branch($band) [list $tap($band)]}] \
+# The trunk and the SRAMs' buffers stay as built, and so do the nets they drive: the repair
+# after the tree cut the long feed nets to an SRAM for its wire-length limit with small
+# buffers, which took 1.1 ns of the lead of u_sram_retry.
+set kept [concat $spine {*}[lmap band {lane middle north} {concat $branch($band) [list $tap($band)]}] \
   [dict values [array get sram_buffer]] {*}[dict values [array get sram_feed]]]
+set_dont_touch $kept
+set_dont_touch [lmap buffer $kept {output_net $buffer}]
 
 detailed_placement
 check_placement -verbose
