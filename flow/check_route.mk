@@ -22,13 +22,13 @@ define gate_session
 endef
 
 define gate_layout_rule
-$(BUILD)/$(1)/check/route_gate_layout.status: $(call src,scripts/check_route.tcl)
+$(BUILD)/$(1)/check/route_gate_layout.status: $(call src,scripts/check_route.tcl scripts/unconstrained.tcl)
 	$$(call gate_session,$(1),route_gate_layout,CHECK_DB=$(GATE_FINAL_$(1))/$(1).odb \
 	  CHECK_DRC=$(GATE_REPORTS_$(1))/route_drc.rpt CHECK_MODES="$(GATE_MODES)" CHECK_CORNERS="$(GATE_CORNERS)")
 endef
 
 define gate_timing_rule
-$(BUILD)/$(1)/check/route_gate_$(2)_$(3).status: $(call src,scripts/check_route.tcl)
+$(BUILD)/$(1)/check/route_gate_$(2)_$(3).status: $(call src,scripts/check_route.tcl scripts/unconstrained.tcl)
 	$$(call gate_session,$(1),route_gate_$(2)_$(3),CHECK_MODE=$(2) CHECK_CORNER=$(3) \
 	  CHECK_CELL_CORNER=$(CELL_CORNER_$(3)) CHECK_SRAM_CORNER=$(SRAM_CORNER_$(3)) CHECK_DB=$(GATE_FINAL_$(1))/$(1).odb \
 	  CHECK_SPEF=$(GATE_FINAL_$(1))/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) CHECK_VIEWS=$(GATE_VIEWS))
@@ -50,7 +50,7 @@ check-route-gate: $(GATE_STATUS)
 # at least the items below, with the listed item pending and the stale rows reported.
 GATE_BAD := $(BUILD)/$(PORT)/check/route_bad
 
-check-route-gate-bad: $(call src,scripts/check_route.tcl) $(call src,tests/cases/route_bad.tcl)
+check-route-gate-bad: $(call src,scripts/check_route.tcl scripts/unconstrained.tcl) $(call src,tests/cases/route_bad.tcl)
 	@mkdir -p $(GATE_BAD)
 	rm -f $(GATE_BAD)/route_bad.odb
 	CHECK_DB=$(GATE_FINAL_$(PORT))/$(PORT).odb CHECK_SDC=$(call MODE_SDC_func,$(PORT)) CHECK_BAD_DIR=$(GATE_BAD) \

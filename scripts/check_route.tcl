@@ -2,6 +2,7 @@ source flow/plan.tcl
 set level $::env(CHECK_LEVEL)
 set_thread_count $::env(CHECK_THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source scripts/unconstrained.tcl
 # the standard-cell Liberty that sign-off times with, the flow platform\'s copy
 set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set out_dir $::env(CHECK_OUT)
@@ -341,8 +342,12 @@ if {[llength $unread]} {
 } elseif {$unconstrained != [llength $endpoints]} {
   not_checked route-$level-unconstrained-$mode "the report counts $unconstrained endpoints and lists [llength $endpoints]"
 } else {
-  verdict route-$level-unconstrained-$mode [expr {$unconstrained == 0}] \
-    [expr {$unconstrained ? "unconstrained endpoints $unconstrained: [examples $endpoints]" : "every endpoint is constrained"}]
+  lassign [split_unconstrained $endpoints] left explained
+  foreach item $explained {
+    puts "     listed by check_setup, not counted: $item"
+  }
+  verdict route-$level-unconstrained-$mode [expr {[llength $left] == 0}] \
+    [expr {[llength $left] ? "unconstrained endpoints [llength $left]: [examples $left]" : "every endpoint is constrained"}]
 }
 
 # setup and hold: worst and total negative slack, failing endpoints

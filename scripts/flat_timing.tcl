@@ -1,4 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source scripts/unconstrained.tcl
 # the standard-cell Liberty that sign-off times with, the flow platform\'s copy
 set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set level $::env(CHECK_LEVEL)
@@ -267,7 +268,12 @@ if {[catch {
   if {[llength $names] != $count} {
     error "check_setup listed [llength $names] unconstrained endpoints against its count of $count"
   }
-  verdict unconstrained [expr {$count == 0}] "$count endpoints[expr {$count ? ": [join [lrange $names 0 4] {, }]" : ""}]"
+  lassign [split_unconstrained $names] left explained
+  foreach item $explained {
+    puts "listed by check_setup, not counted: $item"
+  }
+  verdict unconstrained [expr {[llength $left] == 0}] \
+    "[llength $left] endpoints[expr {[llength $left] ? ": [join [lrange $left 0 4] {, }]" : ""}] ([llength $explained] more listed by check_setup are timed or not endpoints)"
 } message]} {
   verdict run 0 "the check could not run: $message"
 }
