@@ -18,3 +18,9 @@ drop-maps:
 	@test -n "$(DROP_RUN)" || { echo "drop-maps: name the sign-off run, as in make drop-maps DROP_RUN=signoff-1"; exit 1; }
 	@test -n "$(DROP_SUPPLY)" || { echo "drop-maps: no supply_voltage in flow/plan.tcl"; exit 1; }
 	$(foreach level,$(DROP_LEVELS),$(call drop_map_level,$(level)))
+
+# current through each supply tap of the top, from the segment currents of its sign-off run
+.PHONY: tap-currents
+
+tap-currents: $(call src,scripts/tap_currents.py)
+	python3 scripts/tap_currents.py --def $(TOP_FINAL)/$(TOP).def --ir $(SIGNOFF_RUNS)/$(TOP)/ir --net VDD --net VSS --supply $(DROP_SUPPLY)
