@@ -353,7 +353,7 @@ if {[catch {
   # times it, with the flow's own extraction
   set timed [expr {[info exists ::env(GROWTH_SPEF)] && $::env(GROWTH_SPEF) ne ""}]
   if {$timed} {
-    read_liberty $cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $::cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
     if {$level eq "hekat_sfe"} {
       read_liberty $::env(GROWTH_VIEWS)/sfe_port_slow.lib

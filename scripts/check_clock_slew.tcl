@@ -20,7 +20,7 @@ proc set_max_transition {args} {
 # network (buffers, gates, register and macro clock pins) against the limit of its clocks, on
 # the routed layout with its extracted wires, one corner and mode a session.
 if {[catch {
-  foreach file [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  foreach file [list $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
                      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib] {
     read_liberty $file
   }

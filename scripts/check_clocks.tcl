@@ -67,7 +67,7 @@ proc insertion_delay {file} {
 # the top's across their boundary, and the utilization of each level. One corner a session, on
 # the routed layout with its extracted wires.
 if {[catch {
-  foreach file [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  foreach file [list $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
                      $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib] {
     read_liberty $file
   }

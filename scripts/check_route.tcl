@@ -259,7 +259,7 @@ if {!$timing} {
 set spef_file $::env(CHECK_SPEF)
 set sdc_file $::env(CHECK_SDC)
 if {[catch {
-  read_liberty $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
+  read_liberty $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
   read_liberty $kit/sg13g2_sram/lib/${sram_master}_$::env(CHECK_SRAM_CORNER).lib
   if {$level ne $partition_master} {
     need_file $::env(CHECK_VIEWS)/${partition_master}_$corner.lib

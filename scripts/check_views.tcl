@@ -32,7 +32,7 @@ proc um {dbu} {
 # the libraries of the corner, with the partition's view at the top
 proc read_libraries {} {
   global kit level partition sram
-  set files [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  set files [list $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
     $kit/sg13g2_sram/lib/${sram}_$::env(CHECK_SRAM_CORNER).lib]
   if {$level ne $partition} {
     lappend files $::env(CHECK_PORT_VIEWS)/${partition}_$::env(CHECK_CORNER).lib

@@ -54,7 +54,7 @@ proc report_lines {command patterns} {
 
 if {[catch {
   set_thread_count $::env(CHECK_THREADS)
-  set libraries [list $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
+  set libraries [list $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib]
   set inputs [list {*}$libraries $::env(CHECK_PORT_NETLIST) $::env(CHECK_TOP_NETLIST) \
     $::env(CHECK_PORT_SPEF) $::env(CHECK_TOP_SPEF) $::env(CHECK_SDC)]

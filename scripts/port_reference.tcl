@@ -9,7 +9,7 @@ set partition $::env(CHECK_PORT)
 # to. One mode and corner a session; the names are written for the flat timing.
 if {[catch {
   set_thread_count $::env(CHECK_THREADS)
-  read_liberty $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
+  read_liberty $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib
   read_liberty $::env(CHECK_VIEWS)/${partition}_$::env(CHECK_CORNER).lib
   read_verilog $::env(CHECK_TOP_NETLIST)

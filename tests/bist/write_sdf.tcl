@@ -11,7 +11,7 @@ set corner_names {
   fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 }
 lassign [dict get $corner_names $corner] cell_corner sram_corner capacitance_scale
-read_liberty $cell_lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::cell_lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 
 # both final netlists, linked flat

@@ -6,7 +6,7 @@ set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set scale 10000.0
 
 # worst register-to-register path of the partition alone, on its own clock
-read_liberty $cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
+read_liberty $::cell_lib/sg13g2_stdcell_$::env(CHECK_CELL_CORNER).lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$::env(CHECK_SRAM_CORNER).lib
 read_verilog $::env(CHECK_PORT_NETLIST)
 link_design $::env(CHECK_PORT)
