@@ -149,4 +149,4 @@ reason = "sfe_axis_in offers a frame's first word only to an enabled port's chan
 workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.sfe_port = 37.24
+macro_mw.sfe_port = 37.72
