@@ -210,9 +210,9 @@ Top
    * - TopMetal1
      - 24 um straps in the slots, over the whole height, across the partitions in the positions that their abstract leaves open
    * - TopMetal2
-     - 30 um straps, VDD from y = 80 um and VSS from y = 127.56 um, each every 95.12 um; in the south strip VDD at y = 2 to 32 um and VSS at y = 37 to 67 um
+     - 25 um straps in pairs every 95.12 um, VDD from y = 80 um and VSS 5 um above it, from y = 110 um; in the south strip VDD at y = 2 to 32 um and VSS at y = 37 to 67 um
 
-TopVia2 joins TopMetal2 to the top's TopMetal1 straps and to the partitions' TopMetal1 pins at every crossing, 19 crossings on each partition strap. The grid generator stops the top's straps short of each partition; the flow joins their pieces across the partitions in TopMetal1 and proves each net connected with ``check_power_grid``.
+TopVia2 joins TopMetal2 to the top's TopMetal1 straps and to the partitions' TopMetal1 pins at every crossing, 19 crossings on each partition strap. The TopMetal2 straps stand in pairs so that each net's lowest crossing over the partitions lies within one crossing pitch of the south strip. With VSS half a pitch above VDD, sign-off's drop analysis fed the VSS straps over the partitions from the north only, and the top's VSS drop was three times its VDD drop (run records grid-1 and grid-2). The grid generator stops the top's straps short of each partition; the flow joins their pieces across the partitions in TopMetal1 and proves each net connected with ``check_power_grid``.
 
 Taps
 ~~~~

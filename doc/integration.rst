@@ -181,7 +181,7 @@ The block uses every routing layer of the kit over its whole outline, so the chi
      - the top's 24 um straps (40 VDD, 39 VSS) over the whole height, and the partitions' 6 um straps
    * - TopMetal2
      - none
-     - 30 um straps west to east, one of each net every 95.12 um, and one of each net along the south edge
+     - 25 um straps west to east in pairs every 95.12 um (VDD from y = 80 um, VSS from y = 110 um), and a 30 um strap of each net along the south edge
 
 The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, as the layout flow's settings give; sign-off's routing check passed both levels in run ``signoff-1``. The top's TopMetal1 straps run to the north and south edges, and its TopMetal2 straps run to the west and east edges. Chip wiring beside the block on those layers must therefore keep the kit's spacing from the outline itself. The ends of these straps are not supply entry points.
 
