@@ -3,7 +3,7 @@ Hekat-SFE integration notes
 
 Hekat-SFE is placed on the payload interface chip as one hard block, the top level ``hekat_sfe``. It holds the four port partitions (``u_port0`` to ``u_port3``) and its own logic, and it is delivered with the views listed at the end of these notes. What is seen at the ports and registers is given in the Hekat-SFE interface manual, and the timing budgets of the ports in the Hekat-SFE timing constraints. These notes give what the chip must provide around the block: room, pins, supply, clocks, resets and test access.
 
-Unless a figure names another run, it comes from run ``signoff-1``, the first sign-off of both levels, on the layouts of commit a85981f (run ``route-2``). Neither level is signed off yet. The open items of that run are listed in its run record; none of them concerns the outline, the pins or the supply taps.
+Unless a figure names another run, it comes from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), in which both levels gave SIGNOFF PASS.
 
 Outline
 -------
@@ -177,22 +177,22 @@ The block uses every routing layer of the kit over its whole outline, so the chi
      - partitions and top
      - straps over each SRAM in the partitions
    * - TopMetal1
-     - top only (9,031 um of signal wire in run ``signoff-1``)
+     - top only (19,077 um of signal wire)
      - the top's 24 um straps (40 VDD, 39 VSS) over the whole height, and the partitions' 6 um straps
    * - TopMetal2
      - none
      - 25 um straps west to east in pairs every 95.12 um (VDD from y = 80 um, VSS from y = 110 um), and a 30 um strap of each net along the south edge
 
-The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, as the layout flow's settings give; sign-off's routing check passed both levels in run ``signoff-1``. The top's TopMetal1 straps run to the north and south edges, and its TopMetal2 straps run to the west and east edges. Chip wiring beside the block on those layers must therefore keep the kit's spacing from the outline itself. The ends of these straps are not supply entry points.
+The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1, as the layout flow's settings give; sign-off's routing check passed both levels. The top's TopMetal1 straps run to the north and south edges, and its TopMetal2 straps run to the west and east edges. Chip wiring beside the block on those layers must therefore keep the kit's spacing from the outline itself. The ends of these straps are not supply entry points.
 
 Supply taps
 -----------
 
 Supply enters the block only at five VDD and five VSS taps on the south edge, where the chip's core-pad rails land. Each tap is a 20 x 30 um pin shape on TopMetal2, on one of the two TopMetal2 straps that run along the whole south edge. The VDD strap spans y = 2 to 32 um and the VSS strap y = 37 to 67 um. Sign-off's drop analysis takes each tap shape as an ideal source, so the drop in the chip's rails up to the taps adds to the block's own figures and is not part of them.
 
-The currents below are those of sign-off's drop analysis in run ``signoff-1``. Sign-off reports the segment currents of the grid but no current per source, so each tap's current was summed from the segments that leave its shape. The sum over the five taps of each net is 136.8 mA, the total power of 164.2 mW at 1.2 V. That power is the testbench's workload (typical corner, activity of the final netlist's simulation), not the specification's peak load. These figures stand until a run at peak load replaces them.
+The currents below are those of sign-off's drop analysis at the specification's peak load (Hekat-SFE power and supply grid at peak load, section Peak load), at the typical corner. Sign-off reports the segment currents of the grid but no current per source, so ``make tap-currents`` sums each tap's current from the segments that leave its shape. The sum over the five taps of each net is 174.3 mA, the total power of 209.1 mW at 1.2 V.
 
-.. list-table:: Supply taps and their currents in the workload (run ``signoff-1``)
+.. list-table:: Supply taps and their currents at peak load
    :header-rows: 1
 
    * - net
@@ -204,54 +204,54 @@ The currents below are those of sign-off's drop analysis in run ``signoff-1``. S
      - 330.48 um
      - 17.00 um
      - x = 320.48 to 340.48 um, y = 2 to 32 um
-     - 26.3 mA
+     - 33.4 mA
    * - VDD
      - 1091.44 um
      - 17.00 um
      - x = 1081.44 to 1101.44 um
-     - 27.0 mA
+     - 34.3 mA
    * - VDD
      - 1852.40 um
      - 17.00 um
      - x = 1842.40 to 1862.40 um
-     - 27.9 mA
+     - 35.5 mA
    * - VDD
      - 2613.36 um
      - 17.00 um
      - x = 2603.36 to 2623.36 um
-     - 27.4 mA
+     - 35.0 mA
    * - VDD
      - 3374.32 um
      - 17.00 um
      - x = 3364.32 to 3384.32 um
-     - 28.1 mA
+     - 36.1 mA
    * - VSS
      - 430.48 um
      - 52.00 um
      - x = 420.48 to 440.48 um, y = 37 to 67 um
-     - 27.6 mA
+     - 36.6 mA
    * - VSS
      - 1191.44 um
      - 52.00 um
      - x = 1181.44 to 1201.44 um
-     - 27.9 mA
+     - 35.7 mA
    * - VSS
      - 1952.40 um
      - 52.00 um
      - x = 1942.40 to 1962.40 um
-     - 27.8 mA
+     - 31.2 mA
    * - VSS
      - 2713.36 um
      - 52.00 um
      - x = 2703.36 to 2723.36 um
-     - 27.6 mA
+     - 34.9 mA
    * - VSS
      - 3474.32 um
      - 52.00 um
      - x = 3464.32 to 3484.32 um
-     - 26.0 mA
+     - 35.9 mA
 
-At this power the block's static drop was 0.230% on VDD and 0.660% on VSS, and the largest current density on TopVia2 was 0.9% of the technology LEF's DC limit (``make check-current-density`` on the segment currents of that run). The grid was sized at placement for an activity of 0.5 on every net, 629.5 mW (the floorplan manual, section Static drop and current density at peak), which is 3.8 times the workload's power. Scaled to that power in the same shares, each tap would carry 100 to 108 mA. That is an estimate, not an analysis.
+At this load the block's static drop is 0.256% on VDD and 0.292% on VSS at the top, and 0.038% on each net inside a partition, against the shares of 1.45% and 0.15%. The largest current density is 26.4% of the technology LEF's DC limit (a rail of the north band), and 14.2% on TopMetal1 and 1.4% on TopVia2. At 1.25 times peak each tap carries up to 45.8 mA.
 
 The VDD taps lie 2 um from the south edge, so a chip rail on TopMetal2 reaches them directly from the south. The VSS taps lie behind the VDD strap on the same layer, so a VSS rail on TopMetal2 cannot reach them from the south edge without crossing VDD. Under each VSS tap TopMetal1 is free of the block's shapes from the edge to the tap's top (within 10 um of the tap's centre in x, from y = 0 to 67 um, read from the DEF), so a VSS rail can enter on TopMetal1 under the VDD strap and rise into the tap through TopVia2 within the tap's shape. That crossing has not been checked against the kit's rules.
 
@@ -262,7 +262,7 @@ The block has two clocks, ``clk`` (125 MHz in ``func``, 20 MHz in ``shift``) and
 
 The port budgets of the timing constraints are counted from the mean clock arrival at the block's registers, not from the clock pins. The chip's registers that face the block's ports must therefore be clocked at the time the block's registers are, that is, at the block's clock pin plus the insertion delay below. Any difference at a corner is taken from, or added to, the port budgets (3.2 ns for the lanes, 4.0 ns for the AXI4-Stream ports, 4.4 ns for the crossing bus and 20 ns for the register port). The spread of the block's port registers around their mean is already inside the block's own timing.
 
-.. list-table:: Clock insertion delay, mean over the registers, from the clock pin (run ``signoff-1``)
+.. list-table:: Clock insertion delay, mean over the registers, from the clock pin
    :header-rows: 1
 
    * - clock
@@ -271,19 +271,19 @@ The port budgets of the timing constraints are counted from the mean clock arriv
      - fast (1.32 V, -40 C)
      - largest distance of a port register from the mean
    * - ``clk``
-     - 3.968 ns
-     - 2.566 ns
-     - 1.777 ns
-     - 0.149 ns slow, 0.098 ns typical, 0.069 ns fast
+     - 3.579 ns
+     - 2.315 ns
+     - 1.595 ns
+     - 0.175 ns slow, 0.105 ns typical, 0.064 ns fast
    * - ``reg_clk``
-     - 0.383 ns
-     - 0.244 ns
-     - 0.164 ns
-     - 0.009 ns slow
+     - 0.317 ns
+     - 0.200 ns
+     - 0.134 ns
+     - 0.011 ns slow
 
-``clk`` reaches the partitions' clock pins first and the band's registers later, by delay cells ahead of the band's tree, so that the band's registers line up with the partitions' registers. ``make check-clocks`` on the layouts of run ``route-2`` gave the figures below, with the partition's tree taken from its timing view. They are timed on the layout flow's own extraction, which is why the top's mean differs slightly from sign-off's.
+``clk`` reaches the partitions' clock pins first and the band's registers later, by delay cells ahead of the band's tree, so that the band's registers line up with the partitions' registers. ``make check-clocks`` on the layouts of run ``route-4`` gave the figures below, with the partition's tree taken from its timing view. They are timed on the layout flow's own extraction, which is why the top's mean differs slightly from sign-off's.
 
-.. list-table:: Balance of ``clk`` inside the block (``make check-clocks``, layouts of run ``route-2``)
+.. list-table:: Balance of ``clk`` inside the block (``make check-clocks``, layouts of run ``route-4``)
    :header-rows: 1
 
    * - corner
@@ -292,22 +292,22 @@ The port budgets of the timing constraints are counted from the mean clock arriv
      - partition registers
      - top registers
    * - slow
-     - 1.037 ns
-     - 2.726 ns
-     - 3.763 ns
-     - 3.881 ns
+     - 1.183 ns
+     - 2.334 ns
+     - 3.517 ns
+     - 3.582 ns
    * - typical
-     - 0.716 ns
-     - 1.879 ns
-     - 2.595 ns
-     - 2.567 ns
+     - 0.796 ns
+     - 1.565 ns
+     - 2.361 ns
+     - 2.313 ns
    * - fast
-     - 0.533 ns
-     - 1.396 ns
-     - 1.928 ns
-     - 1.827 ns
+     - 0.571 ns
+     - 1.119 ns
+     - 1.689 ns
+     - 1.592 ns
 
-The insertion delay of ``clk`` is 2.23 times as long at the slow corner as at the fast one. A chip tree that scales differently across the corners leaves a difference at one corner or the other, which comes off the port budgets. In ``shift`` both clocks run at 20 MHz with the same trees. The timing constraints model the clock ports' drivers as ``sg13g2_buf_8``; sign-off found at most 65.9 ps of transition at a register's clock pin at the typical corner in run ``signoff-1``.
+The insertion delay of ``clk`` is 2.24 times as long at the slow corner as at the fast one. A chip tree that scales differently across the corners leaves a difference at one corner or the other, which comes off the port budgets. In ``shift`` both clocks run at 20 MHz with the same trees. The timing constraints model the clock ports' drivers as ``sg13g2_buf_8``; sign-off found at most 52.1 ps of transition at a register's clock pin at the typical corner.
 
 Resets
 ------
@@ -336,7 +336,7 @@ Scan
 
 Every flip-flop is a scan flip-flop with reset, and every clock gate is open while ``scan_en`` is 1. There are 20 chains, each on one clock, with no chain mixing clocks, so no lockup latch is needed. Partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``.
 
-.. list-table:: Chains (``make scan-sim`` on the final netlists of run ``route-2``)
+.. list-table:: Chains (``make scan-sim`` on the final netlists of run ``route-4``)
    :header-rows: 1
 
    * - scan ports
@@ -414,7 +414,7 @@ The March C- test of all 16 SRAMs is run from the register port. The registers a
 
 While the test runs, ``s_axis_tready`` and every ``s_axis_room`` bit are 0, CTRL writes are ignored, and the lanes send IDLE words. The port registers and the crossing bus are not affected.
 
-In run ``signoff-1`` sign-off's simulation of the final netlist, without delays, ran the testbench's BIST test with four seeds. Each passed, and the end was seen 5,150 ``clk`` cycles after the start. Run ``bist-1`` followed the procedure above on the final netlists of the same layouts with the delays of the slow and of the fast corner. Both runs ended with STATUS = 0x00000AF0 and BIST_RESULT = 0, and a run with one read-data bit forced in one SRAM of each partition named exactly those four SRAMs.
+In run ``signoff-3`` sign-off's simulation of the final netlist, without delays, ran the testbench's BIST test. Run ``bist-2`` followed the procedure above on the final netlists of the ``route-4`` layouts with the delays of the slow and of the fast corner. Both runs ended with STATUS = 0x00000AF0 and BIST_RESULT = 0, and a run with one read-data bit forced in one SRAM of each partition named exactly those four SRAMs.
 
 Mass-memory bus
 ---------------
@@ -437,7 +437,7 @@ Views
      - known limits
    * - GDS
      - none
-     - Streamed from the final DEF with the kit's cell and SRAM layouts and the partition's own GDS. It holds no metal fill, since sign-off leaves out the kit's density rules. The top's DRC ran the kit's main rules only, and the extra rules ran on the partition alone. DRC and LVS passed at both levels in run ``signoff-1``.
+     - Streamed from the final DEF with the kit's cell and SRAM layouts and the partition's own GDS. It holds no metal fill, since sign-off leaves out the kit's density rules. The top's DRC ran the kit's main rules only, and the extra rules ran on the partition alone. DRC and LVS passed at both levels in run ``signoff-3``.
    * - LEF abstract
      - none
      - The block uses every routing layer over its outline (section Keep-outs and routing over the block), and its only supply pins are the ten taps. The VSS taps can be reached only as section Supply taps describes.
@@ -457,4 +457,4 @@ Views
      - ``func``, ``shift``, each at the slow, typical and fast corner
      - The block's constraints as the timer resolves them on the routed layout, with the clock trees built. The port budgets count from one register at the mean clock arrival of that corner, so the files belong to this layout. The reasons for the exceptions are written only in the block's own constraint files and in the timing constraints manual.
 
-The block's power at chip level must be taken from the Hekat-SFE power at peak load, since no Liberty view carries power.
+The block's power at chip level must be taken from Hekat-SFE power and supply grid at peak load, since no Liberty view carries power.

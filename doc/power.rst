@@ -1,130 +1,209 @@
-Hekat-SFE power at peak load
-============================
+Hekat-SFE power and supply grid at peak load
+============================================
 
-Activity of the workload run
-----------------------------
+Hekat-SFE draws 209.1 mW at the specification's peak load, at the typical corner (1.2 V, 25 C): 58.2 mW in the top's own logic and 37.7 mW in each of the four port partitions. Supply enters only at five VDD and five VSS taps on the south edge. At peak the worst static drop of both levels together is 0.330% (VSS), and 0.412% at 1.25 times peak against the requirement of 2%. The worst current density is 26.4% of the technology LEF's DC limit at peak and 33.0% at 1.25 times peak, against 56% and 70%.
 
-The activity for power comes from the testbench's ``+test=workload`` run at an 8 ns clock. A wrapper (``tests/power/hekat_sfe_power_tb.sv``) places the bench as it stands and writes a SAIF file of the design from the cycle in which the bench opens its measurement window to the cycle in which it closes it, then stops the run. The simulator's SAIF writer ignores ``$dumpoff``, so the end of the run marks the end of the window. ``make activity`` runs the same binary a second time in full, requires ``BENCH PASS`` there, and requires the window of the dump to equal the run's ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. The window is 3,000 cycles (24 us) after a warm-up of 1,200 cycles.
+The figures in this manual come from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), and the current densities from ``make check-current-density`` on that run's segment currents. The floorplan manual, section Power grid, describes the grid itself.
 
-Synthesis keeps register names, so every flip-flop of the netlist takes the toggle count and the time at 1 of its RTL register bit, on its output and on its data pin. The data pin takes the register's own activity because a cycle-based run gives it exactly, whereas densities propagated through the CRC trees add up to many transitions per cycle. The SRAMs' outputs, the outputs of the RTL's clock gates and the level's input ports also take their activity from the file. Every other pin has its activity propagated through the logic by the timing tool. The partition is judged with the activity of its busiest copy, and each copy's own power is its load at the top.
+Peak load
+---------
 
-.. list-table:: Mapping of the activity (run of the work tree of this estimate)
+The peak load is the testbench's ``+test=peak`` run, defined in the test plan, section Peak load: all four lanes at line rate in both directions, every port alternating new frames with their replays after a NACK from the far end, both AXI4-Stream directions saturated, and every bit of the mass-memory bus toggling in every cycle. Sign-off takes the activity of the final netlist's simulation of that run over its window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns`` (20,180 to 44,180 ns, 3,000 cycles at 8 ns). In that window each lane output carries 15,840 Mb/s, each lane input 16,000 Mb/s, and 47% of the words sent are replays.
+
+Power
+-----
+
+.. list-table:: Power on the peak run, typical corner (``signoff-3``)
    :header-rows: 1
 
    * - level
-     - annotated from the file
-     - outputs not in the file
-     - propagated pins
+     - total
+     - internal
+     - switching
+     - leakage
+     - clock network
+     - SRAMs or partitions
    * - ``sfe_port``
-     - 5,607 outputs and ports (10,343 pins with the data pins)
-     - 307 (304 clock gates added by synthesis, 3 others)
-     - 100,944
+     - 37.72 mW
+     - 29.26 mW
+     - 8.45 mW
+     - 0.011 mW
+     - 10.63 mW
+     - 9.26 mW (four SRAMs)
    * - ``hekat_sfe``
-     - 13,855 outputs and ports (25,596 pins)
-     - 1
-     - 137,135
+     - 209.12 mW
+     - 33.46 mW
+     - 24.76 mW
+     - 0.018 mW
+     - 10.15 mW
+     - 150.88 mW (four partitions)
 
-Peak-load estimate at placement
--------------------------------
+Internal, switching and leakage power are those of the level's own cells, the SRAMs included in the partition's internal power and the partitions left out at the top. The partition is signed off on its own bench, which drives one port at the peak load. At the top each partition copy is a load of 37.72 mW at its supply pins, the partition's figure, since its timing view carries no power. Every copy sees the same traffic at peak, so all four take the same figure. The top's own 58.24 mW is 26.39 mW in the synthesized logic, 15.16 mW in the setup repair's buffers, mostly the switching of the long wires of the band that they drive, 9.86 mW in the clock tree and 6.83 mW in the other repair cells (run record ``cells-2``).
 
-The figures below come from ``make ir-peak`` on the placed databases of both levels, with a workload run (window 18,276 to 42,276 ns) of a bench under change that failed its transmit line-rate check at 15,736 Mb/s against 15,800, so the activity is about 1% under the passing run's. ``make ir-peak`` runs ``flow/ir_workload.tcl`` on the placed database of each level at the typical corner (1.2 V, 25 C) with the kit's cell and SRAM Liberty, and writes ``build/<level>/place/reports/ir_peak.rpt``. Supply points, the partition loads at the top and the current-density check are the same as for the estimate at an activity of 0.5 in the floorplan manual, section Static drop and current density at peak.
+Analysis
+--------
 
-.. list-table:: Power in the workload window
+Sign-off's drop analysis is static, with ideal sources. At the partition the sources are its 30 TopMetal1 pin shapes, 10 straps of each net, which the top's grid feeds. At the top they are the five tap shapes of each net on the south edge. Each partition is a load spread over its supply pins. Static drop is linear in the load, so the figures at 1.25 times peak are those at peak times 1.25.
+
+The drop of the chip's own rails up to the taps is not part of these figures and adds to them.
+
+Static drop
+-----------
+
+.. list-table:: Worst static drop at peak (``signoff-3``)
    :header-rows: 1
 
    * - level
-     - power
-   * - ``sfe_port``, busiest copy (``u_port3``)
-     - 30.2 mW (copies 28.5 to 30.2 mW)
-   * - ``hekat_sfe``, partitions included
-     - 148.0 mW, of which 30.9 mW in the top's own logic
-
-.. list-table:: Static drop in the workload window
-   :header-rows: 1
-
-   * - level
+     - rail
+     - drop
+     - share of the limit
+     - used
+     - worst place
+   * - ``sfe_port``
      - VDD
-     - VSS
-     - share of the specification's limit
-   * - ``sfe_port``
-     - 5.44 mV, 0.453%
-     - 5.36 mV, 0.447%
+     - 0.455 mV, 0.038%
      - 0.15%
+     - 25%
+     - a clock leaf buffer of the north band (766, 1443 um)
+   * - ``sfe_port``
+     - VSS
+     - 0.458 mV, 0.038%
+     - 0.15%
+     - 25%
+     - a clock leaf buffer of the middle band (566, 1070 um)
    * - ``hekat_sfe``
-     - 3.96 mV, 0.330%
-     - 4.76 mV, 0.396%
+     - VDD
+     - 3.08 mV, 0.256%
      - 1.45%
-   * - both levels
-     - 0.783%
-     - 0.843%
-     - 1.6%
+     - 18%
+     - west end of the north band (22, 2306 um)
+   * - ``hekat_sfe``
+     - VSS
+     - 3.50 mV, 0.292%
+     - 1.45%
+     - 20%
+     - west end of the north band (31, 2272 um)
 
-.. list-table:: Largest current density in the workload window, in % of the technology LEF's DC limit (56% allowed)
+.. list-table:: Both levels together
    :header-rows: 1
 
-   * - layer
-     - ``sfe_port``
-     - ``hekat_sfe``
+   * - rail
+     - at peak, against 1.6%
+     - at 1.25 times peak, against 2%
+   * - VDD
+     - 0.294%
+     - 0.368%
+   * - VSS
+     - 0.330%
+     - 0.412%
+
+The top's worst points are the cells of the north band farthest from the taps, at the west end. The mean drop over the top's cells is 1.91 mV on VDD and 2.09 mV on VSS. Before the top's TopMetal2 straps were paired, VSS dropped 0.889% at the same load, because sign-off's network fed the VSS straps over the partitions only from the north (run records ``grid-1`` and ``grid-2``).
+
+.. image:: images/drop_hekat_sfe_VDD.png
+.. image:: images/drop_hekat_sfe_VSS.png
+.. image:: images/drop_sfe_port_VDD.png
+.. image:: images/drop_sfe_port_VSS.png
+
+The maps are drawn by ``make drop-maps DROP_RUN=signoff-3``. Both nets of a level share one scale, each square shows the worst drop of the cells in it, white boxes mark the supply pins or taps and a cross the worst point. The partitions are grey at the top, whose analysis sees them as loads at their pins.
+
+Current density
+---------------
+
+.. list-table:: Largest current density at peak, in % of the technology LEF's DC limit (56% allowed at peak, 70% at 1.25 times peak)
+   :header-rows: 1
+
+   * - layer or via
+     - ``sfe_port`` VDD
+     - ``sfe_port`` VSS
+     - ``hekat_sfe`` VDD
+     - ``hekat_sfe`` VSS
    * - Metal1
-     - 34.3
-     - 5.2
+     - 11.1
+     - 11.0
+     - 18.6
+     - 26.4
    * - Via1 to Via4
-     - 11.3
-     - 0.4
-   * - Metal5
-     - 59.6
-     - 4.1
-   * - TopVia1
-     - 7.5
-     - 0.4
-   * - TopMetal1
+     - 1.2
      - 1.3
-     - 1.9
+     - 0.5
+     - 0.5
+   * - Metal2
+     - 0.8
+     - 1.5
+     - 2.3
+     - 5.4
+   * - Metal3
+     - 0.1
+     - 0.2
+     - 1.2
+     - 2.1
+   * - Metal4
+     - 0.5
+     - 0.5
+     - 0.5
+     - 0.9
+   * - Metal5
+     - 1.3
+     - 1.5
+     - 0.8
+     - 2.1
+   * - TopVia1
+     - 0.8
+     - 0.8
+     - 0.3
+     - 0.3
+   * - TopMetal1
+     - 0.0
+     - 0.0
+     - 14.2
+     - 13.0
    * - TopVia2
      -
-     - 0.4
+     -
+     - 1.4
+     - 1.3
    * - TopMetal2
      -
-     - 3.1
+     -
+     - 4.7
+     - 4.8
 
-The top stays well inside its share. The partition does not: its drop is three times its share although its power is a quarter of the estimate at an activity of 0.5, and its worst drop and current density sit at one place in the middle band (x = 415 to 428 um, y = 986 to 990 um), at the Metal5 via-stack pads of the TopMetal1 straps. That points to a dense group of cells with a high propagated activity there rather than to the grid, so the partition's figures are not yet taken as a result.
+At 1.25 times peak every figure grows by the same factor, the largest to 33.0% (the top's VSS Metal1). The worst wire of the top is a rail at the west end of the north band (83, 1932 um), where the rails gather the band's current to the first TopMetal1 strap. The partition's worst rails lie in the lane band (789, 333 um). The TopMetal1 figure of the partition is zero because sign-off's sources are its TopMetal1 pins. At the top, the densest TopMetal1 is a strap where it meets the south strip's TopMetal2 (3407, 15 um).
 
-Sign-off on the routed layouts
-------------------------------
+Supply taps
+-----------
 
-Sign-off runs the workload on each level's final netlist with its extracted parasitics, at the typical corner, and takes the static drop of each supply net at that power (run ``signoff-1``, commit a85981f). The partition's supplies are fed over its TopMetal1 straps, its pins; the top's over the five VDD and five VSS tap pins on the south edge's TopMetal2 straps, with each partition a load of its own run's power. The current density of every supply wire and via comes from the same analysis's segment currents, against the technology LEF's DC limits (``make check-current-density``).
-
-.. list-table::
+.. list-table:: Current of each tap at peak (``make tap-currents`` on ``signoff-3``)
    :header-rows: 1
 
-   * - level
-     - power
-     - drop VDD
-     - drop VSS
-     - share
-     - worst current density
-   * - ``sfe_port``
-     - 28.24 mW
-     - 0.041% (0.487 mV)
-     - 0.036% (0.436 mV)
-     - 0.15%
-     - 10.2% of the limit (Metal1, VSS), 12.8% at 1.25 times peak
-   * - ``hekat_sfe``
-     - 164.2 mW (51.2 mW of its own, 113.0 mW in the partitions)
-     - 0.230% (2.76 mV)
-     - 0.660% (7.92 mV)
-     - 1.45%
-     - 19.5% of the limit (Metal1, VDD), 24.4% at 1.25 times peak; TopMetal1 11.1%, TopVia2 0.9%
+   * - tap
+     - VDD
+     - VSS
+   * - x = 0.1 of the width (VDD 330.48 um, VSS 430.48 um)
+     - 33.4 mA
+     - 36.6 mA
+   * - 0.3 (1091.44, 1191.44 um)
+     - 34.3 mA
+     - 35.7 mA
+   * - 0.5 (1852.40, 1952.40 um)
+     - 35.5 mA
+     - 31.2 mA
+   * - 0.7 (2613.36, 2713.36 um)
+     - 35.0 mA
+     - 34.9 mA
+   * - 0.9 (3374.32, 3474.32 um)
+     - 36.1 mA
+     - 35.9 mA
+   * - all five
+     - 174.3 mA
+     - 174.3 mA
 
-The partition's drop at placement with the workload's activity (0.453%, above) does not recur: sign-off's activity comes from the simulation of the netlist itself, and its analysis of the routed grid gives a tenth of that estimate. The top's figures include the partitions' 113 mW, which flow from the taps over the top's TopMetal2 and TopMetal1 to the partitions' straps.
+Each tap's current is the sum of the currents of the grid segments that leave its pin shape. The five taps of each net carry 174.3 mA, the total power of 209.1 mW at 1.2 V.
 
-The figures above come from the workload run, which injects a NACK about every 500 cycles per port. Sign-off's power and drop now come from the bench's peak run (test plan, section Peak load), in which every port alternates new frames with their replays, both streams are saturated and the mass-memory bus toggles every cycle; its figures are in the run records from run signoff-2 on.
+Limits of the analysis
+----------------------
 
-What the estimate leaves out
-----------------------------
-
-- Propagated activity is zero-delay and assumes independent inputs, so XOR trees can still be overestimated in the combinational cells. Glitches are not counted.
-- Clock pins take the clock's full rate, so neither the RTL's clock gates nor those added by synthesis lower the estimate.
-- The 116 registers that synthesis holds in complement take the RTL bit's time at 1 unchanged, which affects leakage and state-dependent power only.
-- Wires are estimated from the placement, and the clock tree, hold buffers and fill are not yet in.
-- SRAM power comes from the SRAM's typical Liberty alone.
+- The activity comes from a zero-delay simulation, so glitch power is left out.
+- Each partition copy at the top is a uniform load of the partition's own figure. The top's analysis does not see how the current is spread inside a partition, and the partition's own run covers that.
+- The analysis is static. Dynamic drop and the decoupling that it would need were not analysed.
+- The flow's own drop analysis (``flow/ir.tcl``, at an activity of 0.5 on every net, and ``make ir-peak`` at placement) uses other loads and a solver that joins the straps differently, and its figures are estimates for the floorplan, not results.
