@@ -175,13 +175,15 @@ Each level is checked in five sessions of the router, each on 2 threads. One ses
      - a query written in the constraints (``get_ports``, ``get_pins``, ``get_cells``, ``get_nets``, ``get_clocks``, ``get_lib_cells``) returns nothing, or the timer warns of an object not found while it reads them
    * - ``route-<level>-unconstrained-<mode>``
      - each corner
-     - the timer's check of the constraints counts an unconstrained endpoint
+     - the timer's check of the constraints counts an unconstrained endpoint, other than the two kinds below
    * - ``route-<level>-setup-<corner>-<mode>``
      - that mode and corner
      - the worst setup slack is below zero; the line gives WNS, TNS and the number of failing endpoints, and the log lists up to ten failing endpoints of each path group
    * - ``route-<level>-hold-<corner>-<mode>``
      - that mode and corner
      - the same for hold
+
+The timer's check lists two kinds of endpoint that are not unconstrained, and the gate and the flat check print them with their reason and do not count them (``scripts/unconstrained.tcl``): an input port that drives nothing, which the timer takes as an endpoint of itself (``s_axis_tkeep[0]``, which the design never reads), and a pin that only a ``set_max_delay`` from an unclocked input bounds, which ``report_checks`` times against that bound (the reset crossing into ``u_core_ready_sync`` and, in ``shift``, the partitions' ``rst_n`` pins).
 
 Each item prints one line that starts with PASS, FAIL or PENDING, and each session ends with a count. A row of ``signoff/pending`` is a key, spaces and a reason, and a row whose key is exactly an item's turns that item's failure into a PENDING line. Rows with other keys, such as the sign-off command's, which contain a colon, are left alone, and a missing file has no rows. A row without a reason lists nothing. A row whose item passes, or that names no item of the gate, is printed as STALE, so that it can be removed, and does not fail the gate. An item that cannot be checked (a missing file, a report that cannot be read, constraints that stop with an error) fails whatever the list says. A session exits with 0 when every item passed or is pending, 1 when an item failed, and 2 when an item could not be checked. Logs and exit status go to ``build/<level>/check/route_gate_<session>.{log,status}``, and the fresh DRC report and the grid check's markers to ``build/<level>/check/route_gate/``.
 
@@ -192,7 +194,7 @@ The gate does not find a net whose wire misses one of its pins, since only a net
 Results of the gate
 ~~~~~~~~~~~~~~~~~~~
 
-On the final layouts of run ``route-2`` (commit a85981f) every item of both levels passes, but for the top's unconstrained endpoints: 2 in ``func`` and 6 in ``shift``, listed in ``signoff/pending`` with their cause. The runs below are an earlier snapshot.
+On the final layouts of run ``route-4`` (commit c7b7c52) every item of both levels passes, and ``signoff/pending`` is empty. The top's check lists 2 endpoints in ``func`` and 6 in ``shift`` of the two kinds above. On the same layouts ``make check-route-gate-bad`` fails every item that it must. The runs below are an earlier snapshot.
 
 The gate was run on 24 December 2026 at about 04:05 UTC, at commit 305e373 with the layout scripts of the work tree, on copies of both levels' final folders and of the partition views, taken at 03:54. The top's final folder had been written at 03:33. The partition's own router report was being rewritten by a new route during these runs, so the gate read an empty report in its place, as the route of 03:57 had left one. The fresh DRC check of the partition's database found no marker either. ``signoff/pending`` did not exist, so no item was pending.
 
@@ -265,13 +267,13 @@ The check prints the worst path of each figure in full, with the clock paths exp
    * - ``u_port<p> inside setup``, ``inside hold``
      - the same for a path that starts and ends on cells of the instance
    * - ``unconstrained``
-     - the timer counts an unconstrained endpoint
+     - the timer counts an unconstrained endpoint, other than the two kinds that the gate leaves out
    * - ``run``
      - the check cannot run, for a missing file, a design that does not link, a report line that it cannot parse or a figure without a path
 
 Setup figures include recovery and clock-gating setup checks, and hold figures include removal and clock-gating hold. The script exits with 1 when any item fails.
 
-On the final layouts of run ``route-2`` (commit a85981f) the flat runs fail on two items only: hold -0.020 ns from ``s_axis_tvalid`` into a clock gate of ``u_axis_in`` at the fast corner in both modes, and the two unconstrained endpoints that the gate also counts. Inside every partition instance setup and hold pass. The first item follows from the port reference described below; both stand in ``signoff/pending``.
+On the final layouts of run ``route-4`` (commit c7b7c52) every item passes in both modes at both corners. The worst flat setup is +0.044 ns at the slow corner, inside each partition from ``u_rxbuf/order_read[1]`` to ``u_rxbuf/read_last_keep[1]``, on the flow's extraction, and the worst hold +0.051 ns at the fast corner in the top's own logic. The partitions' boundary paths have at least 0.13 ns of hold. On the layouts of run ``route-2`` the flat runs had failed hold by 0.020 ns from ``s_axis_tvalid`` into a clock gate of ``u_axis_in`` at the fast corner, which the top's own port reference described below settled.
 
 Differences from the levels' own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

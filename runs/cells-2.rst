@@ -86,4 +86,25 @@ Run ``cells-2``: ``make cell-growth`` on the layouts of ``route-4`` (commit c7b7
 
 The partition grows from 23,228 synthesized cells (432,214 um2) to 35,942 (+54.7%, area +52.2%), and the top from 26,987 (745,131 um2) to 53,066 (+96.6%, area +64.6%). Against ``cells-1`` (``route-2``) the partition has 699 more cells and the top 131 more. The partition's SRAMs draw the remaining 9.26 mW of its 37.72 mW, and the top's 150.88 mW are the four partitions.
 
-The scan swap and the clock tree are required. Of the proposals in ``cells-1`` only the removal of the clock feed buffers without a load was made (``route-3``). The others were not tried: a placed trunk for the top's core reset and both levels' scan enables, a setup repair at the top's ``2_repair`` limited to failing paths, placed repeaters on the crossing bus and the beat fields, no placer repairs kept in the partition, and clock leaves without ``sg13g2_buf_16``. The top's setup repair cells still draw 15.16 mW on the peak run, most of it the switching of the wires that they drive, and no figure after a change can be given.
+The scan swap and the clock tree are required. Of the proposals in ``cells-1`` the removal of the clock feed buffers without a load was made in ``route-3``. Two more were tried on the ``route-4`` sources in trial builds that were not kept, each against ``route-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - level
+     - outcome
+   * - clock leaves from ``sg13g2_buf_2`` to ``sg13g2_buf_8`` (no ``sg13g2_buf_16``) in ``flow/<level>/clock.tcl``
+     - both
+     - the partition's detailed route did not close: 1,120 markers after three repair rounds, and 567 faults at the ECO's extraction
+   * - the same
+     - top only
+     - 356 more clock cells and 11,240 um2 more clock area (123,332 against 112,092 um2), since the tree builder took more levels of ``sg13g2_buf_8``; 523 fewer cells in all, 5,396 um2 more area; boundary skew -0.024 / -0.109 / -0.138 ns
+   * - ``repair_timing -setup`` with ``-skip_buffer_removal`` at ``2_repair``, keeping the slew repair's trees
+     - both
+     - the partition's route failed as above (689 faults at the ECO's extraction)
+   * - the same
+     - top only
+     - 2,301 fewer setup cells but 4,100 more slew and load cells, 2,842 more cells and 25,855 um2 more area (55,908 cells, 1,252,645 um2), setup +0.144 ns in the flow
+
+No trial saved area, so no power before and after can be given for them. The partition's routing has no margin for more cells in the scheduler's area (record ``route-4``), so every trial that changes the partition's buffering must first pass its detailed route. The others were not tried: a placed trunk for the top's core reset and both levels' scan enables, placed repeaters on the crossing bus and the beat fields, and no placer repairs kept in the partition. The top's setup repair cells draw 15.16 mW on the peak run, most of it the switching of the wires that they drive.

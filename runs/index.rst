@@ -160,3 +160,112 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,241,875
      - `First sign-off <signoff-1.rst>`_
+   * - route-3
+     - de3fe12
+     - ``sfe_port``
+     - GDS
+     - -0.037
+     - -0.141
+     - +0.104
+     -
+     - 0
+     - 657,856
+     - `Closure layouts <route-3.rst>`_
+   * - route-3
+     - de3fe12
+     - ``hekat_sfe``
+     - GDS
+     - +0.253
+     - 0
+     - +0.052
+     -
+     - 0
+     - 1,219,669
+     - `Closure layouts <route-3.rst>`_
+   * - signoff-2
+     - de3fe12
+     - ``sfe_port``
+     - sign-off, FAIL on record
+     - +0.284
+     - 0
+     - +0.123
+     -
+     - 0
+     - 657,856
+     - `Sign-off of route-3 <signoff-2.rst>`_
+   * - signoff-2
+     - de3fe12
+     - ``hekat_sfe``
+     - sign-off, PARTIAL
+     - +0.361
+     - 0
+     - +0.070
+     -
+     -
+     - 1,219,669
+     - `Sign-off of route-3 <signoff-2.rst>`_
+   * - route-4
+     - c7b7c52
+     - ``sfe_port``
+     - GDS
+     - +0.043
+     - 0
+     - +0.098
+     -
+     - 0
+     - 657,914
+     - `Layouts on sign-off's Liberty <route-4.rst>`_
+   * - route-4
+     - c7b7c52
+     - ``hekat_sfe``
+     - GDS
+     - +0.108
+     - 0
+     - +0.050
+     -
+     - 0
+     - 1,226,790
+     - `Layouts on sign-off's Liberty <route-4.rst>`_
+   * - signoff-3
+     - c7b7c52
+     - ``sfe_port``
+     - sign-off, PASS
+     - +0.114
+     - 0
+     - +0.098
+     -
+     - 0
+     - 657,914
+     - `Sign-off of route-4 <signoff-3.rst>`_
+   * - signoff-3
+     - c7b7c52
+     - ``hekat_sfe``
+     - sign-off, PASS
+     - +0.180
+     - 0
+     - +0.053
+     -
+     - 0
+     - 1,226,790
+     - `Sign-off of route-4 <signoff-3.rst>`_
+
+Other records
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - content
+   * - `bench-1 <bench-1.rst>`_, `coverage-1 <coverage-1.rst>`_
+     - the testbench's first runs and coverage
+   * - `cells-1 <cells-1.rst>`_, `cells-2 <cells-2.rst>`_
+     - cell growth by kind from synthesis to the final layouts of ``route-2`` and ``route-4``
+   * - `grid-1 <grid-1.rst>`_, `grid-2 <grid-2.rst>`_
+     - the cause of the top's VSS drop, and the drop before and after the paired TopMetal2 straps
+   * - `correlation-1 <correlation-1.rst>`_
+     - the flow's timing against sign-off's on the ``route-4`` layouts
+   * - `bist-1 <bist-1.rst>`_
+     - memory BIST on the final netlists of ``route-3``, with the corner delays
+   * - `views-1 <views-1.rst>`_
+     - hand-off views of ``route-3`` and their read-back
