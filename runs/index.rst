@@ -265,7 +265,7 @@ Other records
      - the cause of the top's VSS drop, and the drop before and after the paired TopMetal2 straps
    * - `correlation-1 <correlation-1.rst>`_
      - the flow's timing against sign-off's on the ``route-4`` layouts
-   * - `bist-1 <bist-1.rst>`_
-     - memory BIST on the final netlists of ``route-3``, with the corner delays
-   * - `views-1 <views-1.rst>`_
-     - hand-off views of ``route-3`` and their read-back
+   * - `bist-1 <bist-1.rst>`_, `bist-2 <bist-2.rst>`_
+     - memory BIST on the final netlists of ``route-2`` and ``route-4``, with the corner delays
+   * - `views-1 <views-1.rst>`_, `views-2 <views-2.rst>`_
+     - hand-off views of ``route-2`` and ``route-4`` and their read-back
