@@ -192,7 +192,7 @@ The partition's budgets are derived from the top's. Every ``-min`` delay is 0.0 
      - ``sg13g2_buf_8``
      -
 
-The derivation uses the following delays from the slow Liberty (1.08 V, 125 C), timed in OpenSTA with lumped loads, and the signal-wire figures of OpenROAD's IHP platform (0.17 fF and 2.1 ohm per um).
+The derivation uses the following delays from the slow Liberty (1.08 V, 125 C), timed in OpenSTA with lumped loads, and the signal-wire figures of OpenROAD's IHP platform (0.17 fF and 2.1 ohm per um). Synthesis, the layout flow and the project's timing checks read the standard-cell Liberty of the flow platform (revision 0.1.3), which sign-off reads. The kit's own copy (revision 0.1.4) is slower, by about 0.25 ns on the partition's worst paths (run record ``signoff-2``).
 
 .. list-table::
    :header-rows: 1
