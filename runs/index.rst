@@ -269,3 +269,5 @@ Other records
      - memory BIST on the final netlists of ``route-2`` and ``route-4``, with the corner delays
    * - `views-1 <views-1.rst>`_, `views-2 <views-2.rst>`_
      - hand-off views of ``route-2`` and ``route-4`` and their read-back
+   * - `interface-1 <interface-1.rst>`_
+     - the interface manual read as a new user who must verify the block from it, and the gaps closed
