@@ -282,6 +282,8 @@ The RTL is frozen at commit 02c80df. Its last change corrected the credit count 
      - ``sfe_credit`` leaves the channel held in its FCT register out of the round robin, so an FCT taken in the first cycle of its offer is not sent twice
      - the bench check ``dut_fct_repeat_has_cause``, which every run failed
 
+One behaviour of the frozen RTL differs from this specification and is left for a later release: ERR_COUNT counts one for each received word that is a frame error, so a stray data or end word and a K-flag misuse count even where no frame is discarded, where section Sequence numbers counts discarded frames. The interface manual states what the block does.
+
 The outline is fixed with it, from the synthesized netlists of that commit:
 
 .. list-table::
@@ -297,6 +299,6 @@ The outline is fixed with it, from the synthesized netlists of that commit:
      - 3804.80 x 2381.40 um, 1.60 to 1, 30 um channels between the partitions
      - 53.8% over all standard cells and SRAMs of the die, 39.2% in the north band
 
-The partition keeps its 479 rows after the later RTL changes (62.0% over the netlist of commit 8542b49). Over the placed and routed netlists, with scan, clock trees and repairs, the standard cells and SRAMs of both levels fill 69.2% of the die (run route-3: 35,822 cells and 657,856 um2 in each partition, 53,823 cells and 1,229,535 um2 at the top, 16 SRAMs of 150,650 um2).
+The partition keeps its 479 rows after the later RTL changes (62.0% over the netlist of commit 8542b49). Over the placed and routed netlists, with scan, clock trees and repairs, the standard cells and SRAMs of both levels fill 69.2% of the die (run route-4: 35,942 cells and 657,914 um2 in each partition, 53,066 cells and 1,226,790 um2 at the top, 16 SRAMs of 150,650 um2).
 
 At 62% over all standard cells and SRAMs the die would be 7.87 mm2, 2068 um tall at the width that the partition pitch sets (1.84 to 1), outside the accepted 1.5 to 1.7. The partitions keep 62% of their own outline, and the north band takes the height that a die of 1.6 to 1 leaves, which the top's repairs and clock tree need (see the floorplan manual, section Outline of the top level).
