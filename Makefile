@@ -17,7 +17,9 @@ src = $(patsubst %,$(SRC_STAMPS)/%.sha256,$(1))
 $(SRC_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
-# stamps and stage databases are kept between runs
+# Stamps and stage databases are kept between runs. A .SECONDARY rule with prerequisites
+# anywhere else would turn this one off, and the stamps that pattern rules name would then be
+# deleted as intermediate files and every stage redone in the next run.
 .SECONDARY:
 
 include tools/tools.mk

@@ -53,7 +53,6 @@ $(BUILD)/%/place/4_scan.odb: $(BUILD)/%/place/3_pins.odb $(call src,flow/scan_sw
 $(BUILD)/%/place/5_grid.odb: $(BUILD)/%/place/4_scan.odb $(call src,flow/%/grid.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/grid.tcl,5_grid)
 
-.SECONDARY: $(foreach level,$(PORT) $(TOP),$(foreach stage,$(PLACE_STAGES),$(BUILD)/$(level)/place/$(stage).odb))
 
 $(BUILD)/%/place/6_global.odb: $(BUILD)/%/place/5_grid.odb $(call src,flow/global_place.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/global_place.tcl,6_global)
@@ -149,7 +148,6 @@ endef
 
 ROUTE_SDC := $(SDC_ROOT)/%.sdc $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
 
-.SECONDARY: $(foreach level,$(PORT) $(TOP),$(foreach stage,$(ROUTE_STAGES),$(BUILD)/$(level)/route/$(stage).odb))
 
 $(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb $(call src,flow/%/clock.tcl) $(call src,flow/clock_trunk.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/$*/clock.tcl,1_clock,FLOW_CORNER=slow)
