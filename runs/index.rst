@@ -271,3 +271,5 @@ Other records
      - hand-off views of ``route-2`` and ``route-4`` and their read-back
    * - `interface-1 <interface-1.rst>`_
      - the interface manual read as a new user who must verify the block from it, and the gaps closed
+   * - `release-1 <release-1.rst>`_
+     - Release 1.0: ``make signoff``, ``signoff run --release``, the views and BIST from a clean checkout of 8a802cf

@@ -34,7 +34,7 @@ Runs on the way
 
 In build 2 the repair after the tree had inserted a ``sg13g2_buf_2`` and three ``sg13g2_buf_1`` into the feed chain of ``u_sram_retry``, for the partition's wire-length limit of 500 um, which added 1.1 ns to the SRAM's clock. The clock stage had estimated a lead of 1.093 ns for this SRAM, and the routed layout now gives 0.953 ns.
 
-The top's ECO stage of build 5 stopped once with a bus error after its last antenna check, before it wrote its database. The same stage ran again unchanged and completed. The cause was not found.
+The top's ECO stage of build 5 stopped once with a bus error after its last antenna check, before it wrote its database. The same stage ran again unchanged and completed. The cause was not found. In a later build of the same sources the ECO's last round gave its six new cells other numbers in their names, with the same masters, places and wires (record ``release-1``), so the top's final files repeat in content but not byte for byte.
 
 Results
 -------
