@@ -3,29 +3,43 @@ PORT := sfe_port
 TOP := hekat_sfe
 BUILD := build
 
+# A functional ECO builds in a tree of its own from the release 1.0 layouts in build/: make
+# ECO=<name> runs the usual targets there, on the sources as eco/<name>.patch leaves them.
+ifdef ECO
+BASE_BUILD := $(BUILD)
+BUILD := $(BASE_BUILD)/eco/$(ECO)
+ECO_SOURCES := $(BUILD)/src/
+endif
+
 THREADS ?= 4
 
-.PHONY: all synth place model ci ci-function ci-early clean FORCE
+.PHONY: all synth place model ci ci-function ci-early clean
 
 all: place
 
 # A stage is redone when the content of a source file that it reads changes, not its date: a
 # rule names a source through $(call src,FILE ...), a stamp under build/.src that holds the
-# file's hash and is rewritten only when the hash changes. A missing source fails the stamp.
+# file's hash. Every tracked file is stamped when make reads this file, and a stamp is written
+# only when the hash changes. The stamps have no rule: with a rule that always ran, make took a
+# stage whose stamps had not changed as out of date in some runs (runs record make-1), and a
+# missing source now fails as a missing prerequisite. In an ECO tree, a patched source counts
+# as its original, and the patch is a prerequisite of its own.
 SRC_STAMPS := $(BUILD)/.src
-src = $(patsubst %,$(SRC_STAMPS)/%.sha256,$(1))
-$(SRC_STAMPS)/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
-# Stamps and stage databases are kept between runs. A .SECONDARY rule with prerequisites
-# anywhere else would turn this one off, and the stamps that pattern rules name would then be
-# deleted as intermediate files and every stage redone in the next run.
+src = $(patsubst %,$(SRC_STAMPS)/%.sha256,$(patsubst $(ECO_SOURCES)%,%,$(1)))
+SOURCE_FILES := $(shell git ls-files --cached --others --exclude-standard)
+ifeq ($(SOURCE_FILES),)
+$(error no tracked files: make runs in a checkout of the repository)
+endif
+$(shell scripts/stamp_sources.sh $(SRC_STAMPS) $(SOURCE_FILES))
+# Stage databases that only pattern rules name are intermediate files, and .SECONDARY keeps
+# them between runs. A .SECONDARY rule with prerequisites anywhere else would turn this off.
 .SECONDARY:
 
 include tools/tools.mk
 include tools/checks.mk
 include tools/bist.mk
 include flow/flow.mk
+include flow/pictures.mk
 include flow/cell_growth.mk
 include flow/handoff.mk
 include flow/drop_maps.mk
@@ -33,6 +47,7 @@ include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/ir_workload.mk
 include model/model.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
@@ -46,7 +61,9 @@ CI_THREADS := 8
 # then the netlist checks on the routed netlists
 ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
 
-ci-function:
+ci-function: eco-sources
+	signoff run signoff/$(PORT)_eco.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT)_eco.function
+	signoff run signoff/$(TOP)_eco.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP)_eco.function
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
 	signoff run signoff/$(TOP).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
 
@@ -55,14 +72,18 @@ ci-early: place
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D port_views=$(BUILD)/$(PORT)/place/views \
 	  --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(CI_OUT)/$(TOP).early
 
-# sign-off of both levels from the sources, the partition first since the top's levels check
+# Sign-off of both levels from the sources, the partition first since the top's levels check
 # reads its run; then the project's own checks on the final layouts. A sign-off run ends with
-# status 0 on OPEN, so the verdicts are read from its log.
+# status 0 on OPEN, so the verdicts are read from its log. Release 1.1 is the ECO of release
+# 1.0 (eco/eco.mk), so make signoff builds 1.0 and signs off the ECO; signoff-1.0 signs off
+# release 1.0 itself.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 8
-.PHONY: signoff signoff-port signoff-top signoff-checks
+.PHONY: signoff signoff-1.0 signoff-port signoff-top signoff-checks
 
-signoff: signoff-port signoff-top signoff-checks
+signoff: signoff-eco
+
+signoff-1.0: signoff-port signoff-top signoff-checks
 
 signoff-port: route-port
 	signoff run signoff/$(PORT).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(PORT) | tee $(BUILD)/signoff-$(PORT).log

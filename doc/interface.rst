@@ -380,7 +380,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - ERR_COUNT
      - RO; any write clears it
      - 0x00000000
-     - [15:0] frame errors (specification, section Sequence numbers), saturating at 0xFFFF. It counts one for each received word that is a frame error while the link is ACTIVE, however many open frames that word discards. A data or end word outside every frame and every K-flag misuse count, even where no frame is discarded. A data or end word that only continues or ends a frame being dropped after an error does not count. Duplicates, refused broadcasts, a bad CRC-8 outside a frame and a start word that cuts a frame after a NACK do not count.
+     - [15:0] frames discarded while the link is ACTIVE (specification, section Sequence numbers), saturating at 0xFFFF. Each open frame that a frame error discards counts one. A frame discarded at its end word (a bad CRC-16, a wrong word count or a sequence error) counts one, and so does a data frame refused at its SDF because its channel has no free receive slot. A word that discards a broadcast and the data frame that it preempted (a K-flag misuse inside the broadcast, for example) adds two, and an SDF that does so and is also refused adds three. A frame error while no frame is open (a data or end word outside every frame, or a K-flag misuse between frames) does not count, nor do the later words of a frame already being dropped, duplicates, refused broadcasts, a bad CRC-8 outside a frame and a start word that cuts a frame after a NACK. Release 1.0 counted one for each received word that was a frame error, however many frames that word discarded.
    * - 0x04
      - TX_FRAMES
      - RO
@@ -461,8 +461,8 @@ The table gives the outcome wherever two requests can meet on one register or re
      - outcome
    * - a write of 1 to a PORT_STATUS flag and the event that sets it, in one cycle
      - the flag stays set
-   * - a write to ERR_COUNT and a frame error, in one cycle
-     - ERR_COUNT becomes 1
+   * - a write to ERR_COUNT and discarded frames, in one cycle
+     - ERR_COUNT becomes the number of frames discarded in that cycle (1 to 3)
    * - a read of TX_FRAMES, RX_FRAMES, REPLAYS or ERR_COUNT while it counts
      - the value that the counter holds in the ``clk`` cycle that ends at the sixth ``clk`` edge after E0, with every event before that cycle counted; the two halves of a 32-bit counter always agree
    * - a write to TIMEOUT while the replay timer runs

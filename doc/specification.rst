@@ -139,7 +139,9 @@ An SDF or EDF inside an open broadcast is a lost delimiter (a frame error). An S
 
 Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*. Control words go out ahead of new frames, in the order NACK, ACK, FCT.
 
-After a frame error the open frame takes in words silently until its end word or a new start word. A bad CRC-8 on a control word outside a frame only sets the CRC error flag. A sequence error on an EBF discards the broadcast but not a data frame around it. ERR_COUNT counts each discarded frame once, sequence errors included (so frames still in flight after a NACK are counted); duplicates and refused broadcasts are not counted.
+After a frame error the open frame takes in words silently until its end word or a new start word. A bad CRC-8 on a control word outside a frame only sets the CRC error flag. A sequence error on an EBF discards the broadcast but not a data frame around it.
+
+ERR_COUNT counts each discarded frame once, sequence errors included (so frames still in flight after a NACK are counted); duplicates and refused broadcasts are not counted. In detail, while the link is ACTIVE it rises by one for each open frame that a frame error discards, so by two where a broadcast inside a data frame is open. A frame discarded at its end word (a bad CRC-16, a word count that differs from its SDF's, or a sequence error) and a data frame refused at its SDF for want of a receive slot count one. A frame that is already being dropped after an error is not counted again at its later words. A frame error while no frame is open (a data or end word outside a frame, or a K-flag misuse between frames) discards no frame and is not counted. Nor are the cut copy that a start word discards after a NACK, and a bad CRC-8 outside a frame.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -282,7 +284,9 @@ The RTL is frozen at commit 02c80df. Its last change corrected the credit count 
      - ``sfe_credit`` leaves the channel held in its FCT register out of the round robin, so an FCT taken in the first cycle of its offer is not sent twice
      - the bench check ``dut_fct_repeat_has_cause``, which every run failed
 
-One behaviour of the frozen RTL differs from this specification and is left for a later release: ERR_COUNT counts one for each received word that is a frame error, so a stray data or end word and a K-flag misuse count even where no frame is discarded, where section Sequence numbers counts discarded frames. The interface manual states what the block does.
+Release 1.0 counts ERR_COUNT by word. It adds one for each received word that is a frame error, so a stray data or end word and a K-flag misuse count even where no frame is discarded, and a word that discards two frames counts once. Release 1.1 counts discarded frames, as section Sequence numbers gives. The 1.1 change is made as an ECO on the frozen layout. Its RTL patch is kept in the folder ``eco/`` and applied to a copy of the sources, so ``rtl/`` stays as release 1.0.
+
+In release 1.1 the receiver registers, beside its status flags, which frames were open at the word that the flags describe (``data_was_open``, ``bc_was_open``) and whether that word was an SBF or an EBF (``was_sbf``, ``was_ebf``). The port registers derive the number of discarded frames from these and the flags of the same cycle, so ERR_COUNT takes no logic of the receiver's decode and counts in the same cycle as release 1.0 did.
 
 The outline is fixed with it, from the synthesized netlists of that commit:
 

@@ -2,6 +2,14 @@ source flow/setup.tcl
 read_db $place_dir/5_repaired.odb
 set block [ord::get_db_block]
 set reports $place_dir/reports
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 set signal_layers [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -]
 
 # The rounds time each corner on sign-off's parasitics. Rerouted nets detour in the partition's
@@ -146,6 +154,51 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
 }
 check_antennas -report_file $reports/antenna.rpt
+
+# The repair names its cells and nets in an order of its own, which changed between two builds
+# of the same sources (runs record route-4): the stage's new cells are named by master and
+# place, and their nets after them, so that a build repeats byte for byte.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend added [list [[$inst getMaster] getName] $x $y $inst]
+  }
+}
+set added [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $added]]]
+set index 0
+foreach item $added {
+  set inst [lindex $item 3]
+  incr index
+  while {[$block findInst eco_cell_$index] ne "NULL"} {
+    incr index
+  }
+  $inst rename eco_cell_$index
+}
+set new_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]]} {
+    set key ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$key eq ""} {
+      error "new net [$net getName] has no driver"
+    }
+    lappend new_nets [list $key $net]
+  }
+}
+set index 0
+foreach item [lsort -index 0 $new_nets] {
+  incr index
+  while {[$block findNet eco_net_$index] ne "NULL"} {
+    incr index
+  }
+  [lindex $item 1] rename eco_net_$index
+}
+puts "named [llength $added] new cells and $index new nets by master and place"
 
 write_db $place_dir/6_eco.odb
 exit

@@ -123,7 +123,7 @@ PORT_FINAL := $(BUILD)/$(PORT)/final
 TOP_FINAL := $(BUILD)/$(TOP)/final
 ROUTE_STAGES := 1_clock 2_repair 3_global 4_detail 5_repaired 6_eco
 
-.PHONY: route route-port route-top gds doc-picture
+.PHONY: route route-port route-top gds
 
 route: route-port route-top
 
@@ -170,11 +170,17 @@ $(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/r
 $(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/eco.tcl,6_eco)
 
-# final database, DEF and netlist with fill; reports and parasitics; GDS and picture
-define final_rules
+# final database, DEF and netlist with fill; an ECO tree has rules of its own for them
+define final_database_rule
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/6_eco.odb $(call src,flow/finish.tcl) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/finish.tcl,6_finish,FLOW_CORNER=slow)
+endef
+ifndef ECO
+$(foreach level,$(PORT) $(TOP),$(eval $(call final_database_rule,$(level))))
+endif
 
+# reports and parasitics; GDS and picture
+define final_rules
 # the DEF and netlist come with the database; rules that read them name the database too,
 # since make takes a file without a recipe of its own as unchanged
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
@@ -196,12 +202,6 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/image
 	@test -e $$@ || { tail -n 20 $(BUILD)/$(1)/route/logs/8_image.log; exit 1; }
 endef
 $(foreach level,$(PORT) $(TOP),$(eval $(call final_rules,$(level))))
-
-# the README's pictures, drawn from the final GDS of each level with every level of the
-# hierarchy, so that the top shows its partitions' contents; committed
-doc-picture: $(TOP_FINAL)/$(TOP).gds $(PORT_FINAL)/$(PORT).gds $(call src,scripts/gds_picture.py)
-	$(PYTHON) scripts/gds_picture.py --gds $(TOP_FINAL)/$(TOP).gds --out doc/images/$(TOP)_routed.png --width 800 --layers 10/0,30/0,50/0
-	$(PYTHON) scripts/gds_picture.py --gds $(PORT_FINAL)/$(PORT).gds --out doc/images/$(PORT)_routed.png --width 300 --layers 10/0,50/0,126/0,134/0
 
 $(PORT_FINAL)/$(PORT).gds: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).def $(call src,flow/gds.py)
 	rm -f $@

@@ -1,0 +1,570 @@
+source flow/setup.tcl
+read_db $::env(FLOW_ECO_START)
+set block [ord::get_db_block]
+set reports $place_dir/reports
+file mkdir $reports
+set final_dir $level_dir/final
+file mkdir $final_dir
+set signal_layers [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -]
+source $::env(FLOW_ECO_PATCH)
+
+proc output_iterms {inst} {
+  lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}
+}
+
+proc input_iterms {inst} {
+  lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc is_combinational {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master getType] eq "CORE"
+    && ![regexp {^sg13g2_(s?df|dl|s?lgcp|sighold|antenna|fill|decap|tie)} [$master getName]]}]
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# every start cell keeps its place
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells $inst [$inst getPlacementStatus]
+}
+
+# the old cones: combinational cells behind the inputs that change
+set cone {}
+set frontier {}
+foreach item $eco_reconnect {
+  lassign $item inst_name pin net_name old_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne $old_name} {
+    error "$inst_name/$pin is not on $old_name, the net of the frozen layout's netlist"
+  }
+  lappend frontier $net
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [is_combinational $inst] && ![dict exists $cone $inst]} {
+      dict set cone $inst 1
+      foreach input [input_iterms $inst] {
+        if {[$input getNet] ne "NULL"} {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+  }
+}
+
+global_route -start_incremental -allow_congestion
+
+# new nets and cells, and the changed inputs moved to them
+set touched_nets {}
+foreach name [concat $eco_nets [lmap item $eco_registers {lindex $item 2}]] {
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name exists already"
+  }
+  dict set touched_nets [odb::dbNet_create $block $name] 1
+}
+set new_cells {}
+foreach item $eco_cells {
+  lassign $item name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot add $name ($master_name)"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "no net $net_name for $name/$pin"
+    }
+    [$inst findITerm $pin] connect $net
+    dict set touched_nets $net 1
+  }
+  lappend new_cells $inst
+}
+foreach item $eco_reconnect {
+  lassign $item inst_name pin net_name old_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  dict set touched_nets [$iterm getNet] 1
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
+}
+
+# A new register is a scan register of its sibling's kind on the sibling's clock leaf, reset and
+# scan enable, and goes into the scan chain just ahead of the sibling.
+set new_registers {}
+set held_nets {}
+foreach item $eco_registers {
+  lassign $item name sibling_name q_name pins
+  set sibling [$block findInst $sibling_name]
+  if {$sibling eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot add register $name beside $sibling_name"
+  }
+  set inst [odb::dbInst_create $block [$sibling getMaster] $name]
+  foreach pin {CLK RESET_B SCE} {
+    set net [[$sibling findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched_nets $net 1
+    dict set held_nets $net 1
+  }
+  set scan_in [[$sibling findITerm SCD] getNet]
+  [$inst findITerm SCD] connect $scan_in
+  [$sibling findITerm SCD] disconnect
+  [$sibling findITerm SCD] connect [$block findNet $q_name]
+  [$inst findITerm Q] connect [$block findNet $q_name]
+  dict set touched_nets $scan_in 1
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [$block findNet $net_name]
+    dict set touched_nets [$block findNet $net_name] 1
+  }
+  lappend new_cells $inst
+  lappend new_registers $inst $sibling
+}
+
+# cells of the old cones that now drive nothing, removed with their diodes
+set removed_cells {}
+set removing 1
+while {$removing} {
+  set removing 0
+  dict for {inst _} $cone {
+    set outputs [output_iterms $inst]
+    set dead 1
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [signal_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+        set dead 0
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    foreach iterm [input_iterms $inst] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched_nets [$iterm getNet] 1
+      }
+    }
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched_nets $net 1
+        foreach diode [$net getITerms] {
+          if {[string match sg13g2_antenna* [[[$diode getInst] getMaster] getName]]} {
+            lappend removed_cells "[[$diode getInst] getName] [[[$diode getInst] getMaster] getName]"
+            dict unset start_cells [$diode getInst]
+            odb::dbInst_destroy [$diode getInst]
+          }
+        }
+      }
+    }
+    lappend removed_cells "[$inst getName] [[$inst getMaster] getName]"
+    set cone [dict remove $cone $inst]
+    dict unset start_cells $inst
+    odb::dbInst_destroy $inst
+    set removing 1
+  }
+}
+foreach net [dict keys $touched_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    set touched_nets [dict remove $touched_nets $net]
+    odb::dbNet_destroy $net
+  }
+}
+
+# New cells go next to the cells that they join. Their places are first found as the balance of
+# their connections (the drivers of their inputs and the loads of their outputs), the start
+# cells held fixed; the nets that the ECO touched are then repaired on those places, and at
+# last each new cell goes on the nearest run of abutting fill cells in a row that is wide
+# enough. Those fill cells are taken out, and no start cell moves.
+# A new register goes to the cells that read it, with its input wire to cross.
+proc peers {inst} {
+  set found {}
+  set register [dict exists $::is_register $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ($register && ![$iterm isOutputSignal])} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+        continue
+      }
+      lappend found $peer
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set is_register {}
+foreach {inst sibling} $new_registers {
+  dict set is_register $inst 1
+}
+set is_new {}
+foreach inst $new_cells {
+  dict set is_new $inst 1
+}
+set places {}
+foreach inst $new_cells {
+  set xs {}
+  set ys {}
+  foreach peer [peers $inst] {
+    if {![dict exists $is_new $peer]} {
+      lassign [centre $peer] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach peer [peers $inst] {
+      if {[dict exists $is_new $peer]} {
+        if {[dict exists $places $peer]} {
+          lassign [dict get $places $peer] x y
+        } else {
+          continue
+        }
+      } else {
+        lassign [centre $peer] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs]} {
+      dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $places $inst]} {
+    error "[$inst getName] joins no placed cell"
+  }
+  lassign [dict get $places $inst] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set touched_names [lmap net [dict keys $touched_nets] {$net getName}]
+
+# Repair on the estimated wires: only the new cells may change and only the ECO's nets may be
+# buffered; every start cell and every other net stays as it is.
+load_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {![dict exists $touched_nets $net] || [dict exists $held_nets $net] || [$net getSigType] ne "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+dict for {inst status} $start_cells {
+  $inst setDoNotTouch 1
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+dict for {inst status} $start_cells {
+  $inst setDoNotTouch 0
+}
+set new_cells {}
+set kept_start 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells $inst]} {
+    incr kept_start
+  } else {
+    lappend new_cells $inst
+  }
+}
+if {$kept_start != [dict size $start_cells]} {
+  error "the repair removed [expr {[dict size $start_cells] - $kept_start}] start cells"
+}
+puts "after the repair on the estimated wires: [llength $new_cells] new cells"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set search [um 60]
+set fill_runs {}
+foreach fill [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$fill getMaster] getName]]} {
+    set box [$fill getBBox]
+    dict lappend fill_runs [$box yMin] [list [$box xMin] [$box xMax] $fill]
+  }
+}
+dict for {y fills} $fill_runs {
+  dict set fill_runs $y [lsort -integer -index 0 $fills]
+}
+
+# The channel beside the SRAM column carries the routes that the SRAMs block, and new cells
+# there crowded it past what the router could finish: no new cell goes within 20 um of a macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set macro_margin [um 20]
+proc near_macro {x y width} {
+  foreach box $::macro_boxes {
+    if {$x + $width > [$box xMin] - $::macro_margin && $x < [$box xMax] + $::macro_margin
+        && $y + $::row_height > [$box yMin] - $::macro_margin && $y < [$box yMax] + $::macro_margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed_fill 0
+foreach inst $new_cells {
+  lassign [centre $inst] target_x target_y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  dict for {y fills} $fill_runs {
+    if {abs($y + $row_height / 2 - $target_y) > $search} {
+      continue
+    }
+    set run_start ""
+    set run_end ""
+    foreach item [concat $fills [list {-1 -1 {}}]] {
+      lassign $item x0 x1 fill
+      if {$run_end ne "" && $x0 == $run_end} {
+        set run_end $x1
+        continue
+      }
+      if {$run_end ne "" && $run_end - $run_start >= $width} {
+        set x [expr {$target_x - $width / 2}]
+        set x [expr {max($run_start, min($x, $run_end - $width))}]
+        set x [expr {$run_start + (($x - $run_start) / $site_width) * $site_width}]
+        if {![near_macro $x $y $width]} {
+          set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+          }
+        }
+      }
+      set run_start $x0
+      set run_end $x1
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites for [$inst getName] within 60 um of its place"
+  }
+  lassign $best distance x y
+  set kept {}
+  set orient R0
+  foreach item [dict get $fill_runs $y] {
+    lassign $item x0 x1 fill
+    if {$x0 < $x + $width && $x1 > $x} {
+      set orient [$fill getOrient]
+      dict unset start_cells $fill
+      odb::dbInst_destroy $fill
+      incr removed_fill
+    } else {
+      lappend kept $item
+    }
+  }
+  dict set fill_runs $y $kept
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# the legalizer sees every start cell locked, so that it can only confirm the new places
+dict for {inst status} $start_cells {
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $start_cells {
+  $inst setPlacementStatus $status
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# the new cells' places, kept before routing
+set output [open $reports/functional_eco_places.txt w]
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts $output [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $output
+
+# Only the nets whose pins changed are routed again: those that the patch touched and still
+# exist, and every net of a new cell.
+set route_nets {}
+foreach name $touched_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set route_nets $net 1
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set route_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach net [dict keys $route_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set touched_nets $route_nets
+global_route -end_incremental
+# Markers that the first pass leaves are routed again, at most five times; the extraction
+# refuses a layout with shorts.
+proc router_markers {} {
+  set file [open $::reports/route_drc.rpt]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+  set markers [router_markers]
+  puts "routing pass $pass: $markers router markers"
+  if {$markers == 0} {
+    break
+  }
+}
+if {$markers > 0} {
+  error "$markers router markers after six passes"
+}
+check_antennas -report_file $reports/antenna.rpt
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $place_dir/functional_eco.spef
+load_clocked_timing $place_dir/functional_eco.spef
+report_slack functional_eco
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $reports/functional_eco_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 3 > $reports/functional_eco_hold.txt
+
+# The scan report gets one register more in each chain that a new register joined, found by
+# following the chain from the register to its scan output.
+proc next_in_chain {net} {
+  set frontier [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+          return [list out $index]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list register [$iterm getInst]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv|dll|dlh)} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [output_iterms [$iterm getInst]] {
+            if {[$output getNet] ne "NULL"} {
+              lappend next_frontier [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return {}
+}
+
+# the scan chain of a register, found by following the chain to its scan output
+proc chain_of {inst} {
+  for {set step 0} {$step < 100000} {incr step} {
+    set found [next_in_chain [[$inst findITerm Q] getNet]]
+    if {$found eq ""} {
+      error "the scan chain stops after [$inst getName]"
+    }
+    lassign $found kind item
+    if {$kind eq "out"} {
+      return $item
+    }
+    set inst $item
+  }
+  error "the scan chain through [$inst getName] does not end"
+}
+set joined {}
+foreach {inst sibling} $new_registers {
+  dict incr joined [chain_of $inst]
+  if {[chain_of $sibling] != [chain_of $inst]} {
+    error "[$inst getName] and [$sibling getName] are on different chains"
+  }
+}
+set input [open $::env(FLOW_ECO_SCAN_REPORT)]
+set output [open $final_dir/scan_chains.txt w]
+while {[gets $input line] >= 0} {
+  if {[regexp {^chain (\d+) (clock \S+ registers) (\d+)(.*)$} $line -> index words count rest] && [dict exists $joined $index]} {
+    set line "chain $index $words [expr {$count + [dict get $joined $index]}]$rest"
+  }
+  puts $output $line
+}
+close $input
+close $output
+
+# the ECO's record
+set output [open $reports/functional_eco.txt w]
+puts $output "registers added [expr {[llength $new_registers] / 2}]"
+foreach {inst sibling} $new_registers {
+  puts $output "  [$inst getName] ahead of [$sibling getName] on scan chain [chain_of $inst]"
+}
+puts $output "cells added [llength $new_cells]"
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts $output [format "  added %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts $output "cells removed [llength $removed_cells]"
+foreach line $removed_cells {
+  puts $output "  removed $line"
+}
+puts $output "fill cells taken out $removed_fill"
+puts $output "nets routed again [dict size $touched_nets]"
+foreach net [dict keys $touched_nets] {
+  puts $output "  net [$net getName]"
+}
+close $output
+set output [open $final_dir/eco_cells.txt w]
+foreach inst $new_cells {
+  puts $output [$inst getName]
+}
+close $output
+
+write_db $final_dir/$level.odb
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+exit
