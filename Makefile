@@ -58,8 +58,8 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_THREADS := 8
 
 # function, placement with the early sign-off, routing of both levels with the flow's gate,
-# then the netlist checks on the routed netlists
-ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
+# then the netlist checks on the routed netlists, and the ECO of release 1.1 on those layouts
+ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks eco-ci
 
 ci-function: eco-sources
 	signoff run signoff/$(PORT)_eco.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT)_eco.function

@@ -5,13 +5,17 @@ ECO_CONFIGS := $(PORT)_eco $(TOP)_eco
 
 ifndef ECO
 
-.PHONY: eco-sources eco-route eco-checks signoff-eco signoff-eco-port signoff-eco-top signoff-1.0
+.PHONY: eco-sources eco-route eco-checks eco-ci signoff-eco signoff-eco-port signoff-eco-top signoff-1.0
 
 eco-sources:
 	$(ECO_MAKE) eco-sources
 
 eco-route: route
-	$(ECO_MAKE) route
+	$(ECO_MAKE) eco-sources route
+
+# in CI: the ECO on the layouts that CI routed, with the flow's gate and the equivalence check
+eco-ci: route
+	$(ECO_MAKE) eco-sources route check-route-gate equiv
 
 # The ECO's checks run in its own tree on its layouts; the BIST run reads them too.
 eco-checks: eco-route
