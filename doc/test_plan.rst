@@ -13,9 +13,9 @@ Structure
    * - part
      - job
    * - far end (one per lane)
-     - A behavioural SpaceFibre endpoint written from the specification, section Link protocol: link restart with INIT, READY and ACTIVE; data and broadcast frames with CRC-16 and sequence numbers, preemption of its own data frames by broadcasts; ACK, NACK and FCT with cumulative counts; retry store in line order, replay after a NACK or its own timeout, resumption of a cut frame; receive slots freed after a set delay. It injects errors on request (below) and checks every word that the lane output carries.
+     - A behavioural SpaceFibre endpoint written from the specification, section Link protocol: link restart with INIT, READY and ACTIVE; data and broadcast frames with CRC-16 and sequence numbers, preemption of its own data frames by broadcasts; ACK, NACK and FCT with cumulative counts; retry store in line order, replay after a NACK or its own timeout, resumption of a cut frame; receive slots freed after a set delay. It injects errors on request (below), checks every word that the lane output carries, and keeps its own count of the frames that it made the DUT discard (section ERR_COUNT).
    * - reference model
-     - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, and the register values that the bench can predict.
+     - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, the register values that the bench can predict, and the receive rules by which the DUT discards frames, which give ERR_COUNT.
    * - AXI4-Stream source
      - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
    * - monitors
@@ -50,11 +50,99 @@ Outputs are judged from the first clock edge on which a reset has acted.
      - After a timed NACK that names a frame already sent, from the first replayed word until the replayed end word of the highest number sent before the replay, no end word with a higher number may leave (``replay_hold_line_order``).
    * - at the end
      - Every frame and broadcast sent in either direction has been delivered exactly once; STATUS shows the ports linked and idle, PORT_STATUS shows ACTIVE without a replay, VC_STATUS shows full credit and empty slots.
+   * - ERR_COUNT
+     - At the end of the run each port's ERR_COUNT equals the far end's count (``err_count_quiet``). The DUT's ACK and NACK words must fit the far end's view of its receiver, and no view may be dropped for want of room (``err_count_answers_fit``). The run prints each far end's count by case.
 
 Error injection
 ~~~~~~~~~~~~~~~
 
 Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. It can also send an SDF whose length names one word more or fewer than the frame carries, with both CRCs good over the words sent, place its broadcasts at a chosen word of its data frames, send only IDLE or only INIT words, and NACK the next number in the second word of a new link. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's ACKs or FCTs and hold receive slots.
+
+ERR_COUNT
+~~~~~~~~~
+
+Each far end passes every word that it puts on the lane, in the cycle in which the DUT samples it, through the receive rules of the reference model (specification, section Sequence numbers). It does so from the cycle in which it enters ACTIVE until the link is cleared or the DUT is reset or disabled. The model holds the DUT's data frame and broadcast, each open or being dropped after an error, the expected number, and whether a NACK has been sent since the last accepted frame. The far end counts the discarded frames as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - words from the far end
+     - count
+   * - a K-flag misuse, a control word with a bad CRC-8 or a third message word inside a frame; an EDF inside an open broadcast; an EBF while only a data frame is open
+     - one for each open frame, so two for a broadcast inside a data frame
+   * - a bad CRC-16, or a word count other than the start word's, at an end word
+     - one, and two at the EBF of a broadcast inside a data frame
+   * - a sequence error at an end word, as for the frames still in flight after a NACK
+     - one; at an EBF the data frame around the broadcast stays open
+   * - with no NACK sent since the last accepted frame, an SDF inside an open data frame or broadcast, or an SBF inside an open broadcast
+     - one for each open frame; for the SBF the broadcast alone, and a data frame around it stays open
+   * - an SDF for a channel without a free receive slot
+     - one
+   * - a data word, end word or K-flag misuse while no frame is open; any word of a frame that is being dropped; a bad CRC-8 outside a frame; a duplicate; a refused broadcast; after a NACK, an SDF inside an open frame or an SBF inside an open broadcast (the cut copy)
+     - none
+
+Two outcomes depend on the top and cannot be seen on the lane: whether a receive slot is free at an SDF, and whether a broadcast finds room at its EBF. A slot is taken as free while the DUT's latest FCT count for the channel exceeds the frames committed on the channel since the link came up, since the count only rises. Otherwise, and at every EBF that would be accepted, the far end keeps both outcomes as separate views. A view is dropped when an ACK or NACK of the DUT is not one that it owes, or when it still owes an answer for a word 20 cycles before an IDLE word of the DUT (control words go out ahead of IDLE) or 800 cycles before the present one. A read is judged only when every view left gives the same bounds, and the bench waits up to 900 cycles for that.
+
+A port register read samples at the sixth ``clk`` edge after E0, or the seventh where the crossing takes one more edge, and E0 lies between the first register edge of the access and the third before its acknowledge (interface manual, section Register port). A discard is taken to reach ERR_COUNT one to eight cycles after the DUT samples the word that decides it. A read must therefore lie between the far end's count of the discards that are surely counted at the earliest sample edge and the count of those that may be counted at the latest. A clearing write has a window of its own, found in the same way, and keeps the discards that may fall in or after it. At quiet points the two bounds are equal. The run prints how many reads allowed one value and the widest range allowed.
+
+The check of each case below reads ERR_COUNT before and after the case and compares its rise with the rise of the far end's count, so that a case is judged alone whatever came before it on the port. ``err_count_counts``, ``err_count_clears``, the reads among discards and the checks at the end of each run compare the whole count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - check
+     - run
+     - case, with traffic on the port
+   * - ``err_count_crc_data_word``, ``err_count_crc_broadcast_message``, ``err_count_crc_edf``
+     - ``errors``
+     - A bit flip in a data word, a message word or an EDF's CRC-16.
+   * - ``err_count_lost_sdf``, ``err_count_lost_edf``, ``err_count_lost_data_word``, ``err_count_lost_sbf``, ``err_count_lost_ebf``
+     - ``errors``
+     - The word lost on the lane. The data and end words that follow a lost start word count nothing.
+   * - ``err_count_kflag_data_word``, ``err_count_kflag_message_word``, ``err_count_kflag_sdf``
+     - ``errors``
+     - A K-flag misuse inside a frame, and one on an SDF, which arrives between frames and counts nothing, as do the words after it.
+   * - ``err_count_crc8_in_frame``, ``err_count_crc8_between``, ``err_count_crc8_between_seen``
+     - ``errors``
+     - A control word with a bad CRC-8 inside a frame, and one between two frames of a running far end, which causes no NACK and no count.
+   * - ``err_count_sdf_one_word_fewer``, ``err_count_sdf_one_word_more``, ``err_count_lost_message_word``
+     - ``errors``
+     - A word count that differs from the start word's.
+   * - ``err_count_nested_lost_ebf_before_data``, ``err_count_nested_lost_ebf_before_edf``, ``err_count_nested_crc_message_word``, ``err_count_nested_lost_message_word``, ``err_count_two_at_once``
+     - ``errors``
+     - A broadcast placed inside a data frame loses its EBF, so that a data word or the EDF meets it open, or has a bit flip or a lost message word. Each discards two frames at once. The last two use data frames of 24 to 32 words, so that the replay would cut a data frame left open.
+   * - ``err_count_nested_lost_sbf``
+     - ``errors``
+     - The SBF of a broadcast inside a data frame is lost, so that its EBF meets the open data frame, which is discarded.
+   * - ``err_count_lost_ebf_before_sbf``, ``err_count_nested_lost_ebf_before_sbf``
+     - ``errors``
+     - A broadcast loses its EBF and the next SBF meets it open, alone and inside a data frame. The broadcast alone is discarded.
+   * - ``err_count_lost_sdf_one_word_frame``
+     - ``errors``
+     - The EDF of a one-word frame arrives outside a frame and counts nothing.
+   * - ``err_count_frames_in_flight``, ``err_count_in_flight_seen``
+     - ``errors``
+     - A bit flip in a one-word frame among one-word frames. The frames that end before the replay count as sequence errors.
+   * - ``err_count_counts``, ``err_count_clears``
+     - ``errors``
+     - Port 0 after its first cases, and after a clearing write.
+   * - ``err_count_read_while_counting``, ``err_count_clear_while_counting``, ``err_count_clear_met_discards``
+     - ``errors``
+     - The far end sends an SDF and a word with a wrong K-flag pattern in turn, so that a frame is discarded every second cycle, while ERR_COUNT is cleared and read six times, a cycle apart in phase. Discards must fall within the windows of the writes and of the reads. On a scratch copy of the RTL in which a discard in the clearing write's cycle kept the write from clearing, three of the six reads failed.
+   * - ``frame_without_slot_counted``
+     - ``errors``
+     - One frame without credit on port 3 channel 1 while m_axis is held. The frame and its replay after the NACK are both refused.
+   * - ``err_count_duplicates``, ``error_counted_once``
+     - ``errors``
+     - Section Directed cases for coverage and mutants.
+   * - ``err_count_refused_broadcast``
+     - ``bcast``
+     - m_axis held while the far ends send broadcasts and short frames. Refused broadcasts and duplicates count nothing, and the frames that follow a refusal count as sequence errors.
+   * - ``err_count_seen_`` and a case
+     - ``errors``, ``bcast``
+     - Each case of the first table was met on some port: in ``errors`` all but the refused broadcast, in ``bcast`` the refused broadcast, the sequence error and the duplicate.
 
 Runs
 ----
@@ -79,11 +167,11 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Peak load for power
    * - ``+test=errors``
      - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
-     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. ERR_COUNT counts and clears on a write. The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
+     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
      - Error cases of the plan; R3 counts
    * - ``+test=bcast``
      - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Finally m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames.
-     - Broadcasts preempt data frames on the lanes (several inside one frame); every port gets exactly its messages in order; the replays stay in order and deliver every frame and broadcast once; no deadlock; with m_axis held, broadcasts are refused (PORT_STATUS[15]) and every one reaches m_axis afterwards, with the held beat unchanged.
+     - Broadcasts preempt data frames on the lanes (several inside one frame); every port gets exactly its messages in order; the replays stay in order and deliver every frame and broadcast once; no deadlock; with m_axis held, broadcasts are refused (PORT_STATUS[15]) and every one reaches m_axis afterwards, with the held beat unchanged; ERR_COUNT then equals the far end's count.
      - R2, R7, S1 (case 1), S3 (case 3), S4 (case 4)
    * - ``+test=nack``
      - NACK at every word of an 8-word frame (SDF, each data word, EDF) on port 0 and of a 32-word frame on port 1; at each of the four words of a broadcast on port 2; on port 3 a NACK sent right after the far end's own EDF, so that an ACK and FCTs are pending in the DUT; then NACKs on every port at random words with traffic both ways.
@@ -180,18 +268,18 @@ These cases reach branches that the runs above left unreached, answer mutants th
    * - check
      - run
      - how it is driven and what it requires
-   * - ``error_injected``, ``error_flag_set``, ``err_count_per_error``
+   * - ``error_injected``, ``error_flag_set``
      - ``errors``
-     - Port 0, far-end traffic on: an SDF naming one word fewer than sent and one naming one more; a lost broadcast message word; a K-flag misuse on a message word; a broadcast placed after the first data word and one placed before the EDF, each losing its EBF; broadcasts only, back to back, the first losing its EBF; the SDF of a one-word frame lost, so that its EDF arrives outside a frame. Each is answered by a NACK and sets the delimiter or K-flag flag. Before the placed broadcasts and the one-word frame the far end's queue is emptied (``far_queue_empties``), and the placed broadcasts are queued one at a time: a second broadcast at the same place, or a longer frame left in the queue, would close or cut the frame before the word that the case needs.
+     - Port 0, far-end traffic on: an SDF naming one word fewer than sent and one naming one more; a lost broadcast message word; a K-flag misuse on a message word; a broadcast placed after the first data word and one placed before the EDF, each losing its EBF; a broadcast placed after the first data word of a long frame with a bit flip in a message word, a lost message word, a lost SBF, or a lost EBF and a second broadcast behind it; broadcasts only, back to back, the first losing its EBF; the SDF of a one-word frame lost, so that its EDF arrives outside a frame; a bit flip in a one-word frame. Each is answered by a NACK and sets the CRC, delimiter or K-flag flag, and ERR_COUNT is checked after each (section ERR_COUNT). Before the placed broadcasts and the one-word frame the far end's queue is emptied (``far_queue_empties``), and the placed broadcasts are queued one at a time, except where the case needs a second one behind the first: a second broadcast at the same place, or a longer frame left in the queue, would close or cut the frame before the word that the case needs.
    * - ``duplicates_acknowledged``
      - ``errors``
-     - Port 1 quiet, the DUT's ACKs lost at the far end, whose timeout is 150 cycles: one data frame, then one broadcast, each sent again by the far end after the DUT took it. The DUT acknowledges the duplicates with no NACK and no rise of ERR_COUNT.
+     - Port 1 quiet, the DUT's ACKs lost at the far end, whose timeout is 150 cycles: one data frame, then one broadcast, each sent again by the far end after the DUT took it. The DUT acknowledges the duplicates with no NACK and no rise of ERR_COUNT, which equals the far end's count with at least two duplicates in it (``err_count_duplicates``).
    * - ``credit_overflow_every_channel``
      - ``errors``
      - On every channel of every port, one FCT count three above the slots; PORT_STATUS[13] must be set each time, and is cleared before the next.
    * - ``error_counted_once``
      - ``errors``
-     - Every port quiet, one frame with a CRC error and then one frame whose SDF names one word more than it carries, with nothing behind either: one NACK, and ERR_COUNT at exactly 1 after the replay.
+     - Every port quiet, one frame with a CRC error and then one frame whose SDF names one word more than it carries, with nothing behind either: one NACK, and ERR_COUNT at exactly 1 after the replay, as is the far end's count.
    * - ``retry_flag_walk``
      - ``nack``
      - On every port, 11 rounds of 32 one-word frames (three retry words each) sent to a deaf far end and replayed whole after its NACK. The rounds cover two turns of the 512-word store, so every address holds a start or end word in one replay; a control flag read back as 0 sends that word as a data word.
@@ -332,7 +420,13 @@ Limits of the bench
 - Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
 - The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
-- ERR_COUNT is checked to an exact value only for a single damaged frame on a quiet port. With traffic it is checked to rise with every injected frame error and to clear.
+- ERR_COUNT is checked against the far end's count after every injected case with traffic on the port, after the refusals of ``+test=bcast`` and at the end of every run. Almost every read falls where no discard is near its sample edge and allows one value. The six reads among discards allow ranges of about 20 counts, so they find a lost clear but not a count that is off by a few.
+- The saturation at 0xFFFF is not checked. It needs 65,535 discards, about 100,000 cycles on one port at the densest rate, which is more than a run's time allows.
+- A discard in the cycle of a clearing write is not told apart from one a cycle before or after, because the write's edge is known only to a window of several cycles. The clear among discards checks that the value lies in that window, which finds a write that is lost or a count that ignores the write.
+- The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
+- The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
+- Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
+- The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
 - The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
 - In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.

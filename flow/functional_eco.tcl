@@ -302,20 +302,15 @@ if {$kept_start != [dict size $start_cells]} {
   error "the repair removed [expr {[dict size $start_cells] - $kept_start}] start cells"
 }
 puts "after the repair on the estimated wires: [llength $new_cells] new cells"
+set is_eco_cell {}
+foreach inst $new_cells {
+  dict set is_eco_cell $inst 1
+}
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set search [um 60]
-set fill_runs {}
-foreach fill [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$fill getMaster] getName]]} {
-    set box [$fill getBBox]
-    dict lappend fill_runs [$box yMin] [list [$box xMin] [$box xMax] $fill]
-  }
-}
-dict for {y fills} $fill_runs {
-  dict set fill_runs $y [lsort -integer -index 0 $fills]
-}
+set removed_fill 0
 
 # The channel beside the SRAM column carries the routes that the SRAMs block, and new cells
 # there crowded it past what the router could finish: no new cell goes within 20 um of a macro.
@@ -336,74 +331,137 @@ proc near_macro {x y width} {
   return 0
 }
 
-set removed_fill 0
-foreach inst $new_cells {
-  lassign [centre $inst] target_x target_y
-  set width [[$inst getMaster] getWidth]
-  set best {}
-  dict for {y fills} $fill_runs {
-    if {abs($y + $row_height / 2 - $target_y) > $search} {
-      continue
+# Each of the cells goes on the nearest run of abutting fill cells, in a row, that is wide
+# enough; the fill cells there are taken out. The legalizer then sees every other cell locked,
+# so that it can only confirm the places, and fill goes back into the gaps.
+proc legalize {cells} {
+  global block row_height site_width search start_cells removed_fill
+  set fill_runs {}
+  foreach fill [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$fill getMaster] getName]]} {
+      set box [$fill getBBox]
+      dict lappend fill_runs [$box yMin] [list [$box xMin] [$box xMax] $fill]
     }
-    set run_start ""
-    set run_end ""
-    foreach item [concat $fills [list {-1 -1 {}}]] {
-      lassign $item x0 x1 fill
-      if {$run_end ne "" && $x0 == $run_end} {
-        set run_end $x1
+  }
+  dict for {y fills} $fill_runs {
+    dict set fill_runs $y [lsort -integer -index 0 $fills]
+  }
+  set moving {}
+  foreach inst $cells {
+    dict set moving $inst 1
+    lassign [centre $inst] target_x target_y
+    $inst setPlacementStatus NONE
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    dict for {y fills} $fill_runs {
+      if {abs($y + $row_height / 2 - $target_y) > $search} {
         continue
       }
-      if {$run_end ne "" && $run_end - $run_start >= $width} {
-        set x [expr {$target_x - $width / 2}]
-        set x [expr {max($run_start, min($x, $run_end - $width))}]
-        set x [expr {$run_start + (($x - $run_start) / $site_width) * $site_width}]
-        if {![near_macro $x $y $width]} {
-          set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x $y]
+      set run_start ""
+      set run_end ""
+      foreach item [concat $fills [list {-1 -1 {}}]] {
+        lassign $item x0 x1 fill
+        if {$run_end ne "" && $x0 == $run_end} {
+          set run_end $x1
+          continue
+        }
+        if {$run_end ne "" && $run_end - $run_start >= $width} {
+          set x [expr {$target_x - $width / 2}]
+          set x [expr {max($run_start, min($x, $run_end - $width))}]
+          set x [expr {$run_start + (($x - $run_start) / $site_width) * $site_width}]
+          if {![near_macro $x $y $width]} {
+            set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $row_height / 2 - $target_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance $x $y]
+            }
           }
         }
+        set run_start $x0
+        set run_end $x1
       }
-      set run_start $x0
-      set run_end $x1
+    }
+    if {$best eq ""} {
+      error "no free sites for [$inst getName] within 60 um of its place"
+    }
+    lassign $best distance x y
+    set kept {}
+    set orient R0
+    foreach item [dict get $fill_runs $y] {
+      lassign $item x0 x1 fill
+      if {$x0 < $x + $width && $x1 > $x} {
+        set orient [$fill getOrient]
+        if {[dict exists $start_cells $fill]} {
+          incr removed_fill
+          dict unset start_cells $fill
+        }
+        odb::dbInst_destroy $fill
+      } else {
+        lappend kept $item
+      }
+    }
+    dict set fill_runs $y $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  if {$best eq ""} {
-    error "no free sites for [$inst getName] within 60 um of its place"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-  lassign $best distance x y
-  set kept {}
-  set orient R0
-  foreach item [dict get $fill_runs $y] {
-    lassign $item x0 x1 fill
-    if {$x0 < $x + $width && $x1 > $x} {
-      set orient [$fill getOrient]
-      dict unset start_cells $fill
-      odb::dbInst_destroy $fill
-      incr removed_fill
-    } else {
-      lappend kept $item
-    }
-  }
-  dict set fill_runs $y $kept
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
 }
 
-# the legalizer sees every start cell locked, so that it can only confirm the new places
-dict for {inst status} $start_cells {
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Markers that the first pass leaves are routed again, at most five times; the extraction
+# refuses a layout with shorts.
+proc router_markers {} {
+  set file [open $::reports/route_drc.rpt]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc route_again {nets} {
+  global reports signal_layers
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+      -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+    set markers [router_markers]
+    puts "routing pass $pass: $markers router markers"
+    if {$markers == 0} {
+      return
+    }
+  }
+  error "$markers router markers after six passes"
 }
-detailed_placement
-dict for {inst status} $start_cells {
-  $inst setPlacementStatus $status
+
+proc signal_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set nets [$iterm getNet] 1
+      }
+    }
+  }
+  return $nets
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
+
+legalize $new_cells
 
 # the new cells' places, kept before routing
 set output [open $reports/functional_eco_places.txt w]
@@ -415,56 +473,105 @@ close $output
 
 # Only the nets whose pins changed are routed again: those that the patch touched and still
 # exist, and every net of a new cell.
-set route_nets {}
+set route_nets [signal_nets $new_cells]
 foreach name $touched_names {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set route_nets $net 1
   }
 }
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set route_nets [$iterm getNet] 1
+route_again [dict keys $route_nets]
+
+# Repair on the extracted wires, only on the ECO's nets and new cells, and routed again, until
+# the ECO's nets meet the limits and every path through them its slack, at most three times.
+# The cells that the legalizer moved from their estimated places can leave long wires.
+set eco_slew_limit 0.44
+for {set round 1} {$round <= 4} {incr round} {
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $place_dir/functional_eco.spef
+  load_clocked_timing $place_dir/functional_eco.spef
+  report_slack functional_eco_$round
+  set_max_transition $eco_slew_limit [current_design]
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set repair_nets {}
+  foreach line [split $limits "\n"] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[dict exists $route_nets $net] && ![dict exists $held_nets $net]} {
+          dict set repair_nets $net 1
+        }
+      }
     }
   }
-}
-foreach net [dict keys $route_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set paths [concat \
+    [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] \
+    [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_property $pin clocks] eq ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[dict exists $route_nets $net] && ![dict exists $held_nets $net]} {
+          dict set repair_nets $net 1
+        }
+      }
+    }
   }
-}
-set touched_nets $route_nets
-global_route -end_incremental
-# Markers that the first pass leaves are routed again, at most five times; the extraction
-# refuses a layout with shorts.
-proc router_markers {} {
-  set file [open $::reports/route_drc.rpt]
-  set count [regexp -all {violation type} [read $file]]
-  close $file
-  return $count
-}
-for {set pass 1} {$pass <= 6} {incr pass} {
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-  set markers [router_markers]
-  puts "routing pass $pass: $markers router markers"
-  if {$markers == 0} {
+  puts "repair round $round: [dict size $repair_nets] of the ECO's nets over a limit or on a failing path"
+  if {[dict size $repair_nets] == 0 || $round == 4} {
     break
   }
-}
-if {$markers > 0} {
-  error "$markers router markers after six passes"
-}
-check_antennas -report_file $reports/antenna.rpt
 
-# timing on the extracted wires
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $place_dir/functional_eco.spef
-load_clocked_timing $place_dir/functional_eco.spef
-report_slack functional_eco
+  global_route -start_incremental -allow_congestion
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [[$inst getMaster] getName]
+    if {![dict exists $is_eco_cell $inst]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $repair_nets $net]} {
+      $net setDoNotTouch 1
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+      dict set is_eco_cell $inst 1
+      lappend new_cells $inst
+      lappend changed $inst
+    } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "repair round $round added or resized [llength $changed] cells"
+  legalize $changed
+  set nets [signal_nets $changed]
+  dict for {net _} $repair_nets {
+    if {![catch {$net getName}]} {
+      dict set nets $net 1
+    }
+  }
+  set route_nets [dict merge $route_nets $nets]
+  route_again [dict keys $nets]
+}
+set_max_transition 0.5 [current_design]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $reports/functional_eco_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 3 > $reports/functional_eco_hold.txt
+check_antennas -report_file $reports/antenna.rpt
+set touched_nets $route_nets
 
 # The scan report gets one register more in each chain that a new register joined, found by
 # following the chain from the register to its scan output.

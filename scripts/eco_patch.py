@@ -319,6 +319,9 @@ def kind(master):
 # (AND terms, inverted): probabilities of a one of 1/2, 1/8, 7/8, 1/32 and 31/32
 BIASES = [(1, False), (1, False), (3, False), (3, True), (5, False), (5, True)]
 
+# the constraints' fanout limit, which a new register's clock leaf, reset and scan enable keep
+MAXIMUM_FANOUT = 8
+
 # A net that is one, or zero, in fewer patterns than this is matched to nothing, since two
 # unrelated rare conditions look alike.
 MINIMUM_COUNT = 24
@@ -526,10 +529,11 @@ def main():
         raise SystemExit("the patch changes more than register inputs:\n" + "\n".join(lines))
 
     # A new register takes its clock, reset and scan enable from a register of the layout with the
-    # same clock and reset, the one nearest to the registers that read it, and goes into the scan
-    # chain just ahead of that register.
+    # same clock and reset, the one nearest to the registers that read it whose nets for these
+    # have room under the fanout limit, and goes into the scan chain just ahead of it.
     registers = []
     register_nets = {}
+    shared = defaultdict(int)
     for name, pins in sorted(added_pins.items()):
         master = patched.cells[name][0]
         if not master.startswith("sg13g2_dfrbp"):
@@ -546,12 +550,16 @@ def main():
         siblings = []
         for other, (other_master, connections) in frozen.cells.items():
             if (re.match(r"sg13g2_s?dfrbp", other_master) and other in layout.cells and other in places
-                    and frozen_values.net(connections["CLK"]) == clock and frozen_values.net(connections["RESET_B"]) == reset):
+                    and frozen_values.net(connections["CLK"]) == clock and frozen_values.net(connections["RESET_B"]) == reset
+                    and all(len(layout.loads[connections[pin]]) + shared[connections[pin]] < MAXIMUM_FANOUT
+                            for pin in ("CLK", "RESET_B", "SCE"))):
                 x, y = places[other]
                 siblings.append((abs(x - target[0]) + abs(y - target[1]), other))
         if not siblings:
-            raise SystemExit(f"{name}: no register of the layout shares its clock and reset")
+            raise SystemExit(f"{name}: no register of the layout shares its clock and reset with room on their nets")
         sibling = min(siblings)[1]
+        for pin in ("CLK", "RESET_B", "SCE"):
+            shared[frozen.cells[sibling][1][pin]] += 1
         local = re.sub(r"[^A-Za-z0-9]+", "_", name.rsplit("/", 1)[-1]).strip("_")
         register_nets[q_net] = f"{path}{arguments.prefix}_net_{local}_Q"
         registers.append((name, sibling, pins))

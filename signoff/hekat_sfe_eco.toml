@@ -19,7 +19,7 @@ report = "build/signoff/sfe_port_eco/report.json"
 
 # the top's own layout is that of release 1.0, cell for cell and wire for wire
 [frozen]
-start = "build/hekat_sfe/final/hekat_sfe.odb"
+start = "build/hekat_sfe/final/hekat_sfe.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the partitions change inside their outlines only"
