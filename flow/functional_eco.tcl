@@ -34,8 +34,18 @@ proc signal_loads {net} {
 
 # every start cell keeps its place
 set start_cells {}
+set start_places {}
 foreach inst [$block getInsts] {
   dict set start_cells $inst [$inst getPlacementStatus]
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Start cells are locked for the whole stage: the repair legalizes the cells that it adds and
+# moved unlocked neighbours by a site.
+dict for {inst status} $start_cells {
+  if {$status in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 
 # the old cones: combinational cells behind the inputs that change
@@ -187,7 +197,9 @@ foreach net [dict keys $touched_nets] {
 # cells held fixed; the nets that the ECO touched are then repaired on those places, and at
 # last each new cell goes on the nearest run of abutting fill cells in a row that is wide
 # enough. Those fill cells are taken out, and no start cell moves.
-# A new register goes to the cells that read it, with its input wire to cross.
+# A new register goes to the cells that read it, with its input wire to cross. An existing
+# driver of a new cell's input counts four times: its net gained a load, and the driver keeps
+# its size, so the new wire is better driven by the new cell.
 proc peers {inst} {
   set found {}
   set register [dict exists $::is_register $inst]
@@ -201,7 +213,8 @@ proc peers {inst} {
       if {$peer eq $inst || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
         continue
       }
-      lappend found $peer
+      set weight [expr {[$iterm isInputSignal] && ![dict exists $::is_new $peer] ? 4 : 1}]
+      lappend found $peer $weight
     }
   }
   return $found
@@ -220,40 +233,41 @@ set is_new {}
 foreach inst $new_cells {
   dict set is_new $inst 1
 }
+proc balance {inst fixed_only} {
+  set sum_x 0
+  set sum_y 0
+  set total 0
+  foreach {peer weight} [peers $inst] {
+    if {[dict exists $::is_new $peer]} {
+      if {$fixed_only || ![dict exists $::places $peer]} {
+        continue
+      }
+      lassign [dict get $::places $peer] x y
+    } else {
+      lassign [centre $peer] x y
+    }
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    incr total $weight
+  }
+  if {$total == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+}
+
 set places {}
 foreach inst $new_cells {
-  set xs {}
-  set ys {}
-  foreach peer [peers $inst] {
-    if {![dict exists $is_new $peer]} {
-      lassign [centre $peer] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs]} {
-    dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set place [balance $inst 1]
+  if {$place ne ""} {
+    dict set places $inst $place
   }
 }
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach peer [peers $inst] {
-      if {[dict exists $is_new $peer]} {
-        if {[dict exists $places $peer]} {
-          lassign [dict get $places $peer] x y
-        } else {
-          continue
-        }
-      } else {
-        lassign [centre $peer] x y
-      }
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs]} {
-      dict set places $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set place [balance $inst 0]
+    if {$place ne ""} {
+      dict set places $inst $place
     }
   }
 }
@@ -404,16 +418,18 @@ proc legalize {cells} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+  # the clock tree's cells are FIRM, which the legalizer may still move
   set held {}
   foreach inst [$block getInsts] {
-    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $moving $inst] && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
-      lappend held $inst
+      lappend held $inst $status
     }
   }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
@@ -486,6 +502,8 @@ route_again [dict keys $route_nets]
 # the ECO's nets meet the limits and every path through them its slack, at most three times.
 # The cells that the legalizer moved from their estimated places can leave long wires.
 set eco_slew_limit 0.44
+set previous_nets {}
+set buffer_index 0
 for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $place_dir/functional_eco.spef
@@ -540,6 +558,52 @@ for {set round 1} {$round <= 4} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
+
+  # A net of a new cell that the last round's repair left over a limit gets a buffer halfway
+  # to its loads: the repair sized its wires on the global routes, which were shorter.
+  foreach net [dict keys $repair_nets] {
+    if {[catch {$net getName} name] || ![dict exists $previous_nets $name]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![dict exists $is_eco_cell [$driver getInst]] || [llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [centre [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [centre [$driver getInst]] x0 y0
+    set x [expr {($x0 + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($y0 + $sum_y / [llength $loads]) / 2}]
+    incr buffer_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_buffer_$buffer_index]
+    set driven [odb::dbNet_create $block eco_buffer_net_$buffer_index]
+    $driver disconnect
+    $driver connect $driven
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "buffered [$net getName] halfway from [[$driver getInst] getName] to its [llength $loads] loads"
+  }
+  set previous_nets {}
+  dict for {net _} $repair_nets {
+    if {![catch {$net getName} name]} {
+      dict set previous_nets $name 1
+    }
+  }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
@@ -642,6 +706,30 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
+
+dict for {inst status} $start_cells {
+  $inst setPlacementStatus $status
+}
+
+# start cells that are still there, each in its place with its master
+set moved {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lassign [dict get $start_places $name] x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      lappend moved $name
+      puts "moved $name from $x $y $orient to [$inst getLocation] [$inst getOrient], [$inst getPlacementStatus]"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $name
+    }
+  }
+}
+if {[llength $moved] || [llength $resized]} {
+  error "start cells moved: [llength $moved] ([lrange $moved 0 4]), resized: [llength $resized] ([lrange $resized 0 4])"
+}
 
 # the ECO's record
 set output [open $reports/functional_eco.txt w]
