@@ -46,6 +46,7 @@ include flow/drop_maps.mk
 include flow/check_route.mk
 include flow/flat_timing.mk
 include flow/ir_workload.mk
+include flow/antenna.mk
 include model/model.mk
 include eco/eco.mk
 
@@ -81,7 +82,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 8
 .PHONY: signoff signoff-1.0 signoff-port signoff-top signoff-checks
 
-signoff: signoff-eco
+signoff: eco-route
+	$(MAKE) -j 3 signoff-eco check-antenna check-antenna-bad eco-antenna
 
 signoff-1.0: signoff-port signoff-top signoff-checks
 
@@ -95,4 +97,4 @@ signoff-top: route-top signoff-port
 
 signoff-checks: route
 	$(MAKE) -k check-route check-current-density-bad check-clocks-bad check-clock-slew-bad \
-	  check-flat-timing check-flat-timing-bad check-route-gate checks
+	  check-flat-timing check-flat-timing-bad check-route-gate check-antenna check-antenna-bad checks

@@ -464,3 +464,152 @@ Known limits
 ~~~~~~~~~~~~
 
 The wires are the flow's single extraction of each level, used at both corners, while sign-off extracts again with the largest resistance and capacitance at the slow corner and the smallest at the fast one, so the figures are close to sign-off's but not the same. The check does not judge pulse width, slew, capacitance or fanout. The same SPEF serves all four instances, which have the same layout. OpenSTA 3.1.0 was tried on the same script and inputs and left the top's ports and many nets without parasitics, because it did not match the SPEF's names of the top's instances, whose names contain the hierarchy divider, and it then stopped with a crash, so the check runs in the router.
+
+Antennas across the partition edge
+----------------------------------
+
+The partition is hardened once and placed four times in the top. Sign-off checks antennas on each level's own database, and at the top it sees the partition only through its abstract, which carries no antenna values, so a net that crosses the partition's edge is judged as a whole at neither level. The flow puts a diode beside each partition input and beside each top gate that a partition drives (floorplan manual, section Routing). This check judges the result on the merged top GDS, in which the partition's layout stands in all four places, with a stricter copy of the kit's antenna deck.
+
+Stricter deck
+~~~~~~~~~~~~~
+
+The kit's deck decides whether a net has a protection diode once every layer up to TopMetal2 is joined. The drain of a driver that only a higher metal reaches therefore protects the lower metals too, although they were etched before it was joined, and the net is then held to the limit with a diode (20,000). At the partition edge this is the usual case, since the Metal4 pin joins the wiring of a gate on one side to its driver on the other.
+
+``scripts/antenna_deck.py`` writes the stricter copy from the deck installed with the PDK (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) into ``build/hekat_sfe/check/antenna/antenna_strict.drc``, and make writes it again whenever that deck or the generator changes. No part of the kit's deck is kept in the repository. The generator makes the four edits below, and each must match exactly once, so that a changed kit deck stops it instead of giving the stock check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - effect
+   * - the diode flag of every net is 0
+     - every net is held to the limits without a diode (Ant.b, Ant.d)
+   * - the diffusion joins each layer's evaluation of the nets
+     - a diffusion counts for a layer only if it is joined at or below that layer
+   * - a layer's ratio is 0 where more than 0.16 um2 of diffusion is joined
+     - a wire counts only if it is etched while the gate has no diode
+   * - the rule values are read from the kit's deck folder
+     - the copy in the build folder keeps the kit's limits, 200 on metal (Ant.b) and 20 on vias (Ant.d)
+
+The ratios stay cumulative, as in the kit's deck. A net whose lower metal exceeds the limit before its driver is joined therefore exceeds it at every higher step too, and the report shows such a net once, with its first and last step.
+
+What may stand
+~~~~~~~~~~~~~~
+
+A net whose cumulative metal ratio is over 200 and at most 220 may stand, and is listed as STANDING. The sign-off command's notes on closing a design (section ihp-sg13g2) allow that margin for this stricter form of the deck, which fails nets that the kit's own rule passes. A metal ratio over 220 fails, and so does every item of the other rules, for which no margin is given: poly (Ant.a), contact (Ant.c), vias (Ant.d), diode size (Ant.g) and diodes in the wrong well (Ant.h, Ant.i).
+
+Report
+~~~~~~
+
+KLayout runs the deck in batch, in its hierarchical mode, on 4 threads, under ``/usr/bin/time``, and is stopped after 5,400 s. Its report (``hekat_sfe.lyrdb``) is kept only when KLayout exits with 0, so that a crash or a time-out leaves no report and fails the target. ``scripts/antenna_report.py`` reads it and writes ``antenna.rpt``.
+
+The deck gives an item for every gate shape of a net at every cumulative step over the limit. The script gathers the items of a net, which share every per-layer ratio, and writes one line for each net in each place of its cell. A net that lies wholly inside the partition is found once, in the partition's cell, and gets a line for each of the four copies. A line holds the fields below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - verdict
+     - FAIL or STANDING
+   * - rule
+     - the first and the last step over the limit (``Ant.b_Metal2 to TopMetal2``)
+   * - layer
+     - the layer of the first step
+   * - ratio
+     - the cumulative ratio at the first step, and the highest one where it is larger, as the deck's report gives them
+   * - place
+     - the centre of the net's first gate shape, in um in the top's frame
+   * - level
+     - ``u_port0`` to ``u_port3`` where a partition's outline in the top's DEF holds the gate, otherwise ``top``
+   * - net
+     - the net on the gate's pin in that level's DEF
+   * - edge
+     - for a gate in a partition, the partition pin and the top's net where the net leaves it, and for a gate in the top, the partition pins on its net
+   * - gates
+     - instance and pin of each gate of the net
+
+The gate's cell is taken from the GDS under the gate shape, its pin is traced from the cell's pin label over Metal1, contacts and poly, and the instance and net are read from the level's DEF (``build/hekat_sfe/final/hekat_sfe.def`` and ``build/sfe_port/final/sfe_port.def`` unless set otherwise). A gate inside an SRAM is named by the SRAM's instance, and its pin is not traced.
+
+The report ends with a PASS line when no item is over 220, and with FAIL otherwise. The script exits with 0 on a pass and 1 on a failure. It exits with 2, which fails the target too, when the report cannot be read, names another top cell or lacks the deck's last rule (Ant.i), or when the script itself stops on an error.
+
+Running
+~~~~~~~
+
+``flow/antenna.mk`` holds the targets, and ``make signoff`` runs both after the other checks of the final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - output in ``build/hekat_sfe/check/antenna/``
+   * - ``make check-antenna``
+     - the check on the top's final GDS
+     - ``antenna.rpt``, ``antenna.status``, ``drc.log``, ``hekat_sfe.lyrdb``
+   * - ``make check-antenna-bad``
+     - the check on the spoiled case below; passes only if it fails there on the expected net
+     - ``bad/``
+
+``ANTENNA_GDS``, ``ANTENNA_TOP_CELL``, ``ANTENNA_DEF``, ``ANTENNA_PORT_DEF`` and ``ANTENNA_OUT`` on the make command line select another GDS, top cell, DEF files and output folder, such as those of a later release. The GDS is named by a file of its path and hash, not as a prerequisite, so that the check never starts the flow. A missing GDS fails it, and the deck runs again only when the GDS, the kit's deck or the generator has changed. The report is written again at every run.
+
+The spoiled case
+~~~~~~~~~~~~~~~~
+
+``tests/cases/antenna_bad.py`` writes a small GDS from the kit's ``sg13g2_inv_1`` and ``sg13g2_buf_1``. A block cell holds an inverter whose input ``A`` reaches the block's edge as a short Metal2 stub, and the top places the block twice. In the lower copy the stub is joined to a Metal2 wire of the top whose driver, a buffer's output ``X``, joins it only on Metal3, so that the gate sees a ratio of 740 while Metal2 is etched. The top also holds an inverter on such a wire of ratio 210, and one on a wire of ratio 740 whose driver joins on Metal2. The target passes only if the check exits with 1, fails exactly one net, the lower copy's inverter at ``A`` on Ant.b_Metal2 at a ratio of 740, lists the net of ratio 210 as standing, and the kit's own deck finds no item in the same GDS.
+
+Results on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-antenna`` ran on 25 December 2026 from 01:32 to 02:03 UTC, with the work tree over commit 1b0d20d, on the merged top GDS of run ``release-1`` (linked into ``build/hekat_sfe/final``) and that run's DEF files. The deck found no item of any rule:
+
+::
+
+  run: check time 1863.89 s, peak memory 4632424 kB
+  report: build/hekat_sfe/check/antenna/hekat_sfe.lyrdb, 0 items
+  PASS antenna: no item over 220, 0 nets standing
+
+The deck took 31 minutes and 4.6 GB on 4 threads, though it kept little more than one core busy. Each layer's evaluation extracts the nets again with one more layer joined, which took 42 s for Metal1 and over 2 minutes for each layer from Via4 up. An earlier run of the same deck on the same GDS, at 00:03 UTC, took 1,939 s and found nothing either. The time limit of 5,400 s is 2.9 times the run.
+
+To see how close the layout comes to the limit, a copy of the stricter deck with the metal limit lowered to 100 was run once by hand on the same GDS (2,183 s, 4.6 GB), and its report was read by the same script. It found 1,435 nets between 100 and 200, counting a partition net once in each copy, and none over 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - highest ratio
+     - at
+   * - of the top alone
+     - 437
+     - 198.8 (Metal4)
+     - ``s_axis_tdata[94]`` into ``input195878/A``
+   * - inside the partition
+     - 768, 192 in each copy
+     - 186.3 (Metal4)
+     - ``net15107`` into ``u_sched/change_granted[108]`` (D)
+   * - of the partition into an SRAM's gate
+     - 172, 43 in each copy
+     - 176.0 (Metal4)
+     - ``u_retry/u_sram_retry.u_macro``
+   * - with the gate in a partition, leaving it
+     - 39
+     - 170.7 (Metal3)
+     - ``txq_data[12]`` into ``input13072/A``, in all four copies
+   * - with the gate in the top, joining a partition
+     - 3
+     - 152.0 (Metal5)
+     - ``net210913`` into ``rebuffer210913/A``, joining ``u_port2/cfg_wdata[18]``
+   * - inside an SRAM
+     - 16
+     - 133.8 (Metal2)
+     - one net in each SRAM
+
+The nets across the edge come no closer than 170.7. That ratio is the same in all four copies and stops growing after Metal3, so it is the partition's own wiring from the pin to its input buffer, counted until the top's side of the net joins at the Metal4 pin. The highest ratio of all, 198.8, is on a net of the top alone, from a port, which counts as no diode, to its input buffer.
+
+``make check-antenna-bad`` passed, its deck run taking 2.2 s and 0.39 GB. The check failed the inverter of the lower block copy at ``A`` on Ant.b_Metal2 to TopMetal2 at a ratio of 740.3, listed the net of ratio 210.4 as standing, found nothing on the upper copy or on the net joined on Metal2, and exited with 1. The kit's deck found no item in the same GDS.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits with a diode (Ant.e at 20,000 and Ant.f at 500) can no longer fire in the stricter copy, because every net is judged without a diode and a layer's ratio is 0 once a diode is joined. The kit's own deck is not run on the top by this check. Any diffusion of more than 0.16 um2 on the net counts as a diode, a driver's drain as well as a diode cell, as in the kit's deck. The margin of 220 is applied to the metal ratio only, and a via ratio over 20 fails. Items are gathered into nets by equal ratios and then split by level and net, so two nets of one cell with the same ratios and no name in the DEF can share a line, which then lists the gates of both. The names come from the DEF files given, which must belong to the GDS, while the verdict rests on the deck's report alone. The partition's GDS is not checked alone, but its layout is part of the top's, and its own nets are judged there.

@@ -273,3 +273,5 @@ Other records
      - the interface manual read as a new user who must verify the block from it, and the gaps closed
    * - `release-1 <release-1.rst>`_
      - Release 1.0: ``make signoff``, ``signoff run --release``, the views and BIST from a clean checkout of 8a802cf
+   * - `antenna-1 <antenna-1.rst>`_
+     - antennas of the release 1.0 top GDS across the partition edge, with the stricter deck
