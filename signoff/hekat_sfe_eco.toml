@@ -24,9 +24,30 @@ keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the partitions change inside their outlines only"
 
-# power and drop at peak load as for release 1.0, with the ECO'd partition's own power
+# power and drop at peak load as for release 1.0, with the ECO'd partition's own power (run eco-1)
 [power]
 workload = "test=peak"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.sfe_port = 37.72
+macro_mw.sfe_port = 37.78
+
+# the top's own layout does not change at all
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
