@@ -5,7 +5,7 @@ ECO_CONFIGS := $(PORT)_eco $(TOP)_eco
 
 ifndef ECO
 
-.PHONY: eco-sources eco-route eco-checks eco-antenna eco-ci signoff-eco signoff-eco-port signoff-eco-top signoff-1.0
+.PHONY: eco-sources eco-route eco-checks eco-views eco-antenna eco-ci signoff-eco signoff-eco-port signoff-eco-top signoff-1.0
 
 eco-sources:
 	$(ECO_MAKE) eco-sources
@@ -21,6 +21,10 @@ eco-ci: route
 eco-checks: eco-route
 	$(ECO_MAKE) -k check-route check-current-density-bad check-clocks-bad check-clock-slew-bad \
 	  check-flat-timing check-flat-timing-bad check-route-gate checks bist-sim
+
+# hand-off views of release 1.1 and their read-back
+eco-views: eco-route
+	$(ECO_MAKE) views check-views check-views-bad
 
 # the antennas of the top's GDS with the ECO'd partitions
 eco-antenna: eco-route
