@@ -13,7 +13,7 @@ endif
 
 THREADS ?= 4
 
-.PHONY: all synth place model ci ci-function ci-early clean
+.PHONY: all synth place model ci ci-function ci-function-1.0 ci-early clean
 
 all: place
 
@@ -62,9 +62,14 @@ CI_THREADS := 8
 # then the netlist checks on the routed netlists, and the ECO of release 1.1 on those layouts
 ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks eco-ci
 
+# The function checks run on the configurations of release 1.1, whose sources are release 1.0's
+# with the ECO's patch; those of release 1.0 would add about 15 minutes, so they run in
+# make signoff-1.0 and ci-function-1.0 only.
 ci-function: eco-sources
 	signoff run signoff/$(PORT)_eco.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT)_eco.function
 	signoff run signoff/$(TOP)_eco.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP)_eco.function
+
+ci-function-1.0:
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
 	signoff run signoff/$(TOP).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
 

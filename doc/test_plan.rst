@@ -342,6 +342,9 @@ Answers to surviving mutants
    * - ``sfe_rx`` READY-to-ACTIVE condition ``d_good & ~d_init`` inverted for ``link_up_event``, and ``d_init_ack`` stuck at 1
      - ``restart``
      - ``link_up_sends_counts`` (no link-up event, so the counts wait for the FCT_IDLE timer), ``link_stays_in_init``, ``link_stays_in_ready``
+   * - ``sfe_rx`` READY-to-ACTIVE condition ``d_init_ack | (d_good & ~d_init)`` stuck at 1 (release 1.1)
+     - ``restart``
+     - ``ready_ignores_init``: after ``link_stays_in_ready``, port 1 stays in READY for 300 more cycles against a far end that sends only INIT words, sends INIT_ACK in every one of them, and PORT_STATUS shows READY with bit 8 clear (cleared before the enable). The mutant goes to ACTIVE one cycle after READY and back to READY on the next INIT, so every second word is IDLE and the restart flag is set. ``link_stays_in_ready`` leaves out IDLE words, and its one PORT_STATUS read fell in a READY cycle.
 
 Coverage
 --------

@@ -81,11 +81,11 @@ $(PORT_FINAL)/$(PORT).odb: $(ECO_PORT_PATCH) $(BASE_BUILD)/$(PORT)/final/$(PORT)
 	$(call route_stage,$(PORT),flow/functional_eco.tcl,functional_eco,FLOW_ECO_START=$(BASE_BUILD)/$(PORT)/final/$(PORT).odb \
 	  FLOW_ECO_PATCH=$(ECO_PORT_PATCH) FLOW_ECO_SCAN_REPORT=$(BASE_BUILD)/$(PORT)/place/scan_chains.txt)
 
-# the top's own layout and netlist are those of the release
-$(TOP_FINAL)/$(TOP).odb: $(BASE_BUILD)/$(TOP)/final/$(TOP).odb
-	@mkdir -p $(@D) $(BUILD)/$(TOP)/route/logs
-	cp $(BASE_BUILD)/$(TOP)/final/$(TOP).def $(BASE_BUILD)/$(TOP)/final/$(TOP).v $(@D)/
-	cp $< $@
+# The top's own layout is that of the release: its database is read from the release's DEF
+# with the ECO'd partition's abstract in place of the release's.
+$(TOP_FINAL)/$(TOP).odb: $(BASE_BUILD)/$(TOP)/final/$(TOP).def $(PORT_VIEWS)/$(PORT).lef $(call src,flow/eco_top.tcl) \
+  $(call src,$(FLOW_COMMON))
+	$(call route_stage,$(TOP),flow/eco_top.tcl,eco_top,FLOW_CORNER=slow FLOW_ECO_START=$(BASE_BUILD)/$(TOP)/final/$(TOP).def)
 
 $(TOP_SYNTH)/$(TOP).v: $(BASE_BUILD)/$(TOP)/synth/$(TOP).v
 	rm -rf $(@D)
@@ -93,9 +93,11 @@ $(TOP_SYNTH)/$(TOP).v: $(BASE_BUILD)/$(TOP)/synth/$(TOP).v
 
 route-top equiv-$(TOP): $(TOP_SYNTH)/$(TOP).v
 
-# the scan report with the ECO's registers; sign-off's segment currents are those of the ECO's runs
+# the scan report with the ECO's registers, the top's router report of the release, and sign-off's
+# segment currents of the ECO's runs
 CHECK_SCAN_REPORT_$(PORT) := $(PORT_FINAL)/scan_chains.txt
 CHECK_SCAN_REPORT_$(TOP) := $(BASE_BUILD)/$(TOP)/place/scan_chains.txt
+GATE_REPORTS_$(TOP) := $(BASE_BUILD)/$(TOP)/route/reports
 currents = $(firstword $(wildcard $(BASE_BUILD)/signoff/$(1)_eco/ir/$(2).current.csv) $(BUILD)/$(1)/route/reports/em_$(2).csv)
 
 endif

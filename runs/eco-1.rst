@@ -1,0 +1,96 @@
+ERR_COUNT ECO on the release 1.0 layout
+=======================================
+
+Run ``eco-1``: in a clean clone of commit a60e4bf with an empty build folder, ``make eco-route`` rebuilt release 1.0 and applied the ECO of ``eco/err_count.patch`` (manual: Hekat-SFE functional ECO), and ``signoff run --record`` signed off both ECO configurations on the result. The ECO stage's scripts are those of commit 96f2442, on which the same build had first run.
+
+Cone
+----
+
+The patched partition synthesized to 23,266 cells against 23,228, and synthesis changed gates in every unit. Compared by function with the release's final netlist (``route/functional_eco_patch.txt``), only these inputs changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - change
+   * - ``u_regs/error_count[0..15]`` D
+     - the count adds 0 to 3 discarded frames and saturates
+   * - ``u_regs/clockgate$_16..19`` GATE
+     - the four clock gates of ERR_COUNT open on a discard or a write
+   * - new registers ``u_rx/data_was_open``, ``bc_was_open``, ``was_sbf``, ``was_ebf``
+     - the frames open at the flagged word, and whether it was an SBF or an EBF
+
+The new cones took 71 cells from the patched netlist and read 30 nets of the layout. The four registers joined the clock leaves of ``u_regs/count_low[0]``, ``[11]`` and ``[14]`` (at most 8 loads on each leaf, reset and scan-enable net) and scan chain 1, which grew from 1,237 to 1,241 registers.
+
+An earlier formulation of the RTL change derived the discard count from the receiver's combinational decode. Synthesis had merged that decode differently, so the ECO needed 108 to 123 new cells, including the CRC-16 comparison, spread over the receiver, and routing did not converge in the channel beside the SRAM column (1,127 router markers after seven passes). The change was rewritten so that every new term is a function of registers, and the ECO became the one above.
+
+Layout
+------
+
+The stage's record (``route/reports/functional_eco.txt``) and sign-off's ``frozen`` check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - bound
+   * - cells added (patch 71, registers 4, repair buffers and sizes 47)
+     - 122
+     - 150
+   * - cells removed (the old ERR_COUNT cone)
+     - 44
+     - 60
+   * - start cells resized or moved
+     - 0
+     - 0
+   * - fill cells taken out
+     - 214
+     -
+   * - nets routed again by the stage
+     - 171
+     -
+   * - nets with other wires, sign-off's count (the router re-wires neighbours)
+     - 791
+     - 1,000
+
+The repair on the estimated wires left six nets over the stage's slew aim of 0.44 ns once routed (cells that the legalizer had moved up to 60 um from their balance). The first round on the extracted wires repaired them with 25 cells, and the second buffered the one net that stayed over, from ``u_regs/eco_1224``, halfway to its load; the third round found none. Every pass of the router ended with no marker. An earlier run had moved seven start cells by a site, clock gates among them, because the repair legalized its buffers among unlocked cells; the stage now locks every start cell and checks at its end that none moved.
+
+Sign-off of the partition
+-------------------------
+
+::
+
+  SIGNOFF PASS sfe_port_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  PASS  frozen       10 of 10 items passed
+        note: clock_tree: frozen.except allows 4 changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``make signoff-1.0``)
+     - release 1.1 (``eco-1``)
+   * - setup, func, slow
+     - +0.114 ns
+     - +0.116 ns
+   * - hold, func, fast
+     - +0.098 ns
+     - +0.098 ns
+   * - placed cells, cell area
+     - 35,942, 657,914 um2
+     - 36,020, 659,084 um2
+   * - power at peak (typical)
+     - 37.72 mW
+     - 37.78 mW
+   * - static drop VDD, VSS at peak
+     - 0.0379%, 0.0382%
+     - 0.0379%, 0.0381%
+   * - coverage, lines and branches
+     - 100%, 99.5%
+     - 100%, 99.3%
+   * - mutants, all and control
+     - 93.3%, 100%
+     - 93.3%, 95.0%
+
+The mutant run of 1.1 left one control mutant that 1.0's did not: ``sfe_rx.sv:212``, the condition ``d_init_ack | (d_good & ~d_init)`` stuck at 1, which is logic that the patch did not change. It is listed in the README as a weakness of the bench; the bars are met.
