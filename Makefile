@@ -9,6 +9,8 @@ ifdef ECO
 BASE_BUILD := $(BUILD)
 BUILD := $(BASE_BUILD)/eco/$(ECO)
 ECO_SOURCES := $(BUILD)/src/
+# the top's routing, and so its router report, is the release's
+GATE_REPORTS_$(TOP) := $(BASE_BUILD)/$(TOP)/route/reports
 endif
 
 THREADS ?= 4

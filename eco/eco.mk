@@ -93,11 +93,9 @@ $(TOP_SYNTH)/$(TOP).v: $(BASE_BUILD)/$(TOP)/synth/$(TOP).v
 
 route-top equiv-$(TOP): $(TOP_SYNTH)/$(TOP).v
 
-# the scan report with the ECO's registers, the top's router report of the release, and sign-off's
-# segment currents of the ECO's runs
+# the scan report with the ECO's registers, and sign-off's segment currents of the ECO's runs
 CHECK_SCAN_REPORT_$(PORT) := $(PORT_FINAL)/scan_chains.txt
 CHECK_SCAN_REPORT_$(TOP) := $(BASE_BUILD)/$(TOP)/place/scan_chains.txt
-GATE_REPORTS_$(TOP) := $(BASE_BUILD)/$(TOP)/route/reports
 currents = $(firstword $(wildcard $(BASE_BUILD)/signoff/$(1)_eco/ir/$(2).current.csv) $(BUILD)/$(1)/route/reports/em_$(2).csv)
 
 endif
