@@ -90,7 +90,7 @@ SIGNOFF_THREADS := 8
 .PHONY: signoff signoff-1.0 signoff-port signoff-top signoff-checks
 
 signoff: eco-route
-	$(MAKE) -j 3 signoff-eco check-antenna check-antenna-bad eco-antenna
+	$(MAKE) -k -j 3 signoff-eco check-antenna check-antenna-bad eco-antenna
 
 signoff-1.0: signoff-port signoff-top signoff-checks
 
