@@ -81,7 +81,8 @@ ci-early: place
 	  --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(CI_OUT)/$(TOP).early
 
 # Sign-off of both levels from the sources, the partition first since the top's levels check
-# reads its run; then the project's own checks on the final layouts. A sign-off run ends with
+# reads its run; then the project's own checks on the final layouts, which read sign-off's
+# segment currents. A sign-off run ends with
 # status 0 on OPEN, so the verdicts are read from its log. Release 1.1 is the ECO of release
 # 1.0 (eco/eco.mk), so make signoff builds 1.0 and signs off the ECO; signoff-1.0 signs off
 # release 1.0 itself.
@@ -90,7 +91,10 @@ SIGNOFF_THREADS := 8
 .PHONY: signoff signoff-1.0 signoff-port signoff-top signoff-checks
 
 signoff: eco-route
-	$(MAKE) -k -j 3 signoff-eco check-antenna check-antenna-bad eco-antenna
+	status=0; \
+	$(MAKE) -k -j 3 signoff-eco-top check-antenna check-antenna-bad eco-antenna || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
 
 signoff-1.0: signoff-port signoff-top signoff-checks
 
