@@ -41,7 +41,12 @@ Layout stage
 3. The touched nets are repaired on estimated wires: only new cells may be resized, and only the ECO's nets may be buffered. Clock, reset and scan-enable nets are left as they are.
 4. Each new cell goes on the nearest run of abutting fill cells in a row that is wide enough, at least 20 um from a macro, since the channel beside the SRAM column carries the routes that the SRAMs block. Those fill cells are removed, the legalizer confirms the places with every start cell locked, and fill goes back into the gaps that are left.
 5. Only the nets whose pins changed, and every net of a new cell, are routed again, up to six passes while router markers remain.
-6. The extracted layout is timed at the slow and fast corners, and the stage writes its record (``route/reports/functional_eco.txt``), the list of new cells and the scan report with the new chain lengths.
+6. The extracted layout is timed at the slow and fast corners, and the nets of the ECO that are over a limit (0.44 ns of slew, 12% under the constraints'), or on a path that fails, are repaired and routed again, at most three times; a new cell's net that a round leaves over the limit gets a buffer halfway to its loads.
+7. The stage checks that no start cell moved or changed its master, and writes its record (``route/reports/functional_eco.txt``), the list of new cells and the scan report with the new chain lengths.
+
+The new cells of release 1.1 in the partition (green), drawn by ``make ECO=err_count doc-picture-eco`` from the ECO's final DEF: most lie in the register block above and below the SRAM column, beside the registers whose inputs they drive.
+
+.. image:: images/sfe_port_eco.png
 
 Sign-off
 --------

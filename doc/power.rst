@@ -5,6 +5,8 @@ Hekat-SFE draws 209.1 mW at the specification's peak load, at the typical corner
 
 The figures in this manual come from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), and the current densities from ``make check-current-density`` on that run's segment currents. The floorplan manual, section Power grid, describes the grid itself.
 
+Release 1.1 changes the partition by an ECO of 122 cells inside its outline (run ``eco-1``). Each partition then draws 37.78 mW and the die 209.36 mW at peak, 0.2% more, and the worst drops change by less than 0.001 percentage points (partition 0.0379% VDD and 0.0381% VSS, top 0.2566% and 0.2918%); at 1.25 times peak both levels together still drop 0.368% (VDD) and 0.412% (VSS). The tables below keep the figures of release 1.0.
+
 Peak load
 ---------
 

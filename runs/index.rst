@@ -248,6 +248,39 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,226,790
      - `Sign-off of route-4 <signoff-3.rst>`_
+   * - eco-1
+     - a60e4bf
+     - ``sfe_port``
+     - functional ECO, sign-off PASS
+     - +0.116
+     - 0
+     - +0.098
+     -
+     - 0
+     - 659,084
+     - `ERR_COUNT ECO <eco-1.rst>`_
+   * - eco-1
+     - a60e4bf
+     - ``hekat_sfe``
+     - top of the ECO'd partitions, sign-off (frozen run again)
+     - +0.180
+     - 0
+     - +0.053
+     -
+     - 0
+     - 1,226,790
+     - `ERR_COUNT ECO <eco-1.rst>`_
+   * - release-2
+     - 4b97cdf
+     - both
+     - release 1.1, sign-off
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.1 <release-2.rst>`_
 
 Other records
 -------------
@@ -275,3 +308,9 @@ Other records
      - Release 1.0: ``make signoff``, ``signoff run --release``, the views and BIST from a clean checkout of 8a802cf
    * - `antenna-1 <antenna-1.rst>`_
      - antennas of the release 1.0 top GDS across the partition edge, with the stricter deck
+   * - `make-1 <make-1.rst>`_
+     - builds that repeat: the stage rerun after ``make signoff`` found and removed, the ECO stage's names made deterministic
+   * - `eco-1 <eco-1.rst>`_
+     - the ERR_COUNT ECO on the release 1.0 layout: cone, cells, nets, sign-off before and after
+   * - `release-2 <release-2.rst>`_
+     - Release 1.1: ``make signoff``, ``signoff run --release``, views and BIST from a clean checkout of 4b97cdf
