@@ -14,6 +14,7 @@ Sign-off
   PASS  frozen       10 of 10 items passed      (partition: clock_tree with the 4 listed new sinks)
   PASS  record       (both levels, against the figures of eco-1)
   SIGNOFF PASS sfe_port_eco: 31 passed; not applicable: rebuilt, levels, faults       (--release)
+  SIGNOFF PASS hekat_sfe_eco: 32 passed; not applicable: rebuilt, faults              (--release)
 
 Every figure equals that of ``eco-1``: partition setup +0.116 ns and hold +0.098 ns, 37.78 mW, drop 0.0379% and 0.0381%; top setup +0.180 ns and hold +0.053 ns, 209.36 mW, drop 0.2566% and 0.2918%. The partition's mutant run now kills every control mutant (100%): the check ``ready_ignores_init`` kills the mutant of the link state machine that survived in ``eco-1``. The two survivors of release 1.0 (``u_sched.account`` and a descriptor of ``u_txbuf`` never reset) remain and change no output.
 
