@@ -1,6 +1,10 @@
 Hekat-SFE functional ECO
 ========================
 
+.. note::
+
+   Since release 1.1 the change below is part of ``rtl/`` and ``tb/``, and the releases after it are laid out from those sources as a whole. The ECO tree of release 1.1 (``eco/eco.mk``, ``eco/err_count.patch`` and the configurations ``sfe_port_eco`` and ``hekat_sfe_eco``) was retired with it and stands at the release's commit, 4b97cdf, from which ``make signoff`` still rebuilds release 1.1. The ECO stage's scripts stay for the next functional change: ``scripts/eco_patch.py`` (the patch as cells and connections), ``flow/functional_eco.tcl`` (the partition's layout stage) and ``flow/eco_top.tcl`` (the top read from a release's DEF with the ECO'd partition's abstract). A next ECO starts from a release's final databases and brings back the make rules of that commit with its own patch. The rest of this manual describes release 1.1 as it was built.
+
 Release 1.1 is the layout of release 1.0 with one functional change in the port partition: ERR_COUNT counts discarded frames instead of frame-error words (specification, sections Sequence numbers and RTL freeze). The change is made as an ECO on the routed partition, so that the partition keeps its pins, outline, supply grid and clock tree and the top's own layout is not touched. The frozen RTL and layout scripts stay as they are, and ``make`` still rebuilds the release 1.0 databases from them.
 
 Sources

@@ -5,7 +5,7 @@ Hekat-SFE is placed on the payload interface chip as one hard block, the top lev
 
 Unless a figure names another run, it comes from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), in which both levels gave SIGNOFF PASS.
 
-Release 1.1 differs only inside the partitions (ERR_COUNT, specification, section RTL freeze). The block's outline, pins, supply taps, straps and the top's own layout are those of release 1.0, cell for cell and wire for wire, and the partitions keep their pins, grid and clock tree (run ``eco-1``). Its views are written by ``make eco-views`` into ``build/eco/err_count/handoff``; the top's worst setup and hold slack are unchanged (+0.180 and +0.053 ns), and its power at peak is 209.36 mW against 209.12 mW.
+Release 1.1 differs only inside the partitions (ERR_COUNT, specification, section RTL freeze). The block's outline, pins, supply taps, straps and the top's own layout are those of release 1.0, cell for cell and wire for wire, and the partitions keep their pins, grid and clock tree (run ``eco-1``). Its views were written by ``make eco-views`` of commit 4b97cdf into ``build/eco/err_count/handoff``; the top's worst setup and hold slack are unchanged (+0.180 and +0.053 ns), and its power at peak is 209.36 mW against 209.12 mW.
 
 Outline
 -------

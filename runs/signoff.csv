@@ -22,29 +22,6 @@ hekat_sfe,setup_slack_ns,0.180145
 hekat_sfe,synth_cells,26987
 hekat_sfe,timed_endpoints,76384
 hekat_sfe,wire_length_um,5.31427e+06
-hekat_sfe_eco,bench_nack_to_replay_cycles,6
-hekat_sfe_eco,bench_peak_end_ns,44180
-hekat_sfe_eco,bench_peak_replayed_percent,47
-hekat_sfe_eco,bench_peak_rx_line_mbps,16000
-hekat_sfe_eco,bench_peak_start_ns,20180
-hekat_sfe_eco,bench_peak_tx_line_mbps,15840
-hekat_sfe_eco,bench_rx_line_mbps,16000
-hekat_sfe_eco,bench_tx_line_mbps,15849
-hekat_sfe_eco,bench_window_end_ns,41780
-hekat_sfe_eco,bench_window_start_ns,17780
-hekat_sfe_eco,cell_area_um2,1.22679e+06
-hekat_sfe_eco,core_area_um2,9.02895e+06
-hekat_sfe_eco,die_area_um2,9.06075e+06
-hekat_sfe_eco,excepted_endpoints,25120
-hekat_sfe_eco,exceptions,8
-hekat_sfe_eco,hold_slack_ns,0.053219
-hekat_sfe_eco,max_delays_ns,48
-hekat_sfe_eco,period_ns,8
-hekat_sfe_eco,power_mw,209.363
-hekat_sfe_eco,setup_slack_ns,0.180145
-hekat_sfe_eco,synth_cells,26987
-hekat_sfe_eco,timed_endpoints,76384
-hekat_sfe_eco,wire_length_um,5.31427e+06
 sfe_port,bench_nack_to_replay_cycles,6
 sfe_port,bench_peak_end_ns,44180
 sfe_port,bench_peak_replayed_percent,47
@@ -67,25 +44,3 @@ sfe_port,setup_slack_ns,0.114476
 sfe_port,synth_cells,23228
 sfe_port,timed_endpoints,32076
 sfe_port,wire_length_um,2.49318e+06
-sfe_port_eco,bench_nack_to_replay_cycles,6
-sfe_port_eco,bench_peak_end_ns,44180
-sfe_port_eco,bench_peak_replayed_percent,47
-sfe_port_eco,bench_peak_rx_line_mbps,16000
-sfe_port_eco,bench_peak_start_ns,20180
-sfe_port_eco,bench_peak_tx_line_mbps,15840
-sfe_port_eco,bench_rx_line_mbps,16000
-sfe_port_eco,bench_tx_line_mbps,15849
-sfe_port_eco,bench_window_end_ns,41780
-sfe_port_eco,bench_window_start_ns,17780
-sfe_port_eco,cell_area_um2,659084
-sfe_port_eco,core_area_um2,1.6591e+06
-sfe_port_eco,die_area_um2,1.66794e+06
-sfe_port_eco,excepted_endpoints,0
-sfe_port_eco,exceptions,2
-sfe_port_eco,hold_slack_ns,0.09792
-sfe_port_eco,period_ns,8
-sfe_port_eco,power_mw,37.7793
-sfe_port_eco,setup_slack_ns,0.115999
-sfe_port_eco,synth_cells,23266
-sfe_port_eco,timed_endpoints,32100
-sfe_port_eco,wire_length_um,2.50965e+06

@@ -10,6 +10,17 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 
 ## Status
 
+### Releases
+
+| release | commit | content | rebuild |
+|---|---|---|---|
+| 1.0 | 8a802cf | RTL freeze and the first signed-off layouts of both levels (run release-1) | `git checkout 8a802cf`, then `make signoff` |
+| 1.1 | 4b97cdf | 1.0 with ERR_COUNT counting discarded frames, as a functional ECO of the routed partition (run release-2) | `git checkout 4b97cdf`, then `make signoff` (rebuilds 1.0 and applies the ECO) |
+| 1.2 | not yet declared | the RTL and bench of 1.1 laid out as a whole, with less buffering on the floorplan and grid of 1.1 | `make signoff` on main |
+
+**Work on release 1.2 (main).** The ECO's change is now part of `rtl/` and `tb/`; `tb/` equals the specification's locked bench. The ECO tree of 1.1 and its two sign-off configurations were retired; its scripts stay for the next functional change ([doc/eco.rst](doc/eco.rst)). `make signoff` now lays out both levels from the sources and signs off `sfe_port` and `hekat_sfe`. No layout of main has been signed off yet: the figures under Targets and results are those of release 1.1 until release 1.2 is declared.
+
+
 **Release 1.1 is commit 4b97cdf.** It is release 1.0 with ERR_COUNT counting discarded frames, as the specification states, made as a functional ECO on the routed partition of release 1.0 ([doc/eco.rst](doc/eco.rst)). From a clean checkout of it, `make signoff` rebuilt release 1.0, applied the ECO, gave **SIGNOFF PASS on both ECO configurations** (`sfe_port_eco`, `hekat_sfe_eco`) with the bench's peak-load run as the power workload, and passed every project check on the ECO'd layouts: flat timing, the flow's route gate, current density, clock figures and clock slew, four-state, scan shift through every chain (chain 1 of the partition now 1,241 registers), equivalence with the patched RTL, BIST on the final netlists, and the antenna check of the merged top GDS of both releases (run release-2; the current-density check, which had run beside sign-off on the flow's own currents, was run again on sign-off's currents, and `make signoff` orders them since commit 7d1adb5). `signoff run --release` passed on both ECO configurations, and `make eco-views` wrote and read back the hand-off views. `rtl/` and `tb/` are those of release 1.0, equal to the lock. A dry run of `.ci/run` on a clean clone of 4b97cdf with an empty HOME passed in 30 minutes, beside the release run; the later commits change the order of `make signoff`'s parts and documents only.
 
 What 1.1 changed against 1.0:
@@ -31,7 +42,6 @@ Still open, none of which fails a check:
 - the ECO finds the changed logic by random simulation of both netlists, which can match unequal nets; the equivalence checks of the ECO'd netlist with the patched RTL prove the result, and a false match would fail them (manual Hekat-SFE functional ECO);
 - the bench does not reach ERR_COUNT's saturation at 0xFFFF, and it cannot tell a discard in the cycle of a clearing write from one a cycle away (test plan);
 - one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1);
-- CI runs the function checks of release 1.1 only; those of release 1.0 run in `make signoff-1.0` and `make ci-function-1.0`.
 
 ## Targets and results
 
@@ -75,18 +85,15 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make synth` | synthesized netlists of both levels in `build/<level>/synth/` |
 | `make place` | both levels placed, with reports and pictures in `build/<level>/place/` |
 | `make route` | both levels through clock trees, routing, ECO and fill to `build/<level>/final/` (database, DEF, netlist, SPEF, GDS; the top's GDS holds the partitions'), and the partition's LEF and Liberty views in `build/sfe_port/views/` |
-| `make signoff` | release 1.1: `make route` (release 1.0), the ECO (`make eco-route`), `signoff run` on `sfe_port_eco` and `hekat_sfe_eco`, the project's own checks on the ECO'd layouts, and the antenna check on the top GDS of both releases; fails unless both levels give SIGNOFF PASS |
-| `make signoff-1.0` | release 1.0: `make route`, `signoff run` on `sfe_port` and `hekat_sfe`, and the project's own checks |
-| `make eco-route`, `make ECO=err_count <target>` | the ECO of release 1.1 in `build/eco/err_count/` (manual [doc/eco.rst](doc/eco.rst)); any target of this table runs there on the ECO'd layouts and the patched sources |
-| `make eco-views` | hand-off views of release 1.1 and their read-back |
-| `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks on both ECO configurations, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, the four-state, scan-shift and equivalence checks on the routed netlists, and the ECO on those layouts with the gate and equivalence |
+| `make signoff` | `make route`, `signoff run` on `sfe_port` and `hekat_sfe`, then the project's own checks on the final layouts (current density on sign-off's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless both levels give SIGNOFF PASS and every check passes |
+| `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks (lock, design, bench, mutants, coverage) on both levels, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
 | `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
 | `make drop-maps DROP_RUN=<run>`, `make tap-currents` | drop maps of both nets at both levels and the current of each supply tap, from the last sign-off run |
 | `make cell-growth` | cells, area and power by kind from synthesis to the final layout |
-| `make doc-picture PICTURE_RUN=<run>`, `make ECO=err_count doc-picture-eco PICTURE_RUN=<run> ECO_CELLS=<file>` | the pictures above, from the final DEFs, and the close-up of the ECO's cells |
+| `make doc-picture PICTURE_RUN=<run>`, `make doc-picture-eco PICTURE_RUN=<run> ECO_CELLS=<file>` | the pictures above, from the final DEFs, and a close-up of the partition's cells named in a file |
 | `make check-antenna` | the stricter antenna deck on the merged top GDS, with `check-antenna-bad` on a spoiled case |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not run in CI) |
 
@@ -102,5 +109,5 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 - [doc/models.rst](doc/models.rst): protocol models
 - [doc/test_plan.rst](doc/test_plan.rst): testbench runs, coverage and mutants
 - [doc/checks.rst](doc/checks.rst): the project's own checks
-- [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1
+- [doc/eco.rst](doc/eco.rst): the functional ECO of release 1.1, and the ECO stage's scripts kept for the next change
 - [runs/](runs/index.rst): run records
