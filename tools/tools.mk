@@ -6,8 +6,8 @@ EQ := eqcheck
 
 # synthesis inputs
 SYNTH_THREADS := 4
-PORT_RTL := $(addprefix $(ECO_SOURCES),$(shell jq -r '.files[]' designs/$(PORT).json))
-TOP_RTL := $(addprefix $(ECO_SOURCES),$(shell jq -r '.files[]' designs/$(TOP).json))
+PORT_RTL := $(shell jq -r '.files[]' designs/$(PORT).json)
+TOP_RTL := $(shell jq -r '.files[]' designs/$(TOP).json)
 PORT_UNITS := sfe_rx sfe_rxbuf sfe_credit sfe_sched sfe_txbuf sfe_tx sfe_retry sfe_bist_collar sfe_port_regs
 TOP_UNITS := sfe_axis_in sfe_axis_out sfe_bcast sfe_regs sfe_mbist sfe_mm_pipe
 PORT_SDC := constraints/$(PORT).sdc
@@ -35,7 +35,6 @@ $(PORT_SYNTH)/$(PORT).v: $(call src,tools/synth.tcl) $(call src,$(PORT_RTL)) $(c
 	$(SYNTH) tools/synth.tcl > $(@D)/$(PORT).log 2>&1 || { tail -20 $(@D)/$(PORT).log; exit 1; }
 	grep -h 'FLOW-040\|Warning' $(@D)/$(PORT).log || true
 
-ifndef ECO
 $(TOP_SYNTH)/$(TOP).v: $(call src,tools/synth.tcl) $(call src,$(TOP_RTL)) $(call src,$(TOP_SDC)) $(call src,constraints/$(TOP)_io.sdc) $(call src,constraints/$(TOP)_drive.sdc) $(PORT_LIB)
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -44,4 +43,3 @@ $(TOP_SYNTH)/$(TOP).v: $(call src,tools/synth.tcl) $(call src,$(TOP_RTL)) $(call
 	SYNTH_RESETS="rst_n reg_rst_n" SYNTH_SDC="$(TOP_SDC)" \
 	$(SYNTH) tools/synth.tcl > $(@D)/$(TOP).log 2>&1 || { tail -20 $(@D)/$(TOP).log; exit 1; }
 	grep -h 'FLOW-040\|Warning' $(@D)/$(TOP).log || true
-endif
