@@ -84,6 +84,18 @@ signoff-top: route-top signoff-port
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-$(TOP).log
 	tail -n 1 $(BUILD)/signoff-$(TOP).log | grep -q '^SIGNOFF PASS'
 
+# The merged top GDS with the kit's extra DRC rules, which the top's own runs leave out; over
+# an hour at the top's size, so it runs apart from make signoff.
+.PHONY: drc-extra
+drc-extra: route-top $(SIGNOFF_OUT)/$(PORT)/report.json
+	signoff run signoff/$(TOP)_drc.toml -j $(SIGNOFF_THREADS) --only drc --out $(SIGNOFF_OUT)/$(TOP)_drc | tee $(BUILD)/drc-extra.log
+	tail -n 1 $(BUILD)/drc-extra.log | grep -q '^SIGNOFF PARTIAL'
+	jq -e '.checks.drc.status == "pass"' $(SIGNOFF_OUT)/$(TOP)_drc/report.json
+
+# the top's runs take the partitions' GDS as checked by the partition's own run
+$(SIGNOFF_OUT)/$(PORT)/report.json:
+	@echo "no sign-off run of the partition in $(SIGNOFF_OUT)/$(PORT): run make signoff-port first"; exit 1
+
 signoff-checks: route
 	$(MAKE) -k check-route check-current-density-bad check-clocks-bad check-clock-slew-bad \
 	  check-flat-timing check-flat-timing-bad check-route-gate check-antenna check-antenna-bad checks bist-sim

@@ -6,11 +6,6 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# the kit's extra rules are left to the partitions' own runs, as at a release; over 50,000
-# cells and 9 mm2 they would add about an hour to each run of the top
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hekat_sfe.sdc"]

@@ -1,28 +1,32 @@
-include = ["signoff/hekat_sfe.limits.toml", "signoff/hekat_sfe.common.toml"]
-design = "designs/hekat_sfe.json"
+include = ["signoff/hekat_sfe.limits.toml", "signoff/hekat_sfe.common.toml", "signoff/hekat_sfe.layout.toml"]
 
-[files]
-synth = "build/hekat_sfe/synth/hekat_sfe.v"
-def = "build/hekat_sfe/final/hekat_sfe.def"
-gds = "build/hekat_sfe/final/hekat_sfe.gds"
+# the kit's extra rules are left to the partitions' own runs, as at a release; over 50,000
+# cells and 9 mm2 they would add about an hour to each run of the top. signoff/hekat_sfe_drc.toml
+# checks the merged top GDS with them.
+[decks]
+extra_rules = false
 
-# the routed partition's views; an early run may point at the placed ones
-[vars]
-port_views = "build/sfe_port/views"
+# Goals of release 1.2, the buffering recovered on the function, floorplan and grid of 1.1
+# (1.1 figures of run eco-1: 209.36 mW, 1,226,790 um2, 53,066 cells, +0.180 and +0.053 ns).
+# Power and area: the repeaters that the trees and repairs added beyond what fanout, length
+# and slack need (records cells-1 and cells-2).
+[[goal]]
+figure = "power_mw"
+max = 200.0
 
-[[macro]]
-name = "sfe_port"
-lef = "$port_views/sfe_port.lef"
-gds = "build/sfe_port/final/sfe_port.gds"
-lib = { slow = "$port_views/sfe_port_slow.lib", typical = "$port_views/sfe_port_typ.lib", fast = "$port_views/sfe_port_fast.lib" }
-report = "build/signoff/sfe_port/report.json"
+[[goal]]
+figure = "cell_area_um2"
+max = 1150000
 
-# Power and drop at the specification's peak load, over the peak run's steady window. Each
-# partition is a load at its supply pins with the power of the partition's own sign-off run
-# on that run (power_mw at the typical corner, as u_port0, the copy whose lane outputs toggle
-# most); its Liberty view carries no power.
-[power]
-workload = "test=peak"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-macro_mw.sfe_port = 37.72
+[[goal]]
+figure = "placed_cells"
+max = 46000
+
+# Slack kept in hand at sign-off, as in the partition.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
