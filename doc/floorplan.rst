@@ -108,6 +108,8 @@ Pins
 
 The ``lane_*`` pins stand on the south edge, and all others (``txq_*``, ``rxq_*``, ``bc_*``, ``cfg_*``, ``bist_*``, ``scan_*``, ``clk``, ``rst_n``) on the north edge, on Metal4. The pins ``scan_in[k]`` and ``scan_out[k]`` are placed above the west and east quarters of the stripe that chain k covers; the rest are placed by the pin placer for wire length.
 
+Since release 1.2 every signal pin of both levels is placed from a list, ``flow/<level>/pin_places.txt``, taken by ``scripts/pin_places.py`` from the final DEF of release 1.1, so that the partition's abstract and the top's ports stay pin-compatible with that release. The rules in this section and the next are those by which the pins of release 1.1 were placed (scripts of commit 4b97cdf); a new pin needs a row in the list, and the pin stage stops on a port without one.
+
 Top level
 ---------
 
@@ -500,7 +502,7 @@ Flow
      - ``flow/<level>/macros.tcl``
      - ``2_macros.odb``
    * - pins
-     - ``flow/<level>/pins.tcl``
+     - ``flow/pins.tcl``, with ``flow/<level>/pin_places.txt``
      - ``3_pins.odb``
    * - scan swap
      - ``flow/scan_swap.tcl``

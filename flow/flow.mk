@@ -44,8 +44,8 @@ $(TOP_PLACE)/1_floorplan.odb: $(SYNTH_ROOT)/$(TOP)/synth/$(TOP).v \
 $(BUILD)/%/place/2_macros.odb: $(BUILD)/%/place/1_floorplan.odb $(call src,flow/%/macros.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/macros.tcl,2_macros)
 
-$(BUILD)/%/place/3_pins.odb: $(BUILD)/%/place/2_macros.odb $(call src,flow/%/pins.tcl) $(call src,$(FLOW_COMMON))
-	$(call place_stage,$*,flow/$*/pins.tcl,3_pins)
+$(BUILD)/%/place/3_pins.odb: $(BUILD)/%/place/2_macros.odb $(call src,flow/pins.tcl flow/%/pin_places.txt) $(call src,$(FLOW_COMMON))
+	$(call place_stage,$*,flow/pins.tcl,3_pins)
 
 $(BUILD)/%/place/4_scan.odb: $(BUILD)/%/place/3_pins.odb $(call src,flow/scan_swap.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/scan_swap.tcl,4_scan)
