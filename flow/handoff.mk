@@ -153,3 +153,25 @@ check-views-bad: $(call handoff_views,$(TOP)) $(call handoff_views,$(PORT)) $(ca
 	  CHECK_SDC=$(VIEWS_BAD)/$(TOP)_func_slow.sdc CHECK_TOLERANCE_PS=$(SDC_TOLERANCE_PS) CHECK_FIGURES=$(VIEWS_BAD)/sdc.figures)
 	grep -qx 1 $(HANDOFF_CHECK)/$(TOP)_bad_sdc.status
 	grep -q '^FAIL unconstrained ' $(HANDOFF_CHECK)/$(TOP)_bad_sdc.log
+
+# The supply grid of both levels and the partition's abstract against those of a release, whose
+# build folder (laid out as build/) is named on the command line: the grid's special wiring,
+# its vias and supply pins, and the abstract's outline, pins, pin order and obstructions.
+.PHONY: check-grid-kept check-grid-kept-bad
+GRID_REFERENCE ?=
+
+check-grid-kept: $(PORT_FINAL)/$(PORT).def $(TOP_FINAL)/$(TOP).def $(PORT_VIEWS)/$(PORT).lef $(call src,scripts/compare_grid.py)
+	@test -n "$(GRID_REFERENCE)" || { echo "name the release's build folder, as in GRID_REFERENCE=/path/to/build"; exit 1; }
+	python3 scripts/compare_grid.py --def $(GRID_REFERENCE)/$(PORT)/final/$(PORT).def $(PORT_FINAL)/$(PORT).def \
+	  --def $(GRID_REFERENCE)/$(TOP)/final/$(TOP).def $(TOP_FINAL)/$(TOP).def \
+	  --lef $(GRID_REFERENCE)/$(PORT)/views/$(PORT).lef $(PORT_VIEWS)/$(PORT).lef
+
+check-grid-kept-bad: $(PORT_FINAL)/$(PORT).def $(PORT_VIEWS)/$(PORT).lef $(call src,scripts/compare_grid.py tests/cases/grid_bad.py)
+	@mkdir -p $(BUILD)/$(PORT)/check
+	python3 tests/cases/grid_bad.py --def $(PORT_FINAL)/$(PORT).def --lef $(PORT_VIEWS)/$(PORT).lef \
+	  --out-def $(BUILD)/$(PORT)/check/grid_bad.def --out-lef $(BUILD)/$(PORT)/check/grid_bad.lef
+	python3 scripts/compare_grid.py --def $(PORT_FINAL)/$(PORT).def $(BUILD)/$(PORT)/check/grid_bad.def \
+	  --lef $(PORT_VIEWS)/$(PORT).lef $(BUILD)/$(PORT)/check/grid_bad.lef > $(BUILD)/$(PORT)/check/grid_bad.log; \
+	  status=$$?; cat $(BUILD)/$(PORT)/check/grid_bad.log; test $$status -eq 1
+	grep -q '^DIFF VDD special wiring' $(BUILD)/$(PORT)/check/grid_bad.log
+	grep -q '^DIFF pins' $(BUILD)/$(PORT)/check/grid_bad.log
