@@ -166,14 +166,23 @@ foreach inst [$block getInsts] {
   }
 }
 set added [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $added]]]
+# the name keeps the kind of repair that the repair's own name gave, for the cell counts
 set index 0
 foreach item $added {
   set inst [lindex $item 3]
+  set kind cell
+  foreach {candidate pattern} {hold {^hold[0-9]+$} setup {^(rebuffer|split|clone|gate_clone|remap)[0-9]+$}
+                               limits {^(load_slew|load_cap|fanout|max_length|max_cap|wire)[0-9]+$}} {
+    if {[regexp $pattern [$inst getName]]} {
+      set kind $candidate
+      break
+    }
+  }
   incr index
-  while {[$block findInst eco_cell_$index] ne "NULL"} {
+  while {[$block findInst eco_${kind}_$index] ne "NULL"} {
     incr index
   }
-  $inst rename eco_cell_$index
+  $inst rename eco_${kind}_$index
 }
 set new_nets {}
 foreach net [$block getNets] {

@@ -8,12 +8,14 @@ set table $::env(GROWTH_TABLE)
 
 # Kinds of the cells that the flow adds, by the names that its steps give them and by master.
 # Cells with any other name come from synthesis and count as logic. At the partition's global
-# placement the placer's own repairs of slew, load and fanout are named rebuffer too.
+# placement the placer's own repairs of slew, load and fanout are named rebuffer too. The ECO
+# stage renames its cells eco_<kind>_N; release 1.1's ECO stages named theirs eco_cell_N and
+# eco_buffer_N, which count as limits.
 set name_kinds {
   clock  {^(clkbuf|clkload)_|^clock_[a-z_]*[0-9]+$}
-  hold   {^hold[0-9]+$}
-  setup  {^(rebuffer|split|clone|gate_clone|remap)[0-9]+$}
-  limits {^(load_slew|load_cap|fanout|max_length|max_cap|wire)[0-9]+$}
+  hold   {^(eco_)?hold_?[0-9]+$}
+  setup  {^(rebuffer|split|clone|gate_clone|remap)[0-9]+$|^eco_setup_[0-9]+$}
+  limits {^(load_slew|load_cap|fanout|max_length|max_cap|wire)[0-9]+$|^eco_limits_[0-9]+$|^eco_(cell|buffer)_[0-9]+$}
   ports  {^(input|output)[0-9]+$}
 }
 set kinds {logic scan clock hold setup limits ports ties antenna}
@@ -46,7 +48,8 @@ proc kind_of {name master} {
       return $kind
     }
   }
-  if {[regexp $made_name $leaf]} {
+  # the logic of a functional ECO (eco_N in its unit) counts as logic
+  if {[regexp $made_name $leaf] && ![regexp {^eco_[0-9]+$} $leaf]} {
     error "$name ($master_name) has the name of an added cell of no known kind"
   }
   return logic
