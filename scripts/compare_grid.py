@@ -43,7 +43,8 @@ def special_wiring(path):
     pins = collections.Counter()
     for block in re.split(r"\n\s*- ", section(text, "PINS", path))[1:]:
         if re.search(r"\+ NET (%s)\b" % "|".join(SUPPLY_NETS), block):
-            pins[" ".join(block.replace(";", " ").split())] += 1
+            # a DEF read back and written again marks the supply pins SPECIAL
+            pins[" ".join(block.replace(";", " ").replace("+ SPECIAL ", "").split())] += 1
     if not pins:
         raise ValueError("%s: no supply pins" % path)
     return units.group(1), wiring, vias, pins
