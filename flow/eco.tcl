@@ -45,8 +45,7 @@ proc upsize_driver {net} {
   }
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $place_dir/6_eco.spef
+  extract_routed_wires $place_dir/6_eco.spef
   load_clocked_timing $place_dir/6_eco.spef
   report_slack eco_$round
 

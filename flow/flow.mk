@@ -140,7 +140,7 @@ define route_stage
 	@mkdir -p $(BUILD)/$(1)/route/logs
 	rm -f $@
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/route FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER="slow fast" \
-	FLOW_SDC=$(SDC_ROOT)/$(1).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) $(4) \
+	FLOW_SDC=$(SDC_ROOT)/$(1).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) FLOW_OPENROAD=$(OPENROAD) $(4) \
 	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
 	$(PNR) $(2) < /dev/null > $(BUILD)/$(1)/route/logs/$(3).log 2>&1
 	@test -e $@ || { tail -n 40 $(BUILD)/$(1)/route/logs/$(3).log; exit 1; }
@@ -163,11 +163,11 @@ $(BUILD)/%/route/3_global.odb: $(BUILD)/%/route/2_repair.odb $(call src,flow/glo
 $(BUILD)/%/route/4_detail.odb: $(BUILD)/%/route/3_global.odb $(call src,flow/detail_route.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/detail_route.tcl,4_detail,FLOW_CORNER=slow)
 
-$(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/route_repair.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/route_repair.tcl flow/extract.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/route_repair.tcl,5_repaired)
 
 # the last limit violations, repaired net by net on the routed database
-$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl flow/extract.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/eco.tcl,6_eco)
 
 # final database, DEF and netlist with fill; an ECO tree has rules of its own for them
@@ -185,7 +185,7 @@ define final_rules
 # since make takes a file without a recipe of its own as unchanged
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
 
-$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/route_reports.tcl) $(call src,$(SDC_ROOT)/$(1).sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/route_reports.tcl flow/extract.tcl) $(call src,$(SDC_ROOT)/$(1).sdc) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/route_reports.tcl,7_reports)
 	cat $$@
 

@@ -505,8 +505,7 @@ set eco_slew_limit 0.44
 set previous_nets {}
 set buffer_index 0
 for {set round 1} {$round <= 4} {incr round} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $place_dir/functional_eco.spef
+  extract_routed_wires $place_dir/functional_eco.spef
   load_clocked_timing $place_dir/functional_eco.spef
   report_slack functional_eco_$round
   set_max_transition $eco_slew_limit [current_design]

@@ -22,7 +22,7 @@ define handoff_stage
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/$(1)
 	rm -f $(4)
 	FLOW_LEVEL=$(1) FLOW_DIR=$(HANDOFF_DIR)/$(1) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_PORT_VIEWS=$(PORT_VIEWS) \
-	FLOW_VIEW_DB=$(BUILD)/$(1)/final/$(1).odb FLOW_VIEWS=$(HANDOFF_DIR)/$(1) $(5) \
+	FLOW_VIEW_DB=$(BUILD)/$(1)/final/$(1).odb FLOW_VIEWS=$(HANDOFF_DIR)/$(1) FLOW_OPENROAD=$(OPENROAD) $(5) \
 	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
 	$(PNR) $(2) < /dev/null > $(HANDOFF_LOGS)/$(1)_$(3).log 2>&1
 	@for file in $(4); do test -s $$file || { tail -n 40 $(HANDOFF_LOGS)/$(1)_$(3).log; exit 1; }; done
@@ -34,7 +34,7 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call handoff_parasitics,$(1)) &: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/handoff_parasitics.tcl) $(call src,$(FLOW_COMMON))
+$(call handoff_parasitics,$(1)) &: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/handoff_parasitics.tcl flow/extract.tcl) $(call src,$(FLOW_COMMON))
 	$$(call handoff_stage,$(1),flow/handoff_parasitics.tcl,parasitics,$(call handoff_parasitics,$(1)),FLOW_CORNER=typ)
 endef
 

@@ -7,14 +7,8 @@ file mkdir $views
 write_verilog $views/$level.v
 write_verilog -include_pwr_gnd $views/${level}_supply.v
 
-# extraction as sign-off runs it, with the kit's rules and the cut resistances of the technology LEF
-dict for {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extracted $views/$level.extracted.spef
-write_spef $extracted
+extract_routed_wires $extracted
 
 # Each corner is the extracted file with its capacitance unit scaled, which is how sign-off
 # makes its slow and fast wires; resistance stays as extracted.

@@ -9,8 +9,8 @@ set signal_layers [split [dict get [list $partition_master $port_signal_layers h
 # violation, at most three times. The rounds time each corner on sign-off's parasitics, so
 # the repair keeps only 15% of the slew limit in hand: with 40%, a round buffered 1,412 nets,
 # their new routes crowded the strip beside the SRAM column, and setup went from -0.06 to
-# -0.98 ns in two rounds. The extraction refuses a layout with shorts, so a round after
-# markers only routes again.
+# -0.98 ns in two rounds. A layout with shorts is not extracted, so a round after markers
+# only routes again.
 proc router_markers {} {
   set file [open $::reports/route_drc.rpt]
   set count [regexp -all {violation type} [read $file]]
@@ -29,8 +29,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup 0.0
   set hold 0.0
   if {$markers == 0} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $place_dir/4_detail.spef
+    extract_routed_wires $place_dir/4_detail.spef
     load_clocked_timing $place_dir/4_detail.spef
     report_slack detailed_$round
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}

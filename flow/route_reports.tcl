@@ -7,8 +7,7 @@ file mkdir $reports
 
 # parasitics of the routed metal, and a copy for each of sign-off's corners, written for the
 # views and the checks and read back by the timer
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $final_dir/$level.spef
+extract_routed_wires $final_dir/$level.spef
 foreach name {slow typ fast} {
   write_corner_parasitics $final_dir/$level.spef $name $final_dir
 }

@@ -37,19 +37,25 @@ foreach name $corners {
   }
 }
 
-proc read_libraries_lef {} {
+proc library_lefs {} {
   global kit level sram_master partition_master
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+  set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$sram_master.lef]
   if {$level eq "hekat_sfe"} {
-    read_lef $::env(FLOW_PORT_VIEWS)/$partition_master.lef
+    lappend lefs $::env(FLOW_PORT_VIEWS)/$partition_master.lef
+  }
+  return $lefs
+}
+
+proc read_libraries_lef {} {
+  foreach lef [library_lefs] {
+    read_lef $lef
   }
 }
 
 # The platform's wire values, with the technology LEF's cut resistances in place of its own,
-# which are a tenth of them; Via3, which the LEF leaves out, as its neighbours. The extraction
-# reads the cut resistances from the database.
+# which are a tenth of them; Via3, which the LEF leaves out, as its neighbours. Sign-off sets
+# the same cut resistances in its database before it extracts.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast
@@ -104,6 +110,29 @@ proc write_corner_parasitics {spef name folder} {
   close $input
   close $output
   return $copy
+}
+
+# Routed wires are extracted by OpenROAD from a DEF of the database, in a session of its own,
+# as sign-off extracts them. The router's own extraction of the same layout gave 2.7% more wire
+# capacitance, most of it at the vias, and setup up to 0.14 ns worse than sign-off's (runs
+# correlation-1 and correlation-2).
+proc extract_routed_wires {spef} {
+  global platform place_dir
+  set name [file rootname [file tail $spef]]
+  set ::env(FLOW_EXTRACT_LEFS) [library_lefs]
+  set ::env(FLOW_EXTRACT_DEF) $place_dir/$name.extract.def
+  set ::env(FLOW_EXTRACT_RULES) $platform/IHP_rcx_patterns.rules
+  set ::env(FLOW_EXTRACT_SPEF) $spef
+  set openroad [expr {[info exists ::env(FLOW_OPENROAD)] ? $::env(FLOW_OPENROAD) : "openroad"}]
+  set log $place_dir/logs/extract_$name.log
+  file mkdir [file dirname $log]
+  file delete $spef
+  write_def $::env(FLOW_EXTRACT_DEF)
+  if {[catch {exec $openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/extract.tcl > $log 2>@1}] ||
+      ![file exists $spef]} {
+    error "extraction of $::env(FLOW_EXTRACT_DEF) failed, see $log"
+  }
+  file delete $::env(FLOW_EXTRACT_DEF)
 }
 
 proc read_corner_parasitics {spef} {
