@@ -62,6 +62,8 @@ detailed_placement
 improve_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+report_slack placed
 
 write_db $place_dir/8_placed.odb
 write_def $place_dir/$level.def

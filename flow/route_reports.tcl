@@ -23,16 +23,6 @@ foreach name $corners {
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
-
-# worst endpoints, setup at the slow corner and hold at the fast one, for the correlation with sign-off
-foreach {name delay} {slow max fast min} {
-  set output [open $reports/endpoints_$name.tsv w]
-  foreach path [find_timing_paths -corner $name -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-    puts $output [format "%s\t%.4f\t%s\t%s" $delay [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-  }
-  close $output
-}
 report_clock_skew -digits 3 > $reports/final_clock.rpt
 report_clock_latency -digits 3 >> $reports/final_clock.rpt
 report_wire_length -summary > $reports/final_wires.rpt

@@ -190,7 +190,8 @@ proc um {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# worst and total slack of each corner, printed and kept in the stage's reports
+# worst and total slack of each corner, printed and kept in the stage's reports, and the worst
+# endpoints, setup at the slow corner and hold at the fast one, for the correlation with sign-off
 proc report_slack {stage} {
   global corners place_dir
   file mkdir $place_dir/reports
@@ -204,4 +205,17 @@ proc report_slack {stage} {
     puts $output $line
   }
   close $output
+
+  foreach {name delay} {slow max fast min} {
+    if {$name ni $corners} {
+      continue
+    }
+    set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+    set output [open $place_dir/reports/endpoints_${stage}_$name.tsv w]
+    foreach path [find_timing_paths {*}$option -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+      puts $output [format "%s\t%.4f\t%s\t%s" $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    close $output
+  }
 }
