@@ -189,7 +189,7 @@ Each item prints one line that starts with PASS, FAIL or PENDING, and each sessi
 
 ``make check-route-gate-bad`` spoils a copy of the partition's final database with ``tests/cases/route_bad.tcl``. The second SRAM by name is moved one database unit off the origin of the first, the third is unplaced, one standard cell's power pin is taken off its net, a floating 2 um square of VDD is added on TopMetal2, and the wires of one signal net are removed. The script also writes constraints that source the partition's functional constraints and add a false path to a missing pin, remove the output delay of ``lane_tx_data[0]``, and set an output delay of 9.0 ns on ``lane_tx_data[1]`` and an early input delay of -3.0 ns on ``lane_rx_data[0]``. A pending list of its own lists the unrouted net, the VSS grid, which is not spoiled, and a key that names no item. The target passes only if the layout session exits with 1 and fails the macros, supply pins, VDD grid and DRC items, shows the unrouted net as pending and the two stale rows, and the functional slow session exits with 1 and fails the unmatched, unconstrained, setup and hold items.
 
-The gate does not find a net whose wire misses one of its pins, since only a net with no wire at all counts as unrouted, and a query written with ``-quiet`` is not judged, because the timer resolves plain names with such queries itself. The router's report is taken as it stands, so it must come from the route that made the database. Timing uses the flow's own parasitics, not sign-off's extraction, and the typical corner is not timed.
+The gate does not find a net whose wire misses one of its pins, since only a net with no wire at all counts as unrouted, and a query written with ``-quiet`` is not judged, because the timer resolves plain names with such queries itself. The router's report is taken as it stands, so it must come from the route that made the database. Timing uses the flow's final parasitics, which are extracted from the final DEF as sign-off extracts them, and the typical corner is not timed.
 
 Results of the gate
 ~~~~~~~~~~~~~~~~~~~
@@ -463,7 +463,7 @@ One run took 7 to 12 s of wall clock and at most 1.2 GB of memory (1,195,280 kB 
 Known limits
 ~~~~~~~~~~~~
 
-The wires are the flow's single extraction of each level, used at both corners, while sign-off extracts again with the largest resistance and capacitance at the slow corner and the smallest at the fast one, so the figures are close to sign-off's but not the same. The check does not judge pulse width, slew, capacitance or fanout. The same SPEF serves all four instances, which have the same layout. OpenSTA 3.1.0 was tried on the same script and inputs and left the top's ports and many nets without parasitics, because it did not match the SPEF's names of the top's instances, whose names contain the hierarchy divider, and it then stopped with a crash, so the check runs in the router.
+The wires are the flow's final extraction of each level, made from the DEF as sign-off makes its own and scaled for each corner as sign-off scales it. Sign-off times the top on the partition's timing views, not flat, so its figures differ from the flat ones on paths across the partition's edge. The check does not judge pulse width, slew, capacitance or fanout. The same SPEF serves all four instances, which have the same layout. OpenSTA 3.1.0 was tried on the same script and inputs and left the top's ports and many nets without parasitics, because it did not match the SPEF's names of the top's instances, whose names contain the hierarchy divider, and it then stopped with a crash, so the check runs in the router.
 
 Antennas across the partition edge
 ----------------------------------

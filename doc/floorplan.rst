@@ -346,7 +346,7 @@ At the top, global placement keeps none of its own timing repairs (``-keep_resiz
 
 Synthesis keeps the units' ports, so the constant outputs of one unit reach the next through logic that is never folded away. Before the placement repairs, the loads of every constant net move to a tie cell of their own and the logic left without loads is removed (504 nets and 714 cells in the partition at the fourth synthesis). Sign-off holds such nets to the slew limit although they never switch. In the partition the repairs then buffer every wire over 500 um whatever its estimated slew, since wires routed through the crowded strip come out longer than estimated. The top's long wires are left to the slew limit, since a buffer every 500 um put 6,200 buffers into its band.
 
-The estimates of every stage use the platform's wire values with the technology LEF's cut resistances (20 ohm a cut from Via1 to Via4, Via3 included, 4 ohm on TopVia1 and 2.2 ohm on TopVia2), and the extraction reads the same from the database. The platform's own values are a tenth of these; with them, the resistance of long routed nets came out at a third of sign-off's, and the flow saw slews of 0.24 ns where sign-off saw 0.52 ns.
+The estimates of every stage use the platform's wire values with the technology LEF's cut resistances (20 ohm a cut from Via1 to Via4, Via3 included, 4 ohm on TopVia1 and 2.2 ohm on TopVia2). Routed wires are extracted as sign-off extracts them: each stage that times them writes a DEF of its database, which OpenROAD extracts with the kit's rules in a session of its own. The router's own extraction gave 2.7% more wire capacitance, most of it at the vias, and the flow's final setup then read up to 0.14 ns worse than sign-off's; with the new extraction both levels agree with sign-off within 2 ps (run record correlation-2). The platform's own values are a tenth of these; with them, the resistance of long routed nets came out at a third of sign-off's, and the flow saw slews of 0.24 ns where sign-off saw 0.52 ns.
 
 Clock trees
 -----------

@@ -445,7 +445,7 @@ Views
      - The block uses every routing layer over its outline (section Keep-outs and routing over the block), and its only supply pins are the ten taps. The VSS taps can be reached only as section Supply taps describes.
    * - Liberty
      - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C, with the SRAM's fast view at -55 C)
-     - The top's Liberty is a timing model of the boundary paths, without power data and without the driving cells of the constraints. It is written on the SPEF of its corner with scan enable free, so one model serves both modes. Sign-off times with its own extraction of the same kind, so the arcs can differ slightly from sign-off's timing.
+     - The top's Liberty is a timing model of the boundary paths, without power data and without the driving cells of the constraints. It is written on the SPEF of its corner with scan enable free, so one model serves both modes. The SPEF is extracted as sign-off extracts the partition, so the arcs differ from sign-off's timing only by what a timing model leaves out.
    * - netlist without supply pins
      - none
      - The layout's netlist, for simulation and timing. It contains the scan chains, so ``scan_en`` and ``test_mode`` must be held at 0 in functional simulation.
@@ -454,7 +454,7 @@ Views
      - The same netlist with the supply connections of every instance, for LVS and simulation with supplies.
    * - SPEF
      - slow, typical, fast
-     - One extraction with the kit's rules, which are nominal only. The slow and fast files scale its capacitance by 1.12 and 0.88 and keep its resistance, as sign-off does. The partitions' wires are in the partition's SPEF.
+     - One extraction with the kit's rules, which are nominal only, made from the final DEF as sign-off makes its own. The slow and fast files scale its capacitance by 1.12 and 0.88 and keep its resistance, as sign-off does. The partitions' wires are in the partition's SPEF.
    * - SDC
      - ``func``, ``shift``, each at the slow, typical and fast corner
      - The block's constraints as the timer resolves them on the routed layout, with the clock trees built. The port budgets count from one register at the mean clock arrival of that corner, so the files belong to this layout. The reasons for the exceptions are written only in the block's own constraint files and in the timing constraints manual.

@@ -281,6 +281,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      -
      -
      - `Release 1.1 <release-2.rst>`_
+   * - correlation-2
+     - 9a73c38
+     - ``sfe_port``
+     - GDS, sign-off timing, electrical and clocks PASS
+     - +0.271
+     - 0
+     - +0.102
+     -
+     - 0
+     - 657,747
+     - `Flow against sign-off: the extraction <correlation-2.rst>`_
+   * - correlation-2
+     - 9a73c38
+     - ``hekat_sfe``
+     - GDS, sign-off timing, electrical and clocks PASS
+     - +0.620
+     - 0
+     - +0.057
+     -
+     - 0
+     - 1,216,878
+     - `Flow against sign-off: the extraction <correlation-2.rst>`_
 
 Other records
 -------------
@@ -298,6 +320,8 @@ Other records
      - the cause of the top's VSS drop, and the drop before and after the paired TopMetal2 straps
    * - `correlation-1 <correlation-1.rst>`_
      - the flow's timing against sign-off's on the ``route-4`` layouts
+   * - `correlation-2 <correlation-2.rst>`_
+     - the cause of that difference (the router's own extraction), the flow extracting as sign-off does, each stage's estimate against sign-off, and proposed repair margins
    * - `bist-1 <bist-1.rst>`_, `bist-2 <bist-2.rst>`_
      - memory BIST on the final netlists of ``route-2`` and ``route-4``, with the corner delays
    * - `views-1 <views-1.rst>`_, `views-2 <views-2.rst>`_

@@ -34,7 +34,7 @@ What 1.1 changed against 1.0:
 Still open, none of which fails a check:
 
 - the partition's global route leaves overflow to the detailed router in the scheduler and credit area (run record route-4); detailed routing completes with no marker;
-- the flow's setup timing is 40 to 140 ps more pessimistic than sign-off's on the worst paths, against an aim of 20 ps, because its extraction of its own database gives 2.7% more wire capacitance than sign-off's extraction of the DEF (run record correlation-1); hold agrees within 5 ps;
+- the flow's setup timing is 40 to 140 ps more pessimistic than sign-off's on the worst paths, against an aim of 20 ps, because the router's own extraction gives 2.7% more wire capacitance than sign-off's (run record correlation-1); hold agrees within 5 ps. On main the flow now extracts its routed wires as sign-off does, and both levels agree with sign-off within 2 ps (run record correlation-2);
 - buffering: smaller clock leaves and a setup repair that keeps the slew trees were tried and added area or broke the partition's route, and a placed trunk for the reset and scan enable and placed repeaters on the crossing bus were not tried; the top's setup repair cells draw 15.2 mW at peak (run record cells-2);
 - the top's sign-off leaves out the kit's extra DRC rules, as the configuration does above 10,000 cells (the partition's run includes them);
 - the two partition mutant survivors of release 1.0 change no output (test plan, section Answers to surviving mutants); a control mutant of the link state machine survived the partition's first sign-off run of 1.1 and is killed by the new bench check `ready_ignores_init` (runs eco-1, release-2);
