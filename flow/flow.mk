@@ -149,7 +149,7 @@ endef
 ROUTE_SDC := $(SDC_ROOT)/%.sdc $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
 
 
-$(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb $(call src,flow/%/clock.tcl) $(call src,flow/clock_trunk.tcl) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb $(call src,flow/%/clock.tcl) $(call src,flow/clock_trunk.tcl) $(call src,flow/clock_sizing.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/$*/clock.tcl,1_clock,FLOW_CORNER=slow)
 
 $(BUILD)/$(TOP)/route/1_clock.odb: $(foreach corner,$(CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock_trunk.tcl
+source flow/clock_sizing.tcl
 read_db $level_dir/place/8_placed.odb
 set block [ord::get_db_block]
 
@@ -128,6 +129,11 @@ set register_clock_net [get_nets -of_objects [get_ports reg_clk]]
 clock_tree_synthesis -clk_nets [concat $tap_nets [list $register_clock_net]] -sink_clustering_size 8 \
   -buf_list $leaf_cells -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree buffers sized for their loads, as in the partition, before the stripes are levelled
+set tree_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]
+size_clock_buffers $tree_buffers $leaf_cells 0.1
 estimate_parasitics -placement
 
 # stripes level: a delay cell or a buffer ahead of each tap whose registers are more than

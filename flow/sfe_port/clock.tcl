@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock_trunk.tcl
+source flow/clock_sizing.tcl
 read_db $level_dir/place/8_placed.odb
 set block [ord::get_db_block]
 
@@ -106,6 +107,14 @@ set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
 clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder takes sg13g2_buf_16 for most of its buffers, which then drive five pins
+# with 40 ps of slew. Each is set to the smallest cell that keeps 0.1 ns at the pins it drives,
+# at the slow corner on the estimated wires (about 65 ps at typical, against the 150 ps that
+# sign-off allows a clock pin there), before the SRAM feeds and the bands are levelled.
+set tree_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]
+size_clock_buffers $tree_buffers $leaf_cells 0.1
 estimate_parasitics -placement
 
 # SRAM clocks ahead of their registers: each SRAM's buffer, on its pin edge, is fed in turn
