@@ -79,3 +79,38 @@ proc size_clock_buffers {buffers cells slew_limit} {
     }
   }
 }
+
+# buffers and delay cells of the clock network whose output drives nothing, with the ones
+# that drove only them
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || ![sta::is_clock [get_pins "[$inst getName]/A"]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
+        lappend unloaded $inst
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      break
+    }
+    foreach inst $unloaded {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  return $removed
+}

@@ -186,6 +186,7 @@ for {set k 0} {$k < $stripes} {incr k} {
 report_clock_latency
 report_clock_skew
 
+puts "clock buffers without a load removed: [remove_unloaded_clock_buffers]"
 set_dont_touch [concat $trunk [lmap k [array names tap] {set tap($k)}]]
 detailed_placement
 check_placement -verbose

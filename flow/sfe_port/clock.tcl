@@ -192,32 +192,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # The feed search leaves a buffer without a load where remove_buffers took out the chain
 # behind it; those go, as do the ones that drove only them.
-set removed 0
-while 1 {
-  set unloaded {}
-  foreach inst [$block getInsts] {
-    if {![string match *clock_sram_feed* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
-        lappend unloaded $inst
-      }
-    }
-  }
-  if {[llength $unloaded] == 0} {
-    break
-  }
-  foreach inst $unloaded {
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
-}
-puts "feed buffers without a load removed: $removed"
+puts "clock buffers without a load removed: [remove_unloaded_clock_buffers]"
 estimate_parasitics -placement
 
 # latency of each band's registers and of each SRAM's clock pins, and the SRAMs' lead
