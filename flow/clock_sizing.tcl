@@ -20,6 +20,11 @@ proc worst_slew {pins} {
   return $worst
 }
 
+# the buffers that the tree builder has added so far
+proc tree_buffers {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]
+}
+
 # number of tree buffers above a buffer, up to the first driver that is not one of them
 proc clock_depth {inst members} {
   set depth 0

@@ -121,20 +121,18 @@ set root [insert_buffer -buffer_cell $trunk_cell -load_pins [list [input_pin $ba
 lappend trunk $root
 
 # leaves: first the nets behind the clock gates, where the tree builder adds buffers as the
-# slew needs, then the trees under the taps, which see the gates' delay and balance against it
+# slew needs, then the trees under the taps, which see the gates' delay and balance against it;
+# the tree buffers sized for their loads after each pass, as in the partition
 set gated_nets [lmap inst [instances_of sg13g2_slgcp_1] {get_nets -of_objects [get_pins "[$inst getName]/GCLK"]}]
 set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
 set register_clock_net [get_nets -of_objects [get_ports reg_clk]]
-clock_tree_synthesis -clk_nets [concat $tap_nets [list $register_clock_net]] -sink_clustering_size 8 \
-  -buf_list $leaf_cells -apply_ndr none
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# tree buffers sized for their loads, as in the partition, before the stripes are levelled
-set tree_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]
-size_clock_buffers $tree_buffers $leaf_cells 0.1
-estimate_parasitics -placement
+foreach nets [list $gated_nets [concat $tap_nets [list $register_clock_net]]] {
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  size_clock_buffers [tree_buffers] $leaf_cells 0.1
+  estimate_parasitics -placement
+}
 
 # stripes level: a delay cell or a buffer ahead of each tap whose registers are more than
 # 50 ps early on the latest stripe's, sized to what it lacks

@@ -101,21 +101,22 @@ set spine [path_points [list [list $pin_x $entry_y] [list $strip_x $entry_y] [li
 set spine [buffer_chain $branch_starts [concat [list [list $pin_x $entry_y]] [lrange $spine 0 end-1]] clock_spine]
 
 # leaves: first the nets behind the clock gates, where the tree builder adds buffers as the
-# slew needs, then the trees under the taps, which see the gates' delay and balance against it
+# slew needs, then the trees under the taps, which see the gates' delay and balance against it.
+# The tree builder takes sg13g2_buf_16 for most of its buffers, which then drive five pins with
+# 40 ps of slew. After each pass every tree buffer is set to the smallest cell that keeps 0.1 ns
+# at the pins it drives, at the slow corner on the estimated wires (about 65 ps at typical, where
+# a clock pin may have 150 ps), so that the trees under the taps are built on the gates' final
+# delay and load. Sized only after both passes, the gates drove less than the trees under the
+# taps had been balanced against, and the top needed about 80 more hold buffers.
 set gated_nets [lmap inst [instances_of sg13g2_slgcp_1] {get_nets -of_objects [get_pins "[$inst getName]/GCLK"]}]
 set leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
-clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# The tree builder takes sg13g2_buf_16 for most of its buffers, which then drive five pins
-# with 40 ps of slew. Each is set to the smallest cell that keeps 0.1 ns at the pins it drives,
-# at the slow corner on the estimated wires (about 65 ps at typical, against the 150 ps that
-# sign-off allows a clock pin there), before the SRAM feeds and the bands are levelled.
-set tree_buffers [lmap inst [$block getInsts] {expr {[string match clkbuf* [$inst getName]] ? $inst : [continue]}}]
-size_clock_buffers $tree_buffers $leaf_cells 0.1
-estimate_parasitics -placement
+foreach nets [list $gated_nets $tap_nets] {
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_size 8 -buf_list $leaf_cells -apply_ndr none
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  size_clock_buffers [tree_buffers] $leaf_cells 0.1
+  estimate_parasitics -placement
+}
 
 # SRAM clocks ahead of their registers: each SRAM's buffer, on its pin edge, is fed in turn
 # from each trunk buffer on the way to its band, through repeaters along the way, and stays
