@@ -355,6 +355,8 @@ Clock trees
 
 Clock gates are handled in two passes. The nets behind every clock gate are built first, so that the tree builder buffers a gate's output where its registers' slew needs it, and the trees under the taps are built second, so that they see each gate's delay and balance the ungated registers against it. Built in one pass, the gated registers came out 0.35 ns after the ungated ones.
 
+The tree builder takes ``sg13g2_buf_16`` for most of its buffers, so that a leaf drives five to seven pins with about 40 ps of slew at the slow corner. After each of the two passes every buffer of the tree builder is set to the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps the slew at the pins it drives within 0.1 ns at the slow corner on the estimated wires (``flow/clock_sizing.tcl``). The deepest buffers are sized first, so that each buffer sees the input pins of its loads as they end, and a buffer whose loads then see more than the limit goes up a size. The limit is about 65 ps at the typical corner, where a clock pin may have 150 ps, and leaves room for the routed wires. Sizing the gates' buffers before the trees under the taps are built lets those trees balance against the gates' final delay and load. The smaller buffers differ more in delay from branch to branch, so the registers of each level spread over about 0.29 ns instead of 0.12 to 0.20 ns (run record clock-1). The clock stage ends by removing every buffer of the clock network that is left without a load.
+
 Partition
 ~~~~~~~~~
 
@@ -538,7 +540,7 @@ Flow
      - script
      - writes
    * - clock tree
-     - ``flow/<level>/clock.tcl``, ``flow/clock_trunk.tcl``
+     - ``flow/<level>/clock.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_sizing.tcl``
      - ``1_clock.odb``
    * - repair behind the tree
      - ``flow/clock_repair.tcl``

@@ -303,6 +303,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,216,878
      - `Flow against sign-off: the extraction <correlation-2.rst>`_
+   * - clock-1
+     - 086dc85
+     - ``sfe_port``
+     - final layout, sign-off of clocks, timing, electrical and power
+     - +0.181
+     - 0
+     - +0.097
+     - 3,844
+     - 0
+     - 625,518
+     - `Clock trees sized for their loads <clock-1.rst>`_
+   * - clock-1
+     - 086dc85
+     - ``hekat_sfe``
+     - final layout, sign-off of clocks, timing and electrical
+     - +0.443
+     - 0
+     - +0.055
+     -
+     - 0
+     - 1,148,457
+     - `Clock trees sized for their loads <clock-1.rst>`_
 
 Other records
 -------------
