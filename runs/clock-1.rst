@@ -125,7 +125,7 @@ Clock figures of the final layouts at the typical corner, on the flow's extracti
      - 0
      - 0
 
-Sign-off's ``clocks``, ``slack`` and ``electrical`` checks pass on both clock-1 layouts, and its ``power`` check on each (the top's in a run of its own, ``--only power``). The top's configuration gives each partition the 37.72 mW of release 1.1, so its 206.05 mW holds the partitions' old figure; with the clock-1 partition's 35.18 mW it comes to about 195.9 mW by sum, which no run has measured. ``make check-clocks`` passes: the SRAM leads are 1.218 to 1.465 ns at the slow corner, and the boundary skew is 0.036, 0.013 and 0.001 ns at the slow, typical and fast corners. ``make check-clock-slew`` reports at every mode and corner that the constraints set no slew limit on clock paths. Both ``-bad`` targets fail on their spoiled inputs as they must. The partition's global route leaves an overflow of 3,844 after its incremental pass (4,013 in the baseline), and its detailed route ends with no marker.
+Sign-off's ``clocks``, ``slack`` and ``electrical`` checks pass on both clock-1 layouts, and its ``power`` check on each (the top's in a run of its own, ``--only power``). The top's configuration gives each partition the 37.72 mW of release 1.1, so its 206.05 mW holds the partitions' old figure; with the clock-1 partition's 35.18 mW it comes to about 195.9 mW by sum, which no run has measured. ``make check-clocks`` passes: the SRAM leads are 1.218 to 1.465 ns at the slow corner, and the boundary skew is 0.036, 0.013 and 0.001 ns at the slow, typical and fast corners. ``make check-clock-slew`` reports at every mode and corner that the constraints set no slew limit on clock paths. Both ``-bad`` targets fail on their spoiled inputs as they must. The flow's route gate (``make check-route-gate``) passes every item at both levels, and ``make checks`` passes on the clock-1 netlists: no unknown control output, every scan chain shifts end to end, and both levels are equivalent to the RTL; each ``-bad`` case fails. The partition's global route leaves an overflow of 3,844 after its incremental pass (4,013 in the baseline), and its detailed route ends with no marker.
 
 Not settled
 -----------
