@@ -16,3 +16,11 @@ if {![info exists ::scan_free] || !$::scan_free} {
 set scan_delay 3.5
 
 source [file join [file dirname [info script]] sfe_port_io.sdc]
+
+# Scan enable settles within a shift cycle. The shift mode times its setup paths at 50 ns in
+# sign-off, where the functional mode holds it low, so the flow does not repair them at 8 ns:
+# the setup repairs sized and buffered the tree to its 5,000 scan pins for a budget that no
+# mode of sign-off sets. Its hold paths stay in the flow.
+if {[info exists ::scan_free] && $::scan_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}
