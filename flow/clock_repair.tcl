@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_db $place_dir/1_clock.odb
 load_clocked_timing -placement
+pad_scheduler
 report_slack tree
 
 # slew and load, setup, then hold with a margin: 0.1 ns in the partition, where the SRAMs'

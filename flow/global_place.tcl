@@ -77,10 +77,48 @@ if {$level eq "hekat_sfe"} {
   }
 }
 
-# timing-driven where the placer manages it, else by wire length alone
-set density 0.65
-set keep_repairs [dict get {sfe_port {} hekat_sfe {-keep_resize_below_overflow 0}} $level]
-if {[catch {global_placement -timing_driven -density $density {*}$keep_repairs} message]} {
+# Timing-driven where the placer manages it, else by wire length alone. The placer's own
+# repairs are not kept at either level: made while cells still move, they were patched by every
+# later stage, and the partition's reset tree grew a branch of 37 repeaters. The trees are built
+# once on the legal placement. The partition's placer also makes room where its routes crowd.
+# It places the synthesized cells alone, about half of its rows, and the repairs add a quarter
+# to them later: at 0.65 the strip beside the SRAM column filled to that density before any
+# buffer was added, so the partition is spread to 0.57.
+set density [dict get {sfe_port 0.57 hekat_sfe 0.65} $level]
+set keep_repairs {-keep_resize_below_overflow 0}
+set routability {}
+if {$level eq $partition_master} {
+  dict for {layers adjustment} $port_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set routability -routability_driven
+  pad_scheduler
+
+  # Under the TopMetal1 straps east of the SRAM column, the straps' via stacks to the rails
+  # take the Metal2 to Metal4 tracks that the cells there need for their pins and the strip's
+  # wires, and the last overflow of the global route stood there. Cells fill at most 45% of
+  # the rows under them.
+  set column_edge 0
+  foreach inst [instances_of $sram_master] {
+    set column_edge [expr {max($column_edge, [[$inst getBBox] xMax])}]
+  }
+  set core [$block getCoreArea]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box xMin] < $column_edge} {
+          continue
+        }
+        create_blockage -region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$core yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$core yMax]]] -max_density 45
+      }
+    }
+  }
+}
+if {[catch {global_placement -timing_driven -density $density {*}$keep_repairs {*}$routability} message]} {
   puts "timing-driven global placement stopped: $message"
   puts "placing again by wire length"
   global_placement -density $density

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $place_dir/2_repair.odb
+pad_scheduler
 set block [ord::get_db_block]
 set reports $place_dir/reports
 file mkdir $reports
@@ -44,17 +45,23 @@ if {$level eq "hekat_sfe"} {
 load_clocked_timing -placement
 set_routing_layers -signal [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level]
 
-# Capacity held back for pin access on Metal2 and Metal3, where the rows and the SRAMs' pins
-# crowd the tracks; a flat 0.2 had detailed routing take twice as long. The top's band carries
-# the crossing bus and the slices' traffic to the centre on its horizontal layers, over 1,100
-# nets beside each outer partition, so Metal3 gives up less there.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 [dict get {sfe_port 0.5 hekat_sfe 0.3} $level]
-set_global_routing_layer_adjustment Metal4-[lindex [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -] 1] 0.15
-# The router's estimate of what detailed routing can fill stops it on the partition's strip,
-# where the detailed router then finishes clean, so the partition accepts overflow here and
-# the detailed route and the router's checker judge it. At the top, accepted overflow came
-# back as detours that cost 1.5 ns of setup, so the top stops on it.
+# Capacity held back for pin access: the partition's values stand in the plan. At the top, on
+# Metal2 and Metal3, where the rows crowd the tracks; a flat 0.2 had detailed routing take twice
+# as long. The top's band carries the crossing bus and the slices' traffic to the centre on its
+# horizontal layers, over 1,100 nets beside each outer partition, so Metal3 gives up less there.
+if {$level eq $partition_master} {
+  dict for {layers adjustment} $port_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-[lindex [split $top_signal_layers -] 1] 0.15
+}
+# The partition's route ends with a track or a few over at single gcells beside the SRAM
+# column, which a second full route does not clear, so it accepts that overflow and the
+# detailed route and the router's checker judge it. At the top, accepted overflow came back as
+# detours that cost 1.5 ns of setup, so the top stops on it.
 global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[dict get {sfe_port -allow_congestion hekat_sfe {}} $level]
 estimate_parasitics -global_routing
 report_slack routed

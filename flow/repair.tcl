@@ -1,6 +1,7 @@
 source flow/setup.tcl
 read_db $place_dir/7_stitch.odb
 load_timing
+pad_scheduler
 estimate_parasitics -placement
 
 # Constant outputs of one unit reach the next through logic that synthesis leaves, since it

@@ -172,6 +172,18 @@ proc load_clocked_timing {parasitics} {
   }
 }
 
+# The scheduler stands in the strip beside the SRAM column, whose Metal2 and Metal4 tracks it
+# shares with every net between the partition's bands. A site of room on each side of its cells
+# keeps its density there below the rest's.
+proc pad_scheduler {} {
+  global level partition_master
+  if {$level ne $partition_master} {
+    return
+  }
+  set cells [lmap inst [[ord::get_db_block] getInsts] {expr {[string match u_sched/* [$inst getName]] ? [$inst getName] : [continue]}}]
+  set_placement_padding -instances [get_cells $cells] -left 1 -right 1
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
