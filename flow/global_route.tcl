@@ -67,14 +67,19 @@ estimate_parasitics -global_routing
 report_slack routed
 
 # Repairs on the routes' wires, whose nets are routed again at the end. The partition's
-# detailed routes came out up to a quarter slower in slew and 0.26 ns worse in setup than these
-# estimates, so its repairs keep that much in hand. The top's setup misses lie in its logic,
-# and the cells that its setup repair added here overfilled the band's routes, so the top
-# repairs only slew, load and hold here.
+# detailed routes came out up to 0.36 ns worse in setup than these estimates (run record
+# route-5), which the repair rounds on the extracted wires close in one round, so its repairs
+# here keep 0.1 ns and a tenth of the slew and load limits in hand; with 0.3 ns they added
+# about 540 cells. Buffers on near loads with a nanosecond of slack to spare go again. The top's
+# detailed routes came out up to a quarter slower in slew than these estimates. The top's setup
+# misses lie in its logic, and the cells that its setup repair added here overfilled the band's
+# routes, so the top repairs only slew, load and hold here.
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 25 -cap_margin 20 -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
+repair_design -slew_margin [dict get {sfe_port 10 hekat_sfe 25} $level] -cap_margin [dict get {sfe_port 10 hekat_sfe 20} $level] \
+  -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
 if {$level eq $partition_master} {
-  repair_timing -setup -setup_margin 0.3
+  repair_timing -setup -setup_margin 0.1
+  upsize_slow_drivers [remove_near_buffers 100 8 1.0] 0.4
 }
 repair_timing -hold -hold_margin [dict get {sfe_port 0.1 hekat_sfe 0.05} $level]
 detailed_placement

@@ -22,6 +22,10 @@ proc router_markers {} {
 # fifty of them, and setup went from -0.41 to -1.58 ns: the top's rounds only route again
 # for router markers and antenna violations, and what timing is left goes to the ECO.
 set timing_rounds [expr {$level eq $partition_master}]
+
+# The partition keeps 0.1 ns of setup slack at sign-off, whose worst paths of route-5 read up to
+# 0.03 ns below the flow's, so its rounds end at 0.13 ns.
+set setup_target [expr {$timing_rounds ? 0.13 : 0.0}]
 for {set round 1} {$round <= 3} {incr round} {
   set markers [router_markers]
   set antennas [check_antennas]
@@ -39,14 +43,14 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts [format "round %d: %d router markers, %d antenna nets, %d pins over a limit, setup %.3f ns, hold %.3f ns" \
     $round $markers $antennas $violators $setup $hold]
-  if {$markers == 0 && $antennas == 0 && (($violators == 0 && $setup >= 0 && $hold >= 0) || !$timing_rounds)} {
+  if {$markers == 0 && $antennas == 0 && (($violators == 0 && $setup >= $setup_target && $hold >= 0) || !$timing_rounds)} {
     break
   }
 
   global_route -start_incremental -allow_congestion
   if {$markers == 0 && $timing_rounds} {
     repair_design -slew_margin 15 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin [expr {$setup_target + 0.05}]
     repair_timing -hold -hold_margin 0.05
   }
   detailed_placement

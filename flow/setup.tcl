@@ -184,6 +184,131 @@ proc pad_scheduler {} {
   set_placement_padding -instances [get_cells $cells] -left 1 -right 1
 }
 
+# Buffers that the repairs put on a net whose loads, at most the fanout limit, all stand within
+# reach of its driver are taken out where the driver's paths have slack to spare, and the driver
+# takes the loads again. The nets are returned.
+proc remove_near_buffers {reach fanout least_slack} {
+  set block [ord::get_db_block]
+  set pattern {^(rebuffer|split|load_slew|load_cap|fanout|max_length|max_cap|wire)[0-9]+$}
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp $pattern [lindex [split [$driver_inst getName] /] end]] || [$driver_inst isDoNotTouch]} {
+      continue
+    }
+    set buffers {}
+    set sinks {}
+    set stack [list $net]
+    set plain 1
+    while {[llength $stack] > 0} {
+      set tree_net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {$tree_net ne $net && [llength [$tree_net getBTerms]] > 0} {
+        set plain 0
+      }
+      foreach iterm [$tree_net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $pattern [lindex [split [$inst getName] /] end]] && ![$inst isDoNotTouch]} {
+          if {![string match sg13g2_buf_* $master]} {
+            set plain 0
+          }
+          lappend buffers $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend stack [$output getNet]
+            }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $buffers] == 0 || !$plain || [llength $sinks] > $fanout} {
+      continue
+    }
+    set origin [$driver_inst getLocation]
+    set far 0
+    foreach sink $sinks {
+      set location [[$sink getInst] getLocation]
+      if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) > [ord::microns_to_dbu $reach]} {
+        set far 1
+        break
+      }
+    }
+    set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
+    if {$far || ([string is double -strict $slack] && $slack < $least_slack)} {
+      continue
+    }
+    lappend found [list $net $buffers $sinks]
+  }
+
+  set removed 0
+  set nets {}
+  foreach tree $found {
+    lassign $tree net buffers sinks
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    foreach inst $buffers {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+          set inner [$output getNet]
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $inner
+          break
+        }
+      }
+    }
+    incr removed [llength $buffers]
+    lappend nets $net
+  }
+  puts "buffers of near loads removed: $removed on [llength $found] nets"
+  return $nets
+}
+
+# the drivers of these nets one size larger where a load's slew is over the given value
+proc upsize_slow_drivers {nets slew_limit} {
+  estimate_parasitics -global_routing
+  set upsized 0
+  foreach net $nets {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst <= $slew_limit} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    foreach larger {2 4 8} {
+      set bigger [[ord::get_db] findMaster ${family}_$larger]
+      if {$larger > $size && $bigger ne "NULL"} {
+        $inst swapMaster $bigger
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "drivers upsized for slew: $upsized"
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
