@@ -38,7 +38,7 @@ Two Tcl variables change what the files apply. Both are unset in sign-off.
      - effect
      - used by
    * - ``scan_free`` = 1
-     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at 8 ns and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At the top, the setup paths from ``scan_en`` are false in this variant: the ``shift`` mode times them at 50 ns in sign-off, where ``func`` holds the pin at 0, and at 8 ns the repairs chased the partitions' scan-enable pins with chains of buffers
+     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at 8 ns and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At both levels, the setup paths from ``scan_en`` are false in this variant: the ``shift`` mode times them at 50 ns in sign-off, where ``func`` holds the pin at 0. At 8 ns the top's repairs chased the partitions' scan-enable pins with chains of buffers, and the partition's sized and buffered the tree to its 5,000 scan pins
      - the layout flow
    * - ``port_drivers`` = 0
      - the drive file is not sourced, so no port has a driving cell

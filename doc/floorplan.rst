@@ -101,7 +101,7 @@ The four SRAMs stand in a column against the west edge of the core (x = 0.48 um)
      - 1539.52 um
      -
 
-Each SRAM has a 10 um halo along its pin edge and along its east side, as a hard placement blockage and as cut rows, so that the 379 Metal2 pins of each edge keep room for their wires. The strip east of the column is 921.2 - 685.97 - 10 = 225.2 um wide and carries the north-south wiring on Metal2 and Metal4. It holds cells at the placer's density. A partial blockage (at most 40% cells) was tried there, and the detailed placer emptied the strip instead, moving cells by up to 723 um.
+Each SRAM has a 10 um halo along its pin edge and along its east side, as a hard placement blockage and as cut rows, so that the 379 Metal2 pins of each edge keep room for their wires. The strip east of the column is 921.2 - 685.97 - 10 = 225.2 um wide and carries the north-south wiring on Metal2 and Metal4. It holds cells at the placer's density, except under its three pairs of TopMetal1 straps, whose via stacks to the rails take the Metal2 to Metal4 tracks: the rows under each strap hold at most 45% cells. A partial blockage over the whole strip (at most 40% cells) was tried, and the detailed placer emptied the strip instead, moving cells by up to 723 um.
 
 Pins
 ~~~~
@@ -338,11 +338,11 @@ After the first global placement the chains are stitched by location. The regist
 Placement
 ---------
 
-Both levels are placed timing-driven at a target density of 0.65. At the top, the two stages of the crossing bus (``u_mm_pipe/u_mm_west`` and ``u_mm_pipe/u_mm_east``, 144 registers each) are held in regions 60 um wide at the west and east ends of the north band, so that each port path is short and the hop of the whole die width runs from register to register. Left to the placer, both stages stood at the centre, 1.9 mm from their ports, and the output paths missed by up to 1.3 ns.
+Both levels are placed timing-driven, the top at a target density of 0.65 and the partition at 0.57. The partition's placer places the synthesized cells alone, about half of its rows, and the repairs add about a quarter to them later, so at 0.65 the strip beside the SRAM column was full before any buffer was added. The partition is also placed routability-driven, with the routing layer adjustments of its global route, and its scheduler's cells (``u_sched/*``) keep a site of room on each side until detailed routing. At the top, the two stages of the crossing bus (``u_mm_pipe/u_mm_west`` and ``u_mm_pipe/u_mm_east``, 144 registers each) are held in regions 60 um wide at the west and east ends of the north band, so that each port path is short and the hop of the whole die width runs from register to register. Left to the placer, both stages stood at the centre, 1.9 mm from their ports, and the output paths missed by up to 1.3 ns.
 
 Each port's slice of the router stands over its partition: the receive collector (``u_axis_out/gen_port[p]``), the transmit feed (``u_axis_in/gen_port[p]``), the broadcast queues (``u_bcast/gen_tx[p]``, ``u_bcast/gen_rx[p]``) and the partition's reset stage (``u_port<p>_reset``), 2,717 cells a slice. Global placement holds each slice in a region over its partition's width, up to 100 um below the die's north edge, with the regions of the two inner slices ending 180 um short of the centre. The placer keeps every other cell out of a region, so the band's top strip and its centre remain for the stream units, the registers and the buffers. The regions are then removed, and a second, incremental global placement spreads the cells that crowd against the regions' edges while keeping their order, with the south strip still blocked. Without the regions, the collectors of all four ports went to the band's west half and the feeds to its east half, following the stream ports, so that their data crossed the band twice. With them, global routing of the top took 15 s, against 725 s before.
 
-At the top, global placement keeps none of its own timing repairs (``-keep_resize_below_overflow 0``). It had strung 11,000 buffers into chains on side paths, and the repairs after placement work on the plain netlist instead.
+Global placement keeps none of its own timing repairs (``-keep_resize_below_overflow 0``) at either level. At the top it had strung 11,000 buffers into chains on side paths. In the partition its repeaters were patched by every later stage, and the trees of slew, load and fanout are now built once, on the legal placement, by the repair that follows.
 
 Synthesis keeps the units' ports, so the constant outputs of one unit reach the next through logic that is never folded away. Before the placement repairs, the loads of every constant net move to a tie cell of their own and the logic left without loads is removed (504 nets and 714 cells in the partition at the fourth synthesis). Sign-off holds such nets to the slew limit although they never switch. In the partition the repairs then buffer every wire over 500 um whatever its estimated slew, since wires routed through the crowded strip come out longer than estimated. The top's long wires are left to the slew limit, since a buffer every 500 um put 6,200 buffers into its band.
 
@@ -376,7 +376,7 @@ Routing
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
 
-The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. Global routing holds back 65% of Metal2 and 15% of Metal4 and above for pin access; Metal3 gives up 50% in the partition and 30% at the top, whose band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition. The global router's estimate of what detailed routing can fill stops it on the partition's strip, where the detailed router then finishes without a violation, so the partition's global route accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a quarter of the slew limit and 0.3 ns of setup in hand, since the detailed routes came out that much slower. At the top, whose band was once overfilled by setup repairs here, only slew, load and hold are repaired after global routing.
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. At the top, global routing holds back 65% of Metal2, 30% of Metal3 and 15% of Metal4 and above for pin access; the band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition, so Metal3 gives up less. The partition holds back 30% of Metal2, 35% of Metal3, none of Metal4 and 5% of Metal5, which is about what the detailed router filled without a violation in the fullest 1% of the strip's 36 um squares (run record route-5). The partition's global route ends with one to three tracks of overflow at single gcells beside the SRAM column, which a second full route does not clear, so it accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a tenth of the slew and load limits and 0.1 ns of setup in hand, and then take out the buffers of nets whose eight loads or fewer stand within 100 um of the driver, where the driver's paths have 1 ns of slack. The detailed routes came out up to 0.36 ns slower in setup, which the repair rounds on the extracted wires close; they end at 0.13 ns of setup, since sign-off read the worst paths up to 0.03 ns below the flow. At the top, whose band was once overfilled by setup repairs here, only slew, load and hold are repaired after global routing.
 
 Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract carries no antenna values, so the top puts a diode beside each of a partition's inputs and beside each top gate that a partition drives before it routes. Detailed routing runs on eight threads. In the partition the extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times; the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The top's rounds only route again, and the ECO stage follows at both levels (section Results after routing). The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
 
@@ -482,7 +482,7 @@ The figures below come from run ``route-2`` (``make route``, commit a85981f) and
      - 0.624 ns
      - 0.423 ns
 
-The second receive SRAM's lead is 0.833 ns at the slow corner, under the 0.9 ns that the script aims at; sign-off's hold check of its inputs passes, and the miss is listed as open. The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. A region that held the scheduler north of the first receive SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With overflow accepted, the detailed router routes the strip without a violation.
+The second receive SRAM's lead is 0.833 ns at the slow corner, under the 0.9 ns that the script aims at; sign-off's hold check of its inputs passes, and the miss is listed as open. The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. A region that held the scheduler north of the first receive SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With the layer adjustments above, the padding of its cells, the lower density and the rows under the straps brought the first global route from 15,601 tracks of overflow to 3 (run record route-5), and the detailed router then routes the partition in seconds without a violation.
 
 At the top, repair rounds over the whole routed layout put buffers into the clock trunk and strung the reset net through fifty buffers, so the top's rounds after detailed routing only route again for router markers and antenna violations. The ECO stage (``flow/eco.tcl``) then repairs, on the routed database, only the nets over the slew limit, aimed at 0.44 ns for sign-off's maximum RC, and the nets on paths within 0.1 ns of setup or 0.05 ns of hold, with every other net held and every old cell locked; the clock trees are never touched. In the partition it repairs only the nets over the limit. During the setup repair after the clock tree, the top's reset trees are held as repair_design built them, since rebuffering had strung a branch of the core reset through 20 buffers to the ``s_axis_tready`` gate.
 

@@ -325,6 +325,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,148,457
      - `Clock trees sized for their loads <clock-1.rst>`_
+   * - route-5
+     - 4bb8d36
+     - ``sfe_port``
+     - GDS
+     - +0.176
+     - 0
+     - +0.101
+     - 3 tracks, 1 after the repairs
+     - 0
+     - 627,320
+     - `Partition buffering built once <route-5.rst>`_
+   * - route-5
+     - 4bb8d36
+     - ``sfe_port``
+     - sign-off, PARTIAL (timing, electrical, clocks, routing, antenna, power)
+     - +0.161
+     - 0
+     - +0.101
+     -
+     - 0
+     - 627,320
+     - `Partition buffering built once <route-5.rst>`_
 
 Other records
 -------------
