@@ -94,10 +94,11 @@ if {$level eq $partition_master} {
   set routability -routability_driven
   pad_scheduler
 
-  # Under the TopMetal1 straps east of the SRAM column, the straps' via stacks to the rails
-  # take the Metal2 to Metal4 tracks that the cells there need for their pins and the strip's
-  # wires, and the last overflow of the global route stood there. Cells fill at most 45% of
-  # the rows under them.
+  # Under the TopMetal1 straps, the straps' via stacks to the rails take the Metal2 to Metal4
+  # tracks that the cells there need for their pins and the strip's wires, and the last
+  # overflow of the global route stood there. Cells fill at most 45% of the rows under them,
+  # in the bands between the SRAMs as well as in the strip: with the strip alone, the overflow
+  # moved to the strap pair over the column in the middle band (26 tracks).
   set column_edge 0
   foreach inst [instances_of $sram_master] {
     set column_edge [expr {max($column_edge, [[$inst getBBox] xMax])}]
@@ -109,12 +110,23 @@ if {$level eq $partition_master} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box xMin] < $column_edge} {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
           continue
         }
         create_blockage -region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$core yMin]] \
           [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$core yMax]]] -max_density 45
       }
+    }
+  }
+
+  # The band's traffic turns round the SRAMs' corners at the column's edge, where the rest
+  # of the overflow stood (3 tracks); cells there fill at most 45% too.
+  set edge [ord::dbu_to_microns $column_edge]
+  foreach inst [instances_of $sram_master] {
+    set bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    set top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    foreach {low high} [list [expr {$bottom - 40}] [expr {$bottom + 10}] [expr {$top - 10}] [expr {$top + 40}]] {
+      create_blockage -region [list [expr {$edge - 20}] $low [expr {$edge + 30}] $high] -max_density 45
     }
   }
 }
