@@ -36,15 +36,36 @@ while {[llength $stack] > 0} {
     lappend stack [[[$driver getInst] findITerm A] getNet]
   }
 }
+# nets that were held before, such as a placed trunk, stay held after the repair
+dict for {net value} $reset_nets {
+  if {[$net isDoNotTouch]} {
+    dict unset reset_nets $net
+  }
+}
 puts "reset tree nets held: [dict size $reset_nets]"
 dict for {net value} $reset_nets {
   $net setDoNotTouch 1
 }
-repair_timing -setup -setup_margin 0.1
+# At the top the setup repair changes only the cells of the paths under the margin and keeps
+# the slew repair's trees: repairing all cells together rebuilt 4,000 of its buffers whatever
+# the slack, on paths that met by 0.4 ns and more.
+if {$level eq "hekat_sfe"} {
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal {*}[dict get $router_options setup_repair_failing_paths]
+} else {
+  repair_timing -setup -setup_margin 0.1
+}
 dict for {net value} $reset_nets {
   $net setDoNotTouch 0
 }
+# At the top the hold repair pads with delay cells alone: with buffers it strung 2,100
+# sg13g2_buf_1 on the scan paths, where a delay cell gives three times the delay for its area.
+if {$level eq "hekat_sfe"} {
+  set_dont_use $hold_padding_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$level eq "hekat_sfe"} {
+  unset_dont_use $hold_padding_dont_use
+}
 
 detailed_placement
 check_placement -verbose

@@ -32,7 +32,7 @@ proc upsize_driver {net} {
     return
   }
   set inst [$driver getInst]
-  if {![regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family kind size]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_(buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family kind size]} {
     return
   }
   foreach larger {2 4 8 16} {
@@ -101,8 +101,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 
+  set held_nets {}
   foreach net [$block getNets] {
-    if {![dict exists $eco_nets $net]} {
+    if {[$net isDoNotTouch]} {
+      dict set held_nets $net 1
+    } elseif {![dict exists $eco_nets $net]} {
       $net setDoNotTouch 1
     }
   }
@@ -145,7 +148,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
   foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    if {![dict exists $held_nets $net]} {
+      $net setDoNotTouch 0
+    }
   }
   check_placement -verbose
   global_route -end_incremental

@@ -32,7 +32,7 @@ define place_stage
 	@test -e $@ || { tail -n 40 $(BUILD)/$(1)/place/logs/$(3).log; exit 1; }
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/plan.tcl
+FLOW_COMMON := flow/setup.tcl flow/plan.tcl tools/router_options.tcl
 
 $(BUILD)/%/place/1_floorplan.odb: $(call src,flow/%/floorplan.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/$*/floorplan.tcl,1_floorplan)
@@ -62,6 +62,8 @@ $(BUILD)/%/place/7_stitch.odb: $(BUILD)/%/place/6_global.odb $(call src,flow/sca
 
 $(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/repair.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
+
+$(TOP_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(TOP)/trunks.tcl)
 
 # Partition views of the placement, abstract and a timing model of each corner in a session of
 # its own. They are estimates with ideal clocks; the top is built from the routed partition's.

@@ -24,7 +24,10 @@ if {$level eq "hekat_sfe"} {
       foreach target $targets {
         set box [$target getBBox]
         set diode [odb::dbInst_create $block $diode_master "antenna_[incr diodes]"]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
         set x [$box xMin]
         set y [$box yMin]
         if {[$target getInst] eq $partition} {
@@ -71,17 +74,29 @@ report_slack routed
 # route-5), which the repair rounds on the extracted wires close in one round, so its repairs
 # here keep 0.1 ns and a tenth of the slew and load limits in hand; with 0.3 ns they added
 # about 540 cells. Buffers on near loads with a nanosecond of slack to spare go again. The top's
-# detailed routes came out up to a quarter slower in slew than these estimates. The top's setup
-# misses lie in its logic, and the cells that its setup repair added here overfilled the band's
-# routes, so the top repairs only slew, load and hold here.
+# setup misses lie in its logic, and the cells that its setup repair added here overfilled the
+# band's routes, so the top repairs only slew, load and hold here. The repair's slew margin
+# applies to fanout too, so that at the top it split every net of seven or eight loads, 1,000
+# buffers more than the slew asked for; the top aims under a tightened slew limit instead, with
+# no margin.
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin [dict get {sfe_port 10 hekat_sfe 25} $level] -cap_margin [dict get {sfe_port 10 hekat_sfe 20} $level] \
-  -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
+if {$level eq "hekat_sfe"} {
+  set_max_transition 0.45 [current_design]
+  repair_design -cap_margin 20 -max_wire_length 0
+} else {
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 500
+}
 if {$level eq $partition_master} {
   repair_timing -setup -setup_margin 0.1
   upsize_slow_drivers [remove_near_buffers 100 8 1.0] 0.4
 }
+if {$level eq "hekat_sfe"} {
+  set_dont_use $hold_padding_dont_use
+}
 repair_timing -hold -hold_margin [dict get {sfe_port 0.1 hekat_sfe 0.05} $level]
+if {$level eq "hekat_sfe"} {
+  unset_dont_use $hold_padding_dont_use
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -53,6 +53,12 @@ eliminate_dead_logic
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports
+
+# trunks of the level's long and high-fanout signals, built ahead of the slew repair
+if {[file exists flow/$level/trunks.tcl]} {
+  source flow/$level/trunks.tcl
+}
+
 # In the partition, wires over 500 um are buffered whatever their estimated slew, since those
 # routed through the crowded strip come out longer than estimated. The top's long wires are
 # left to the slew limit: buffered every 500 um, they took 6,200 buffers into its band.

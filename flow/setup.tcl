@@ -1,5 +1,6 @@
 set_thread_count $::env(FLOW_THREADS)
 source flow/plan.tcl
+source tools/router_options.tcl
 
 set level $::env(FLOW_LEVEL)
 set place_dir $::env(FLOW_DIR)
@@ -151,6 +152,7 @@ proc load_timing {} {
   set_dont_use $::flow_dont_use
 }
 set flow_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set hold_padding_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # behind the clock tree: the port budgets follow the tree, so the constraints are read once
 # wires are estimated (-placement, -global_routing) or extracted (a SPEF file)

@@ -17,8 +17,9 @@ set name_kinds {
   setup  {^(rebuffer|split|clone|gate_clone|remap)[0-9]+$|^eco_setup_[0-9]+$}
   limits {^(load_slew|load_cap|fanout|max_length|max_cap|wire)[0-9]+$|^eco_limits_[0-9]+$|^eco_(cell|buffer)_[0-9]+$}
   ports  {^(input|output)[0-9]+$}
+  trunk  {^trunk_[a-z_]+[0-9]+$}
 }
-set kinds {logic scan clock hold setup limits ports ties antenna}
+set kinds {logic scan clock hold setup limits trunk ports ties antenna}
 set apart {fill taps}
 
 # a name in the form that the flow's steps give, which no kind above claims, stops the count
@@ -306,7 +307,7 @@ proc report_repeaters {cells file} {
   set output [open $file w]
   puts $output "$level repeaters (buffers and delay cells outside the clock trees, added inverters) by kind and worst setup slack at the output (ns), count and um2"
   puts $output [format "%-8s %s" kind [join [lmap bin $bins {format %18s $bin}] ""]]
-  foreach kind {logic setup limits ports hold} {
+  foreach kind {logic setup limits trunk ports hold} {
     puts $output [format "%-8s %s" $kind [join [lmap bin $bins {
       set key [list $kind $bin]
       format %18s [format "%d %.0f" [expr {[dict exists $bin_count $key] ? [dict get $bin_count $key] : 0}] \

@@ -1,0 +1,119 @@
+source flow/signal_trunk.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set partitions [instances_of $partition_master]
+set band_bottom [expr {[ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]] + $partition_halo}]
+set band_top [ord::dbu_to_microns [$core yMax]]
+set spine_y [expr {($band_bottom + $band_top) / 2}]
+set band_spine [list [list [expr {[ord::dbu_to_microns [$core xMin]] + 20}] $spine_y] \
+  [list [expr {[ord::dbu_to_microns [$core xMax]] - 20}] $spine_y]]
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the net behind a port, past the port's own buffer
+proc port_loads_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [driven_net [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
+# each partition's reset stage beside its rst_n pin
+foreach partition $partitions {
+  set pin [$partition findITerm rst_n]
+  lassign [signal_location $pin] pin_x
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  set stage [list $gate]
+  set frontier [list $gate]
+  while {[llength $frontier]} {
+    set inst [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {A0 A1 D}} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^sg13g2_s?dfrbpq} [[[$driver getInst] getMaster] getName]] \
+          && [string match *_reset.* [[$driver getInst] getName]] && [$driver getInst] ni $stage} {
+        lappend stage [$driver getInst]
+        lappend frontier [$driver getInst]
+      }
+    }
+  }
+  set x [um $pin_x]
+  foreach inst $stage {
+    $inst setLocation $x [um [expr {$band_bottom + $row_height}]]
+    incr x [[$inst getMaster] getWidth]
+  }
+  puts "[$partition getName] reset stage: [join [lmap inst $stage {$inst getName}]]"
+}
+
+# Reset and scan enable as trunks with trees of small buffers under their taps, built by place
+# and held: left to the slew repair, those trees took 500 buffers more on the reset alone.
+set leaf_cells {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+
+# core reset after the test-mode multiplexer: the net with the most reset pins
+set most 0
+foreach net [$block getNets] {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr count
+    }
+  }
+  if {$count > $most} {
+    set most $count
+    set core_reset $net
+  }
+}
+puts "core reset [$core_reset getName], $most reset pins"
+build_trunk $core_reset $band_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 -leaf_cells $leaf_cells \
+  -hold_trees 1 -name trunk_reset
+
+build_trunk [port_loads_net scan_en] $band_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 -leaf_cells $leaf_cells \
+  -hold_trees 1 -name trunk_scan
+
+# crossing bus: repeaters from the west stage straight across to the east stage, whose pins
+# alone they drive
+set bus_step 750.0
+set bus_cell sg13g2_buf_4
+foreach inst [$block getInsts] {
+  if {![string match u_mm_pipe/u_mm_west.* [$inst getName]]} {
+    continue
+  }
+  set net [driven_net $inst]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [string match u_mm_pipe/u_mm_east.* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set start [signal_location [$net getFirstOutput]]
+  set end [signal_location [lindex $loads 0]]
+  repeat_net [list $start [list [lindex $end 0] [lindex $start 1]] $end] [lmap iterm $loads {timer_pin $iterm}] \
+    -step $bus_step -lead 50.0 -cell $bus_cell -name trunk_bus
+}
+
+# beat fields of the stream input to the four slices
+set beat_step 600.0
+set beat_span 300.0
+set beat_cell sg13g2_buf_4
+set beat_trunk_cell sg13g2_buf_8
+foreach inst [$block getInsts] {
+  if {[string match {u_axis_in/beat_fields*} [$inst getName]] && [regexp {^sg13g2_s?dfrbpq} [[$inst getMaster] getName]]} {
+    build_trunk [driven_net $inst] $band_spine -step $beat_step -tap_span $beat_span -near 50.0 \
+      -trunk_cell $beat_trunk_cell -tap_cell $beat_cell -leaf_cells sg13g2_buf_4 \
+      -hold_trees 1 -name trunk_beat
+  }
+}
+
+hold_signal_trunks
