@@ -57,9 +57,10 @@ foreach partition $partitions {
   puts "[$partition getName] reset stage: [join [lmap inst $stage {$inst getName}]]"
 }
 
-# Reset and scan enable as trunks with trees of small buffers under their taps, built by place
-# and held: left to the slew repair, those trees took 500 buffers more on the reset alone.
-set leaf_cells {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+# Reset and scan enable as trunks with trees under their taps, built by place and held: left to
+# the slew repair, those trees took 500 buffers more on the reset alone. The reset's recovery
+# paths cross the band from its centre, so its trunk and trees are built of larger cells than
+# the scan enable's, which has no timing in the functional mode.
 
 # core reset after the test-mode multiplexer: the net with the most reset pins
 set most 0
@@ -76,14 +77,16 @@ foreach net [$block getNets] {
   }
 }
 puts "core reset [$core_reset getName], $most reset pins"
-build_trunk $core_reset $band_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 -leaf_cells $leaf_cells \
-  -hold_trees 1 -name trunk_reset
+build_trunk $core_reset $band_spine -leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -hold_trees 1 -name trunk_reset
 
-build_trunk [port_loads_net scan_en] $band_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 -leaf_cells $leaf_cells \
+build_trunk [port_loads_net scan_en] $band_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 \
+  -leaf_cells {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4} \
   -hold_trees 1 -name trunk_scan
 
-# crossing bus: repeaters from the west stage straight across to the east stage, whose pins
-# alone they drive
+# Crossing bus: repeaters from the west stage straight across to the east stage, whose pins
+# alone they drive. The bus toggles at peak load, and most of its power is the switching of its
+# wires, so they are routed with a free track beside each to take off part of their coupling.
+create_ndr -name spaced_bus -spacing *3
 set bus_step 750.0
 set bus_cell sg13g2_buf_4
 foreach inst [$block getInsts] {
@@ -99,21 +102,32 @@ foreach inst [$block getInsts] {
   }
   set start [signal_location [$net getFirstOutput]]
   set end [signal_location [lindex $loads 0]]
-  repeat_net [list $start [list [lindex $end 0] [lindex $start 1]] $end] [lmap iterm $loads {timer_pin $iterm}] \
-    -step $bus_step -lead 50.0 -cell $bus_cell -name trunk_bus
+  set repeaters [repeat_net [list $start [list [lindex $end 0] [lindex $start 1]] $end] [lmap iterm $loads {timer_pin $iterm}] \
+    -step $bus_step -lead 50.0 -cell $bus_cell -name trunk_bus]
+  foreach cell $repeaters {
+    assign_ndr -ndr spaced_bus -net [get_full_name [output_net $cell]]
+  }
 }
 
-# beat fields of the stream input to the four slices
-set beat_step 600.0
+# Beat fields of the stream input to the four slices, along a spine at the height of the slices'
+# queues. They toggle at peak load, so the trunk is of small buffers closer together.
+set beat_step 500.0
 set beat_span 300.0
 set beat_cell sg13g2_buf_4
-set beat_trunk_cell sg13g2_buf_8
+set beat_registers [lmap inst [$block getInsts] {
+  expr {[string match {u_axis_in/beat_fields*} [$inst getName]] && [regexp {^sg13g2_s?dfrbpq} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set queue_y {}
 foreach inst [$block getInsts] {
-  if {[string match {u_axis_in/beat_fields*} [$inst getName]] && [regexp {^sg13g2_s?dfrbpq} [[$inst getMaster] getName]]} {
-    build_trunk [driven_net $inst] $band_spine -step $beat_step -tap_span $beat_span -near 50.0 \
-      -trunk_cell $beat_trunk_cell -tap_cell $beat_cell -leaf_cells sg13g2_buf_4 \
-      -hold_trees 1 -name trunk_beat
+  if {[string match {u_axis_in/gen_port*.u_feed.gen_entry*} [$inst getName]]} {
+    lappend queue_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
   }
+}
+set beat_y [expr {[tcl::mathop::+ {*}$queue_y] / [llength $queue_y]}]
+set beat_spine [list [list [lindex $band_spine 0 0] $beat_y] [list [lindex $band_spine 1 0] $beat_y]]
+foreach inst $beat_registers {
+  build_trunk [driven_net $inst] $beat_spine -step $beat_step -tap_span $beat_span -near 50.0 \
+    -trunk_cell $beat_cell -tap_cell $beat_cell -leaf_cells $beat_cell -hold_trees 1 -name trunk_beat
 }
 
 hold_signal_trunks
