@@ -110,10 +110,11 @@ foreach inst [$block getInsts] {
 }
 
 # Beat fields of the stream input to the four slices, along a spine at the height of the slices'
-# queues. They toggle at peak load, so the trunk is of small buffers closer together.
+# queues. A trunk of sg13g2_buf_4 every 500 um left 0.82 ns of slew at sign-off's slow corner.
 set beat_step 500.0
 set beat_span 300.0
 set beat_cell sg13g2_buf_4
+set beat_trunk_cell sg13g2_buf_8
 set beat_registers [lmap inst [$block getInsts] {
   expr {[string match {u_axis_in/beat_fields*} [$inst getName]] && [regexp {^sg13g2_s?dfrbpq} [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
@@ -127,7 +128,7 @@ set beat_y [expr {[tcl::mathop::+ {*}$queue_y] / [llength $queue_y]}]
 set beat_spine [list [list [lindex $band_spine 0 0] $beat_y] [list [lindex $band_spine 1 0] $beat_y]]
 foreach inst $beat_registers {
   build_trunk [driven_net $inst] $beat_spine -step $beat_step -tap_span $beat_span -near 50.0 \
-    -trunk_cell $beat_cell -tap_cell $beat_cell -leaf_cells $beat_cell -hold_trees 1 -name trunk_beat
+    -trunk_cell $beat_trunk_cell -tap_cell $beat_cell -leaf_cells $beat_cell -hold_trees 1 -name trunk_beat
 }
 
 hold_signal_trunks
