@@ -360,6 +360,8 @@ Other records
      - the testbench's first runs and coverage
    * - `cells-1 <cells-1.rst>`_, `cells-2 <cells-2.rst>`_
      - cell growth by kind from synthesis to the final layouts of ``route-2`` and ``route-4``
+   * - `cells-3 <cells-3.rst>`_
+     - the top's placed trunks for the core reset, scan enable, crossing bus and beat fields, and its narrower repairs
    * - `grid-1 <grid-1.rst>`_, `grid-2 <grid-2.rst>`_
      - the cause of the top's VSS drop, and the drop before and after the paired TopMetal2 straps
    * - `correlation-1 <correlation-1.rst>`_
