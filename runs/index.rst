@@ -347,6 +347,17 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 627,320
      - `Partition buffering built once <route-5.rst>`_
+   * - cells-3
+     - 0122a5e
+     - ``hekat_sfe``
+     - final layout, sign-off timing, electrical, clocks and routing
+     - +0.159 (sign-off +0.259)
+     - 0
+     - +0.053 (sign-off +0.058)
+     - 0
+     - 0
+     - 1,226,427
+     - `Placed trunks at the top <cells-3.rst>`_
 
 Other records
 -------------
