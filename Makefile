@@ -68,6 +68,8 @@ ci-early: place
 # so that one run shows every result.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 8
+# --record on the command line renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-port signoff-top signoff-checks
 
 signoff: route
@@ -77,11 +79,11 @@ signoff: route
 	exit $$status
 
 signoff-port: route-port
-	signoff run signoff/$(PORT).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(PORT) | tee $(BUILD)/signoff-$(PORT).log
+	signoff run signoff/$(PORT).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PORT) | tee $(BUILD)/signoff-$(PORT).log
 	tail -n 1 $(BUILD)/signoff-$(PORT).log | grep -q '^SIGNOFF PASS'
 
 signoff-top: route-top signoff-port
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-$(TOP).log
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) | tee $(BUILD)/signoff-$(TOP).log
 	tail -n 1 $(BUILD)/signoff-$(TOP).log | grep -q '^SIGNOFF PASS'
 
 # The merged top GDS with the kit's extra DRC rules, which the top's own runs leave out; over
