@@ -12,9 +12,10 @@ foreach net [$block getNets] {
 }
 set signal_layers [split [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level] -]
 
-# The rounds time each corner on sign-off's parasitics. Rerouted nets detour in the partition's
-# strip, so the repair still aims 12% under the constraints' 0.5 ns slew limit.
-set eco_slew_limit 0.44
+# The rounds time each corner on the wires as sign-off extracts them. Rerouted nets detour in
+# the partition's strip, so the repair there still aims 12% under the constraints' 0.5 ns slew
+# limit; the top's rerouted nets stay short, and 6% was enough (run record release-3).
+set eco_slew_limit [dict get {sfe_port 0.44 hekat_sfe 0.47} $level]
 set eco_setup_margin [dict get {sfe_port 0.0 hekat_sfe 0.1} $level]
 set eco_hold_margin [dict get {sfe_port 0.0 hekat_sfe 0.05} $level]
 

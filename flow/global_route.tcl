@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set reports $place_dir/reports
 file mkdir $reports
 
-# The partition's abstract carries no antenna values, so a top wire into one of its pins, or
-# out of one into a top gate, can break the rule unseen. Each gets a diode beside it.
+# The partition's abstract gives the gate area behind each input it reads and the diffusion
+# behind each output, so the router's antenna repair sees those pins. An input without a gate
+# area in the abstract, whose wire could break the rule unseen, gets a diode beside it.
 if {$level eq "hekat_sfe"} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
@@ -16,11 +17,11 @@ if {$level eq "hekat_sfe"} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] && [$load getInst] ne $partition ? $load : [continue]}}]
+      set mterm [$iterm getMTerm]
+      if {![$iterm isInputSignal] || ([$mterm hasDefaultAntennaModel] && [llength [[$mterm getDefaultAntennaModel] getGateArea]] > 0)} {
+        continue
       }
+      set targets [list $iterm]
       foreach target $targets {
         set box [$target getBBox]
         set diode [odb::dbInst_create $block $diode_master "antenna_[incr diodes]"]

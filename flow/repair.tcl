@@ -62,6 +62,20 @@ if {[file exists flow/$level/trunks.tcl]} {
 # In the partition, wires over 500 um are buffered whatever their estimated slew, since those
 # routed through the crowded strip come out longer than estimated. The top's long wires are
 # left to the slew limit: buffered every 500 um, they took 6,200 buffers into its band.
+# At the top, the buffers that synthesis left in the logic (about 2,000 sg13g2_buf_1) go
+# before the repair, which buffers again only the nets whose slew, load or fanout need it.
+if {$level eq "hekat_sfe"} {
+  set synthesized_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [regexp {(^|/)_[0-9]+_$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend synthesized_buffers [$inst getName]
+    }
+  }
+  puts "synthesized buffers removed: [llength $synthesized_buffers]"
+  if {[llength $synthesized_buffers] > 0} {
+    remove_buffers {*}$synthesized_buffers
+  }
+}
 repair_design -max_wire_length [dict get {sfe_port 500 hekat_sfe 0} $level]
 
 # legal placement, then annealed for wire length and the late paths
