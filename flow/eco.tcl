@@ -102,9 +102,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 
+  # A held net over a limit, a trunk that no earlier repair may touch, is released with its
+  # driver for this round: on the top's beat-field trunk one such pin came out at 0.525 ns at
+  # sign-off, and the repair left it as it was.
   set held_nets {}
   foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && [dict exists $limit_nets $net]} {
+      $net setDoNotTouch 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] setDoNotTouch 0
+        }
+      }
+      puts "released for repair: [$net getName]"
+    } elseif {[$net isDoNotTouch]} {
       dict set held_nets $net 1
     } elseif {![dict exists $eco_nets $net]} {
       $net setDoNotTouch 1
