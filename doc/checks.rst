@@ -468,7 +468,7 @@ The wires are the flow's final extraction of each level, made from the DEF as si
 Antennas across the partition edge
 ----------------------------------
 
-The partition is hardened once and placed four times in the top. Sign-off checks antennas on each level's own database, and at the top it sees the partition only through its abstract, which carries no antenna values, so a net that crosses the partition's edge is judged as a whole at neither level. The flow puts a diode beside each partition input and beside each top gate that a partition drives (floorplan manual, section Routing). This check judges the result on the merged top GDS, in which the partition's layout stands in all four places, with a stricter copy of the kit's antenna deck.
+The partition is hardened once and placed four times in the top. Sign-off checks antennas on each level's own database, and at the top it sees the partition only through its abstract, which carries no antenna values, so a net that crosses the partition's edge is judged as a whole at neither level. Up to release 1.1 the flow put a diode beside each partition input and beside each top gate that a partition drives; since release 1.2 it relies on the antenna values of the abstract and puts diodes only at the inputs that have none (floorplan manual, section Routing). This check judges the result on the merged top GDS, in which the partition's layout stands in all four places, with a stricter copy of the kit's antenna deck.
 
 Stricter deck
 ~~~~~~~~~~~~~

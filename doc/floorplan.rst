@@ -374,13 +374,13 @@ A partition's registers are clocked the insertion delay of its tree (the slow vi
 Routing
 -------
 
-At the top, four groups of nets that cross the band are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/hekat_sfe/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` 50 um after the west register and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk along the slices' queues with a tap at each slice. Each partition's reset stage is placed beside its ``rst_n`` pin. These cells and the nets between them are held by every later repair.
+At the top, four groups of nets that cross the band are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/hekat_sfe/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` 50 um after the west register and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk along the slices' queues with a tap at each slice. Each partition's reset stage is placed beside its ``rst_n`` pin. These cells and the nets between them are held by every later repair. The buffers that synthesis left in the top's logic (2,354 ``sg13g2_buf_1`` and larger) are then removed, and the slew repair of the placement buffers again only the nets that need it.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. At the top the setup repair changes only the cells of failing paths and removes no buffer, and hold is padded with delay cells alone. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
 
 The partition routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The tracks of Metal1 to Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the placement grid. At the top, global routing holds back 65% of Metal2, 30% of Metal3 and 15% of Metal4 and above for pin access; the band carries the crossing bus and the slices' traffic to the centre, over 1,100 nets beside each outer partition, so Metal3 gives up less. The partition holds back 30% of Metal2, 35% of Metal3, none of Metal4 and 5% of Metal5, which is about what the detailed router filled without a violation in the fullest 1% of the strip's 36 um squares (run record route-5). The partition's global route ends with one to three tracks of overflow at single gcells beside the SRAM column, which a second full route does not clear, so it accepts overflow and the detailed route and the router's checker judge it. At the top, accepted overflow came back as detours that cost 1.5 ns of setup, so the top's global route stops on it. In the partition the repairs on the global routes keep a tenth of the slew and load limits and 0.1 ns of setup in hand, and then take out the buffers of nets whose eight loads or fewer stand within 100 um of the driver, where the driver's paths have 1 ns of slack. The detailed routes came out up to 0.36 ns slower in setup, which the repair rounds on the extracted wires close; they end at 0.13 ns of setup, since sign-off read the worst paths up to 0.03 ns below the flow. At the top, whose band was once overfilled by setup repairs here, only slew, load and hold are repaired after global routing, the slew aimed at 0.45 ns without a margin, which the repair would apply to the fanout limit too.
 
-Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract carries no antenna values, so the top puts a diode beside each of a partition's inputs and beside each top gate that a partition drives before it routes. Detailed routing runs on eight threads. In the partition the extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times; the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The top's rounds only route again, and the ECO stage follows at both levels (section Results after routing). The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
+Antenna violations of the global routes are repaired with ``sg13g2_antennanp`` at a margin of 10%, and the detailed router cures those left. The partition's abstract gives the gate area behind each input that its logic reads and the diffusion behind each output, so the router's antenna repair sees the wires that cross a partition's edge. Since release 1.2 the top puts a diode before it routes only beside a partition input whose abstract gives no gate area (68 pins); release 1.1 put one beside every partition input and every top gate that a partition drives (2,010 diodes). The antenna check of the merged top GDS judges the result (checks manual, section Antennas across the partition edge). Detailed routing runs on eight threads. In the partition the extracted layout is then repaired and routed again, the rest of the wiring kept, until it meets the limits and its slack, at most three times; the new wires detour in the strip too, up to four times their length, so this repair keeps 40% of the slew limit in hand. The top's rounds only route again, and the ECO stage follows at both levels (section Results after routing). The rows are filled with ``sg13g2_fill_*`` only, since decap cells break the kit's rule M1.b.
 
 The final database, DEF, netlist and parasitics of each level are written to ``build/<level>/final/``. The GDS is streamed with KLayout from the DEF, the kit's cell and SRAM layouts and, at the top, the partition's own GDS, whose via cells get the partition's name in front. The pins stand on both the drawing and the pin datatype of their layer through the kit's layer map, so no copy is needed. The partition's views for the top come from its routed layout: the abstract obstructs Metal1 to Metal5 and TopMetal1 over the outline except the partition's straps and the top's slot positions, and each corner's timing model is written in a session of its own, on the extracted wires, through the tree, and without the driving cells of the constraints.
 
@@ -486,7 +486,7 @@ The figures below come from run ``route-2`` (``make route``, commit a85981f) and
 
 The second receive SRAM's lead is 0.833 ns at the slow corner, under the 0.9 ns that the script aims at; sign-off's hold check of its inputs passes, and the miss is listed as open. The partition's routability depends on where the placer puts the scheduler (``u_sched``, about 9,800 cells at ``NUM_VC`` = 16), which it spreads over the strip beside the SRAMs. A region that held the scheduler north of the first receive SRAM, and a density limit of 35% on the strip, each made global routing worse, and both were taken out. With the layer adjustments above, the padding of its cells, the lower density and the rows under the straps brought the first global route from 15,601 tracks of overflow to 3 (run record route-5), and the detailed router then routes the partition in seconds without a violation.
 
-At the top, repair rounds over the whole routed layout put buffers into the clock trunk and strung the reset net through fifty buffers, so the top's rounds after detailed routing only route again for router markers and antenna violations. The ECO stage (``flow/eco.tcl``) then repairs, on the routed database, only the nets over the slew limit, aimed at 0.44 ns for sign-off's maximum RC, and the nets on paths within 0.1 ns of setup or 0.05 ns of hold, with every other net held and every old cell locked; the clock trees are never touched. In the partition it repairs only the nets over the limit. During the setup repair after the clock tree, the top's reset trees are held as repair_design built them, since rebuffering had strung a branch of the core reset through 20 buffers to the ``s_axis_tready`` gate.
+At the top, repair rounds over the whole routed layout put buffers into the clock trunk and strung the reset net through fifty buffers, so the top's rounds after detailed routing only route again for router markers and antenna violations. The ECO stage (``flow/eco.tcl``) then repairs, on the routed database, only the nets over the slew limit, aimed at 0.44 ns in the partition and 0.47 ns at the top for sign-off's maximum RC, and the nets on paths within 0.1 ns of setup or 0.05 ns of hold, with every other net held and every old cell locked; the clock trees are never touched. A held net over the limit, such as a segment of a trunk, is released with its driver for the round. In the partition it repairs only the nets over the limit. During the setup repair after the clock tree, the top's reset trees are held as repair_design built them, since rebuffering had strung a branch of the core reset through 20 buffers to the ``s_axis_tready`` gate.
 
 Flow
 ----
