@@ -171,6 +171,102 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 check_antennas -report_file $reports/antenna.rpt
 
+# The router's own antenna check passed a top net that sign-off's check, OpenROAD's, found at
+# a ratio of 270 against 200 on Metal4 at a partition input (run record release-3). OpenROAD
+# checks a DEF of the stage in a session of its own; the result is a list of net and pin
+# pairs, one for each pin over a limit.
+proc antenna_violators {name} {
+  global place_dir
+  set ::env(FLOW_ANTENNA_LEFS) [library_lefs]
+  set ::env(FLOW_ANTENNA_DEF) $place_dir/$name.antenna.def
+  set ::env(FLOW_ANTENNA_REPORT) $place_dir/reports/$name.antenna_openroad.rpt
+  set openroad [expr {[info exists ::env(FLOW_OPENROAD)] ? $::env(FLOW_OPENROAD) : "openroad"}]
+  set log $place_dir/logs/antenna_$name.log
+  file mkdir [file dirname $log] $place_dir/reports
+  file delete $::env(FLOW_ANTENNA_REPORT)
+  write_def $::env(FLOW_ANTENNA_DEF)
+  if {[catch {exec $openroad -no_init -exit flow/antenna_check.tcl > $log 2>@1}] ||
+      ![file exists $::env(FLOW_ANTENNA_REPORT)]} {
+    error "antenna check of $::env(FLOW_ANTENNA_DEF) failed, see $log"
+  }
+  file delete $::env(FLOW_ANTENNA_DEF)
+  set source [open $::env(FLOW_ANTENNA_REPORT)]
+  set violators {}
+  set net ""
+  set pin ""
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && [list $net $pin] ni $violators} {
+      lappend violators [list $net $pin]
+    }
+  }
+  close $source
+  return $violators
+}
+
+# A diode beside each pin that OpenROAD's antenna check finds over a limit, as sign-off checks
+# them, and the layout routed again, at most twice.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set antenna_index 0
+proc find_named {kind name} {
+  set found [[ord::get_db_block] find$kind $name]
+  if {$found eq "NULL"} {
+    set found [[ord::get_db_block] find$kind [string map {\\ {}} $name]]
+  }
+  if {$found eq "NULL"} {
+    error "antenna check names no [string tolower $kind] $name of the layout"
+  }
+  return $found
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [antenna_violators 6_eco_$round]
+  puts "antenna round $round: [llength $violators] pins over a limit in OpenROAD's check"
+  if {[llength $violators] == 0} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach item $violators {
+    lassign $item net_name pin_name
+    set net [find_named Net $net_name]
+    set slash [string last / $pin_name]
+    set inst [find_named Inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {[[$inst getMaster] isBlock]} {
+      set edge [[$inst getBBox] yMax]
+      set y [expr {$y >= $edge - [um 1] ? $edge + [um [expr {$partition_halo + $row_height}]] : [[$inst getBBox] yMin] - [um [expr {$partition_halo + $row_height}]]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "antenna_eco_[incr antenna_index]"]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    puts "diode beside $pin_name on [$net getName]"
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+}
+
 # The repair names its cells and nets in an order of its own, which changed between two builds
 # of the same sources (runs record route-4): the stage's new cells are named by master and
 # place, and their nets after them, so that a build repeats byte for byte.

@@ -169,7 +169,7 @@ $(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/r
 	$(call route_stage,$*,flow/route_repair.tcl,5_repaired)
 
 # the last limit violations, repaired net by net on the routed database
-$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl flow/extract.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl flow/extract.tcl flow/antenna_check.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/eco.tcl,6_eco)
 
 # final database, DEF and netlist with fill; an ECO tree has rules of its own for them
