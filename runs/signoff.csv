@@ -9,19 +9,19 @@ hekat_sfe,bench_rx_line_mbps,16000
 hekat_sfe,bench_tx_line_mbps,15849
 hekat_sfe,bench_window_end_ns,41780
 hekat_sfe,bench_window_start_ns,17780
-hekat_sfe,cell_area_um2,1.22679e+06
+hekat_sfe,cell_area_um2,1.14922e+06
 hekat_sfe,core_area_um2,9.02895e+06
 hekat_sfe,die_area_um2,9.06075e+06
-hekat_sfe,excepted_endpoints,25120
+hekat_sfe,excepted_endpoints,25112
 hekat_sfe,exceptions,8
-hekat_sfe,hold_slack_ns,0.053219
+hekat_sfe,hold_slack_ns,0.051164
 hekat_sfe,max_delays_ns,48
 hekat_sfe,period_ns,8
-hekat_sfe,power_mw,209.123
-hekat_sfe,setup_slack_ns,0.180145
+hekat_sfe,power_mw,198.407
+hekat_sfe,setup_slack_ns,0.151239
 hekat_sfe,synth_cells,26987
-hekat_sfe,timed_endpoints,76384
-hekat_sfe,wire_length_um,5.31427e+06
+hekat_sfe,timed_endpoints,76380
+hekat_sfe,wire_length_um,5.414e+06
 sfe_port,bench_nack_to_replay_cycles,6
 sfe_port,bench_peak_end_ns,44180
 sfe_port,bench_peak_replayed_percent,47
@@ -32,15 +32,15 @@ sfe_port,bench_rx_line_mbps,16000
 sfe_port,bench_tx_line_mbps,15849
 sfe_port,bench_window_end_ns,41780
 sfe_port,bench_window_start_ns,17780
-sfe_port,cell_area_um2,657914
+sfe_port,cell_area_um2,607091
 sfe_port,core_area_um2,1.6591e+06
 sfe_port,die_area_um2,1.66794e+06
 sfe_port,excepted_endpoints,0
 sfe_port,exceptions,2
-sfe_port,hold_slack_ns,0.09792
+sfe_port,hold_slack_ns,0.098025
 sfe_port,period_ns,8
-sfe_port,power_mw,37.7213
-sfe_port,setup_slack_ns,0.114476
-sfe_port,synth_cells,23228
-sfe_port,timed_endpoints,32076
-sfe_port,wire_length_um,2.49318e+06
+sfe_port,power_mw,36.1412
+sfe_port,setup_slack_ns,0.212474
+sfe_port,synth_cells,23266
+sfe_port,timed_endpoints,32100
+sfe_port,wire_length_um,2.43343e+06
