@@ -15,8 +15,13 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# the clock stage holds its nets, which a disconnect would refuse
+$leaf setDoNotTouch 0
 foreach pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
   set iterm [$sram findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
   $iterm disconnect
   $iterm connect $leaf
 }

@@ -36,7 +36,7 @@ while {[gets $input line] >= 0} {
               && [string map {\\ {}} $name] eq $net} {
     set key $index
   } elseif {$section eq "RES" && ($current eq $key || $current eq $net) \
-              && [regexp {^(\S+ \S+ \S+) ([0-9.eE+-]+)$} $line -> nodes ohms]} {
+              && [regexp {^(\S+ \S+ \S+) ([0-9.eE+-]+)\s*$} $line -> nodes ohms]} {
     set line [format "%s %g" $nodes [expr {$ohms * $scale}]]
     incr resistors
   }
