@@ -7,6 +7,8 @@ Unless a figure names another run, it comes from sign-off run ``signoff-3`` on t
 
 Release 1.1 differs only inside the partitions (ERR_COUNT, specification, section RTL freeze). The block's outline, pins, supply taps, straps and the top's own layout are those of release 1.0, cell for cell and wire for wire, and the partitions keep their pins, grid and clock tree (run ``eco-1``). Its views were written by ``make eco-views`` of commit 4b97cdf into ``build/eco/err_count/handoff``; the top's worst setup and hold slack are unchanged (+0.180 and +0.053 ns), and its power at peak is 209.36 mW against 209.12 mW.
 
+Release 1.2 keeps the block's outline, pins and pin order, supply taps and straps, and the partitions' places, abstract outline, pins and obstructions, as ``make check-grid-kept`` shows against release 1.1 (run record release-3). Its cells inside the outline are laid out anew. Its power at peak is 198.41 mW, and its worst setup and hold slack are +0.151 and +0.051 ns. The views are written by ``make views`` as for release 1.0; the clock insertion and boundary figures of the tables below are those of release 1.0.
+
 Outline
 -------
 

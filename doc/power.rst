@@ -7,6 +7,8 @@ The figures in this manual come from sign-off run ``signoff-3`` on the layouts o
 
 Release 1.1 changes the partition by an ECO of 122 cells inside its outline (run ``eco-1``). Each partition then draws 37.78 mW and the die 209.36 mW at peak, 0.2% more, and the worst drops change by less than 0.001 percentage points (partition 0.0379% VDD and 0.0381% VSS, top 0.2566% and 0.2918%); at 1.25 times peak both levels together still drop 0.368% (VDD) and 0.412% (VSS). The tables below keep the figures of release 1.0.
 
+Release 1.2 lays the same RTL out anew on the same grid with less buffering (run record release-3). Each partition draws 36.141 mW and the die 198.41 mW at peak; the clock draws 7.26 mW in each partition and 7.19 mW in the top's own logic. The worst drops are 0.052% (VDD) and 0.046% (VSS) in the partition, with the worst node at a clock leaf in the middle band, and 0.246% and 0.305% at the top; at 1.25 times peak both levels together drop 0.372% and 0.439%.
+
 Peak load
 ---------
 

@@ -358,6 +358,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,226,427
      - `Placed trunks at the top <cells-3.rst>`_
+   * - release-3-record
+     - 1757a1c / 4579e50
+     - ``sfe_port``
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.212
+     - 0
+     - +0.098
+     - 2 tracks, accepted
+     - 0
+     - 607,091
+     - `Release 1.2 <release-3.rst>`_
+   * - release-3-record
+     - 4579e50
+     - ``hekat_sfe``
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.151
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 1,149,221
+     - `Release 1.2 <release-3.rst>`_
 
 Other records
 -------------
@@ -395,3 +417,5 @@ Other records
      - the ERR_COUNT ECO on the release 1.0 layout: cone, cells, nets, sign-off before and after
    * - `release-2 <release-2.rst>`_
      - Release 1.1: ``make signoff``, ``signoff run --release``, views and BIST from a clean checkout of 4b97cdf
+   * - `release-3 <release-3.rst>`_
+     - Release 1.2: the joined work streams, the last trials at the routed top, before and after against 1.1, the grid against 1.1, ``make signoff``, ``signoff run --release`` and the extra DRC rules from a clean checkout of 2e9b207

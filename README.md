@@ -16,65 +16,76 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 |---|---|---|---|
 | 1.0 | 8a802cf | RTL freeze and the first signed-off layouts of both levels (run release-1) | `git checkout 8a802cf`, then `make signoff` |
 | 1.1 | 4b97cdf | 1.0 with ERR_COUNT counting discarded frames, as a functional ECO of the routed partition (run release-2) | `git checkout 4b97cdf`, then `make signoff` (rebuilds 1.0 and applies the ECO) |
-| 1.2 | not yet declared | the RTL and bench of 1.1 laid out as a whole, with less buffering on the floorplan and grid of 1.1 | `make signoff` on main |
+| 1.2 | 7f03301 | the RTL and bench of 1.1 laid out as a whole on the floorplan and grid of 1.1, with less buffering (run release-3) | `git checkout 7f03301`, then `make signoff` |
 
-**Work on release 1.2 (main).** The ECO's change is now part of `rtl/` and `tb/`; `tb/` equals the specification's locked bench. The ECO tree of 1.1 and its two sign-off configurations were retired; its scripts stay for the next functional change ([doc/eco.rst](doc/eco.rst)). `make signoff` now lays out both levels from the sources and signs off `sfe_port` and `hekat_sfe`. No layout of main has been signed off yet: the figures under Targets and results are those of release 1.1 until release 1.2 is declared.
+**Release 1.2 is commit 7f03301.** It holds the RTL and testbench of release 1.1, now in `rtl/` and `tb/` (`tb/` equals the specification's locked bench), laid out anew on the outlines, partition and SRAM places, pins and supply grid of 1.1, with the buffering that the cell-growth records found in excess taken out. From a clean checkout of 2e9b207, `make signoff` rebuilt both levels and gave **SIGNOFF PASS at both levels with the goals of 1.2** and sign-off's `record` within 2% of the recorded figures (run release-3); `signoff run --release` passed at both levels. The project's own checks passed on those layouts (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, and the antenna check of the merged top GDS), except the spoiled cases of the clock and flat-timing checks, whose scripts did not run on the new layouts; 7f03301 mends those two scripts, and `make signoff-checks` at 7f03301 on the same build passed every check with every spoiled case failing. A second `make route` found nothing to do. `make drc-extra` passed the merged top GDS with the kit's extra rules (4,179 s), `make views check-views check-views-bad` wrote and read back the hand-off views, and a dry run of `.ci/run` with an empty HOME passed CI_TIME on a clean clone of 2591155, a commit that was replaced by 7f03301 and the document commits after it and held the same files apart from draft documents. The later commits are documents.
 
+What 1.2 changed against 1.1 (run record release-3 and the records it names):
 
-**Release 1.1 is commit 4b97cdf.** It is release 1.0 with ERR_COUNT counting discarded frames, as the specification states, made as a functional ECO on the routed partition of release 1.0 ([doc/eco.rst](doc/eco.rst)). From a clean checkout of it, `make signoff` rebuilt release 1.0, applied the ECO, gave **SIGNOFF PASS on both ECO configurations** (`sfe_port_eco`, `hekat_sfe_eco`) with the bench's peak-load run as the power workload, and passed every project check on the ECO'd layouts: flat timing, the flow's route gate, current density, clock figures and clock slew, four-state, scan shift through every chain (chain 1 of the partition now 1,241 registers), equivalence with the patched RTL, BIST on the final netlists, and the antenna check of the merged top GDS of both releases (run release-2; the current-density check, which had run beside sign-off on the flow's own currents, was run again on sign-off's currents, and `make signoff` orders them since commit 7d1adb5). `signoff run --release` passed on both ECO configurations, and `make eco-views` wrote and read back the hand-off views. `rtl/` and `tb/` are those of release 1.0, equal to the lock. A dry run of `.ci/run` on a clean clone of 4b97cdf with an empty HOME passed in 30 minutes, beside the release run; the later commits change the order of `make signoff`'s parts and documents only.
+- The flow's routed wires are extracted as sign-off extracts them, so the flow's worst setup paths agree with sign-off's within 13 ps in the partition and 1 ps at the top, against 40 to 140 ps before (correlation-2), and the repairs keep margins for the estimates' error rather than for that pessimism.
+- Clock buffers are sized for their loads: clock cells 60% smaller in the partition and 56% at the top, and 1.9 and 2.7 mW less clock power (clock-1).
+- The partition's trees are built once on the legal placement; the top's core reset and scan enable are placed trunks with trees by place, the crossing bus has placed repeaters, the beat fields are trunks to the four slices, and the top's setup repair after the tree touches only failing paths (route-5, cells-3).
+- The top's synthesized buffers go before the placement's repair, and diodes stand only at partition inputs whose abstract gives no gate area; the ECO stage runs OpenROAD's antenna check, as sign-off does, and puts a diode beside each pin over a limit.
+- Pins of both levels are placed from lists taken from 1.1's final DEFs; `make check-grid-kept` shows the grid of both levels and the partition's abstract equal to 1.1's.
+- The ECO tree of 1.1 and its two sign-off configurations were retired; the ECO stage's scripts stay for the next functional change ([doc/eco.rst](doc/eco.rst)).
 
-What 1.1 changed against 1.0:
-
-- ERR_COUNT counts each discarded frame once, while the link is ACTIVE (specification, sections Sequence numbers and RTL freeze); release 1.0 counted frame-error words. The receiver gained four registers that record which frames were open at the flagged word. The change is `eco/err_count.patch` on a copy of the frozen sources, with the testbench change: the bench checks ERR_COUNT exactly against the far end's own count of the frames that it made the port discard, under traffic, and fails the `errors` run on the release 1.0 RTL (run record eco-1).
-- The partition's layout changed by 122 cells added and 44 removed, no start cell moved or resized, its pins, outline, clock tree (with four new sinks) and top-metal grid kept, as sign-off's `frozen` check shows; the top's own layout did not change at all (run record eco-1).
-- Content stamps are written when make reads the Makefile, so a second `make route` after a clean one, and the own checks after `make signoff`, redo no layout; the ECO stage of the flow names its cells by master and place, so that builds repeat. Release 1.0 rebuilt with these changes differs from its first build only in those names and was signed off again at both levels (run record make-1).
-- A project antenna check runs the kit's antenna deck in the stricter form that sign-off's notes give on the merged top GDS; neither release has an item (run records antenna-1 and release-2).
-- The README's pictures show the floorplan, and a close-up of the ECO's cells in the partition is in [doc/images/sfe_port_eco.png](doc/images/sfe_port_eco.png).
+| figure (sign-off, peak load) | 1.1 (eco-1) | 1.2 (release-3) | goal of 1.2 |
+|---|---|---|---|
+| power, top / partition | 209.36 / 37.78 mW | 198.41 / 36.141 mW | 200.0 / 36.5 |
+| cell area, top / partition | 1,226,790 / 659,084 um2 | 1,149,221 / 607,091 um2 | 1,150,000 / 645,000 |
+| placed and routed cells, top / partition | 53,066 / 36,020 | 44,614 / 33,832 | 46,000 / 34,000 |
+| top's own cells by kind: clock, setup, slew, trunks, hold | 2,652, 9,473, 9,896, 0, 2,186 | 2,647, 22, 8,038, 6,352, 2,099 | |
+| top's own power: clock, setup, slew, trunks | 9.86, 15.06, 5.14, 0 mW | 7.19, 0.00, 3.86, 14.44 mW | |
+| partition's power: clock, setup, slew | 9.16, 2.75, 0.85 mW | 7.26, 2.27, 1.60 mW | |
+| setup (func, slow), partition / top | +0.116 / +0.180 ns | +0.212 / +0.151 ns | at least +0.100 |
+| hold (fast), partition / top | +0.098 / +0.053 ns | +0.098 / +0.051 ns | at least +0.050 |
+| static drop at peak, partition / top (VDD, VSS) | 0.038, 0.038% / 0.257, 0.292% | 0.052, 0.046% / 0.246, 0.305% | limits 0.15% / 1.45% |
+| both levels at 1.25 times peak (VDD, VSS) | 0.368, 0.412% | 0.372, 0.439% | limit 2% |
+| current density at peak / 1.25 times peak, top / partition | 26.4 / 33.0% / 11.1 / 13.8% | 34.9 / 43.6% / 11.4 / 14.3% | limits 56 / 70% |
+| partition global-route overflow | about 15,600 tracks, accepted | 2 tracks, accepted | 0 (missed) |
+| flow against sign-off, worst setup paths | 40 to 140 ps | within 13 ps | within 20 ps |
 
 Still open, none of which fails a check:
 
-- the partition's global route leaves overflow to the detailed router in the scheduler and credit area (run record route-4); detailed routing completes with no marker;
-- the flow's setup timing is 40 to 140 ps more pessimistic than sign-off's on the worst paths, against an aim of 20 ps, because the router's own extraction gives 2.7% more wire capacitance than sign-off's (run record correlation-1); hold agrees within 5 ps. On main the flow now extracts its routed wires as sign-off does, and both levels agree with sign-off within 2 ps (run record correlation-2);
-- buffering: smaller clock leaves and a setup repair that keeps the slew trees were tried and added area or broke the partition's route, and a placed trunk for the reset and scan enable and placed repeaters on the crossing bus were not tried; the top's setup repair cells draw 15.2 mW at peak (run record cells-2);
-- the top's sign-off leaves out the kit's extra DRC rules, as the configuration does above 10,000 cells (the partition's run includes them);
-- the two partition mutant survivors of release 1.0 change no output (test plan, section Answers to surviving mutants); a control mutant of the link state machine survived the partition's first sign-off run of 1.1 and is killed by the new bench check `ready_ignores_init` (runs eco-1, release-2);
-- a control mutant survived the top's mutant run of release 1.1 (`sfe_retry.sv`, `~link_clear` stuck at 1 in the logic of `lookup_valid`); the bar is met, but no bench check was added for it yet (run record release-2);
-- the ECO finds the changed logic by random simulation of both netlists, which can match unequal nets; the equivalence checks of the ECO'd netlist with the patched RTL prove the result, and a false match would fail them (manual Hekat-SFE functional ECO);
+- the partition's global route ends with 2 tracks of overflow at the SRAM column's edge in the middle band, beside a strap pair whose via stacks take the tracks, after three placement trials; the detailed route ends with no marker (listed in `signoff/pending`, run record release-3);
+- the top's hold slack of +0.051 ns and its cell area, 779 um2 under the goal, are the release's thinnest margins;
+- the beat fields' trunk holds about three times the repeaters that its length and fanout need, and the trunks' wires draw 14.4 mW at peak (run record cells-3);
+- the two partition mutant survivors of release 1.0 change no output (test plan, section Answers to surviving mutants); the control mutant of the top's run of 1.1 (`sfe_retry.sv` line 188, `~link_clear` stuck at 1) survives in 1.2 too, and the bench, now locked, has no check that kills it;
 - the bench does not reach ERR_COUNT's saturation at 0xFFFF, and it cannot tell a discard in the cycle of a clearing write from one a cycle away (test plan);
-- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1);
+- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
 
 ## Targets and results
 
-Figures of release 1.1 name the run (records in [runs/](runs/index.rst)) and the commit it was made from. Sign-off's figures were recorded in run eco-1 and matched within sign-off's 2% by the release run release-2 (`record` PASS at both levels).
+Figures of release 1.2 name the run (records in [runs/](runs/index.rst)) and the commit. Sign-off's figures were recorded in run release-3-record and matched within sign-off's 2% by run release-3 from a clean checkout of 2e9b207 (`record` PASS at both levels); 7f03301 changes two spoiled test cases only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8 ns, setup slack >= 0 in sign-off | partition +0.116 ns, top +0.180 ns (func); +27.011 and +1.924 ns in shift | eco-1, release-2, 4b97cdf |
-| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.053 ns (fast corner, both modes) | eco-1, release-2, 4b97cdf |
-| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check (690 at the top) | release-2, 4b97cdf |
-| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | release-2, 4b97cdf |
-| `tx_line_mbps` | at least 15,800 | 15,849 | release-2, 4b97cdf |
-| `rx_line_mbps` | at least 15,800 | 16,000 | release-2, 4b97cdf |
-| `nack_to_replay_cycles` | at most 7 | 6 | release-2, 4b97cdf |
-| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; the 1.0 RTL fails 9 of those checks | eco-1, release-2, 4b97cdf |
-| cells per partition | estimate 24,000, ceiling 48,000 | 23,266 synthesized, 36,020 placed and routed | eco-1, 4b97cdf |
-| cells at the top | estimate 29,000, ceiling 58,000 | 26,987 synthesized, 53,066 placed and routed | eco-1, 4b97cdf |
-| ECO of release 1.1 | pins, pin order, outline, supply grid and clock tree of the partition kept; the top's own layout untouched | partition: 122 cells added, 44 removed, 0 moved or resized, 791 nets with other wires, clock tree kept with 4 new sinks; top: no change (sign-off `frozen` and the ECO's goals) | eco-1, release-2, 4b97cdf |
-| outline | about 1.6 to 1, 62% starting utilization; die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (1.60 to 1, 9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) at 62.0% | release-2, 4b97cdf |
-| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 209.4 mW: partition 37.78 mW each, top's own logic 58.2 mW (typical corner) | eco-1, 4b97cdf |
-| static IR drop, partition | 0.15% at peak | 0.038% VDD, 0.038% VSS | eco-1, 4b97cdf |
-| static IR drop, top | 1.45% at peak | 0.257% VDD, 0.292% VSS | eco-1, 4b97cdf |
-| static IR drop, both levels | 2% at 1.25 times peak | 0.368% VDD, 0.412% VSS | eco-1, 4b97cdf |
-| supply current density | under 56% of the DC limit at peak, 70% at 1.25 times peak | 26.4% and 33.0% (top, VSS Metal1); partition 11.1% and 13.8% (`make ECO=err_count check-current-density` on sign-off's segment currents) | release-2, 4b97cdf |
-| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | no item on the merged top GDS of release 1.0 or 1.1 (`make check-antenna`) | antenna-1, release-2, 4b97cdf |
-| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-2, 4b97cdf |
-| DRC and LVS | no violation | PASS at both levels (the top on the kit's main rules) | release-2, 4b97cdf |
-| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end, partition chain 1 with the 4 new registers (`make scan-sim`) | release-2, 4b97cdf |
-| equivalence | final netlist equal to RTL | EQUIVALENT with the patched RTL at both levels (`make equiv` in the ECO tree), and sign-off `equiv` and `rtl` PASS | release-2, 4b97cdf |
-| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-2, 4b97cdf |
-| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control), partition 93.3% and 100% | release-2, 4b97cdf |
-| memory BIST | all 16 SRAMs from the register port | pass on the ECO'd final netlists with slow and fast delays; a stuck bit in one SRAM of each partition names those four | release-2, 4b97cdf |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port_eco` and `hekat_sfe_eco`, and `--release`; release 1.0 rebuilt: SIGNOFF PASS on `sfe_port` and `hekat_sfe` (`make signoff-1.0`, commit 2729d78, whose layouts 4b97cdf rebuilds) | release-2, make-1, 4b97cdf |
+| core clock, slow corner (1.08 V, 125 C) | 8 ns, setup slack >= 0 in sign-off | partition +0.212 ns, top +0.151 ns (func); +26.930 and +2.470 ns in shift | release-3, 2e9b207 |
+| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.051 ns (fast corner, both modes) | release-3, 2e9b207 |
+| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-3, 2e9b207 |
+| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | release-3, 2e9b207 |
+| `tx_line_mbps` | at least 15,800 | 15,849 | release-3, 2e9b207 |
+| `rx_line_mbps` | at least 15,800 | 16,000 | release-3, 2e9b207 |
+| `nack_to_replay_cycles` | at most 7 | 6 | release-3, 2e9b207 |
+| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench | release-3, 2e9b207 |
+| cells per partition | estimate 24,000, ceiling 48,000 | 23,266 synthesized, 33,832 placed and routed | release-3, 2e9b207 |
+| cells at the top | estimate 29,000, ceiling 58,000 | 26,987 synthesized, 44,614 placed and routed | release-3, 2e9b207 |
+| floorplan and grid of 1.1 | outlines, partition and SRAM places, pins and pin order, supply grid kept | grid of both levels and the partition's abstract equal to 1.1's (`make check-grid-kept`) | release-3, 2e9b207 |
+| outline | about 1.6 to 1, 62% starting utilization; die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (1.60 to 1, 9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) at 62.0% | release-3, 2e9b207 |
+| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 198.4 mW: partition 36.14 mW each, top's own logic 53.8 mW (typical corner) | release-3, 2e9b207 |
+| static IR drop, partition | 0.15% at peak | 0.052% VDD, 0.046% VSS | release-3, 2e9b207 |
+| static IR drop, top | 1.45% at peak | 0.246% VDD, 0.305% VSS | release-3, 2e9b207 |
+| static IR drop, both levels | 2% at 1.25 times peak | 0.372% VDD, 0.439% VSS | release-3, 2e9b207 |
+| supply current density | under 56% of the DC limit at peak, 70% at 1.25 times peak | 34.9% and 43.6% (top, VSS Metal1); partition 11.4% and 14.3% (VDD Metal1) (`make check-current-density` on sign-off's segment currents) | release-3, 2e9b207 |
+| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | no item on the merged top GDS (`make check-antenna`), and sign-off `antenna` PASS at both levels | release-3, 2e9b207 |
+| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-3, 2e9b207 |
+| DRC and LVS | no violation | PASS at both levels; the merged top GDS also with the kit's extra rules (`make drc-extra`, PASS) | release-3, 2e9b207 |
+| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-3, 2e9b207 |
+| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-3, 2e9b207 |
+| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-3, 2e9b207 |
+| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control), partition 93.3% and 100% | release-3, 2e9b207 |
+| memory BIST | all 16 SRAMs from the register port | pass on the final netlists with slow and fast delays (STATUS 0xAF0); a stuck bit in one SRAM of each partition names those four (0x8421) | release-3, 2e9b207 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port` and `hekat_sfe` in `make signoff`, and `--release`; `make drc-extra` PASS | release-3, 2e9b207 |
 
 ## Building
 
@@ -87,6 +98,9 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make route` | both levels through clock trees, routing, ECO and fill to `build/<level>/final/` (database, DEF, netlist, SPEF, GDS; the top's GDS holds the partitions'), and the partition's LEF and Liberty views in `build/sfe_port/views/` |
 | `make signoff` | `make route`, `signoff run` on `sfe_port` and `hekat_sfe`, then the project's own checks on the final layouts (current density on sign-off's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless both levels give SIGNOFF PASS and every check passes |
 | `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks (lock, design, bench, mutants, coverage) on both levels, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, with sign-off's figures written to `runs/signoff.csv`, after a change that moves them |
+| `make drc-extra` | the merged top GDS with the kit's extra DRC rules, which the top's own runs leave out (over an hour; needs the partition's sign-off run) |
+| `make check-grid-kept GRID_REFERENCE=<build>` | the supply grid of both levels and the partition's abstract against those of another build, such as release 1.1's (`<build>/eco/err_count` of commit 4b97cdf); `check-grid-kept-bad` fails on a spoiled copy |
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
 | `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
