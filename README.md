@@ -4,7 +4,7 @@ Hekat-SFE is a four-port SpaceFibre virtual-channel endpoint in IHP SG13G2 at 12
 
 ![hekat_sfe floorplan: four partitions on a 951.2 um pitch above the south strip, the top's logic in the north band, TopMetal1 and TopMetal2 straps](doc/images/hekat_sfe_routed.png)
 
-The floorplans of the top and, below, of one partition, drawn by `make doc-picture` from the final DEFs of release 1.0 (run route-4; release 1.1 keeps them). Black outlines are the die and the partitions, orange the SRAMs, grey-green the placed standard cells, red and blue the VDD and VSS straps (at the top drawn as lines, in the partition to scale, TopMetal1 and the fainter Metal5 over the SRAMs). No routing layer is drawn.
+The floorplans of the top and, below, of one partition, drawn by `make doc-picture` from the final DEFs of release 1.2 (run release-3). Black outlines are the die and the partitions, orange the SRAMs, grey-green the placed standard cells, red and blue the VDD and VSS straps (at the top drawn as lines, in the partition to scale, TopMetal1 and the fainter Metal5 over the SRAMs). No routing layer is drawn.
 
 ![sfe_port floorplan: SRAM column on the west, the strip east of it, the logic around them and the TopMetal1 straps](doc/images/sfe_port_routed.png)
 
