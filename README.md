@@ -18,7 +18,7 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.1 | 4b97cdf | 1.0 with ERR_COUNT counting discarded frames, as a functional ECO of the routed partition (run release-2) | `git checkout 4b97cdf`, then `make signoff` (rebuilds 1.0 and applies the ECO) |
 | 1.2 | 7f03301 | the RTL and bench of 1.1 laid out as a whole on the floorplan and grid of 1.1, with less buffering (run release-3) | `git checkout 7f03301`, then `make signoff` |
 
-**Release 1.2 is commit 7f03301.** It holds the RTL and testbench of release 1.1, now in `rtl/` and `tb/` (`tb/` equals the specification's locked bench), laid out anew on the outlines, partition and SRAM places, pins and supply grid of 1.1, with the buffering that the cell-growth records found in excess taken out. From a clean checkout of 2e9b207, `make signoff` rebuilt both levels and gave **SIGNOFF PASS at both levels with the goals of 1.2** and sign-off's `record` within 2% of the recorded figures (run release-3); `signoff run --release` passed at both levels. The project's own checks passed on those layouts (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, and the antenna check of the merged top GDS), except the spoiled cases of the clock and flat-timing checks, whose scripts did not run on the new layouts; 7f03301 mends those two scripts, and `make signoff-checks` at 7f03301 on the same build passed every check with every spoiled case failing. A second `make route` found nothing to do. `make drc-extra` passed the merged top GDS with the kit's extra rules (4,179 s), `make views check-views check-views-bad` wrote and read back the hand-off views, and a dry run of `.ci/run` with an empty HOME passed CI_TIME on a clean clone of 2591155, a commit that was replaced by 7f03301 and the document commits after it and held the same files apart from draft documents. The later commits are documents.
+**Release 1.2 is commit 7f03301.** It holds the RTL and testbench of release 1.1, now in `rtl/` and `tb/` (`tb/` equals the specification's locked bench), laid out anew on the outlines, partition and SRAM places, pins and supply grid of 1.1, with the buffering that the cell-growth records found in excess taken out. From a clean checkout of 2e9b207, `make signoff` rebuilt both levels and gave **SIGNOFF PASS at both levels with the goals of 1.2** and sign-off's `record` within 2% of the recorded figures (run release-3); `signoff run --release` passed at both levels. The project's own checks passed on those layouts (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, and the antenna check of the merged top GDS), except the spoiled cases of the clock and flat-timing checks, whose scripts did not run on the new layouts; 7f03301 mends those two scripts, and `make signoff-checks` at 7f03301 on the same build passed every check with every spoiled case failing. A second `make route` found nothing to do. `make drc-extra` passed the merged top GDS with the kit's extra rules (4,179 s), `make views check-views check-views-bad` wrote and read back the hand-off views, and a dry run of `.ci/run` with an empty HOME passed in 31 minutes on a clean clone of 2591155, a commit that was replaced by 7f03301 and the document commits after it and held the same files apart from draft documents. The later commits are documents.
 
 What 1.2 changed against 1.1 (run record release-3 and the records it names):
 
