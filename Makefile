@@ -39,6 +39,7 @@ include flow/flat_timing.mk
 include flow/ir_workload.mk
 include flow/antenna.mk
 include model/model.mk
+include tests/mutants/mutants.mk
 
 clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
@@ -50,7 +51,7 @@ CI_THREADS := 8
 
 # function, placement with the early sign-off, routing of both levels with the flow's gate,
 # then the netlist checks on the routed netlists
-ci: ci-function place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
+ci: ci-function prove-mutants prove-mutants-bad place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
 
 ci-function:
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
@@ -100,4 +101,5 @@ $(SIGNOFF_OUT)/$(PORT)/report.json:
 
 signoff-checks: route
 	$(MAKE) -k check-route check-current-density-bad check-clocks-bad check-clock-slew-bad \
-	  check-flat-timing check-flat-timing-bad check-route-gate check-antenna check-antenna-bad checks bist-sim
+	  check-flat-timing check-flat-timing-bad check-route-gate check-antenna check-antenna-bad checks bist-sim \
+	  prove-mutants prove-mutants-bad
