@@ -9,6 +9,8 @@ BUILD := build
 ifdef BASE
 BUILD := build/base
 RTL_SOURCES := $(BUILD)/src/
+else
+ECO_LEVELS := $(PORT) $(TOP)
 endif
 
 THREADS ?= 4
