@@ -59,18 +59,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload",
-      "+test=errors",
-      "+test=bcast",
-      "+test=nack",
-      "+test=credit",
-      "+test=lengths",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regreset",
-      "+test=bist",
-      "+test=restart",
-      "+test=room_sched",
-      "+test=peak"
+      "+test=workload +runs=3",
+      "+test=errors +runs=3",
+      "+test=bcast +runs=3",
+      "+test=nack +runs=3",
+      "+test=credit +runs=3",
+      "+test=lengths +runs=3",
+      "+test=resets +runs=3 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regreset +runs=3",
+      "+test=bist +runs=3",
+      "+test=restart +runs=3",
+      "+test=room_sched +runs=3",
+      "+test=peak +runs=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,7 +21,7 @@ report = "build/signoff/sfe_port/report.json"
 # on that run (power_mw at the typical corner, as u_port0, the copy whose lane outputs toggle
 # most); its Liberty view carries no power.
 [power]
-workload = "test=peak"
+workload = "test=peak,runs=3"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 macro_mw.sfe_port = 36.141

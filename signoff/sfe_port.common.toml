@@ -103,6 +103,6 @@ reason = "the top offers a frame's first word only to an enabled port's channel 
 # window (test plan, section Peak load). The partition is tested as u_port0; the four copies'
 # line and stream activity in that window lie within 1.5% of each other.
 [power]
-workload = "test=peak"
+workload = "test=peak,runs=3"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
