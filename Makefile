@@ -39,6 +39,7 @@ include flow/flat_timing.mk
 include flow/ir_workload.mk
 include flow/antenna.mk
 include model/model.mk
+include tests/bench_sweep.mk
 
 clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)
