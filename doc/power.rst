@@ -12,7 +12,7 @@ Release 1.2 lays the same RTL out anew on the same grid with less buffering (run
 Peak load
 ---------
 
-The peak load is the testbench's ``+test=peak`` run, defined in the test plan, section Peak load: all four lanes at line rate in both directions, every port alternating new frames with their replays after a NACK from the far end, both AXI4-Stream directions saturated, and every bit of the mass-memory bus toggling in every cycle. Sign-off takes the activity of the final netlist's simulation of that run over its window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns`` (20,180 to 44,180 ns, 3,000 cycles at 8 ns). In that window each lane output carries 15,840 Mb/s, each lane input 16,000 Mb/s, and 47% of the words sent are replays.
+The peak load is the testbench's ``+test=peak`` run, defined in the test plan, section Peak load: all four lanes at line rate in both directions, every port alternating new frames with their replays after a NACK from the far end, both AXI4-Stream directions saturated, and every bit of the mass-memory bus toggling in every cycle. Sign-off takes the activity of the final netlist's simulation of that run over its window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns`` (20,180 to 44,180 ns, 3,000 cycles at 8 ns). The run in sign-off's list repeats the test three times (test plan, section Runs). Only the first repetition prints the window, and it starts at time 0 as a single run does, so the window and its activity are those of the single run; the later repetitions come after the window's end. In that window each lane output carries 15,840 Mb/s, each lane input 16,000 Mb/s, and 47% of the words sent are replays.
 
 Power
 -----

@@ -1,7 +1,7 @@
 Hekat-SFE test plan
 ===================
 
-The top-level testbench ``hekat_sfe_tb`` checks ``hekat_sfe`` from its ports alone, against the Hekat-SFE specification and the Hekat-SFE interface manual. It places the design once as ``dut`` and drives every port: four lanes, both AXI4-Stream directions, the mass-memory bus and the register port. It never looks inside the design, overrides no parameter and writes no file. It runs in the simulator with ``--binary --timing`` and takes ``+period_ns`` for ``clk``; ``reg_clk`` runs at 50 ns with an offset of 7.3 ns, so the two clocks drift through every phase. Every run prints one line per check and ends with ``BENCH PASS`` only if no check failed.
+The top-level testbench ``hekat_sfe_tb`` checks ``hekat_sfe`` from its ports alone, against the Hekat-SFE specification and the Hekat-SFE interface manual. It places the design once as ``dut`` and drives every port: four lanes, both AXI4-Stream directions, the mass-memory bus and the register port. It never looks inside the design, overrides no parameter and writes no file. It runs in the simulator with ``--binary --timing`` and takes ``+period_ns`` for ``clk``. ``reg_clk`` runs at 50 ns and starts to toggle 7.3 ns after time 0, plus ``+reg_phase_ns`` (0 if absent). At 8 ns the rising edges of ``reg_clk`` fall at four places in the ``clk`` cycle, 2 ns apart, so offsets from 0 to 2 ns reach every phase between the clocks; at other periods the two clocks drift through the phases. Every run prints one line per check and ends with ``BENCH PASS`` only if no check failed.
 
 Structure
 ---------
@@ -149,6 +149,12 @@ Runs
 
 Each run is named by its plusargs. The bench's own generator is seeded from ``+seed`` (1 if absent) and the test name, so runs repeat exactly.
 
+A run repeats its test ``+runs`` times (1 if absent). Repetition *k* takes the seed ``+seed`` + *k* - 1 and the ``reg_clk`` offset ``+reg_phase_ns`` + 0.667 (*k* - 1) ns. Between two repetitions both resets are held low while ``reg_clk`` moves to the next offset through half periods lengthened by at most 0.2 ns, so that no ``reg_clk`` period leaves 1% of 50 ns and ``clk`` keeps its period. The next repetition starts on a falling ``clk`` edge with new far ends, source, reference model and monitors and a reseeded generator, as a run starts at time 0. Repetition *k* therefore equals a run with ``+seed`` and ``+reg_phase_ns`` set to its own values: with ``+runs=3`` at 8 ns, every check count of each of the twelve runs equals the sum over the three single runs, apart from the reset checks made while the resets are held. The exception is ``+test=resets``, whose later repetitions start from the state in which the hold leaves the device rather than from a random one.
+
+The checks count over every repetition, and a failure in any repetition fails the run; each repetition prints its own count of failed checks. A watchdog stops the whole run and names the repetitions left out. ``FIGURE`` lines come from the first repetition alone, which is the run of the same plusargs without ``+runs``; later repetitions print their figures as ``repetition`` *k* ``figure``. The figures keep the times of the run, and the first repetition starts at time 0, so the workload and peak windows are those of a single run and later repetitions follow their end.
+
+Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3 and offsets 0, 0.667 and 1.334 ns at the period that sign-off adds. Sign-off's bench check gave 60.7 s of simulation for the twelve runs, against 22.6 s with one repetition each. It notes that a total over 40 s slows its gate-level and mutant checks, which repeat the runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 34 34 18
@@ -205,6 +211,10 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
      - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered. Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted. In the bursts over every channel, each reserved channel is granted once before any other channel (``reserved_channels_first``).
      - R5, S5 (case 5), scheduler rules
+   * - ``+test=saturation`` (bench sweep only)
+     - Every far end sends an SDF and a word with a wrong K-flag pattern in turn, with an SBF between them where a word is to discard two frames, up to a set count of discards. First 65,000 discards on every port, two at a time, then each port to its last step: port 0 to 0xFFFE by single discards, port 1 to 0xFFFE by pairs, port 2 to 0xFFFD and port 3 to 0xFFFF. Then one discard on port 0 and a pair on the others, 12,000 more on every port, a clearing write, and 3 to 6 discards.
+     - ERR_COUNT within the far end's bounds while it rises, and exactly 65,000, the values before the last step and 0xFFFF after it, where 0xFFFE plus two and 0xFFFF plus two must give 0xFFFF. It stays at 0xFFFF in every read while the far ends count past 65,536 (``err_count_holds_at_saturation``), clears to 0 and counts again exactly. On a scratch copy of the RTL whose count dropped the carry of 0xFFFE plus two, port 1 read 0 after the last step and up to 12,000 afterwards; on one whose count wrapped, ports 1 and 3 failed at the last step and all 16 reads of the four ports failed afterwards.
+     - ERR_COUNT saturation
 
 Peak load
 ~~~~~~~~~
@@ -414,7 +424,28 @@ The top's control mutant 107 (``~link_clear`` stuck at 1 in ``lookup_valid`` of 
 Figures
 -------
 
-The workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound its measurement window. The peak run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, which bound the power window, and its own line rates and replay share (section Peak load). Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
+The first repetition of the workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound its measurement window. The peak run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, which bound the power window, and its own line rates and replay share (section Peak load). Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
+
+Bench sweep
+-----------
+
+``make bench-sweep`` runs the bench over seeds, ``clk`` periods and ``reg_clk`` offsets, one repetition a run, from the binary that sign-off's bench check builds in ``build/sweep/bench``. The simulator's command line that sign-off records does not rebuild that binary alone, because sign-off also splits the largest generated function before compiling it. ``scripts/bench_sweep.py`` lists the runs and runs ``SWEEP_JOBS`` of them at once (4 unless set), and ``SWEEP_TESTS`` narrows a set to some of the tests. ``+test=resets`` keeps the random start of sign-off's list, with the simulator's seed at the bench seed plus 6, so that seed 1 is sign-off's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - ``SWEEP``
+     - runs
+     - content
+   * - ``full`` (default)
+     - 867
+     - Every test at 8 ns with seeds 1 to 24 at offset 0 and seeds 1 to 12 at offset 1 ns; at 7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5 and 9 ns with seed 1 at offset 0 and seed 2 at 0.667 ns; seed 1 at 8 ns with offsets 0.25 to 1.75 ns in steps of 0.25 ns; and ``+test=saturation`` with seed 1 at 8 ns, seed 2 at 7.5 ns and seed 3 at 9 ns.
+   * - ``ci``
+     - 60
+     - Every test five times: seed 2 at 8 ns and 0.667 ns, seed 3 at 7.97 ns and 0, seed 4 at 8.03 ns and 1.333 ns, seed 5 at 7.5 ns and 0.25 ns, seed 6 at 9 ns and 1 ns.
+
+Each sweep writes ``summary.tsv`` (a line a run: test, seed, period, offset, result, seconds, first failing check with its message, and the command that repeats it) and ``summary.rst`` (runs and failures per test, and a table of the failed runs) in ``build/sweep/<set>``, beside every run's log. A run passes only when its last ``BENCH`` line is ``BENCH PASS``; ``BENCH FAIL``, a simulator error, an exit without a verdict and the time limit of 900 s all fail it. Its first failing check is its first ``MISS`` line. The target fails when any run fails.
 
 Limits of the bench
 -------------------
@@ -424,7 +455,7 @@ Limits of the bench
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
 - The scan ports are not driven (held at 0) and ``scan_out`` is not checked.
 - ERR_COUNT is checked against the far end's count after every injected case with traffic on the port, after the refusals of ``+test=bcast`` and at the end of every run. Almost every read falls where no discard is near its sample edge and allows one value. The six reads among discards allow ranges of about 20 counts, so they find a lost clear but not a count that is off by a few.
-- The saturation at 0xFFFF is not checked. It needs 65,535 discards, about 100,000 cycles on one port at the densest rate, which is more than a run's time allows.
+- The saturation at 0xFFFF is checked by ``+test=saturation`` alone, which sign-off's list does not hold: about 122,000 cycles, 8 s. It runs in the bench sweep.
 - A discard in the cycle of a clearing write is not told apart from one a cycle before or after, because the write's edge is known only to a window of several cycles. The clear among discards checks that the value lies in that window, which finds a write that is lost or a count that ignores the write.
 - The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
 - The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
@@ -436,4 +467,4 @@ Limits of the bench
 - In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
 - The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
 - A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
-- ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
+- ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise). Later repetitions start from the state that the reset between repetitions leaves, which differs from a single run only in the SRAMs and the register port's read-data register.

@@ -51,7 +51,7 @@ Still open, none of which fails a check:
 - the top's hold slack of +0.051 ns and its cell area, 779 um2 under the goal, are the release's thinnest margins;
 - the beat fields' trunk holds about three times the repeaters that its length and fanout need, and the trunks' wires draw 14.4 mW at peak (run record cells-3);
 - the two partition mutant survivors of release 1.0 change no output (test plan, section Answers to surviving mutants); the control mutant of the top's run of 1.1 (`sfe_retry.sv` line 188, `~link_clear` stuck at 1) survives in 1.2 too, and the bench, now locked, has no check that kills it;
-- the bench does not reach ERR_COUNT's saturation at 0xFFFF, and it cannot tell a discard in the cycle of a clearing write from one a cycle away (test plan);
+- ERR_COUNT's saturation at 0xFFFF is reached only by the bench sweep's `+test=saturation` runs, outside sign-off's list, and the bench cannot tell a discard in the cycle of a clearing write from one a cycle away (test plan);
 - one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
 
 ## Targets and results
@@ -104,6 +104,7 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
 | `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
+| `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (867 runs, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
 | `make drop-maps DROP_RUN=<run>`, `make tap-currents` | drop maps of both nets at both levels and the current of each supply tap, from the last sign-off run |
 | `make cell-growth` | cells, area and power by kind from synthesis to the final layout |
