@@ -439,8 +439,8 @@ Bench sweep
      - runs
      - content
    * - ``full`` (default)
-     - 867
-     - Every test at 8 ns with seeds 1 to 24 at offset 0 and seeds 1 to 12 at offset 1 ns; at 7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5 and 9 ns with seed 1 at offset 0 and seed 2 at 0.667 ns; seed 1 at 8 ns with offsets 0.25 to 1.75 ns in steps of 0.25 ns; and ``+test=saturation`` with seed 1 at 8 ns, seed 2 at 7.5 ns and seed 3 at 9 ns.
+     - 879
+     - Every test at 8 ns with seeds 1 to 25 at offset 0 and seeds 1 to 12 at offset 1 ns; at 7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5 and 9 ns with seed 1 at offset 0 and seed 2 at 0.667 ns; seed 1 at 8 ns with offsets 0.25 to 1.75 ns in steps of 0.25 ns; and ``+test=saturation`` with seed 1 at 8 ns, seed 2 at 7.5 ns and seed 3 at 9 ns.
    * - ``ci``
      - 60
      - Every test five times: seed 2 at 8 ns and 0.667 ns, seed 3 at 7.97 ns and 0, seed 4 at 8.03 ns and 1.333 ns, seed 5 at 7.5 ns and 0.25 ns, seed 6 at 9 ns and 1 ns.

@@ -20,7 +20,7 @@ PHASES = [0.25, 0.5, 0.75, 1.0, 1.25, 1.5, 1.75]
 def full_set(tests):
     runs = []
     for test in [test for test in tests if test != "saturation"]:
-        for seed in range(1, 25):
+        for seed in range(1, 26):
             runs.append((test, seed, 8.0, 0.0))
         for seed in range(1, 13):
             runs.append((test, seed, 8.0, 1.0))

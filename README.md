@@ -104,7 +104,7 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
 | `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
-| `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (867 runs, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
+| `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (879 runs, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
 | `make drop-maps DROP_RUN=<run>`, `make tap-currents` | drop maps of both nets at both levels and the current of each supply tap, from the last sign-off run |
 | `make cell-growth` | cells, area and power by kind from synthesis to the final layout |
