@@ -55,6 +55,7 @@ include flow/ir_workload.mk
 include flow/antenna.mk
 include model/model.mk
 include tests/mutants/mutants.mk
+include tests/bench_sweep.mk
 include eco/eco.mk
 
 clean:
