@@ -427,6 +427,7 @@ Limits of the bench
 - The saturation at 0xFFFF is not checked. It needs 65,535 discards, about 100,000 cycles on one port at the densest rate, which is more than a run's time allows.
 - A discard in the cycle of a clearing write is not told apart from one a cycle before or after, because the write's edge is known only to a window of several cycles. The clear among discards checks that the value lies in that window, which finds a write that is lost or a count that ignores the write.
 - The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
+- A frame whose EDF the port sends after the far end has restarted, but before the port has taken the far end's INIT, is taken as sent whole and unacknowledged at the port's restart, so it is lost with the retry store and its transmit slot is free (specification, section Link restart; interface manual, section Requests that meet). The far end counts such a frame on the channel of the last SDF on the line, which may have come before its own restart, and counts a replayed copy only once.
 - The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
 - Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
 - The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
