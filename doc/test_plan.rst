@@ -286,6 +286,9 @@ These cases reach branches that the runs above left unreached, answer mutants th
    * - ``restart_credit_within_slots``
      - ``restart``
      - Port 3, far end sending one-word frames. m_axis is held until every receive slot is full and then released, and the far end restarts 8 to 15 cycles later, once for each delay, while the reader frees a slot every second cycle. No FCT count after a restart may give more credit than the channel has free slots (``dut_fct_within_slots`` names each one). On the earlier RTL, which counted a slot freed in the cycle before the restart twice, it found 4 counts above the slots in the 8 restarts of a scratch build.
+   * - ``restart_near_frame_end``
+     - ``restart``
+     - Port 1, eight times a 32-word frame with a second one behind it on the same channel, the far end restarting when 0 to 7 data words of the first are still to come. An EDF that the port sends before it has taken the far end's INIT ends a frame that is lost with the retry store and must not be sent again. A frame cut before its EDF must be sent again whole. The far end must see exactly one end word of the first frame, whichever way it went, and the second frame must follow, so the slot was freed once. Both outcomes must occur. The far end sees up to four more words of the old link after its own restart, so 4 of the 8 frames are lost and 4 cut, in the plain run and in the 140 runs of seeds 1 to 60 at 8.0 ns and seeds 1 to 5 at 7.5 to 9.0 ns.
    * - ``s_axis_frame_dropped_for_disabled_port``
      - ``restart``
      - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
