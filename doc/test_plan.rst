@@ -291,7 +291,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - Port 1, eight times a 32-word frame with a second one behind it on the same channel, the far end restarting when 0 to 7 data words of the first are still to come. An EDF that the port sends before it has taken the far end's INIT ends a frame that is lost with the retry store and must not be sent again. A frame cut before its EDF must be sent again whole. The far end must see exactly one end word of the first frame, whichever way it went, and the second frame must follow, so the slot was freed once. Both outcomes must occur. The far end sees up to four more words of the old link after its own restart, so 4 of the 8 frames are lost and 4 cut, in the plain run and in the 140 runs of seeds 1 to 60 at 8.0 ns and seeds 1 to 5 at 7.5 to 9.0 ns.
    * - ``s_axis_frame_dropped_for_disabled_port``
      - ``restart``
-     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
+     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat, and the source offers no further beat until the write has completed. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
    * - ``link_stays_in_init``, ``link_up_sends_counts``, ``link_stays_in_ready``
      - ``restart``
      - Port 1 disabled and enabled against a far end that sends only IDLE words: after the flush the port sends only INIT and PORT_STATUS shows INIT. One INIT word then moves the port to READY and the next IDLE word to ACTIVE, and the far end must have every channel's count within 200 cycles. Port 1 is disabled and enabled again against a far end that sends only INIT words: the port sends only INIT_ACK and shows READY, and comes up on the far end's first FCT.
