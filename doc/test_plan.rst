@@ -296,9 +296,12 @@ These cases reach branches that the runs above left unreached, answer mutants th
    * - ``restart_credit_within_slots``
      - ``restart``
      - Port 3, far end sending one-word frames. m_axis is held until every receive slot is full and then released, and the far end restarts 8 to 15 cycles later, once for each delay, while the reader frees a slot every second cycle. No FCT count after a restart may give more credit than the channel has free slots (``dut_fct_within_slots`` names each one). On the earlier RTL, which counted a slot freed in the cycle before the restart twice, it found 4 counts above the slots in the 8 restarts of a scratch build.
+   * - ``restart_near_frame_end``
+     - ``restart``
+     - Port 1, eight times a 32-word frame with a second one behind it on the same channel, the far end restarting when 0 to 7 data words of the first are still to come. An EDF that the port sends before it has taken the far end's INIT ends a frame that is lost with the retry store and must not be sent again. A frame cut before its EDF must be sent again whole. The far end must see exactly one end word of the first frame, whichever way it went, and the second frame must follow, so the slot was freed once. Both outcomes must occur. The far end sees up to four more words of the old link after its own restart, so 4 of the 8 frames are lost and 4 cut, in the plain run and in the 140 runs of seeds 1 to 60 at 8.0 ns and seeds 1 to 5 at 7.5 to 9.0 ns.
    * - ``s_axis_frame_dropped_for_disabled_port``
      - ``restart``
-     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
+     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat, and the source offers no further beat until the write has completed. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
    * - ``link_stays_in_init``, ``link_up_sends_counts``, ``link_stays_in_ready``
      - ``restart``
      - Port 1 disabled and enabled against a far end that sends only IDLE words: after the flush the port sends only INIT and PORT_STATUS shows INIT. One INIT word then moves the port to READY and the next IDLE word to ACTIVE, and the far end must have every channel's count within 200 cycles. Port 1 is disabled and enabled again against a far end that sends only INIT words: the port sends only INIT_ACK and shows READY, and comes up on the far end's first FCT.
@@ -458,6 +461,7 @@ Limits of the bench
 - The saturation at 0xFFFF is checked by ``+test=saturation`` alone, which sign-off's list does not hold: about 122,000 cycles, 8 s. It runs in the bench sweep.
 - A discard in the cycle of a clearing write is not told apart from one a cycle before or after, because the write's edge is known only to a window of several cycles. The clear among discards checks that the value lies in that window, which finds a write that is lost or a count that ignores the write.
 - The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
+- A frame whose EDF the port sends after the far end has restarted, but before the port has taken the far end's INIT, is taken as sent whole and unacknowledged at the port's restart, so it is lost with the retry store and its transmit slot is free (specification, section Link restart; interface manual, section Requests that meet). The far end counts such a frame on the channel of the last SDF on the line, which may have come before its own restart, and counts a replayed copy only once.
 - The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
 - Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
 - The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
