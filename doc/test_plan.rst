@@ -82,7 +82,7 @@ Each far end passes every word that it puts on the lane, in the cycle in which t
    * - a data word, end word or K-flag misuse while no frame is open; any word of a frame that is being dropped; a bad CRC-8 outside a frame; a duplicate; a refused broadcast; after a NACK, an SDF inside an open frame or an SBF inside an open broadcast (the cut copy)
      - none
 
-Two outcomes depend on the top and cannot be seen on the lane: whether a receive slot is free at an SDF, and whether a broadcast finds room at its EBF. A slot is taken as free while the DUT's latest FCT count for the channel exceeds the frames committed on the channel since the link came up, since the count only rises. Otherwise, and at every EBF that would be accepted, the far end keeps both outcomes as separate views. A view is dropped when an ACK or NACK of the DUT is not one that it owes, or when it still owes an answer for a word 20 cycles before an IDLE word of the DUT (control words go out ahead of IDLE) or 800 cycles before the present one. A read is judged only when every view left gives the same bounds, and the bench waits up to 900 cycles for that.
+Two outcomes depend on the top and cannot be seen on the lane: whether a receive slot is free at an SDF, and whether a broadcast finds room at its EBF. A slot is taken as free while the DUT's latest FCT count for the channel exceeds the frames committed on the channel since the link came up, since the count only rises. Otherwise, and at every EBF that would be accepted, the far end keeps both outcomes as separate views. A view is dropped when an ACK or NACK of the DUT is not one that it owes, or when it still owes an answer for a word 20 cycles before an IDLE word of the DUT (control words go out ahead of IDLE) or 800 cycles before the present one. A read is judged only when every view left gives the same bounds, and the bench waits up to 900 cycles for that. Views that still differ then owe no answer that could tell them apart, and they differ only in ERR_COUNT. The read is then judged against the views whose bounds hold its value, and the others are dropped, so that later reads keep to the same outcomes. A value that no view holds fails. This happens where an SDF meets the read of the channel's last frame out of its slot: the specification gives no time from that read to the next FCT or to m_axis, so either outcome is allowed (``+test=bcast`` seed 9 at 8 ns and 1 ns, port 3 channel 13 at cycle 10343, once in the 292 runs of the last sweep of four tests).
 
 A port register read samples at the sixth ``clk`` edge after E0, or the seventh where the crossing takes one more edge, and E0 lies between the first register edge of the access and the third before its acknowledge (interface manual, section Register port). A discard is taken to reach ERR_COUNT one to eight cycles after the DUT samples the word that decides it. A read must therefore lie between the far end's count of the discards that are surely counted at the earliest sample edge and the count of those that may be counted at the latest. A clearing write has a window of its own, found in the same way, and keeps the discards that may fall in or after it. At quiet points the two bounds are equal. The run prints how many reads allowed one value and the widest range allowed.
 
@@ -164,7 +164,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - checks
      - covers
    * - ``+test=workload``
-     - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
+     - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. The source queues a packet only while its channel then holds at most 8 frames there, a third of the port's 24, so that every port has frames for three channels or more. A channel has one transmit slot, which is freed only when its EDF leaves and is then filled again from s_axis, so one channel carries about a third of its line (seed 22 before this rule: port 1 had frames only for channels 3 and 14, sent a frame on each about every 100 cycles and left 178 of its 3,000 words idle). A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
      - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
      - Throughput figures; R1 figure
    * - ``+test=peak``
@@ -184,7 +184,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - The NACK-to-replay bound of 7 cycles for each timed NACK (at least 60), the replay start, replay order, delivery once.
      - R1
    * - ``+test=credit``
-     - Port 0 channel 3 with held slots: one lost FCT between two slot releases, then two lost FCTs in a row (far end FCT_IDLE of 400 cycles). Port 1: m_axis held, then every FCT of the DUT lost for 350 cycles with FCT_IDLE = 500. Port 2 channel 5 without credit while every other channel of every port runs at line rate.
+     - Port 0 channel 3 with held slots: one lost FCT between two slot releases, then two lost FCTs in a row (far end FCT_IDLE of 400 cycles). Port 1: m_axis held, then every FCT of the DUT lost for 350 cycles with FCT_IDLE = 500. Port 2 channel 5 without credit while every other channel of every port runs at line rate. The source's depth of 24 frames per port counts only the other channels' frames there, since the held channel's frames would otherwise fill it.
      - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend brings the far end's count up to the DUT's latest on every channel. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles.
      - R3, R5
    * - ``+test=lengths``
@@ -298,7 +298,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - Port 3, far end sending one-word frames. m_axis is held until every receive slot is full and then released, and the far end restarts 8 to 15 cycles later, once for each delay, while the reader frees a slot every second cycle. No FCT count after a restart may give more credit than the channel has free slots (``dut_fct_within_slots`` names each one). On the earlier RTL, which counted a slot freed in the cycle before the restart twice, it found 4 counts above the slots in the 8 restarts of a scratch build.
    * - ``s_axis_frame_dropped_for_disabled_port``
      - ``restart``
-     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
+     - A frame for port 2 offered with 97% gaps between its beats; port 2 is disabled after its third beat, and the source offers no beat while the CTRL write crosses, so that the disable falls inside the frame. The rest of the frame is taken and dropped, and a frame after the enable arrives whole.
    * - ``link_stays_in_init``, ``link_up_sends_counts``, ``link_stays_in_ready``
      - ``restart``
      - Port 1 disabled and enabled against a far end that sends only IDLE words: after the flush the port sends only INIT and PORT_STATUS shows INIT. One INIT word then moves the port to READY and the next IDLE word to ACTIVE, and the far end must have every channel's count within 200 cycles. Port 1 is disabled and enabled again against a far end that sends only INIT words: the port sends only INIT_ACK and shows READY, and comes up on the far end's first FCT.
@@ -459,7 +459,7 @@ Limits of the bench
 - A discard in the cycle of a clearing write is not told apart from one a cycle before or after, because the write's edge is known only to a window of several cycles. The clear among discards checks that the value lies in that window, which finds a write that is lost or a count that ignores the write.
 - The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
 - The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
-- Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
+- Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words, and where these leave it open, from the ERR_COUNT read itself. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
 - The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
 - The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
