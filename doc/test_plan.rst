@@ -159,11 +159,11 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - covers
    * - ``+test=workload``
      - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
-     - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
+     - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. The two line-rate limits are those of the 8 ns clock. A lane carries one word per cycle, so the checks ``workload_tx_line_rate`` and ``workload_rx_line_rate`` scale them with the period run (15,800 x 8 / period in ns), and the figure lines stay as they are. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
      - Throughput figures; R1 figure
    * - ``+test=peak``
      - The peak load defined below. Far ends send packets of 128 to 1,024 bytes on every channel, 5% of them broadcasts, at line rate. s_axis carries single 128-byte frames on random channels, up to 64 waiting per port, and broadcasts in every cycle where the room rule holds back every data frame; m_axis is always ready; ``mm_bus_in`` is inverted in every cycle. Each far end loses the new frames of a stretch of 150 to 300 cycles, NACKs at its end, and starts the next stretch as soon as the replay has ended. A warm-up of 1,500 cycles, then a window of 3,000 cycles (24 us).
-     - In the window: ``s_axis_tvalid`` and ``m_axis_tready`` are 1 in every cycle; every bit of ``mm_bus_out`` changes in every cycle; each lane output carries at least 96% non-IDLE words and each lane input at least 99%; on each port at least 30% of the words sent are replays, after at least 5 NACKs. All checks of every run stay on, and the drain at the end and the frame counters are checked as in the workload run. Prints, per port, the words sent, replayed and received, the NACKs, the bit changes on the lane outputs and inputs and the s_axis and m_axis beats, and the figures ``peak_start_ns``, ``peak_end_ns``, ``peak_tx_line_mbps``, ``peak_rx_line_mbps`` and ``peak_replayed_percent``.
+     - In the window: ``s_axis_tvalid`` and ``m_axis_tready`` are 1 in every cycle; every bit of ``mm_bus_out`` changes in every cycle; each lane output carries non-IDLE words in at least 96% of the window's cycles and each lane input in at least 99%, shares that hold at any clock period; on each port at least 30% of the words sent are replays, after at least 5 NACKs. All checks of every run stay on, and the drain at the end and the frame counters are checked as in the workload run. Prints, per port, the words sent, replayed and received, the NACKs, the bit changes on the lane outputs and inputs and the s_axis and m_axis beats, and the figures ``peak_start_ns``, ``peak_end_ns``, ``peak_tx_line_mbps``, ``peak_rx_line_mbps`` and ``peak_replayed_percent``.
      - Peak load for power
    * - ``+test=errors``
      - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
