@@ -297,7 +297,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - Port 2: a broadcast offered alone, and the far end restarted 0 to 15 cycles after s_axis took it, so that the restart meets the broadcast before, inside and after its words. In the second word of each new link the far end NACKs the next number. Nothing is open on the new link, so at most the cut broadcast (4 words) may follow, and the port ends idle.
    * - ``s_axis_takes_first_edge_in_test_mode``
      - ``resets``
-     - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes.
+     - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes. The beat is offered from inside the reset, and the resets are released between two ``clk`` edges, so the check holds at any clock period and finds a beat taken while the core is in reset.
 
 Answers to surviving mutants
 ----------------------------
