@@ -167,7 +167,7 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Peak load for power
    * - ``+test=errors``
      - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
-     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
+     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. A lost EDF sets the delimiter flag when the next start word is an SDF. When it is an SBF, the broadcast is a legal preemption of the data frame still open at the DUT, its EBF carries a number ahead of the expected one, and the loss sets the sequence flag instead. The next SDF then meets the open frame after the NACK has been decided, though before it is on the lane, and is taken as a cut copy, which counts nothing (specification, section Sequence numbers). The bench reads a NACK as sent from the cycle in which the receiver decides it, as its reference model does. The run prints which start word followed the lost EDF. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
      - Error cases of the plan; R3 counts
    * - ``+test=bcast``
      - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Finally m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames.
