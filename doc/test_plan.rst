@@ -202,7 +202,7 @@ Each run is named by its plusargs. The bench's own generator is seeded from ``+s
      - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
      - S2 (case 2)
    * - ``+test=room_sched``
-     - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
+     - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Before the rule is broken, frames are offered to that channel under the rule until the far end holds both of its receive slots and a third frame waits in the transmit slot (``s_axis_rule_breaker_slot_held``), since the random traffic alone may leave the slot free. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
      - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered. Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted. In the bursts over every channel, each reserved channel is granted once before any other channel (``reserved_channels_first``).
      - R5, S5 (case 5), scheduler rules
 
