@@ -434,6 +434,7 @@ Limits of the bench
 - The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
 - In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.
 - In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
+- A data frame that the DUT cuts for a replay stays open at the far end. When the replay starts with a broadcast, the far end accepts it, so its own NACK no longer excuses the SDF that follows, and it sends a NACK as the receive rules give (Hekat-SFE protocol models, section Weaknesses left as they are). That SDF is not held against the DUT's frames (``dut_frames_wellformed``), because the open frame began after the far end's NACK. The extra replay costs line time but loses no frame.
 - The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
 - A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise).
