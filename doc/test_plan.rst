@@ -17,7 +17,7 @@ Structure
    * - reference model
      - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, the register values that the bench can predict, and the receive rules by which the DUT discards frames, which give ERR_COUNT.
    * - AXI4-Stream source
-     - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
+     - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Ports, and the channels of a port, that have a waiting frame and room are served round robin. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
    * - monitors
      - Per-cycle checks of the outputs, listed below.
 
