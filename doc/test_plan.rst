@@ -17,7 +17,7 @@ Structure
    * - reference model
      - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, the register values that the bench can predict, and the receive rules by which the DUT discards frames, which give ERR_COUNT.
    * - AXI4-Stream source
-     - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
+     - Cuts packets into frames of 8 beats and presents the first beat of a frame only to a channel whose ``s_axis_room`` bit is 1 in that cycle. Ports, and the channels of a port, that have a waiting frame and room are served round robin. Frames of different channels interleave at frame boundaries; broadcast beats may stand between two beats of a frame.
    * - monitors
      - Per-cycle checks of the outputs, listed below.
 
@@ -165,15 +165,15 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - covers
    * - ``+test=workload``
      - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. The source queues a packet only while its channel then holds at most 8 frames there, a third of the port's 24, so that every port has frames for three channels or more. A channel has one transmit slot, which is freed only when its EDF leaves and is then filled again from s_axis, so one channel carries about a third of its line (seed 22 before this rule: port 1 had frames only for channels 3 and 14, sent a frame on each about every 100 cycles and left 178 of its 3,000 words idle). A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
-     - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
+     - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. The two line-rate limits are those of the 8 ns clock. A lane carries one word per cycle, so the checks ``workload_tx_line_rate`` and ``workload_rx_line_rate`` scale them with the period run (15,800 x 8 / period in ns), and the figure lines stay as they are. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
      - Throughput figures; R1 figure
    * - ``+test=peak``
      - The peak load defined below. Far ends send packets of 128 to 1,024 bytes on every channel, 5% of them broadcasts, at line rate. s_axis carries single 128-byte frames on random channels, up to 64 waiting per port, and broadcasts in every cycle where the room rule holds back every data frame; m_axis is always ready; ``mm_bus_in`` is inverted in every cycle. Each far end loses the new frames of a stretch of 150 to 300 cycles, NACKs at its end, and starts the next stretch as soon as the replay has ended. A warm-up of 1,500 cycles, then a window of 3,000 cycles (24 us).
-     - In the window: ``s_axis_tvalid`` and ``m_axis_tready`` are 1 in every cycle; every bit of ``mm_bus_out`` changes in every cycle; each lane output carries at least 96% non-IDLE words and each lane input at least 99%; on each port at least 30% of the words sent are replays, after at least 5 NACKs. All checks of every run stay on, and the drain at the end and the frame counters are checked as in the workload run. Prints, per port, the words sent, replayed and received, the NACKs, the bit changes on the lane outputs and inputs and the s_axis and m_axis beats, and the figures ``peak_start_ns``, ``peak_end_ns``, ``peak_tx_line_mbps``, ``peak_rx_line_mbps`` and ``peak_replayed_percent``.
+     - In the window: ``s_axis_tvalid`` and ``m_axis_tready`` are 1 in every cycle; every bit of ``mm_bus_out`` changes in every cycle; each lane output carries non-IDLE words in at least 96% of the window's cycles and each lane input in at least 99%, shares that hold at any clock period; on each port at least 30% of the words sent are replays, after at least 5 NACKs. All checks of every run stay on, and the drain at the end and the frame counters are checked as in the workload run. Prints, per port, the words sent, replayed and received, the NACKs, the bit changes on the lane outputs and inputs and the s_axis and m_axis beats, and the figures ``peak_start_ns``, ``peak_end_ns``, ``peak_tx_line_mbps``, ``peak_rx_line_mbps`` and ``peak_replayed_percent``.
      - Peak load for power
    * - ``+test=errors``
      - Traffic both ways with broadcasts; one at a time: a bit flip in a data word, a broadcast message and an EDF's CRC; lost SDF, EDF, SBF, EBF and data word; K-flag misuse on a data word and an SDF; a bad CRC-8 inside a frame and between frames; one damaged word of the DUT's own frames on every port. ACKs withheld for 1,600 cycles with TIMEOUT = 600; ACKs delayed by 400 cycles. More than 256 frames each way on one port. ACKs withheld with TIMEOUT = 0 until 63 or 64 frames, then 511 or 512 words, are outstanding. A far end freeing no slot. A NACK outside the window, and an FCT count above the slots.
-     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
+     - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. A lost EDF sets the delimiter flag when the next start word is an SDF. When it is an SBF, the broadcast is a legal preemption of the data frame still open at the DUT, its EBF carries a number ahead of the expected one, and the loss sets the sequence flag instead. The next SDF then meets the open frame after the NACK has been decided, though before it is on the lane, and is taken as a cut copy, which counts nothing (specification, section Sequence numbers). The bench reads a NACK as sent from the cycle in which the receiver decides it, as its reference model does. The run prints which start word followed the lost EDF. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
      - Error cases of the plan; R3 counts
    * - ``+test=bcast``
      - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Finally m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames.
@@ -208,7 +208,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
      - S2 (case 2)
    * - ``+test=room_sched``
-     - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
+     - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Before the rule is broken, frames are offered to that channel under the rule until the far end holds both of its receive slots and a third frame waits in the transmit slot (``s_axis_rule_breaker_slot_held``), since the random traffic alone may leave the slot free. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
      - The room bits as above; no s_axis stall over 8 cycles; a frame to a port idle for 40 cycles streams all 8 beats; the rule breaker stalls s_axis for every port until the slot frees, and its frame is then delivered. Grant order: priority first; then the channel whose bandwidth account is not negative (judged only where the round robin would have chosen another); otherwise round robin from the channel after the last one granted. In the bursts over every channel, each reserved channel is granted once before any other channel (``reserved_channels_first``).
      - R5, S5 (case 5), scheduler rules
    * - ``+test=saturation`` (bench sweep only)
@@ -310,7 +310,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - Port 2: a broadcast offered alone, and the far end restarted 0 to 15 cycles after s_axis took it, so that the restart meets the broadcast before, inside and after its words. In the second word of each new link the far end NACKs the next number. Nothing is open on the new link, so at most the cut broadcast (4 words) may follow, and the port ends idle.
    * - ``s_axis_takes_first_edge_in_test_mode``
      - ``resets``
-     - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes.
+     - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes. The beat is offered from inside the reset, and the resets are released between two ``clk`` edges, so the check holds at any clock period and finds a beat taken while the core is in reset.
 
 Answers to surviving mutants
 ----------------------------
@@ -469,6 +469,7 @@ Limits of the bench
 - The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
 - In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.
 - In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
+- A data frame that the DUT cuts for a replay stays open at the far end. When the replay starts with a broadcast, the far end accepts it, so its own NACK no longer excuses the SDF that follows, and it sends a NACK as the receive rules give (Hekat-SFE protocol models, section Weaknesses left as they are). That SDF is not held against the DUT's frames (``dut_frames_wellformed``), because the open frame began after the far end's NACK. The extra replay costs line time but loses no frame.
 - The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
 - A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise). Later repetitions start from the state that the reset between repetitions leaves, which differs from a single run only in the SRAMs and the register port's read-data register.
