@@ -6,8 +6,8 @@ EQ := eqcheck
 
 # synthesis inputs
 SYNTH_THREADS := 4
-PORT_RTL := $(addprefix $(RTL_SOURCES),$(shell jq -r '.files[]' designs/$(PORT).json))
-TOP_RTL := $(addprefix $(RTL_SOURCES),$(shell jq -r '.files[]' designs/$(TOP).json))
+PORT_RTL := $(shell jq -r '.files[]' designs/$(PORT).json)
+TOP_RTL := $(shell jq -r '.files[]' designs/$(TOP).json)
 PORT_UNITS := sfe_rx sfe_rxbuf sfe_credit sfe_sched sfe_txbuf sfe_tx sfe_retry sfe_bist_collar sfe_port_regs
 TOP_UNITS := sfe_axis_in sfe_axis_out sfe_bcast sfe_regs sfe_mbist sfe_mm_pipe
 PORT_SDC := constraints/$(PORT).sdc
