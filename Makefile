@@ -3,16 +3,6 @@ PORT := sfe_port
 TOP := hekat_sfe
 BUILD := build
 
-# Release 1.3 is the layout of release 1.2 with the RTL fixes of 1.3 put in by a functional ECO
-# (eco/eco.mk). make BASE=1 builds release 1.2's layouts in a tree of their own, from rtl/ with
-# eco/release-1.2.patch applied, which gives back the RTL of release 1.2.
-ifdef BASE
-BUILD := build/base
-RTL_SOURCES := $(BUILD)/src/
-else
-ECO_LEVELS := $(PORT) $(TOP)
-endif
-
 THREADS ?= 4
 
 .PHONY: all synth place model ci ci-function ci-early clean
@@ -32,11 +22,6 @@ ifeq ($(SOURCE_FILES),)
 $(error no tracked files: make runs in a checkout of the repository)
 endif
 $(shell scripts/stamp_sources.sh $(SRC_STAMPS) $(SOURCE_FILES))
-ifdef BASE
-ifneq ($(shell mkdir -p $(BUILD) && scripts/base_sources.sh $(RTL_SOURCES) eco/release-1.2.patch $(SRC_STAMPS) > $(BUILD)/base_sources.log 2>&1 && echo ok),ok)
-$(error the sources of release 1.2 could not be made: $(BUILD)/base_sources.log)
-endif
-endif
 # Stage databases that only pattern rules name are intermediate files, and .SECONDARY keeps
 # them between runs. A .SECONDARY rule with prerequisites anywhere else would turn this off.
 .SECONDARY:
@@ -56,7 +41,6 @@ include flow/antenna.mk
 include model/model.mk
 include tests/mutants/mutants.mk
 include tests/bench_sweep.mk
-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/$(PORT) $(BUILD)/$(TOP)

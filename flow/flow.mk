@@ -172,13 +172,14 @@ $(BUILD)/%/route/5_repaired.odb: $(BUILD)/%/route/4_detail.odb $(call src,flow/r
 $(BUILD)/%/route/6_eco.odb: $(BUILD)/%/route/5_repaired.odb $(call src,flow/eco.tcl flow/extract.tcl flow/antenna_check.tcl) $(call src,$(ROUTE_SDC)) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$*,flow/eco.tcl,6_eco)
 
-# final database, DEF and netlist with fill; the levels that a functional ECO makes have rules
-# of their own for them (eco/eco.mk)
+# final database, DEF and netlist with fill; an ECO tree has rules of its own for them
 define final_database_rule
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/route/6_eco.odb $(call src,flow/finish.tcl) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/finish.tcl,6_finish,FLOW_CORNER=slow)
 endef
-$(foreach level,$(filter-out $(ECO_LEVELS),$(PORT) $(TOP)),$(eval $(call final_database_rule,$(level))))
+ifndef ECO
+$(foreach level,$(PORT) $(TOP),$(eval $(call final_database_rule,$(level))))
+endif
 
 # reports and parasitics; GDS and picture
 define final_rules
