@@ -5,7 +5,7 @@ BUILD := build
 
 THREADS ?= 4
 
-.PHONY: all synth place model ci ci-function ci-early clean
+.PHONY: all synth place model ci ci-function ci-sweep ci-early clean
 
 all: place
 
@@ -48,15 +48,19 @@ clean:
 # continuous integration
 CI_OUT := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_THREADS := 8
+CI_THREADS := 12
 
 # function, placement with the early sign-off, routing of both levels with the flow's gate,
 # then the netlist checks on the routed netlists
-ci: ci-function prove-mutants prove-mutants-bad place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
+ci: ci-function ci-sweep prove-mutants prove-mutants-bad place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
 
 ci-function:
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
 	signoff run signoff/$(TOP).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(TOP).function
+
+# the fixed set of seeds, periods and register clock offsets of the bench sweep
+ci-sweep:
+	$(MAKE) bench-sweep SWEEP=ci SWEEP_JOBS=$(CI_THREADS)
 
 ci-early: place
 	signoff run signoff/$(PORT).toml -j $(THREADS) --early $(BUILD)/$(PORT)/place/$(PORT).def --out $(CI_OUT)/$(PORT).early
