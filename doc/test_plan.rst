@@ -419,7 +419,7 @@ From the same checks as the coverage above.
      - 20 caught, 1 more proved equivalent
      - 15, 23
 
-The top's control mutant 107 (``~link_clear`` stuck at 1 in ``lookup_valid`` of port 2's retry unit) was a survivor in run ``coverage-1`` and is now proved equivalent: the partition's ``link_active``, which the same expression takes, already contains ``~link_clear``. No test can catch the partition's survivors, because neither changes an output:
+The top's control mutant 107 (``~link_clear`` stuck at 1 in ``lookup_valid`` of port 2's retry unit) survives sign-off's mutant check at the top, in run ``coverage-1`` and in the mutant runs of releases 1.1 and 1.2, whose proof of it did not finish. It changes no output: the partition's ``link_active``, which the same expression takes, already contains ``~link_clear``. ``make prove-mutants`` proves this with the open synthesis tool, by equivalence of the partition with the mutant in place against the partition as written, register for register (every compared signal equal, 36 s). A spoiled edit that drops ``link_active`` from the expression fails the same proof (``make prove-mutants-bad``). No test can catch it or the partition's survivors, because none changes an output:
 
 - ``sfe_port`` 15, the bandwidth accounts without their reset. ``link_clear`` is 1 in every cycle in which a port is disabled, as every reset leaves it, and clears the accounts before the port can grant.
 - ``sfe_port`` 23, a transmit descriptor without its reset. A descriptor is written when its frame closes, two cycles before the frame is offered to the scheduler, and until then its value reaches no output.
@@ -449,6 +449,60 @@ Bench sweep
      - Every test five times: seed 2 at 8 ns and 0.667 ns, seed 3 at 7.97 ns and 0, seed 4 at 8.03 ns and 1.333 ns, seed 5 at 7.5 ns and 0.25 ns, seed 6 at 9 ns and 1 ns.
 
 Each sweep writes ``summary.tsv`` (a line a run: test, seed, period, offset, result, seconds, first failing check with its message, and the command that repeats it) and ``summary.rst`` (runs and failures per test, and a table of the failed runs) in ``build/sweep/<set>``, beside every run's log. A run passes only when its last ``BENCH`` line is ``BENCH PASS``; ``BENCH FAIL``, a simulator error, an exit without a verdict and the time limit of 900 s all fail it. Its first failing check is its first ``MISS`` line. The target fails when any run fails.
+
+Failing cases of release 1.2 at other seeds and phases
+------------------------------------------------------
+
+Release 1.2's bench passed with the one seed and the one phase between the clocks that each test ran. Runs with only ``+seed`` or ``+period_ns`` changed failed on the RTL of release 1.2, and the bench sweep found more. Every cause lay in the bench: the source, the far ends or a check's window. The RTL is that of release 1.2. Each fix was shown on the cases below and then on the full bench sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - failing case
+     - first miss
+     - cause
+     - fix
+   * - ``restart``, seeds 2, 7, 9, 15, 17, 20 and 25 at 8 ns; seed 1 at 7.5, 7.9, 7.97, 7.99 and 8.01 ns
+     - ``s_axis_room_exact`` (room with 1 frame held), then ``lane_frame_payload``, ``traffic_drains`` or the watchdog
+     - Far end. A port sends up to four more words before it takes the INIT of a far end that restarted. An EDF among them ends a frame that was sent whole, so the port frees its slot and the frame is lost with the link (specification, section Link restart). The far end charged that frame to a channel that only an SDF seen while it was down set, 0 in every failing run, and did not count the EDF, so the room model held the slot. Seed 20 at 8 ns, port 3: the EDF left at cycle 8389, ``s_axis_room`` rose at 8392 as specified, and the bench missed from 8391. A failing run had a data EDF of port 1 or 3 in the restart window; no passing run had one.
+     - Far end charges the frame to the channel of the last SDF on the line; new directed case ``restart_near_frame_end`` (section Directed cases for coverage and mutants), which fails with the old far end
+   * - ``restart``, seed 2 at 7.7 and 7.8 ns
+     - ``s_axis_frame_dropped_for_disabled_port``
+     - Stimulus. The frame's last beats went through during the 60-cycle CTRL write, so the frame had ended before the disable reached the port.
+     - The source offers no beat of that frame while the write crosses; check unchanged
+   * - ``room_sched``, seed 2 at 8 ns (also seeds 16 and 23, and seeds 1 to 3 at periods near 8 ns)
+     - ``s_axis_stalls_for_rule_breaker``, ``s_axis_stall_holds_every_port``
+     - Stimulus. The random traffic had sent too few frames to port 0 channel 5 to fill its far end's slots, so at the forced frame the transmit slot was free, the room bit was 1 and the frame was taken under the rule.
+     - Frames go to the channel under the rule until both receive slots and the transmit slot are held; new check ``s_axis_rule_breaker_slot_held``
+   * - ``peak``, seed 6 at 8 ns; seed 2 at 7.99 and 8.2 ns
+     - ``peak_tx_line_full`` (port 3 sent 2,807 words in 3,000 cycles)
+     - Source. It looked for a frame once to decide whether a broadcast should fill the cycle and once more to take one, and each look advanced the round robin, so a port could be passed over: port 3 sent 170 IDLE words from cycle 2984 with room on every channel. The same fault kept every broadcast out of the peak run, whose definition fills with broadcasts the cycles that the room rule leaves empty (section Peak load).
+     - The look-ahead leaves the round robin as it is. Once every port was served, the far end's view of a frame cut by a NACK ended at an accepted replayed broadcast (the transmit rules allow that order); it now stays a cut copy until the next SDF
+   * - ``errors``, seed 1 at 7.99 and 8.5 ns
+     - ``error_flag_set`` (lost EDF on port 3, PORT_STATUS 0x1002)
+     - Check. After the dropped EDF the far end sent a broadcast, whose EBF carried the next number: a sequence error and a NACK, so the following SDF was a cut copy and no delimiter error follows (specification, section Sequence numbers).
+     - The check expects the delimiter flag after an SDF and the sequence flag after an SBF
+   * - ``resets`` at 7.5 ns, and at 7.8 to 8.5 ns
+     - ``s_axis_takes_first_edge_in_test_mode`` (beat taken on edge 2)
+     - Stimulus. The release fell 1.5 ns before a rising edge, and the bench offers a beat only at a falling edge, so the beat came after the first edge.
+     - The beat waits on s_axis during the reset, and the resets rise between two edges; the check also finds a beat taken in reset
+   * - ``workload``, seed 1 at 8.03 ns; 8.1 to 9 ns
+     - ``workload_tx_line_rate`` (15,771 Mb/s)
+     - Check window. The limits are the specification's at 8 ns; a lane carries one word a cycle, so a full line at 8.03 ns carries 15,940 Mb/s.
+     - The limits scale as 15,800 x 8 / period; figures unchanged at 8 ns
+   * - ``workload``, seed 22 at 8 ns
+     - ``workload_tx_line_rate`` (15,648 Mb/s)
+     - Source. Port 1's waiting frames were all for two channels. A channel has one transmit slot, so each carried a frame about every 100 cycles and the port idled 178 words.
+     - The source queues a packet only while its channel holds at most 8 frames there, so every port has frames for three channels or more (traffic on every channel, section Runs)
+   * - ``bcast``, seed 9 at 8 ns and offset 1 ns
+     - ``err_count_refused_broadcast`` (read undecided)
+     - Model. An SDF met the read of its channel's last frame out of its slot, and both outcomes gave the same ACK and NACK words (section ERR_COUNT).
+     - The read is judged against the far end's views whose bounds hold it; a value that no view holds fails
+   * - ``credit``, seed 17 at 8 ns
+     - ``blocked_channel_spares_others`` (port 2 busy 1,618 of 2,000 cycles)
+     - Source. The port's depth of 24 frames counted the blocked channel's frames, which never leave: 23 of them waited at the end of the window.
+     - The depth counts only the other channels while the channel is held
 
 Limits of the bench
 -------------------
