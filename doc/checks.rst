@@ -64,6 +64,11 @@ Each level's netlist is proved equal to its RTL by the equivalence checker, with
 
 Test mode and shift are not compared, so a fault that only acts with ``test_mode`` at 1 passes this check. The scan shift check covers shift.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+A mutant that sign-off's mutant check leaves as a survivor, and that the test plan answers as changing no output, is proved so by ``make prove-mutants``. The partition's RTL with the mutant's edit (a sed script in ``tests/mutants/``) is compared with the partition as written by the open synthesis tool's equivalence proof, after both are flattened and their asynchronous resets made synchronous. Every register keeps its name, so each is paired with its own copy and the proof is combinational. The SRAMs are cells read from Liberty, compared at their pins. An edit that matches nothing in the file fails. ``make prove-mutants-bad`` runs the same proof on an edit that changes the function and passes only if the proof fails there. The one mutant so proved is the top's control mutant in ``sfe_retry`` (``~link_clear`` stuck at 1 in ``lookup_valid``), which the partition's ``link_active`` already covers.
+
 Running
 -------
 

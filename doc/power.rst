@@ -9,10 +9,12 @@ Release 1.1 changes the partition by an ECO of 122 cells inside its outline (run
 
 Release 1.2 lays the same RTL out anew on the same grid with less buffering (run record release-3). Each partition draws 36.141 mW and the die 198.41 mW at peak; the clock draws 7.26 mW in each partition and 7.19 mW in the top's own logic. The worst drops are 0.052% (VDD) and 0.046% (VSS) in the partition, with the worst node at a clock leaf in the middle band, and 0.246% and 0.305% at the top; at 1.25 times peak both levels together drop 0.372% and 0.439%.
 
+Release 1.3 keeps the layouts of 1.2, and its bench's peak run now offers the broadcast beats that the peak load's definition asks for (run record bench-2). Each partition draws 35.209 mW and the die 193.03 mW at peak. The worst drops are 0.051% (VDD) and 0.046% (VSS) in the partition and 0.241% and 0.301% at the top; at 1.25 times peak both levels together drop 0.366% and 0.433%. The worst current density is 34.9% of the DC limit at peak and 43.6% at 1.25 times peak (top, VSS Metal1), as in 1.2 (run release-4).
+
 Peak load
 ---------
 
-The peak load is the testbench's ``+test=peak`` run, defined in the test plan, section Peak load: all four lanes at line rate in both directions, every port alternating new frames with their replays after a NACK from the far end, both AXI4-Stream directions saturated, and every bit of the mass-memory bus toggling in every cycle. Sign-off takes the activity of the final netlist's simulation of that run over its window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns`` (20,180 to 44,180 ns, 3,000 cycles at 8 ns). The run in sign-off's list repeats the test three times (test plan, section Runs). Only the first repetition prints the window, and it starts at time 0 as a single run does, so the window and its activity are those of the single run; the later repetitions come after the window's end. In that window each lane output carries 15,840 Mb/s, each lane input 16,000 Mb/s, and 47% of the words sent are replays.
+The peak load is the testbench's ``+test=peak`` run, defined in the test plan, section Peak load: all four lanes at line rate in both directions, every port alternating new frames with their replays after a NACK from the far end, both AXI4-Stream directions saturated, and every bit of the mass-memory bus toggling in every cycle. Sign-off takes the activity of the final netlist's simulation of that run over its window, from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns`` (20,180 to 44,180 ns, 3,000 cycles at 8 ns). The run in sign-off's list repeats the test three times (test plan, section Runs). Only the first repetition prints the window, and it starts at time 0 as a single run does, so the window and its activity are those of the single run; the later repetitions come after the window's end. In that window each lane output carries 15,894 Mb/s, each lane input 16,000 Mb/s, and 48% of the words sent are replays, and s_axis carries 194 broadcast beats besides the data beats. Release 1.2's window carried no broadcast beat, because the bench's stream source passed over them (run record bench-2); its lane outputs carried 15,840 Mb/s with 47% replays.
 
 Power
 -----

@@ -362,7 +362,7 @@ Answers to surviving mutants
 Coverage
 --------
 
-Sign-off's coverage check merges the twelve runs and counts each module once, however many instances it has. It requires 90% of the lines and 90% of the branches at each level. The figures below are from sign-off's bench, coverage and mutant checks of both levels after the FCT change in ``sfe_credit`` and the addition of the ``peak`` and ``room_sched`` runs; run ``coverage-1`` (Hekat-SFE run records) gave the same coverage before them.
+Sign-off's coverage check merges the twelve runs and counts each module once, however many instances it has. It requires 90% of the lines and 90% of the branches at each level. The figures below are from sign-off's coverage and mutant checks of both levels in run ``release-4`` (Hekat-SFE run records), with every run of three repetitions.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +371,11 @@ Sign-off's coverage check merges the twelve runs and counts each module once, ho
      - lines
      - branches
    * - ``hekat_sfe``
-     - 100% (1,978 of 1,978)
-     - 99.7% (665 of 667)
+     - 100% (1,986 of 1,986)
+     - 99.6% (666 of 669)
    * - ``sfe_port``
-     - 100% (1,405 of 1,405)
-     - 99.5% (427 of 429)
+     - 100% (1,413 of 1,413)
+     - 99.3% (428 of 431)
 
 Each level's sign-off configuration excludes three branches that no input reaches.
 
@@ -396,7 +396,7 @@ Each level's sign-off configuration excludes three branches that no input reache
      - a frame refused at its first word or cut at 32 words
      - The top offers a frame's first word only to an enabled port's channel with a free slot, and cuts frames at 32 words.
 
-Two branches of ``sfe_rx`` can be reached but are not: an EDF while no data frame is open and an open broadcast is being dropped, and an EBF while no broadcast is open and the open data frame is being dropped. Each needs two or three faults in one frame (for example a K-flag misuse in a data word and the loss of the SBF of a broadcast placed after it), and the far end injects one fault at a time.
+The saturation of ERR_COUNT (``sfe_port_regs``, a sum that passes 0xFFFF) is reached only by ``+test=saturation`` in the bench sweep, which sign-off's list does not hold, so sign-off counts that branch as not covered. Two branches of ``sfe_rx`` can be reached but are not: an EDF while no data frame is open and an open broadcast is being dropped, and an EBF while no broadcast is open and the open data frame is being dropped. Each needs two or three faults in one frame (for example a K-flag misuse in a data word and the loss of the SBF of a broadcast placed after it), and the far end injects one fault at a time.
 
 Mutant results
 --------------
@@ -412,8 +412,8 @@ From the same checks as the coverage above.
      - survivors
    * - ``hekat_sfe``
      - 30 caught, 1 more proved equivalent
-     - 20 caught, 1 more proved equivalent
-     - none
+     - 19 caught
+     - 107 (control)
    * - ``sfe_port``
      - 28 caught
      - 20 caught, 1 more proved equivalent

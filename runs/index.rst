@@ -380,6 +380,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,149,221
      - `Release 1.2 <release-3.rst>`_
+   * - release-4
+     - afa8650
+     - ``sfe_port``
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +0.212
+     - 0
+     - +0.098
+     - 2 tracks, accepted
+     - 0
+     - 607,091
+     - `Release 1.3 <release-4.rst>`_
+   * - release-4
+     - afa8650
+     - ``hekat_sfe``
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +0.151
+     - 0
+     - +0.051
+     - 
+     - 0
+     - 1,149,221
+     - `Release 1.3 <release-4.rst>`_
 
 Other records
 -------------
@@ -419,3 +441,7 @@ Other records
      - Release 1.1: ``make signoff``, ``signoff run --release``, views and BIST from a clean checkout of 4b97cdf
    * - `release-3 <release-3.rst>`_
      - Release 1.2: the joined work streams, the last trials at the routed top, before and after against 1.1, the grid against 1.1, ``make signoff``, ``signoff run --release`` and the extra DRC rules from a clean checkout of 2e9b207
+   * - `bench-2 <bench-2.rst>`_
+     - the bench of release 1.2 at other seeds, periods and register clock offsets: the failing cases, their causes in the bench, and the sweep before and after
+   * - `release-4 <release-4.rst>`_
+     - Release 1.3: the recorded figures renewed for the bench's peak run, ``make signoff`` with ``--release`` from a clean checkout of afa8650 on release 1.2's layouts, views and CI

@@ -17,6 +17,49 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.0 | 8a802cf | RTL freeze and the first signed-off layouts of both levels (run release-1) | `git checkout 8a802cf`, then `make signoff` |
 | 1.1 | 4b97cdf | 1.0 with ERR_COUNT counting discarded frames, as a functional ECO of the routed partition (run release-2) | `git checkout 4b97cdf`, then `make signoff` (rebuilds 1.0 and applies the ECO) |
 | 1.2 | 7f03301 | the RTL and bench of 1.1 laid out as a whole on the floorplan and grid of 1.1, with less buffering (run release-3) | `git checkout 7f03301`, then `make signoff` |
+| 1.3 | afa8650 | the RTL and layouts of 1.2, with the testbench run across seeds and clock phases and its failures fixed at their cause (runs bench-2 and release-4) | `git checkout afa8650`, then `make signoff` |
+
+**Release 1.3 is commit afa8650.** Release 1.2's bench passed with one seed and one phase between `clk` and `reg_clk` in each test; with only `+seed=` or `+period_ns=` changed it failed on release 1.2's own RTL. Every failure was traced to its cause, and every cause lay in the testbench: the stream source's stimulus, the far end's model, the ERR_COUNT model or a check's window (test plan, section Failing cases of release 1.2 at other seeds and phases; run record bench-2). No RTL change was needed, so **release 1.3 keeps the RTL and the layouts of release 1.2**: from a clean checkout of afa8650, `make route` rebuilt both levels' final DEFs and GDS byte for byte equal to release 1.2's (642 s), and a second `make route` found nothing to do. On that build `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS at both levels with the goals and the release bars**, and sign-off's `record` within 2% of the figures recorded for 1.3 (run release-4). In the same run every own check passed on those layouts, each spoiled case failing (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant); `make views check-views check-views-bad` wrote and read back the hand-off views, `make check-grid-kept` against release 1.2's build passed, and `signoff run --only lock` passed at both levels. The kit's extra DRC rules were not run again, since the merged top GDS is byte for byte that of release 1.2, which passed them (run release-3). A dry run of `.ci/run` with an empty HOME passed in 35 minutes on a clean clone of 1dcfc9a, whose files differ from afa8650 only in the recorded figures and the partitions' power at the top, which CI does not read. The later commits are documents.
+
+What 1.3 found and changed:
+
+- The far end charged a frame that the port ends while the far end is down to the wrong channel, and the bench's room model then held that channel's slot: the restart failures at seeds 2, 7, 9, 15, 17, 20 and 25 and at periods 7.5 to 8.01 ns. The port behaves as the specification's section Link restart gives. A new directed case restarts a far end 0 to 7 words before a frame's end in every restart run.
+- The stream source's look-ahead moved its round robin and passed over ports (peak seed 6), and the same fault kept every broadcast out of the peak run, whose definition fills the cycles that the room rule leaves with broadcasts. The peak window now carries 194 broadcast beats: peak power is 35.209 mW per partition (36.141 in 1.2) and 193.03 mW at the top (198.41), 0.760 mW of the partition's difference in the transmit SRAM, which writes fewer data beats.
+- Further stimulus faults: the room run's rule breaker met a free slot (room_sched seed 2), the test-mode reset released near a rising edge (resets at 7.5 ns), a frame ended before its port's disable (restart seed 2 at 7.7 and 7.8 ns), the workload's frames could bunch on two channels (workload seed 22), and the credit run's depth counted the blocked channel (credit seed 17).
+- Checks and models: the line-rate limits of the workload are the specification's at 8 ns and now scale with the period run; a lost EDF followed by a broadcast gives the sequence flag, not the delimiter flag (errors at 7.99 and 8.5 ns); an ERR_COUNT read that two far-end views leave open is judged against the views that hold it (bcast seed 9); a frame cut by a NACK stays a cut copy after a replayed broadcast.
+- Every sign-off run repeats its test three times with seeds 1 to 3 and `reg_clk` offsets of 0, 0.667 and 1.334 ns (`+runs=3`), which together with the 2 ns steps of the two clocks' phase at 8 ns reach twelve phases. `make bench-sweep` runs 879 cases over seeds, periods from 7.5 to 9 ns and offsets, and passed all of them; CI runs its fixed set of 60. `+test=saturation` in the sweep takes ERR_COUNT to 0xFFFF on every port and holds it there.
+- The top's control mutant at `sfe_retry.sv` line 188 survives sign-off's mutant check again, whose proof does not finish; `make prove-mutants` proves by equivalence that it changes no output, and a spoiled edit fails that proof. The test plan and this README now say the same.
+
+| figure (sign-off) | 1.2 (release-3) | 1.3 (release-4) | goal |
+|---|---|---|---|
+| power at peak, top / partition | 198.41 / 36.141 mW | 193.03 / 35.209 mW | 200.0 / 36.5 |
+| cell area, top / partition | 1,149,221 / 607,091 um2 | the same layouts | 1,150,000 / 645,000 |
+| placed and routed cells, top / partition | 44,614 / 33,832 | the same layouts | 46,000 / 34,000 |
+| setup (func, slow), partition / top | +0.212 / +0.151 ns | +0.212 / +0.151 ns | at least +0.100 |
+| hold (fast), partition / top | +0.098 / +0.051 ns | +0.098 / +0.051 ns | at least +0.050 |
+| static drop at peak, partition / top (VDD, VSS) | 0.052, 0.046% / 0.246, 0.305% | 0.051, 0.046% / 0.241, 0.301% | limits 0.15% / 1.45% |
+| both levels at 1.25 times peak (VDD, VSS) | 0.372, 0.439% | 0.366, 0.433% | limit 2% |
+| current density at peak / 1.25 times peak, top / partition | 34.9 / 43.6% / 11.4 / 14.3% | 34.9 / 43.6% / 11.4 / 14.3% | limits 56 / 70% |
+| `tx_line_mbps`, `rx_line_mbps`, `nack_to_replay_cycles` | 15,849, 16,000, 6 | 15,884, 16,000, 6 | 15,800, 15,800, 7 |
+| peak window: lane output, replays, broadcast beats | 15,840 Mb/s, 47%, 0 | 15,894 Mb/s, 48%, 194 | |
+| bench runs in sign-off, simulation time | 12 runs of one repetition, 23 s | 12 runs of three repetitions, 60 to 64 s | |
+| coverage, lines / branches, top / partition | 100 / 99.6%, 100 / 99.3% | 100 / 99.6%, 100 / 99.3% | 90% |
+| mutants, all / control, top / partition | 100 / 95%, 93.3 / 100% | 100 / 95%, 93.3 / 100% | 85 / 70% |
+
+Still open, none of which fails a check:
+
+- the bench list takes 60 to 64 s of simulation, over the 40 s that sign-off asks for; sign-off notes it and fails nothing; its mutant check took 1,655 s at the top and 1,078 s in the partition (1,426 and 934 s in 1.2), its gate-level check 1,013 and 791 s (963 and 760 s);
+- the long sweep runs on the RTL only; the final netlists run sign-off's twelve runs of three repetitions from four starts in its gate-level check;
+- the far end's change that keeps a frame cut by a NACK as a cut copy after a replayed broadcast was not shown to fail on a spoiled input;
+- the partition's global route ends with 2 tracks of overflow (listed in `signoff/pending`, run record release-3);
+- the top's hold slack of +0.051 ns and its cell area, 779 um2 under the goal, are the thinnest margins;
+- the beat fields' trunk holds about three times the repeaters that its length and fanout need, and the top's current density rose from 26.4% in 1.1 to 34.9% in 1.2 without its cause examined;
+- the partition's mutant survivors 15 and 23 change no output (test plan); the bench cannot tell a discard in the cycle of a clearing write from one a cycle away;
+- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
+
+No locked limit was found to misstate the requirements.
+
+### Release 1.2
 
 **Release 1.2 is commit 7f03301.** It holds the RTL and testbench of release 1.1, now in `rtl/` and `tb/` (`tb/` equals the specification's locked bench), laid out anew on the outlines, partition and SRAM places, pins and supply grid of 1.1, with the buffering that the cell-growth records found in excess taken out. From a clean checkout of 2e9b207, `make signoff` rebuilt both levels and gave **SIGNOFF PASS at both levels with the goals of 1.2** and sign-off's `record` within 2% of the recorded figures (run release-3); `signoff run --release` passed at both levels. The project's own checks passed on those layouts (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, and the antenna check of the merged top GDS), except the spoiled cases of the clock and flat-timing checks, whose scripts did not run on the new layouts; 7f03301 mends those two scripts, and `make signoff-checks` at 7f03301 on the same build passed every check with every spoiled case failing. A second `make route` found nothing to do. `make drc-extra` passed the merged top GDS with the kit's extra rules (4,179 s), `make views check-views check-views-bad` wrote and read back the hand-off views, and a dry run of `.ci/run` with an empty HOME passed in 31 minutes on a clean clone of 2591155, a commit that was replaced by 7f03301 and the document commits after it and held the same files apart from draft documents. The later commits are documents.
 
@@ -45,7 +88,7 @@ What 1.2 changed against 1.1 (run record release-3 and the records it names):
 | partition global-route overflow | about 15,600 tracks, accepted | 2 tracks, accepted | 0 (missed) |
 | flow against sign-off, worst setup paths | 40 to 140 ps | within 13 ps | within 20 ps |
 
-Still open, none of which fails a check:
+Open at release 1.2:
 
 - the partition's global route ends with 2 tracks of overflow at the SRAM column's edge in the middle band, beside a strap pair whose via stacks take the tracks, after three placement trials; the detailed route ends with no marker (listed in `signoff/pending`, run record release-3);
 - the top's hold slack of +0.051 ns and its cell area, 779 um2 under the goal, are the release's thinnest margins;
@@ -56,36 +99,36 @@ Still open, none of which fails a check:
 
 ## Targets and results
 
-Figures of release 1.2 name the run (records in [runs/](runs/index.rst)) and the commit. Sign-off's figures were recorded in run release-3-record and matched within sign-off's 2% by run release-3 from a clean checkout of 2e9b207 (`record` PASS at both levels); 7f03301 changes two spoiled test cases only.
+Figures of release 1.3 name the run (records in [runs/](runs/index.rst)) and the commit. Run release-4 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of afa8650, on layouts byte for byte those of release 1.2; its `record` check matched the figures recorded for 1.3 within sign-off's 2% at both levels.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8 ns, setup slack >= 0 in sign-off | partition +0.212 ns, top +0.151 ns (func); +26.930 and +2.470 ns in shift | release-3, 2e9b207 |
-| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.051 ns (fast corner, both modes) | release-3, 2e9b207 |
-| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-3, 2e9b207 |
-| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | release-3, 2e9b207 |
-| `tx_line_mbps` | at least 15,800 | 15,849 | release-3, 2e9b207 |
-| `rx_line_mbps` | at least 15,800 | 16,000 | release-3, 2e9b207 |
-| `nack_to_replay_cycles` | at most 7 | 6 | release-3, 2e9b207 |
-| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench | release-3, 2e9b207 |
-| cells per partition | estimate 24,000, ceiling 48,000 | 23,266 synthesized, 33,832 placed and routed | release-3, 2e9b207 |
-| cells at the top | estimate 29,000, ceiling 58,000 | 26,987 synthesized, 44,614 placed and routed | release-3, 2e9b207 |
-| floorplan and grid of 1.1 | outlines, partition and SRAM places, pins and pin order, supply grid kept | grid of both levels and the partition's abstract equal to 1.1's (`make check-grid-kept`) | release-3, 2e9b207 |
-| outline | about 1.6 to 1, 62% starting utilization; die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (1.60 to 1, 9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) at 62.0% | release-3, 2e9b207 |
-| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 198.4 mW: partition 36.14 mW each, top's own logic 53.8 mW (typical corner) | release-3, 2e9b207 |
-| static IR drop, partition | 0.15% at peak | 0.052% VDD, 0.046% VSS | release-3, 2e9b207 |
-| static IR drop, top | 1.45% at peak | 0.246% VDD, 0.305% VSS | release-3, 2e9b207 |
-| static IR drop, both levels | 2% at 1.25 times peak | 0.372% VDD, 0.439% VSS | release-3, 2e9b207 |
-| supply current density | under 56% of the DC limit at peak, 70% at 1.25 times peak | 34.9% and 43.6% (top, VSS Metal1); partition 11.4% and 14.3% (VDD Metal1) (`make check-current-density` on sign-off's segment currents) | release-3, 2e9b207 |
-| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | no item on the merged top GDS (`make check-antenna`), and sign-off `antenna` PASS at both levels | release-3, 2e9b207 |
-| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-3, 2e9b207 |
-| DRC and LVS | no violation | PASS at both levels; the merged top GDS also with the kit's extra rules (`make drc-extra`, PASS) | release-3, 2e9b207 |
-| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-3, 2e9b207 |
-| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-3, 2e9b207 |
-| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-3, 2e9b207 |
-| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control), partition 93.3% and 100% | release-3, 2e9b207 |
-| memory BIST | all 16 SRAMs from the register port | pass on the final netlists with slow and fast delays (STATUS 0xAF0); a stuck bit in one SRAM of each partition names those four (0x8421) | release-3, 2e9b207 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port` and `hekat_sfe` in `make signoff`, and `--release`; `make drc-extra` PASS | release-3, 2e9b207 |
+| core clock, slow corner (1.08 V, 125 C) | 8 ns, setup slack >= 0 in sign-off | partition +0.212 ns, top +0.151 ns (func); +26.930 and +2.470 ns in shift | release-4, afa8650 |
+| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.051 ns (fast corner, both modes) | release-4, afa8650 |
+| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-4, afa8650 |
+| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | release-4, afa8650 |
+| `tx_line_mbps` | at least 15,800 | 15,884 | release-4, afa8650 |
+| `rx_line_mbps` | at least 15,800 | 16,000 | release-4, afa8650 |
+| `nack_to_replay_cycles` | at most 7 | 6 | release-4, afa8650 |
+| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-4 and bench-2, afa8650 |
+| cells per partition | estimate 24,000, ceiling 48,000 | 23,266 synthesized, 33,832 placed and routed | release-4, afa8650 |
+| cells at the top | estimate 29,000, ceiling 58,000 | 26,987 synthesized, 44,614 placed and routed | release-4, afa8650 |
+| floorplan and grid of 1.1 | outlines, partition and SRAM places, pins and pin order, supply grid kept | final DEFs and GDS of both levels byte for byte those of release 1.2, whose grid and partition abstract equal 1.1's (`make check-grid-kept` against 1.2's build) | release-4, afa8650 |
+| outline | about 1.6 to 1, 62% starting utilization; die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (1.60 to 1, 9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) at 62.0% | release-4, afa8650 |
+| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 193.0 mW: partition 35.21 mW each, top's own logic 52.2 mW (typical corner) | release-4, afa8650 |
+| static IR drop, partition | 0.15% at peak | 0.051% VDD, 0.046% VSS | release-4, afa8650 |
+| static IR drop, top | 1.45% at peak | 0.241% VDD, 0.301% VSS | release-4, afa8650 |
+| static IR drop, both levels | 2% at 1.25 times peak | 0.366% VDD, 0.433% VSS | release-4, afa8650 |
+| supply current density | under 56% of the DC limit at peak, 70% at 1.25 times peak | 34.9% and 43.6% (top, VSS Metal1); partition 11.4% and 14.3% (VDD Metal1) (`make check-current-density` on sign-off's segment currents) | release-4, afa8650 |
+| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | no item on the merged top GDS (`make check-antenna`), and sign-off `antenna` PASS at both levels | release-4, afa8650 |
+| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-4, afa8650 |
+| DRC and LVS | no violation | PASS at both levels; the merged top GDS, byte for byte 1.2's, also with the kit's extra rules (`make drc-extra`, PASS in release-3) | release-4, afa8650 |
+| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-4, afa8650 |
+| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-4, afa8650 |
+| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-4, afa8650 |
+| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control), partition 93.3% and 100% | release-4, afa8650 |
+| memory BIST | all 16 SRAMs from the register port | pass on the final netlists with slow and fast delays (STATUS 0xAF0); a stuck bit in one SRAM of each partition names those four (0x8421) | release-4, afa8650 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port` and `hekat_sfe` in `make signoff` with `--release` | release-4, afa8650 |
 
 ## Building
 
@@ -97,14 +140,15 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make place` | both levels placed, with reports and pictures in `build/<level>/place/` |
 | `make route` | both levels through clock trees, routing, ECO and fill to `build/<level>/final/` (database, DEF, netlist, SPEF, GDS; the top's GDS holds the partitions'), and the partition's LEF and Liberty views in `build/sfe_port/views/` |
 | `make signoff` | `make route`, `signoff run` on `sfe_port` and `hekat_sfe`, then the project's own checks on the final layouts (current density on sign-off's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless both levels give SIGNOFF PASS and every check passes |
-| `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks (lock, design, bench, mutants, coverage) on both levels, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
+| `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks (lock, design, bench, mutants, coverage) on both levels, the bench sweep's fixed set of 60 runs, the proof of the top's surviving control mutant, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with sign-off's figures written to `runs/signoff.csv`, after a change that moves them |
 | `make drc-extra` | the merged top GDS with the kit's extra DRC rules, which the top's own runs leave out (over an hour; needs the partition's sign-off run) |
-| `make check-grid-kept GRID_REFERENCE=<build>` | the supply grid of both levels and the partition's abstract against those of another build, such as release 1.1's (`<build>/eco/err_count` of commit 4b97cdf); `check-grid-kept-bad` fails on a spoiled copy |
+| `make check-grid-kept GRID_REFERENCE=<build>` | the supply grid of both levels and the partition's abstract against those of another build, such as release 1.2's (the `build/` of commit 7f03301); `check-grid-kept-bad` fails on a spoiled copy |
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
 | `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
 | `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (879 runs, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
+| `make prove-mutants`, `make prove-mutants-bad` | the proof that the top's surviving control mutant changes no output (equivalence of the partition with the mutant against the partition as written), and the proof that must fail on a spoiled edit |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
 | `make drop-maps DROP_RUN=<run>`, `make tap-currents` | drop maps of both nets at both levels and the current of each supply tap, from the last sign-off run |
 | `make cell-growth` | cells, area and power by kind from synthesis to the final layout |
