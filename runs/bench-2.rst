@@ -43,7 +43,7 @@ Causes
 
 Each failure was traced from a waveform of the failing run and read against the specification. All lay in the bench: four in the stream source's stimulus, two in the far end's model, one in the ERR_COUNT model and two in checks that did not follow the clock period or the receive rules. None needed an RTL change, so release 1.3 keeps release 1.2's RTL and layouts. The test plan, section Failing cases of release 1.2 at other seeds and phases, gives each case with its first miss, cause and fix.
 
-The restart fault was the one that the issue's table showed most often. A port keeps sending for up to four words after its far end restarts, until it has taken the INIT. An EDF among them ends a frame that the port sent whole, so the port frees the frame's transmit slot and the frame is lost with the link (specification, section Link restart). The far end charged that frame to a channel that only an SDF seen while it was down set, 0 in every failing run, and did not count its EDF, so the bench's room model held the slot. Seed 20 at 8.0 ns, port 3, cycles of the bench's log:
+The restart fault was the most frequent of the table above. A port keeps sending for up to four words after its far end restarts, until it has taken the INIT. An EDF among them ends a frame that the port sent whole, so the port frees the frame's transmit slot and the frame is lost with the link (specification, section Link restart). The far end charged that frame to a channel that only an SDF seen while it was down set, 0 in every failing run, and did not count its EDF, so the bench's room model held the slot. Seed 20 at 8.0 ns, port 3, cycles of the bench's log:
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,7 @@ Release runs
    * - CI
      - a dry run of ``.ci/run`` with an empty HOME passed in 2,080 s (34.7 minutes) on a clean clone of 1dcfc9a, which holds afa8650's sources apart from the recorded figures and the partitions' power at the top
    * - ``make bench-sweep``
-     - 879 runs, none failed (bench of c16d7cb, which afa8650 holds unchanged; run record bench-2)
+     - 879 runs, none failed, 5 minutes with 10 at once, on the clean checkout of afa8650 (and on c16d7cb, whose bench afa8650 holds unchanged; run record bench-2)
 
 Excerpts of sign-off's verdicts::
 
