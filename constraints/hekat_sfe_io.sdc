@@ -33,23 +33,23 @@ if {[info exists ::port_reference]} {
 }
 
 # lanes, south edge
-set_input_delay {*}$core -max 3.2 [get_ports lane*_rx_*]
+set_input_delay {*}$core -max $lane_budget [get_ports lane*_rx_*]
 set_input_delay {*}$core -min 0.0 [get_ports lane*_rx_*]
-set_output_delay {*}$core -max 3.2 [get_ports lane*_tx_*]
+set_output_delay {*}$core -max $lane_budget [get_ports lane*_tx_*]
 set_output_delay {*}$core -min 0.0 [get_ports lane*_tx_*]
 
 # AXI4-Stream, north edge
 set axis_in [get_ports {s_axis_* m_axis_*} -filter "direction == input"]
 set axis_out [get_ports {s_axis_* m_axis_*} -filter "direction == output"]
-set_input_delay {*}$core -max 4.0 $axis_in
+set_input_delay {*}$core -max $axis_budget $axis_in
 set_input_delay {*}$core -min 0.0 $axis_in
-set_output_delay {*}$core -max 4.0 $axis_out
+set_output_delay {*}$core -max $axis_budget $axis_out
 set_output_delay {*}$core -min 0.0 $axis_out
 
 # mass-memory bus, in on the west edge and out on the east
-set_input_delay {*}$core -max 4.4 [get_ports mm_bus_in*]
+set_input_delay {*}$core -max $mm_budget [get_ports mm_bus_in*]
 set_input_delay {*}$core -min 0.0 [get_ports mm_bus_in*]
-set_output_delay {*}$core -max 4.4 [get_ports mm_bus_out*]
+set_output_delay {*}$core -max $mm_budget [get_ports mm_bus_out*]
 set_output_delay {*}$core -min 0.0 [get_ports mm_bus_out*]
 
 # register port, north edge
@@ -83,9 +83,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # core and register clocks
 # The register port passes its request into the core clock through a two-stage synchronizer while address and write data stay still. One core period bounds these paths, less than the two core edges that the synchronized request takes.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Acknowledge, read data and the core-in-reset flag return the same way under the same bound.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold check between the unrelated clocks; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check on the way back either.

@@ -11,8 +11,14 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # tester budget
 set scan_delay 20.0
 
+# functional ports keep the budgets of the 125 MHz grade
+set lane_budget 3.2
+set axis_budget 4.0
+set mm_budget 4.4
+
 # reset pins
 # In test mode the reset pins bypass the synchronizers and drive every flip-flop across the die; the tester changes them only between shift cycles, so most of the 50 ns period is allowed.
 set reset_bound 40.0
+set crossing_bound 8.0
 
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]

@@ -1,26 +1,4 @@
-# clock
-create_clock -name clk -period 8.0 [get_ports clk]
-set_clock_uncertainty -setup 0.24 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# 125 MHz grade
+set clk_period 8.0
 
-# scan off
-if {![info exists ::scan_free] || !$::scan_free} {
-    # The functional mode holds scan enable and test mode low.
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-    # The layout flow sets scan_free to 1 and leaves scan enable free, so that shift paths are repaired with the rest. Test mode stays low there: it only selects the reset bypass, whose paths the shift mode bounds.
-    set_case_analysis 0 [get_ports test_mode]
-}
-
-# scan ports follow the top's test pins
-set scan_delay 3.5
-
-source [file join [file dirname [info script]] sfe_port_io.sdc]
-
-# Scan enable settles within a shift cycle. The shift mode times its setup paths at 50 ns in
-# sign-off, where the functional mode holds it low, so the flow does not repair them at 8 ns:
-# the setup repairs sized and buffered the tree to its 5,000 scan pins for a budget that no
-# mode of sign-off sets. Its hold paths stay in the flow.
-if {[info exists ::scan_free] && $::scan_free} {
-    set_false_path -setup -from [get_ports scan_en]
-}
+source [file join [file dirname [info script]] sfe_port_func.sdc]

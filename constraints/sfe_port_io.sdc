@@ -23,9 +23,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lane, south edge
-set_input_delay {*}$outside -max 3.8 [get_ports lane_rx_*]
+set_input_delay {*}$outside -max $lane_budget [get_ports lane_rx_*]
 set_input_delay {*}$outside -min 0.0 [get_ports lane_rx_*]
-set_output_delay {*}$outside -max 3.8 [get_ports lane_tx_*]
+set_output_delay {*}$outside -max $lane_budget [get_ports lane_tx_*]
 set_output_delay {*}$outside -min 0.0 [get_ports lane_tx_*]
 
 # router slice, north edge

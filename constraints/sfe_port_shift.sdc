@@ -10,4 +10,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # scan ports follow the top's tester budget
 set scan_delay 21.5
 
+# lane pins as in the 125 MHz grade
+set lane_budget 3.8
+
 source [file join [file dirname [info script]] sfe_port_io.sdc]

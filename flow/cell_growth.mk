@@ -17,9 +17,9 @@ $(BUILD)/$(1)/reports/cell_growth.txt: $(call src,scripts/cell_growth.tcl)
 	  list=$(BUILD)/$(1)/reports/cell_growth/$$$$stage.tsv; \
 	  settings=; \
 	  if [ $$$$stage = final ]; then \
-	    power=$$(SIGNOFF_RUNS)/$(1)/power/instances.tsv; \
+	    power=$$(SIGNOFF_RUNS)/$(1)_$(FLOW_GRADE)/power/instances.tsv; \
 	    [ -e $$$$power ] || power=; \
-	    settings="GROWTH_SPEF=$(BUILD)/$(1)/final/$(1).spef GROWTH_SDC=$$(SDC_ROOT)/$(1).sdc \
+	    settings="GROWTH_SPEF=$(BUILD)/$(1)/final/$(1).spef GROWTH_SDC=$$(call flow_sdc,$(1)) \
 	      GROWTH_TREES=$(BUILD)/$(1)/reports/buffer_trees.txt GROWTH_POWER=$$$$power"; \
 	  fi; \
 	  env $$$$settings GROWTH_LEVEL=$(1) GROWTH_STAGE=$$$$stage GROWTH_DB=$(BUILD)/$(1)/$$$${entry#*:} GROWTH_TABLE=$$@ \

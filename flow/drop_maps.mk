@@ -9,7 +9,7 @@ DROP_NETS := VDD VSS
 # records its name, so the run is named on the command line and printed on every map.
 # They depend on no layout target, so that drawing them never starts the flow.
 define drop_map_level
-	python3 scripts/drop_map.py --level $(1) --def $(BUILD)/$(1)/final/$(1).def --ir $(SIGNOFF_RUNS)/$(1)/ir \
+	python3 scripts/drop_map.py --level $(1) --def $(BUILD)/$(1)/final/$(1).def --ir $(SIGNOFF_RUNS)/$(1)_$(FLOW_GRADE)/ir \
 	  $(foreach net,$(DROP_NETS),--net $(net)) --supply $(DROP_SUPPLY) --run $(DROP_RUN) --output doc/images/drop_$(1)_{net}.png
 
 endef
@@ -23,4 +23,4 @@ drop-maps:
 .PHONY: tap-currents
 
 tap-currents: $(call src,scripts/tap_currents.py)
-	python3 scripts/tap_currents.py --def $(TOP_FINAL)/$(TOP).def --ir $(SIGNOFF_RUNS)/$(TOP)/ir --net VDD --net VSS --supply $(DROP_SUPPLY)
+	python3 scripts/tap_currents.py --def $(TOP_FINAL)/$(TOP).def --ir $(SIGNOFF_RUNS)/$(TOP)_$(FLOW_GRADE)/ir --net VDD --net VSS --supply $(DROP_SUPPLY)

@@ -6,10 +6,10 @@ FLAT_THREADS := 4
 FLAT_TIME_LIMIT := 1800
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
-FLAT_SDC_func := $(SDC_ROOT)/$(TOP).sdc
+FLAT_SDC_func := $(call flow_sdc,$(TOP))
 FLAT_SDC_shift := $(SDC_ROOT)/$(TOP)_shift.sdc
 FLAT_INPUTS := $(call src,scripts/flat_timing.tcl scripts/unconstrained.tcl) $(FLAT_TOP_DIR)/$(TOP).v $(FLAT_PORT_DIR)/$(PORT).v \
-  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_PORT_DIR)/$(PORT)_$(corner).spef) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc)
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_PORT_DIR)/$(PORT)_$(corner).spef) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc $(SDC_ROOT)/$(TOP)_drive.sdc $(SDC_ROOT)/$(TOP)_func.sdc)
 
 # one run: log name, mode, corner, settings that replace the defaults. A log without the closing
 # count gets status 2, since the router can stop on a script error with status 0.

@@ -2,7 +2,6 @@
 PLACE_THREADS := 8
 PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_grid 6_global 7_stitch 8_placed
 SYNTH_ROOT ?= $(BUILD)
-SDC_ROOT ?= constraints
 PORT_PLACE := $(BUILD)/$(PORT)/place
 TOP_PLACE := $(BUILD)/$(TOP)/place
 PLACE_VIEWS := $(PORT_PLACE)/views
@@ -25,7 +24,7 @@ define place_stage
 	@mkdir -p $(BUILD)/$(1)/place/logs
 	rm -f $@
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/place FLOW_THREADS=$(PLACE_THREADS) \
-	FLOW_NETLIST=$(SYNTH_ROOT)/$(1)/synth/$(1).v FLOW_SDC=$(SDC_ROOT)/$(1).sdc \
+	FLOW_NETLIST=$(SYNTH_ROOT)/$(1)/synth/$(1).v FLOW_SDC=$(call flow_sdc,$(1)) \
 	FLOW_PORT_VIEWS=$(PORT_VIEWS) $(4) \
 	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
 	$(PNR) $(2) < /dev/null > $(BUILD)/$(1)/place/logs/$(3).log 2>&1
@@ -54,13 +53,13 @@ $(BUILD)/%/place/5_grid.odb: $(BUILD)/%/place/4_scan.odb $(call src,flow/%/grid.
 	$(call place_stage,$*,flow/$*/grid.tcl,5_grid)
 
 
-$(BUILD)/%/place/6_global.odb: $(BUILD)/%/place/5_grid.odb $(call src,flow/global_place.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/place/6_global.odb: $(BUILD)/%/place/5_grid.odb $(call src,flow/global_place.tcl) $(call src,$(call flow_sdc_sources,%)) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/global_place.tcl,6_global)
 
 $(BUILD)/%/place/7_stitch.odb: $(BUILD)/%/place/6_global.odb $(call src,flow/scan_stitch.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/scan_stitch.tcl,7_stitch)
 
-$(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/repair.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/repair.tcl) $(call src,$(call flow_sdc_sources,%)) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
 
 $(TOP_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(TOP)/trunks.tcl)
@@ -70,14 +69,14 @@ $(TOP_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl
 $(PLACE_VIEWS)/$(PORT).lef: $(PORT_PLACE)/8_placed.odb $(call src,flow/abstract.tcl) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb)
 
-$(PLACE_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb $(call src,flow/timing_model.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
+$(PLACE_VIEWS)/$(PORT)_%.lib: $(PORT_PLACE)/8_placed.odb $(call src,flow/timing_model.tcl) $(call src,$(call flow_sdc_sources,$(PORT))) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_VIEWS=$(PLACE_VIEWS) FLOW_VIEW_DB=$(PORT_PLACE)/8_placed.odb FLOW_CORNER=$*)
 
 # reports at the slow corner, the picture, and the static drop and current density at peak load
-$(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/reports.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/place/reports/summary.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/reports.tcl) $(call src,$(call flow_sdc_sources,%)) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/reports.tcl,9_reports)
 
-$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/ir.tcl) $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/%.sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/%/place/reports/ir.rpt: $(BUILD)/%/place/8_placed.odb $(call src,flow/ir.tcl) $(call src,flow/current_density.tcl) $(call src,$(call flow_sdc_sources,%)) $(call src,$(FLOW_COMMON))
 	$(call place_stage,$*,flow/ir.tcl,10_ir,FLOW_CORNER=typ FLOW_PORT_POWER=$(PORT_PLACE)/reports/peak_power.txt)
 
 # the top's drop analysis runs at the typical corner, with the partition's typical view
@@ -142,13 +141,13 @@ define route_stage
 	@mkdir -p $(BUILD)/$(1)/route/logs
 	rm -f $@
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/route FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER="slow fast" \
-	FLOW_SDC=$(SDC_ROOT)/$(1).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) FLOW_OPENROAD=$(OPENROAD) $(4) \
+	FLOW_SDC=$(call flow_sdc,$(1)) FLOW_PORT_VIEWS=$(PORT_VIEWS) FLOW_OPENROAD=$(OPENROAD) $(4) \
 	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
 	$(PNR) $(2) < /dev/null > $(BUILD)/$(1)/route/logs/$(3).log 2>&1
 	@test -e $@ || { tail -n 40 $(BUILD)/$(1)/route/logs/$(3).log; exit 1; }
 endef
 
-ROUTE_SDC := $(SDC_ROOT)/%.sdc $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
+ROUTE_SDC := $(call flow_sdc_sources,%) $(SDC_ROOT)/%_io.sdc $(SDC_ROOT)/%_drive.sdc
 
 
 $(BUILD)/%/route/1_clock.odb: $(BUILD)/%/place/8_placed.odb $(call src,flow/%/clock.tcl) $(call src,flow/clock_trunk.tcl) $(call src,flow/clock_sizing.tcl) $(call src,$(FLOW_COMMON))
@@ -187,7 +186,7 @@ define final_rules
 # since make takes a file without a recipe of its own as unchanged
 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).odb
 
-$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/route_reports.tcl flow/extract.tcl) $(call src,$(SDC_ROOT)/$(1).sdc) $(call src,$(FLOW_COMMON))
+$(BUILD)/$(1)/route/reports/summary.rpt: $(BUILD)/$(1)/final/$(1).odb $(call src,flow/route_reports.tcl flow/extract.tcl) $(call src,$(call flow_sdc_sources,$(1))) $(call src,$(FLOW_COMMON))
 	$$(call route_stage,$(1),flow/route_reports.tcl,7_reports)
 	cat $$@
 
@@ -220,7 +219,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(PORT_
 $(PORT_VIEWS)/$(PORT).lef: $(PORT_FINAL)/$(PORT).odb $(call src,flow/abstract.tcl) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$(PORT),flow/abstract.tcl,9_abstract,FLOW_CORNER=slow FLOW_VIEWS=$(PORT_VIEWS) FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb)
 
-$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spef $(call src,flow/timing_model.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spef $(call src,flow/timing_model.tcl) $(call src,$(call flow_sdc_sources,$(PORT))) $(call src,$(FLOW_COMMON))
 	$(call route_stage,$(PORT),flow/timing_model.tcl,9_timing_model_$*,FLOW_CORNER=$* FLOW_VIEWS=$(PORT_VIEWS) \
 	  FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb FLOW_VIEW_SPEF=$(PORT_FINAL)/$(PORT).spef)
 
@@ -236,11 +235,11 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 SIGNOFF_RUNS := $(BUILD)/signoff
-MODE_SDC_func = $(SDC_ROOT)/$(1).sdc
+MODE_SDC_func = $(call flow_sdc,$(1))
 MODE_SDC_shift = $(SDC_ROOT)/$(1)_shift.sdc
 
 # segment currents of sign-off's drop analysis where a sign-off run has one, else the flow's own
-currents = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/ir/$(2).current.csv) $(BUILD)/$(1)/route/reports/em_$(2).csv)
+currents = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)_$(FLOW_GRADE)/ir/$(2).current.csv) $(BUILD)/$(1)/route/reports/em_$(2).csv)
 
 # run a check script: level, script, log, settings; the log's verdict lines are shown
 define run_check
@@ -266,7 +265,7 @@ define clocks_rule
 $(BUILD)/$(1)/check/clocks_$(2).status: $(CHECK_CLOCK_FILES)
 	$$(call run_check,$(1),scripts/check_clocks.tcl,clocks_$(2),CHECK_CORNER=$(2) CHECK_CELL_CORNER=$(CELL_CORNER_$(2)) \
 	  CHECK_SRAM_CORNER=$(SRAM_CORNER_$(2)) CHECK_DB=$(BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(BUILD)/$(1)/final/$(1)_$(2).spef \
-	  CHECK_SDC=$(SDC_ROOT)/$(1).sdc CHECK_VIEWS=$(PORT_VIEWS))
+	  CHECK_SDC=$(call MODE_SDC_func,$(1)) CHECK_VIEWS=$(PORT_VIEWS))
 endef
 
 define clock_slew_rule
@@ -311,14 +310,14 @@ check-clocks-bad: $(CHECK_CLOCK_FILES) $(call src,tests/cases/clocks_bad.tcl) $(
 	  $(PNR) tests/cases/clocks_bad.tcl < /dev/null > $(BUILD)/$(PORT)/check/clocks_bad_db.log 2>&1
 	$(call run_check,$(PORT),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
 	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(BUILD)/$(PORT)/check/clocks_bad.odb CHECK_SPEF=$(PORT_FINAL)/$(PORT)_slow.spef \
-	  CHECK_SDC=$(SDC_ROOT)/$(PORT).sdc CHECK_VIEWS=$(PORT_VIEWS))
+	  CHECK_SDC=$(call MODE_SDC_func,$(PORT)) CHECK_VIEWS=$(PORT_VIEWS))
 	grep -qx 1 $(BUILD)/$(PORT)/check/clocks_bad.status
 	grep -q '^FAIL sram lead .*sram_tx' $(BUILD)/$(PORT)/check/clocks_bad.log
 	CHECK_VIEWS=$(PORT_VIEWS) CHECK_BAD_VIEWS=$(BUILD)/$(TOP)/check/views \
 	  $(PNR) tests/cases/clocks_bad_view.tcl < /dev/null > $(BUILD)/$(TOP)/check/clocks_bad_view.log 2>&1
 	$(call run_check,$(TOP),scripts/check_clocks.tcl,clocks_bad,CHECK_CORNER=slow CHECK_CELL_CORNER=$(CELL_CORNER_slow) \
 	  CHECK_SRAM_CORNER=$(SRAM_CORNER_slow) CHECK_DB=$(TOP_FINAL)/$(TOP).odb CHECK_SPEF=$(TOP_FINAL)/$(TOP)_slow.spef \
-	  CHECK_SDC=$(SDC_ROOT)/$(TOP).sdc CHECK_VIEWS=$(BUILD)/$(TOP)/check/views)
+	  CHECK_SDC=$(call MODE_SDC_func,$(TOP)) CHECK_VIEWS=$(BUILD)/$(TOP)/check/views)
 	grep -qx 1 $(BUILD)/$(TOP)/check/clocks_bad.status
 	grep -q '^FAIL boundary skew' $(BUILD)/$(TOP)/check/clocks_bad.log
 

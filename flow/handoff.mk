@@ -1,7 +1,10 @@
 # hand-off views of both levels, from their final layouts
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS := 2
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_g133 shift
+HANDOFF_SDC_func = $(SDC_ROOT)/$(1).sdc
+HANDOFF_SDC_func_g133 = $(SDC_ROOT)/$(1)_g133.sdc
+HANDOFF_SDC_shift = $(SDC_ROOT)/$(1)_shift.sdc
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 LIBERTY_TOLERANCE_PS := 15
@@ -40,9 +43,9 @@ endef
 
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call src,flow/handoff_sdc.tcl) \
-  $(call src,$(call MODE_SDC_$(2),$(1))) $(call src,$(SDC_ROOT)/$(1)_io.sdc) $(call src,$(SDC_ROOT)/$(1)_drive.sdc) $(call src,$(FLOW_COMMON)) \
+  $(call src,$(call HANDOFF_SDC_$(2),$(1)) $(SDC_ROOT)/$(1)_func.sdc) $(call src,$(SDC_ROOT)/$(1)_io.sdc) $(call src,$(SDC_ROOT)/$(1)_drive.sdc) $(call src,$(FLOW_COMMON)) \
   $(if $(filter $(TOP),$(1)),$(PORT_VIEWS)/$(PORT)_$(3).lib)
-	$$(call handoff_stage,$(1),flow/handoff_sdc.tcl,sdc_$(2)_$(3),$$@,FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_SDC=$(call MODE_SDC_$(2),$(1)))
+	$$(call handoff_stage,$(1),flow/handoff_sdc.tcl,sdc_$(2)_$(3),$$@,FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_SDC=$(call HANDOFF_SDC_$(2),$(1)))
 endef
 
 $(foreach level,$(PORT) $(TOP),$(eval $(call handoff_rules,$(level))))
@@ -63,8 +66,8 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(TOP_FINAL)/$(TOP).odb $(call src,flow/handof
 	$(call handoff_stage,$(TOP),flow/handoff_abstract.tcl,abstract,$@,FLOW_CORNER=typ)
 
 $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(TOP_FINAL)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.spef $(PORT_VIEWS)/$(PORT)_%.lib \
-  $(call src,flow/handoff_timing_model.tcl) $(call src,$(SDC_ROOT)/$(TOP).sdc) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc) $(call src,$(FLOW_COMMON))
-	$(call handoff_stage,$(TOP),flow/handoff_timing_model.tcl,timing_model_$*,$@,FLOW_CORNER=$* FLOW_SDC=$(SDC_ROOT)/$(TOP).sdc)
+  $(call src,flow/handoff_timing_model.tcl) $(call src,$(call flow_sdc_sources,$(TOP))) $(call src,$(SDC_ROOT)/$(TOP)_io.sdc) $(call src,$(FLOW_COMMON))
+	$(call handoff_stage,$(TOP),flow/handoff_timing_model.tcl,timing_model_$*,$@,FLOW_CORNER=$* FLOW_SDC=$(call flow_sdc,$(TOP)))
 
 # Each view is read back once: the abstract in the placer, the timing views against the level's
 # netlist and parasitics port by port, and the standalone constraints against the mode's own.
@@ -101,7 +104,7 @@ endef
 define sdc_check_rule
 $(HANDOFF_CHECK)/$(1)_sdc_$(2)_$(3).status: $(call handoff_views,$(1)) $(call handoff_views,$(PORT)) $(call src,scripts/check_views.tcl)
 	$$(call view_check,$(1),sdc_$(2)_$(3)_original,CHECK_VIEW=sdc CHECK_SIDE=original $(call corner_settings,$(3)) \
-	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef CHECK_SDC=$(call MODE_SDC_$(2),$(1)) \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef CHECK_SDC=$(call HANDOFF_SDC_$(2),$(1)) \
 	  CHECK_FIGURES=$(HANDOFF_CHECK)/$(1)_sdc_$(2)_$(3).figures)
 	$$(call view_check,$(1),sdc_$(2)_$(3),CHECK_VIEW=sdc CHECK_SIDE=standalone $(call corner_settings,$(3)) \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \

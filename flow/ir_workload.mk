@@ -44,7 +44,7 @@ define ir_peak_stage
 	@mkdir -p $(BUILD)/$(1)/place/logs
 	rm -f $@
 	FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1)/place FLOW_THREADS=$(POWER_THREADS) FLOW_CORNER=typ \
-	FLOW_SDC=$(SDC_ROOT)/$(1).sdc FLOW_PORT_VIEWS=$(PORT_PLACE)/views \
+	FLOW_SDC=$(call flow_sdc,$(1)) FLOW_PORT_VIEWS=$(PORT_PLACE)/views \
 	FLOW_ACTIVITY=$(POWER_DIR)/workload.saif FLOW_WINDOW=$(POWER_DIR)/window.txt \
 	FLOW_ACTIVITY_SCOPE=hekat_sfe_power_tb/bench/dut FLOW_PORT_POWER=$(PORT_PLACE)/reports/workload_power.txt $(2) \
 	/usr/bin/time -f "stage time %e s, peak memory %M kB" \
@@ -54,9 +54,9 @@ define ir_peak_stage
 endef
 
 $(PORT_PLACE)/reports/ir_peak.rpt: $(PORT_PLACE)/8_placed.odb $(POWER_DIR)/workload.saif $(call src,flow/ir_workload.tcl) \
-  $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/$(PORT).sdc) $(call src,$(FLOW_COMMON))
+  $(call src,flow/current_density.tcl) $(call src,$(call flow_sdc_sources,$(PORT))) $(call src,$(FLOW_COMMON))
 	$(call ir_peak_stage,$(PORT))
 
 $(TOP_PLACE)/reports/ir_peak.rpt: $(TOP_PLACE)/8_placed.odb $(PORT_PLACE)/reports/ir_peak.rpt $(POWER_DIR)/workload.saif \
-  $(call src,flow/ir_workload.tcl) $(call src,flow/current_density.tcl) $(call src,$(SDC_ROOT)/$(TOP).sdc) $(call src,$(FLOW_COMMON))
+  $(call src,flow/ir_workload.tcl) $(call src,flow/current_density.tcl) $(call src,$(call flow_sdc_sources,$(TOP))) $(call src,$(FLOW_COMMON))
 	$(call ir_peak_stage,$(TOP))

@@ -6,14 +6,6 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/hekat_sfe.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hekat_sfe_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -47,7 +39,8 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through sfe_reset_sync in their own domains"
 
-# drivers and loads of the neighbours, and the test ports' budgets (constraints manual)
+# drivers and loads of the neighbours, and the test ports' budgets (constraints manual); the
+# interface budgets are the grade's limits
 
 [[timing.port]]
 name = ["clk", "reg_clk"]
@@ -55,29 +48,21 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = ["lane*"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = ["s_axis_*", "m_axis_*"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = ["mm_bus_*"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_8"
 load_ff = 20
 
 [[timing.port]]
 name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -6,14 +6,6 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sfe_port.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sfe_port_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -41,8 +33,6 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = ["lane_*"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

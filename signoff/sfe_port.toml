@@ -6,21 +6,35 @@ synth = "build/sfe_port/synth/sfe_port.v"
 def = "build/sfe_port/final/sfe_port.def"
 gds = "build/sfe_port/final/sfe_port.gds"
 
-# Goals of release 1.2, the buffering recovered on the function, floorplan and grid of 1.1
-# (1.1 figures of run eco-1: 37.78 mW, 659,084 um2, 36,020 cells, +0.116 and +0.098 ns).
-# Power and area: the repeaters that the trees and repairs added beyond what fanout, length
-# and slack need (records cells-1 and cells-2).
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_port_shift.sdc"]
+
+# the top's lane budget and its strip buffer (constraints manual)
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+# Power at peak on the layouts closed at 7.5 ns: release 1.3's 35.21 mW and about 5% for
+# the repairs of the faster clock.
 [[goal]]
 figure = "power_mw"
-max = 36.5
+max = 37.0
 
+# Cell area and count: release 1.3's layouts with the repairs that the faster clock calls for,
+# about 7% over 1.3's figures; both grades are signed off on the same layouts.
 [[goal]]
 figure = "cell_area_um2"
-max = 645000
+max = 650000
 
 [[goal]]
 figure = "placed_cells"
-max = 34000
+max = 37000
 
 # Slack kept in hand at sign-off, so that the partition's views stay valid for the top's
 # timing without repairs aimed at the flow's pessimism.

@@ -1,0 +1,47 @@
+include = ["signoff/sfe_port_g133.limits.toml", "signoff/sfe_port.common.toml"]
+design = "designs/sfe_port_g133.json"
+
+[files]
+synth = "build/sfe_port/synth/sfe_port.v"
+def = "build/sfe_port/final/sfe_port.def"
+gds = "build/sfe_port/final/sfe_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfe_port_g133.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfe_port_shift.sdc"]
+
+# the top's lane budget and its strip buffer (constraints manual)
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# Power at the grade's peak: release 1.3's 35.21 mW scaled by the clock (37.6 mW) and about 4%
+# for the repairs of the faster clock.
+[[goal]]
+figure = "power_mw"
+max = 39.0
+
+# Cell area and count: release 1.3's layouts with the repairs that the faster clock calls for,
+# about 7% over 1.3's figures; both grades are signed off on the same layouts.
+[[goal]]
+figure = "cell_area_um2"
+max = 650000
+
+[[goal]]
+figure = "placed_cells"
+max = 37000
+
+# Slack kept in hand at sign-off, so that the partition's views stay valid for the top's
+# timing without repairs aimed at the flow's pessimism.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
