@@ -19,7 +19,7 @@ bist-sim: bist-sim-slow bist-sim-fast bist-sim-bad
 bist-sdf-slow bist-sdf-fast: bist-sdf-%: $(call src,tests/bist/write_sdf.tcl) | $(BIST_MISSING)
 	@mkdir -p $(BIST)
 	@for file in $(BIST_LAYOUT); do echo "$$file of $$(date -r $$file '+%F %T')"; done
-	BIST_CORNER=$* BIST_DIR=$(BIST) BIST_THREADS=$(BIST_THREADS) BIST_SDC=$(SDC_ROOT)/$(TOP).sdc \
+	BIST_CORNER=$* BIST_DIR=$(BIST) BIST_THREADS=$(BIST_THREADS) BIST_SDC=$(call flow_sdc,$(TOP)) \
 	  BIST_TOP_NETLIST=$(BIST_TOP_NETLIST) BIST_PORT_NETLIST=$(BIST_PORT_NETLIST) \
 	  BIST_TOP_SPEF=$(BIST_TOP_SPEF) BIST_PORT_SPEF=$(BIST_PORT_SPEF) BIST_SDF=$(BIST)/$(TOP)_$*.sdf \
 	  $(RUN_TIME) $(PNR) -exit tests/bist/write_sdf.tcl < /dev/null > $(BIST)/sdf_$*.log 2>&1 \

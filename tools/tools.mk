@@ -10,8 +10,8 @@ PORT_RTL := $(shell jq -r '.files[]' designs/$(PORT).json)
 TOP_RTL := $(shell jq -r '.files[]' designs/$(TOP).json)
 PORT_UNITS := sfe_rx sfe_rxbuf sfe_credit sfe_sched sfe_txbuf sfe_tx sfe_retry sfe_bist_collar sfe_port_regs
 TOP_UNITS := sfe_axis_in sfe_axis_out sfe_bcast sfe_regs sfe_mbist sfe_mm_pipe
-PORT_SDC := constraints/$(PORT).sdc
-TOP_SDC := constraints/$(TOP).sdc
+PORT_SDC := $(call flow_sdc,$(PORT))
+TOP_SDC := $(call flow_sdc,$(TOP))
 PORT_SYNTH := $(BUILD)/$(PORT)/synth
 TOP_SYNTH := $(BUILD)/$(TOP)/synth
 
@@ -26,7 +26,7 @@ synth-port: $(PORT_SYNTH)/$(PORT).v
 
 synth-top: $(TOP_SYNTH)/$(TOP).v
 
-$(PORT_SYNTH)/$(PORT).v: $(call src,tools/synth.tcl) $(call src,$(PORT_RTL)) $(call src,$(PORT_SDC)) $(call src,constraints/$(PORT)_io.sdc) $(call src,constraints/$(PORT)_drive.sdc)
+$(PORT_SYNTH)/$(PORT).v: $(call src,tools/synth.tcl) $(call src,$(PORT_RTL)) $(call src,$(call flow_sdc_sources,$(PORT))) $(call src,constraints/$(PORT)_io.sdc) $(call src,constraints/$(PORT)_drive.sdc)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(PORT) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VIEWS= \
@@ -35,7 +35,7 @@ $(PORT_SYNTH)/$(PORT).v: $(call src,tools/synth.tcl) $(call src,$(PORT_RTL)) $(c
 	$(SYNTH) tools/synth.tcl > $(@D)/$(PORT).log 2>&1 || { tail -20 $(@D)/$(PORT).log; exit 1; }
 	grep -h 'FLOW-040\|Warning' $(@D)/$(PORT).log || true
 
-$(TOP_SYNTH)/$(TOP).v: $(call src,tools/synth.tcl) $(call src,$(TOP_RTL)) $(call src,$(TOP_SDC)) $(call src,constraints/$(TOP)_io.sdc) $(call src,constraints/$(TOP)_drive.sdc) $(PORT_LIB)
+$(TOP_SYNTH)/$(TOP).v: $(call src,tools/synth.tcl) $(call src,$(TOP_RTL)) $(call src,$(call flow_sdc_sources,$(TOP))) $(call src,constraints/$(TOP)_io.sdc) $(call src,constraints/$(TOP)_drive.sdc) $(PORT_LIB)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_VIEWS="$(PORT_LIB)" \
