@@ -66,6 +66,31 @@ name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# the shift mode keeps the 125 MHz grade's interface budgets, against its 50 ns clocks
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["mm_bus_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 [[timing.port]]
 name = ["rst_n", "reg_rst_n"]
 driver = "sg13g2_buf_4"

@@ -31,6 +31,13 @@ reason = "test mode selects only the reset bypass, which is in the top's reset s
 name = ["clk"]
 driver = "sg13g2_buf_8"
 
+# the shift mode keeps the 125 MHz grade's lane budget, against its 50 ns clock
+[[timing.port]]
+name = ["lane_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
 [[timing.port]]
 name = ["lane_*"]
 driver = "sg13g2_buf_4"

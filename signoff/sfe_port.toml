@@ -17,6 +17,7 @@ sdc = ["constraints/sfe_port_shift.sdc"]
 # the top's lane budget and its strip buffer (constraints manual)
 [[timing.port]]
 name = ["lane_*"]
+modes = ["func"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 
