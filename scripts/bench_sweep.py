@@ -15,20 +15,23 @@ TESTS = ["workload", "errors", "bcast", "nack", "credit", "lengths", "resets", "
 # periods from 7.5 to 9 ns, closer together around 8 ns
 PERIODS = [7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5, 9.0]
 PHASES = [0.25, 0.5, 0.75, 1.0, 1.25, 1.5, 1.75]
+GRADE_PERIODS = [8.0, 7.5]
 
 
 def full_set(tests):
     runs = []
     for test in [test for test in tests if test != "saturation"]:
-        for seed in range(1, 26):
-            runs.append((test, seed, 8.0, 0.0))
-        for seed in range(1, 13):
-            runs.append((test, seed, 8.0, 1.0))
+        # each grade's core period: 25 seeds, 12 of them at an offset, and every offset
+        for grade_period in GRADE_PERIODS:
+            for seed in range(1, 26):
+                runs.append((test, seed, grade_period, 0.0))
+            for seed in range(1, 13):
+                runs.append((test, seed, grade_period, 1.0))
+            for phase in PHASES:
+                runs.append((test, 1, grade_period, phase))
         for period in PERIODS:
             runs.append((test, 1, period, 0.0))
             runs.append((test, 2, period, 0.667))
-        for phase in PHASES:
-            runs.append((test, 1, 8.0, phase))
     if "saturation" in tests:
         runs += [("saturation", 1, 8.0, 0.0), ("saturation", 2, 7.5, 0.5), ("saturation", 3, 9.0, 1.25)]
     return list(dict.fromkeys(runs))
