@@ -11,21 +11,31 @@ Both levels are constrained in two modes, ``func`` and ``shift``. Each mode has 
      - file
      - sources
    * - ``hekat_sfe``
-     - ``func``
+     - ``func``, 125 MHz
      - ``hekat_sfe.sdc``
-     - ``hekat_sfe_io.sdc``, which sources ``hekat_sfe_drive.sdc``
+     - ``hekat_sfe_func.sdc``, which sources ``hekat_sfe_io.sdc`` and that ``hekat_sfe_drive.sdc``
+   * - ``hekat_sfe``
+     - ``func``, 133 MHz
+     - ``hekat_sfe_g133.sdc``
+     - the same
    * - ``hekat_sfe``
      - ``shift``
      - ``hekat_sfe_shift.sdc``
      - the same
    * - ``sfe_port``
-     - ``func``
+     - ``func``, 125 MHz
      - ``sfe_port.sdc``
-     - ``sfe_port_io.sdc``, which sources ``sfe_port_drive.sdc``
+     - ``sfe_port_func.sdc``, which sources ``sfe_port_io.sdc`` and that ``sfe_port_drive.sdc``
+   * - ``sfe_port``
+     - ``func``, 133 MHz
+     - ``sfe_port_g133.sdc``
+     - the same
    * - ``sfe_port``
      - ``shift``
      - ``sfe_port_shift.sdc``
      - the same
+
+The block is sold in two speed grades from one set of layouts, ``clk`` at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz). A grade's ``func`` file sets ``clk_period`` and sources the functional constraints that both grades share. There the interface budgets are shares of the core period (lanes 40%, AXI4-Stream 50%, mass-memory bus 55%) and the reset and crossing bounds are one core period, so that no number of a grade is written twice. The ``shift`` mode runs both clocks at 50 ns in either grade and has one file for both, which keeps the 125 MHz grade's interface budgets. The layout flow, synthesis and the project's own timing checks read the 133 MHz files. Sign-off reads each grade's files through its own configuration, and the hand-off carries a standalone ``func`` SDC of each grade.
 
 The mode file creates the clocks, sets their uncertainty and the case analysis of the test pins, and names the scan ports' budget. The shared file sets the design rules, derates, drivers, loads, port budgets by interface and, at the top, the exceptions. The shared files are found beside the mode file, so a tool must read the mode file where it stands, not a copy of it. Synthesis reads the ``func`` files.
 
@@ -38,7 +48,7 @@ Two Tcl variables change what the files apply. Both are unset in sign-off.
      - effect
      - used by
    * - ``scan_free`` = 1
-     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at 8 ns and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At both levels, the setup paths from ``scan_en`` are false in this variant: the ``shift`` mode times them at 50 ns in sign-off, where ``func`` holds the pin at 0. At 8 ns the top's repairs chased the partitions' scan-enable pins with chains of buffers, and the partition's sized and buffered the tree to its 5,000 scan pins
+     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at the core period and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At both levels, the setup paths from ``scan_en`` are false in this variant: the ``shift`` mode times them at 50 ns in sign-off, where ``func`` holds the pin at 0. At the core period the top's repairs chased the partitions' scan-enable pins with chains of buffers, and the partition's sized and buffered the tree to its 5,000 scan pins
      - the layout flow
    * - ``port_drivers`` = 0
      - the drive file is not sourced, so no port has a driving cell
@@ -58,7 +68,7 @@ Clocks and margins
      - setup uncertainty
      - hold uncertainty
    * - ``clk``
-     - 8.0 ns
+     - 8.0 ns (125 MHz), 7.5 ns (133 MHz)
      - 50.0 ns
      - 0.24 ns
      - 0.05 ns
@@ -91,21 +101,21 @@ The budgets of the top's ports are the specification's. Every ``-min`` delay is 
      - ``lane<p>_rx_*``, ``lane<p>_tx_*``
      - south
      - ``clk``
-     - 3.2 ns
+     - 3.2 ns (3.0 ns at 133 MHz)
      - ``sg13g2_buf_4``
      - 10 fF
    * - AXI4-Stream
      - ``s_axis_*``, ``m_axis_*``
      - north
      - ``clk``
-     - 4.0 ns
+     - 4.0 ns (3.75 ns at 133 MHz)
      - ``sg13g2_buf_4``
      - 10 fF
    * - mass-memory bus
      - ``mm_bus_in``, ``mm_bus_out``
      - west, east
      - ``clk``
-     - 4.4 ns
+     - 4.4 ns (4.125 ns at 133 MHz)
      - ``sg13g2_buf_8``
      - 20 fF
    * - register port
@@ -133,7 +143,7 @@ The budgets of the top's ports are the specification's. Every ``-min`` delay is 
      - ``rst_n``, ``reg_rst_n``
      - north
      - none
-     - bounded by 8.0 ns
+     - bounded by one core period
      - ``sg13g2_buf_4``
      -
 
@@ -158,7 +168,7 @@ The partition's budgets are derived from the top's. Every ``-min`` delay is 0.0 
    * - lane
      - ``lane_rx_*``, ``lane_tx_*``
      - south
-     - 3.8 ns
+     - 3.8 ns (3.6 ns at 133 MHz)
      - ``sg13g2_buf_4``
      - 20 fF
    * - router slice
@@ -212,9 +222,9 @@ The derivation uses the following delays from the slow Liberty (1.08 V, 125 C), 
 
 Each derivation adds the top's path, the late derate of 5% on it, and 0.3 ns for the difference between the mean clock arrival at the top's registers and at the partition's. The 0.3 ns is the spread that sign-off allows at port registers, which the top's clock tree must also hold between its own registers and the partition's clock pin.
 
-Lane pins. The top's lane ports sit directly under the partition, in the south strip. An input passes the top's port buffer and 100 to 150 um of wire (about 25 fF, 0.15 ns), which is 0.16 ns after derate and 0.46 ns with the clock term, so the partition may see the word 3.66 ns after its clock. An output passes the same kind of buffer on its way to the port. Both are rounded to 3.8 ns. The partition's own lane paths are a register at each end, so the rounding costs nothing.
+Lane pins. The top's lane ports sit directly under the partition, in the south strip. An input passes the top's port buffer and 100 to 150 um of wire (about 25 fF, 0.15 ns), which is 0.16 ns after derate and 0.46 ns with the clock term, so the partition may see the word 3.66 ns after its clock. An output passes the same kind of buffer on its way to the port. Both are rounded to 3.8 ns. The partition's own lane paths are a register at each end, so the rounding costs nothing. At 133 MHz the top's budget is 3.0 ns and the partition's 3.6 ns, the same 0.6 ns above it.
 
-Router-slice pins. The router slice stands in the top band directly above the partition. An input comes from a slice register through one repeater and up to 300 um of wire: 0.34 ns, 0.21 ns and 0.02 ns, that is 0.60 ns after derate and 0.90 ns with the clock term. An output crosses the same distance into a slice register, 0.47 ns with its setup time, 0.79 ns in all. The budget of 2.0 ns keeps about 1.1 ns in reserve for the top and leaves the partition 5.76 ns after uncertainty.
+Router-slice pins. The router slice stands in the top band directly above the partition. An input comes from a slice register through one repeater and up to 300 um of wire: 0.34 ns, 0.21 ns and 0.02 ns, that is 0.60 ns after derate and 0.90 ns with the clock term. An output crosses the same distance into a slice register, 0.47 ns with its setup time, 0.79 ns in all. The budget of 2.0 ns keeps about 1.1 ns in reserve for the top and leaves the partition 5.76 ns after uncertainty (5.26 ns at 133 MHz). The partition's north budgets do not scale with the grade, since the top's paths to its pins are of fixed length.
 
 Reset pin. Each partition's reset comes from its own reset stage in the top, placed beside the partition's ``rst_n`` pin, so that the reset's recovery path never crosses the die. The stage's register (0.34 ns), one repeater and up to 300 um of wire give 0.60 ns after derate and 0.90 ns with the clock term. The budget is 1.2 ns, which leaves the partition 6.56 ns after uncertainty for its reset tree of about 5,000 flip-flops. A placement with the reset timed from the centre of the band at 3.0 ns missed recovery by 0.29 ns inside the partition.
 
@@ -243,16 +253,16 @@ Only the top has exceptions beyond case analysis. Each line carries its reason i
    * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
      - ``shift``
      - The tester holds both pins high for the whole load and unload.
-   * - ``set_max_delay 8.0 -ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n`` (``func``), 40.0 (``shift``)
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n`` (``func``), 40.0 (``shift``)
      - both
      - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. In ``func`` the pins reach only the synchronizers, and one core period bounds them. In ``shift`` the test-mode bypass lets the pins drive every flip-flop across the die (about 2.5 ns to the farthest partition pin plus the partition's own reset tree); the tester changes them only between shift cycles, so 40 ns of the 50 ns period is allowed.
    * - ``set_false_path -hold -from`` ``rst_n``, ``reg_rst_n``
      - both
      - Nothing clocks the reset pins, so there is no hold check to make.
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``reg_clk`` to ``clk``
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` from ``reg_clk`` to ``clk`` (8.0 ns in ``shift``)
      - both
      - The register port passes its request into the core domain through a two-stage synchronizer while address and write data stay still. One core period is less than the two core edges that the synchronized request takes, so the data are settled when the core acts on them.
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``clk`` to ``reg_clk``
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` from ``clk`` to ``reg_clk`` (8.0 ns in ``shift``)
      - both
      - The acknowledge, the read data and the core-in-reset flag return to the register clock in the same way, under the same bound, which is far less than the two ``reg_clk`` edges of their synchronizers.
    * - ``set_false_path -hold`` between ``clk`` and ``reg_clk``, both ways
