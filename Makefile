@@ -40,6 +40,8 @@ include flow/ir_workload.mk
 include flow/antenna.mk
 include model/model.mk
 include tests/mutants/mutants.mk
+include tests/cutcopy/cutcopy.mk
+include tests/rates/rates.mk
 include tests/bench_sweep.mk
 
 clean:
