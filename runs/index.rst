@@ -445,3 +445,5 @@ Other records
      - the bench of release 1.2 at other seeds, periods and register clock offsets: the failing cases, their causes in the bench, and the sweep before and after
    * - `release-4 <release-4.rst>`_
      - Release 1.3: the recorded figures renewed for the bench's peak run, ``make signoff`` with ``--release`` from a clean checkout of afa8650 on release 1.2's layouts, views and CI
+   * - `rates-1 <rates-1.rst>`_
+     - one port's transmit rate against the number of channels with frames waiting, long and short frames, at 8.0 and 7.5 ns, and why one or two channels leave the line idle
