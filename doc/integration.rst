@@ -427,6 +427,49 @@ The 144-bit bus from the payload processor enters on the west edge (``mm_bus_in`
 
 Both stages are reset by the core reset, so ``mm_bus_out`` is 0 from the assertion of ``rst_n``. After release the west stage takes ``mm_bus_in`` on the third ``clk`` edge, and ``mm_bus_out`` carries it from the fourth. In ``shift`` both stages are in the scan chains, so ``mm_bus_out`` follows the shifted data. BIST, the port enables and the register port have no effect on the bus.
 
+Transmit rate and channels with frames waiting
+----------------------------------------------
+
+A port has one transmit slot per channel. The slot is freed when the frame's EDF leaves, and the channel's ``s_axis_room`` bit then rises in the third cycle (Hekat-SFE interface manual, section AXI4-Stream input). The next frame for that channel must then cross s_axis, be written into the transmit SRAM at one word per cycle and be granted before its SDF leaves. In run ``rates-1`` this took 46 cycles from the EDF to the channel's next SDF with frames of 32 data words and 18 cycles with frames of 4, about *n* + 14 cycles for *n* data words. One channel therefore sends one frame every 2 *n* + 16 cycles, and a port reaches its line only while frames wait for enough channels to cover that time. The far end's credit did not limit these runs, since its FCT came back 2 cycles after the EDF and each channel has two receive slots there.
+
+.. list-table:: One port's transmit rate against the channels with frames waiting (run ``rates-1``, one lane, no traffic toward the port)
+   :header-rows: 1
+
+   * - channels with frames waiting
+     - 32-word frames, 125 MHz grade
+     - 32-word frames, 133 MHz grade
+     - 4-word frames, 125 MHz grade
+     - 4-word frames, 133 MHz grade
+   * - 1
+     - 1,758 Mb/s (44.0%)
+     - 1,875 Mb/s (44.0%)
+     - 1,076 Mb/s (26.9%)
+     - 1,147 Mb/s (26.9%)
+   * - 2
+     - 3,460 Mb/s (86.5%)
+     - 3,690 Mb/s (86.5%)
+     - 2,112 Mb/s (52.8%)
+     - 2,252 Mb/s (52.8%)
+   * - 3
+     - 4,000 Mb/s (100%)
+     - 4,266 Mb/s (100%)
+     - 3,140 Mb/s (78.5%)
+     - 3,349 Mb/s (78.5%)
+   * - 4
+     - 4,000 Mb/s (100%)
+     - 4,266 Mb/s (100%)
+     - 4,000 Mb/s (100%)
+     - 4,266 Mb/s (100%)
+   * - 16
+     - 4,000 Mb/s (100%)
+     - 4,266 Mb/s (100%)
+     - 4,000 Mb/s (100%)
+     - 4,266 Mb/s (100%)
+
+The rates count every non-IDLE word on the lane, SDF, EDF and the port's FCT words included, and the share is that of the lane's line of one word per cycle (4,000 Mb/s at 8.0 ns, 4,267 Mb/s at 7.5 ns). The core works in ``clk`` cycles, so both grades send the same words and keep the same share.
+
+The payload source should keep frames waiting for at least three channels of every port that must run at line rate. This covers frames of 12 data words or more. Shorter frames need more channels, four for frames of 4 data words, and by the same turnaround about six for frames of one word (not run). A port whose traffic is on one or two channels sends at about 44% or 86% of its line with long frames, at either grade. Other ports loaded at the same time share s_axis with this one, which can lengthen the turnaround. Neither they nor traffic toward the port, replays or a far end that frees its receive slots late were part of these runs.
+
 Views
 -----
 
