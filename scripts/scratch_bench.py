@@ -78,7 +78,11 @@ def main():
     fresh = os.path.join(folder, "src.next")
     make_tree(root, fresh, args.edit, args.add)
     wanted = digest(fresh)
-    if os.access(binary, os.X_OK) and os.path.exists(stamp) and open(stamp).read().strip() == wanted:
+    built = ""
+    if os.path.exists(stamp):
+        with open(stamp) as stamp_file:
+            built = stamp_file.read().strip()
+    if os.access(binary, os.X_OK) and built == wanted:
         shutil.rmtree(fresh)
         print(binary)
         return 0
@@ -88,8 +92,8 @@ def main():
     if os.path.exists(stamp):
         os.remove(stamp)
 
-    # Sign-off's check builds the binary and then runs its own list, which a spoiled copy may fail;
-    # only the binary is used here.
+    # sign-off's check builds the binary and then runs its own list, which a spoiled copy may
+    # fail; only the binary is used here
     shutil.rmtree(bench_out, ignore_errors=True)
     with open(os.path.join(folder, "build.log"), "w") as log:
         subprocess.run(["signoff", "run", CONFIG, "-j", str(args.jobs), "--only", "bench", "--out", bench_out],
