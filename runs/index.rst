@@ -447,3 +447,5 @@ Other records
      - Release 1.3: the recorded figures renewed for the bench's peak run, ``make signoff`` with ``--release`` from a clean checkout of afa8650 on release 1.2's layouts, views and CI
    * - `rates-1 <rates-1.rst>`_
      - one port's transmit rate against the number of channels with frames waiting, long and short frames, at 8.0 and 7.5 ns, and why one or two channels leave the line idle
+   * - `cutcopy-1 <cutcopy-1.rst>`_
+     - the far end's rule for an SDF inside an open data frame on a spoiled transmit side, the rule before f1f9033 on peak seed 6, and the directed case that the rule misses
