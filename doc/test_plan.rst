@@ -450,6 +450,15 @@ Bench sweep
 
 Each sweep writes ``summary.tsv`` (a line a run: test, seed, period, offset, result, seconds, first failing check with its message, and the command that repeats it) and ``summary.rst`` (runs and failures per test, and a table of the failed runs) in ``build/sweep/<set>``, beside every run's log. A run passes only when its last ``BENCH`` line is ``BENCH PASS``; ``BENCH FAIL``, a simulator error, an exit without a verdict and the time limit of 900 s all fail it. Its first failing check is its first ``MISS`` line. The target fails when any run fails.
 
+Rules of the bench on spoiled copies
+-----------------------------------
+
+A rule of the bench is shown to fail on a copy of the design or bench that breaks it, made under ``build/`` by ``scripts/scratch_bench.py`` from sed scripts and built by sign-off's bench check. ``tb/`` and ``rtl/`` stay as they are.
+
+``make cutcopy-check`` covers the far end's rule for an SDF inside an open data frame (section Limits of the bench, on frames cut for a replay). The copies are the design as written, a transmit side that starts a cut frame again at its SDF after the replay instead of resuming it, and the far end with the rule as it was before its cut-copy excuse. The target passes only when the design as written passes workload seed 1 (8.0 and 7.5 ns) and peak seed 6 (8.0 ns), the spoiled transmit side fails workload seed 1 at both periods with ``dut_frames_wellformed`` (SDF inside an open data frame) as its first miss, and the older rule fails peak seed 6 the same way on port 2.
+
+``make cutcopy-replayed-broadcast`` runs a directed case on copies of the bench, in which the replay starts at a data frame's SDF and accepts inside it the broadcast that the NACK named. It fails, because the rule excuses the spoiled transmit side there, and it is listed in section Limits of the bench. Run record cutcopy-1 gives both targets' results.
+
 Failing cases of release 1.2 at other seeds and phases
 ------------------------------------------------------
 
@@ -524,6 +533,7 @@ Limits of the bench
 - In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.
 - In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
 - A data frame that the DUT cuts for a replay stays open at the far end. When the replay starts with a broadcast, the far end accepts it, so its own NACK no longer excuses the SDF that follows, and it sends a NACK as the receive rules give (Hekat-SFE protocol models, section Weaknesses left as they are). That SDF is not held against the DUT's frames (``dut_frames_wellformed``), because the open frame began after the far end's NACK. The extra replay costs line time but loses no frame.
+- That excuse also covers the copy of the replay's own first frame, which begins while the far end's NACK is outstanding too. When the NACK names a broadcast that ended inside a data frame, the replay starts at that frame's SDF and the broadcast is accepted inside its copy, and an SDF that then meets the copy is excused although only a faulty transmit side sends it. ``make cutcopy-replayed-broadcast`` shows a transmit side that starts a cut frame again at its SDF passing there, and fails for that reason. The same fault fails the workload run. Excusing only a frame begun after the NACK and before the first replayed word should close this gap, which was not tried.
 - The frame-start table is exercised by a replay from each of its 64 entries, and every retry address replays a start or end word. A third of the addresses never replay a data word, so a control flag stuck at 1 there is not found.
 - A run repeats exactly within one build of the bench (``+test=bcast`` gave the same course with three values of ``+verilator+seed``), but the instrumented builds of the coverage and mutant checks can take it on another course: ``+test=bcast`` put 72 broadcasts inside data frames in the plain build and 69 in the coverage build. The coverage build of ``+test=restart`` was the first to show a slot freed in the cycle before a restart counted twice.
 - ``+test=resets`` starts from a random state; the other runs start from the state that the simulator gives (zero, unless a plusarg says otherwise). Later repetitions start from the state that the reset between repetitions leaves, which differs from a single run only in the SRAMs and the register port's read-data register.
