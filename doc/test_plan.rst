@@ -451,7 +451,7 @@ Bench sweep
 Each sweep writes ``summary.tsv`` (a line a run: test, seed, period, offset, result, seconds, first failing check with its message, and the command that repeats it) and ``summary.rst`` (runs and failures per test, and a table of the failed runs) in ``build/sweep/<set>``, beside every run's log. A run passes only when its last ``BENCH`` line is ``BENCH PASS``; ``BENCH FAIL``, a simulator error, an exit without a verdict and the time limit of 900 s all fail it. Its first failing check is its first ``MISS`` line. The target fails when any run fails.
 
 Rules of the bench on spoiled copies
------------------------------------
+------------------------------------
 
 A rule of the bench is shown to fail on a copy of the design or bench that breaks it, made under ``build/`` by ``scripts/scratch_bench.py`` from sed scripts and built by sign-off's bench check. ``tb/`` and ``rtl/`` stay as they are.
 
