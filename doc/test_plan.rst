@@ -442,8 +442,8 @@ Bench sweep
      - runs
      - content
    * - ``full`` (default)
-     - 879
-     - Every test at 8 ns with seeds 1 to 25 at offset 0 and seeds 1 to 12 at offset 1 ns; at 7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5 and 9 ns with seed 1 at offset 0 and seed 2 at 0.667 ns; seed 1 at 8 ns with offsets 0.25 to 1.75 ns in steps of 0.25 ns; and ``+test=saturation`` with seed 1 at 8 ns, seed 2 at 7.5 ns and seed 3 at 9 ns.
+     - 1,383
+     - Every test at each grade's period, 8 ns and 7.5 ns, with seeds 1 to 25 at offset 0, seeds 1 to 12 at offset 1 ns, and seed 1 at offsets 0.25 to 1.75 ns in steps of 0.25 ns; at 7.5, 7.6, 7.7, 7.8, 7.9, 7.95, 7.97, 7.98, 7.99, 8.01, 8.03, 8.1, 8.2, 8.5 and 9 ns with seed 1 at offset 0 and seed 2 at 0.667 ns; and ``+test=saturation`` with seed 1 at 8 ns, seed 2 at 7.5 ns and seed 3 at 9 ns.
    * - ``ci``
      - 60
      - Every test five times: seed 2 at 8 ns and 0.667 ns, seed 3 at 7.97 ns and 0, seed 4 at 8.03 ns and 1.333 ns, seed 5 at 7.5 ns and 0.25 ns, seed 6 at 9 ns and 1 ns.
@@ -512,6 +512,8 @@ Release 1.2's bench passed with the one seed and the one phase between the clock
      - ``blocked_channel_spares_others`` (port 2 busy 1,618 of 2,000 cycles)
      - Source. The port's depth of 24 frames counted the blocked channel's frames, which never leave: 23 of them waited at the end of the window.
      - The depth counts only the other channels while the channel is held
+
+The full sweep of the 1.4 RTL (equal to that of releases 1.2 and 1.3) failed one run of 1,383: ``+test=bcast`` seed 13 at 7.5 ns and offset 0 ends with ``MISS err_count_seen_duplicate at cycle 11084: no port met the case``. Every check on the DUT's words and ERR_COUNT reads passed in that run. The check asks that some port meet a duplicate frame, which the far ends' random faults did not bring about at that seed and phase, so the miss lies in the stimulus of the locked bench and stays in the sweep as a listed miss.
 
 Limits of the bench
 -------------------
