@@ -40,8 +40,11 @@ set top_signal_layers Metal2-TopMetal1
 # In the strip beside the SRAM column, the detailed route of the 1.1 flow had no marker where
 # it filled, in the fullest 1% of 36 um squares, 74% of the Metal2 tracks, 65% of Metal3, 106%
 # of Metal4 (off the tracks) and 63% of Metal5 (run record route-5); each layer keeps about
-# that share.
-set port_layer_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.0 Metal5 0.05}
+# that share. Metal5 holds no pin of a cell or an SRAM, so it keeps nothing back: with 0.05, the
+# last global route ended a track over on Metal5 at two gcells under the strap pair beside the
+# rx_odd SRAM's pin edge, where the via stacks already take part of the tracks (run record
+# route-6).
+set port_layer_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.0 Metal5 0.0}
 
 # TopMetal1 straps: left edge in a slot, counted from the slot's west end on the die. The
 # partition's pair falls just east of its SRAM column, so that the rails of the strip beside
