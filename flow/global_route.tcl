@@ -49,24 +49,57 @@ if {$level eq "hekat_sfe"} {
 load_clocked_timing -placement
 set_routing_layers -signal [dict get [list $partition_master $port_signal_layers hekat_sfe $top_signal_layers] $level]
 
-# Capacity held back for pin access: the partition's values stand in the plan. At the top, on
-# Metal2 and Metal3, where the rows crowd the tracks; a flat 0.2 had detailed routing take twice
-# as long. The top's band carries the crossing bus and the slices' traffic to the centre on its
-# horizontal layers, over 1,100 nets beside each outer partition, so Metal3 gives up less there.
+# Capacity held back for pin access: the partition's values and the top's stand in the plan.
 if {$level eq $partition_master} {
   dict for {layers adjustment} $port_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 } else {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4-[lindex [split $top_signal_layers -] 1] 0.15
+  dict for {layers adjustment} $top_layer_adjustments {
+    set_global_routing_layer_adjustment $layers [expr {$layers eq "Metal2" ? 0.0 : $adjustment}]
+  }
+
+  # Under each TopMetal1 strap the via stacks cut every Metal2 and Metal4 track at every rail,
+  # so the cells there go up and down on the few tracks beside the strap's edges. In the gcells
+  # at an edge the Metal2 share took one of those few tracks, and the route overflowed there by
+  # a track or two. Metal2 keeps its share only in the gcell columns clear of the edges.
+  set gcell [expr {15 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal2] getPitch]]}]
+  set edge_columns {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDX] == [um $top_strap_width]} {
+          foreach x [list [$box xMin] [$box xMax]] {
+            dict set edge_columns [expr {int(floor([ord::dbu_to_microns $x] / $gcell))}] 1
+          }
+        }
+      }
+    }
+  }
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set columns [expr {int(ceil($die_width / $gcell))}]
+  set first 0
+  for {set column 0} {$column <= $columns} {incr column} {
+    if {$column < $columns && ![dict exists $edge_columns $column]} {
+      continue
+    }
+    if {$column > $first} {
+      set_global_routing_region_adjustment [list [expr {$first * $gcell}] 0 [expr {min($column * $gcell, $die_width)}] $die_height] \
+        -layer Metal2 -adjustment [dict get $top_layer_adjustments Metal2]
+    }
+    set first [expr {$column + 1}]
+  }
+  puts "gcell columns at the straps' edges without the Metal2 share: [dict size $edge_columns]"
 }
 # The partition's route ends with a track or a few over at single gcells beside the SRAM
 # column, which a second full route does not clear, so it accepts that overflow and the
 # detailed route and the router's checker judge it. At the top, accepted overflow came back as
 # detours that cost 1.5 ns of setup, so the top stops on it.
 global_route -congestion_report_file $reports/congestion.rpt -verbose {*}[dict get {sfe_port -allow_congestion hekat_sfe {}} $level]
+if {$level eq "hekat_sfe" && abs([ord::dbu_to_microns [lindex [[$block getGCellGrid] getGridX] 1]] - $gcell) > 0.001} {
+  error "the router's gcells are not $gcell um wide, so the Metal2 share stands on the wrong columns"
+}
 estimate_parasitics -global_routing
 report_slack routed
 
