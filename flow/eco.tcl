@@ -122,10 +122,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set old_cells {}
+  set firm_cells {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dict set old_cells $inst [[$inst getMaster] getName]
       $inst setPlacementStatus LOCKED
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+      dict set firm_cells $inst [[$inst getMaster] getName]
     }
   }
 
@@ -149,15 +152,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  # new and resized cells are legalized among the others, which stay where they are
+  # New and resized cells are legalized among the others, which stay where they are. A trunk
+  # repeater stands FIRM, and one that the round made larger overlapped its neighbour on the
+  # crossing bus, so it is legalized too and stays FIRM where it lands.
   dict for {inst master} $old_cells {
     if {[[$inst getMaster] getName] ne $master} {
       $inst setPlacementStatus PLACED
     }
   }
+  set grown_firm_cells [dict filter $firm_cells script {inst master} {expr {[[$inst getMaster] getName] ne $master}}]
+  dict for {inst master} $grown_firm_cells {
+    $inst setPlacementStatus PLACED
+  }
   detailed_placement
   dict for {inst master} $old_cells {
     $inst setPlacementStatus PLACED
+  }
+  dict for {inst master} $grown_firm_cells {
+    $inst setPlacementStatus FIRM
   }
   foreach net [$block getNets] {
     if {![dict exists $held_nets $net]} {
