@@ -402,6 +402,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,149,221
      - `Release 1.3 <release-4.rst>`_
+   * - route-6
+     - 4a939bc
+     - ``sfe_port``
+     - GDS
+     - +0.162
+     - 0
+     - +0.096
+     - 0 (9 at the first route)
+     - 0
+     - 623,702
+     - `Global-route overflow at 7.5 ns <route-6.rst>`_
+   * - route-6
+     - 4a939bc
+     - ``hekat_sfe``
+     - GDS
+     - +0.148
+     - 0
+     - +0.051
+     - 3,392 tracks (3,067 at the first route)
+     - 0
+     - 1,147,205
+     - `Global-route overflow at 7.5 ns <route-6.rst>`_
 
 Other records
 -------------
