@@ -203,3 +203,127 @@ proc current_density {net pieces_file} {
   return $ratios
 }
 
+# The drop analysis joins each cell to the nearest node of the grid, which at placement is a
+# via stack, so a rail's own current between two stacks never shows in its segment currents.
+# Each Metal1 rail is taken here as a wire between ideal stacks instead: a cell between two
+# stacks sends its current to both in inverse ratio to its distance, and a cell beyond the last
+# stack of a rail sends it all along the rail to that stack. The worst piece of each rail is at
+# a stack's edge. Cell currents are each instance's power at the loaded activity over the supply.
+proc rail_current_density {net spans_file} {
+  global current_limit supply_voltage
+  set merge [ord::microns_to_dbu 3.0]
+
+  # rails and the via stacks on them, by the rail's centre line
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "Metal1" && [$box getDX] > [$box getDY]} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend rails($centre) [list [$box xMin] [$box xMax] [$box getDY]]
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "Metal1"} {
+        lappend vias([expr {([$box yMin] + [$box yMax]) / 2}]) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  # each cell's current on the rail that its supply pin sits on
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set power [lindex [sta::instance_power [sta::db_inst_to_sta $inst] [sta::cmd_scene]] 3]
+    if {$power <= 0.0} {
+      continue
+    }
+    # upright cells have VSS at the bottom, flipped rows at the top
+    set box [$inst getBBox]
+    set upright [expr {[$inst getOrient] in {R0 MY}}]
+    set y [expr {$upright == ([$net getSigType] eq "GROUND") ? [$box yMin] : [$box yMax]}]
+    lappend loads($y) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$power / $supply_voltage}]]
+  }
+
+  set worst [list 0.0 {} {}]
+  set output [open $spans_file w]
+  puts $output "x, y, from, to, stacks, current, ratio"
+  foreach centre [array names rails] {
+    if {![info exists vias($centre)] || ![info exists loads($centre)]} {
+      continue
+    }
+    set stacks {}
+    foreach span [lsort -integer -index 0 $vias($centre)] {
+      lassign $span left right
+      if {[llength $stacks] && $left - [lindex $stacks end 1] <= $merge} {
+        lset stacks end 1 [expr {max($right, [lindex $stacks end 1])}]
+      } else {
+        lappend stacks [list $left $right]
+      }
+    }
+    foreach piece $rails($centre) {
+      lassign $piece piece_left piece_right width
+      set edges [list $piece_left]
+      foreach stack $stacks {
+        lassign $stack left right
+        if {$right > $piece_left && $left < $piece_right} {
+          lappend edges $left $right
+        }
+      }
+      lappend edges $piece_right
+      if {[llength $edges] == 2} {
+        continue
+      }
+      # gaps between stacks: from, to, whether each end is a stack, current to each end
+      set gaps {}
+      foreach {from to} $edges {
+        lappend gaps [list $from $to [expr {$from != $piece_left}] [expr {$to != $piece_right}] 0.0 0.0]
+      }
+      foreach load $loads($centre) {
+        lassign $load x current
+        if {$x < $piece_left || $x > $piece_right} {
+          continue
+        }
+        set index 0
+        foreach gap $gaps {
+          lassign $gap from to west_fed east_fed west east
+          if {$x >= $from && $x <= $to} {
+            if {$west_fed && $east_fed} {
+              set share [expr {double($to - $x) / ($to - $from)}]
+              lset gaps $index 4 [expr {$west + $current * $share}]
+              lset gaps $index 5 [expr {$east + $current * (1.0 - $share)}]
+            } elseif {$west_fed} {
+              lset gaps $index 4 [expr {$west + $current}]
+            } else {
+              lset gaps $index 5 [expr {$east + $current}]
+            }
+            break
+          }
+          incr index
+        }
+      }
+      foreach gap $gaps {
+        lassign $gap from to west_fed east_fed west east
+        set sides [expr {$west_fed && $east_fed ? "both sides" : "one side"}]
+        foreach current [list $west $east] edge [list $from $to] {
+          set ratio [expr {$current / [ord::dbu_to_microns $width] / $current_limit(Metal1)}]
+          if {$current > 0.0} {
+            puts $output [format "%.2f, %.2f, %.2f, %.2f, %s, %.4e, %.4f" [ord::dbu_to_microns $edge] [ord::dbu_to_microns $centre] \
+              [ord::dbu_to_microns $from] [ord::dbu_to_microns $to] [expr {$west_fed && $east_fed ? 2 : 1}] $current $ratio]
+          }
+          if {$ratio > [lindex $worst 0]} {
+            set worst [list $ratio [format "%.2f %.2f" [ord::dbu_to_microns $edge] [ord::dbu_to_microns $centre]] \
+              [format "rail from %.2f to %.2f, fed from %s" [ord::dbu_to_microns $from] [ord::dbu_to_microns $to] $sides]]
+          }
+        }
+      }
+    }
+  }
+  close $output
+  return $worst
+}

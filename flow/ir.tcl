@@ -147,6 +147,8 @@ foreach net {VDD VSS} {
     set worst [dict get $ratios $layer]
     puts $output [format "%s %s current density %.1f%% of the DC limit at %s" $net $layer [expr {100 * [lindex $worst 0]}] [lindex $worst 1]]
   }
+  lassign [rail_current_density [$block findNet $net] $reports/rails_$net.csv] ratio place span
+  puts $output [format "%s Metal1 rails current density %.1f%% of the DC limit at %s, %s" $net [expr {100 * $ratio}] $place $span]
 }
 close $output
 puts [read [open $reports/ir.rpt]]
