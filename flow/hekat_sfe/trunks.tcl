@@ -89,6 +89,23 @@ build_trunk [port_loads_net scan_en] $band_spine -trunk_cell sg13g2_buf_8 -tap_c
 create_ndr -name spaced_bus -spacing *3
 set bus_step 750.0
 set bus_cell sg13g2_buf_4
+
+# The first repeater of each bit stands midway between the band's first two VSS straps. West of
+# the first one the rails are fed from one side only, since the first slot has no VSS strap, and
+# with the repeaters 50 um from their registers that end of the band drew the densest rail
+# current of the top.
+set band_vss_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]
+        && [ord::dbu_to_microns [$box yMax]] > $band_bottom} {
+      lappend band_vss_straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+  }
+}
+set band_vss_straps [lsort -real -index 0 -unique $band_vss_straps]
+set bus_first_x [expr {([lindex $band_vss_straps 0 1] + [lindex $band_vss_straps 1 0]) / 2}]
+puts "crossing bus: first repeaters at x = $bus_first_x um"
 foreach inst [$block getInsts] {
   if {![string match u_mm_pipe/u_mm_west.* [$inst getName]]} {
     continue
@@ -103,7 +120,7 @@ foreach inst [$block getInsts] {
   set start [signal_location [$net getFirstOutput]]
   set end [signal_location [lindex $loads 0]]
   set repeaters [repeat_net [list $start [list [lindex $end 0] [lindex $start 1]] $end] [lmap iterm $loads {timer_pin $iterm}] \
-    -step $bus_step -lead 50.0 -cell $bus_cell -name trunk_bus]
+    -step $bus_step -lead [expr {max(50.0, $bus_first_x - [lindex $start 0])}] -cell $bus_cell -name trunk_bus]
   foreach cell $repeaters {
     assign_ndr -ndr spaced_bus -net [get_full_name [output_net $cell]]
   }
