@@ -374,7 +374,7 @@ A partition's registers are clocked the insertion delay of its tree (the slow vi
 Routing
 -------
 
-At the top, four groups of nets that cross the band are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/hekat_sfe/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` 50 um after the west register and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk along the slices' queues with a tap at each slice. Each partition's reset stage is placed beside its ``rst_n`` pin. These cells and the nets between them are held by every later repair. The buffers that synthesis left in the top's logic (2,354 ``sg13g2_buf_1`` and larger) are then removed, and the slew repair of the placement buffers again only the nets that need it.
+At the top, four groups of nets that cross the band are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/hekat_sfe/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` midway between the band's first two VSS straps (x = 155 um), since the rails west of the first one are fed from one side only, and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk along the slices' queues with a tap at each slice. Each partition's reset stage is placed beside its ``rst_n`` pin. These cells and the nets between them are held by every later repair. The buffers that synthesis left in the top's logic (2,354 ``sg13g2_buf_1`` and larger) are then removed, and the slew repair of the placement buffers again only the nets that need it.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. At the top the setup repair changes only the cells of failing paths and removes no buffer, and hold is padded with delay cells alone. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
 
@@ -531,7 +531,7 @@ Flow
      - ``views/sfe_port.lef``, ``views/sfe_port_<corner>.lib``
    * - drop and current density
      - ``flow/ir.tcl``
-     - ``reports/ir.rpt``
+     - ``reports/ir.rpt``, ``rails_<net>.csv``
 
 ``make route-port`` and ``make route-top`` (``make route`` for both, ``make gds`` for the layouts alone) continue under ``build/<level>/route/``, each stage a database of its own and a log in ``route/logs/``, so that a run goes on from the stage whose script or input changed. Setup and hold of each stage are in ``route/reports/slack_<stage>.txt``. The views and the final layouts go where the sign-off configurations read them.
 
@@ -570,7 +570,9 @@ Flow
      - ``build/sfe_port/views/sfe_port.lef``, ``sfe_port_<corner>.lib``
    * - drop and current density
      - ``flow/ir.tcl``, ``flow/current_density.tcl``
-     - ``route/reports/ir.rpt``, ``em_<net>.csv``
+     - ``route/reports/ir.rpt``, ``em_<net>.csv``, ``rails_<net>.csv``
+
+The drop analysis joins each cell to its nearest via stack, so its Metal1 figure is only the current between stacks. The line ``Metal1 rails`` of ``ir.rpt`` and ``ir_peak.rpt`` takes each rail as a wire between ideal stacks, loaded by each cell's power, and ``rails_<net>.csv`` lists the current at each end of every stretch. A stretch beyond a rail's last stack is fed from one side and carries its cells' whole current, as at the band's west end, where the first slot has no VSS strap.
 
 Checks of the routed levels
 ---------------------------

@@ -402,6 +402,39 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,149,221
      - `Release 1.3 <release-4.rst>`_
+   * - grid-3 ``fix-a``
+     - f688b01
+     - ``hekat_sfe``
+     - final layout, sign-off power and drop
+     - +0.115
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,163,753
+     - `The top's densest supply rail <grid-3.rst>`_
+   * - grid-3 ``fix-b``
+     - f688b01 with the first repeaters 0.48 um further east
+     - ``hekat_sfe``
+     - final layout, sign-off power and drop
+     - +0.113
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,153,224
+     - `The top's densest supply rail <grid-3.rst>`_
+   * - grid-3 ``control``
+     - afa8650 with the first repeaters 50.48 um from their registers
+     - ``hekat_sfe``
+     - final layout
+     - +0.157
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,143,836
+     - `The top's densest supply rail <grid-3.rst>`_
 
 Other records
 -------------
@@ -419,6 +452,8 @@ Other records
      - the top's placed trunks for the core reset, scan enable, crossing bus and beat fields, and its narrower repairs
    * - `grid-1 <grid-1.rst>`_, `grid-2 <grid-2.rst>`_
      - the cause of the top's VSS drop, and the drop before and after the paired TopMetal2 straps
+   * - `grid-3 <grid-3.rst>`_
+     - the cause of the top's densest supply rail (the crossing bus's first repeaters on rails fed from one side), the rail figure of the flow's drop reports, and the repeaters moved
    * - `correlation-1 <correlation-1.rst>`_
      - the flow's timing against sign-off's on the ``route-4`` layouts
    * - `correlation-2 <correlation-2.rst>`_
