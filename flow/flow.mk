@@ -225,6 +225,20 @@ $(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spe
 
 $(BUILD)/$(TOP)/route/reports/ir.rpt: $(BUILD)/$(PORT)/route/reports/ir.rpt
 
+# the partition's reset tree and the top's beat field trees in the final layouts, at the slow and
+# fast corners on the extracted wires
+.PHONY: trunk-figures
+trunk-figures: $(BUILD)/$(PORT)/route/reports/summary.rpt $(BUILD)/$(TOP)/route/reports/summary.rpt $(call src,scripts/trunk_figures.tcl)
+	for level in $(PORT) $(TOP); do for corner in slow fast; do \
+	  mkdir -p $(BUILD)/$$level/reports/trunks; \
+	  FLOW_LEVEL=$$level FLOW_DIR=$(BUILD)/$$level/reports/trunks FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER=$$corner \
+	    FLOW_SDC=$(SDC_ROOT)/$${level}_$(FLOW_GRADE).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) \
+	    FIGURES_DB=$(BUILD)/$$level/final/$$level.odb FIGURES_PARASITICS=$(BUILD)/$$level/final/$$level.spef \
+	    $(PNR) scripts/trunk_figures.tcl < /dev/null > $(BUILD)/$$level/reports/trunks_$$corner.log 2>&1; \
+	  grep -q '^worst slew' $(BUILD)/$$level/reports/trunks_$$corner.log || { tail -n 20 $(BUILD)/$$level/reports/trunks_$$corner.log; exit 1; }; \
+	  grep -v '^\[\|^read \|generated-by' $(BUILD)/$$level/reports/trunks_$$corner.log; \
+	done; done
+
 # The project's own checks on the routed levels: current density of the supply wires and vias,
 # clock figures across the hierarchy, and clock slew where the constraints limit it. Each
 # also runs once on a spoiled input from tests/cases and passes only if the check fails there.
