@@ -63,6 +63,7 @@ $(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/rep
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
 
 $(TOP_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(TOP)/trunks.tcl)
+$(PORT_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(PORT)/trunks.tcl)
 
 # Partition views of the placement, abstract and a timing model of each corner in a session of
 # its own. They are estimates with ideal clocks; the top is built from the routed partition's.

@@ -15,6 +15,86 @@ proc timer_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the net behind a port, past the port's own buffer
+proc port_loads_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [driven_net [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
+# The loads behind buffers and pairs of inverters that synthesis put on a net join the net,
+# and those cells go. An inverter whose loads are not all inverters is logic and stays a load.
+proc join_repeaters {net} {
+  set removed {}
+  set loads {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set here [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [driven_net $inst]
+      if {[$inst isDoNotTouch] || $output eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend loads $iterm
+        continue
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        lappend removed $inst
+        lappend stack $output
+        continue
+      }
+      set second [lmap load [$output getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+      set pair 1
+      foreach other $second {
+        if {[$other isDoNotTouch] || [driven_net $other] eq "NULL" || ![string match sg13g2_inv_* [[$other getMaster] getName]]} {
+          set pair 0
+        }
+      }
+      if {!$pair || [llength $second] == 0} {
+        lappend loads $iterm
+        continue
+      }
+      lappend removed $inst {*}$second
+      foreach other $second {
+        lappend stack [driven_net $other]
+      }
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set inner [lmap inst $removed {driven_net $inst}]
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
+  foreach spare [lsort -unique $inner] {
+    if {[llength [$spare getITerms]] == 0 && [llength [$spare getBTerms]] == 0} {
+      odb::dbNet_destroy $spare
+    }
+  }
+  puts "[$net getName]: [llength $removed] buffers and inverters of synthesis removed, [llength $loads] loads joined"
+  return [llength $removed]
+}
+
 # distance along a path of corners to the point nearest {x y}, and that point
 proc spine_position {spine x y} {
   set best {}

@@ -8,25 +8,6 @@ set spine_y [expr {($band_bottom + $band_top) / 2}]
 set band_spine [list [list [expr {[ord::dbu_to_microns [$core xMin]] + 20}] $spine_y] \
   [list [expr {[ord::dbu_to_microns [$core xMax]] - 20}] $spine_y]]
 
-proc driven_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# the net behind a port, past the port's own buffer
-proc port_loads_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [driven_net [[lindex $loads 0] getInst]]
-  }
-  return $net
-}
-
 # each partition's reset stage beside its rst_n pin
 foreach partition $partitions {
   set pin [$partition findITerm rst_n]

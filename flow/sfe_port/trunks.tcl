@@ -1,0 +1,28 @@
+source flow/signal_trunk.tcl
+set core [$block getCoreArea]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# Spine: down the strip east of the SRAM column, from the north band to the lane band. Every
+# sink lies west of it, so a tap's sinks share a stretch of height and none lie on both sides of
+# an SRAM; a spine along the north band drew the middle band's west end to it, across the SRAMs.
+set column_east 0.0
+foreach sram [instances_of $sram_master] {
+  set column_east [expr {max($column_east, [ord::dbu_to_microns [[$sram getBBox] xMax]])}]
+}
+set strip_x [expr {($column_east + $sram_east_halo + $core_right) / 2}]
+set reset_spine [list [list $strip_x [expr {$core_top - 20}]] [list $strip_x [expr {$core_bottom + 20}]]]
+
+# The placement is made legal first: legalizing moved some reset pins by up to 500 um, across
+# an SRAM, from where their tree had been built.
+detailed_placement
+
+# Reset as a trunk with trees under its taps, built by place and held. Left to the slew repair,
+# rst_n reached its 4,950 reset pins through chains up to 37 buffers deep, 5.4 ns at the slow
+# corner. Synthesis puts the reset behind two inverters, which are taken out first.
+set reset [port_loads_net rst_n]
+join_repeaters $reset
+build_trunk $reset $reset_spine -hold_trees 1 -name trunk_reset
+
+hold_signal_trunks
