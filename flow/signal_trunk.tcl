@@ -170,6 +170,36 @@ proc local_tree {sinks fanout cells name} {
   return $sinks
 }
 
+# buffers that synthesis put on a net go, their loads joining the net
+proc remove_net_buffers {net} {
+  set buffers {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set here [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$here getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend buffers [$inst getName]
+        lappend stack [driven_net $inst]
+      }
+    }
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [signal_location $driver]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 # A net as a trunk along a spine, after the buffers that it had are taken out. The sinks are cut into groups that span at most tap_span along
 # the spine, each driven by a tap at its centre. From a root on the spine nearest the driver, trunk buffers
 # run outwards on both sides, each driving the taps within step of it and the next trunk
@@ -184,32 +214,8 @@ proc build_trunk {net spine args} {
   set step $option(-step)
   set name $option(-name)
 
-  # buffers that synthesis put on the net go first, their loads joining the net
-  set buffers {}
-  set stack [list $net]
-  while {[llength $stack]} {
-    set here [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$here getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        lappend buffers [$inst getName]
-        lappend stack [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
-      }
-    }
-  }
-  if {[llength $buffers]} {
-    remove_buffers {*}$buffers
-  }
-
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lassign [signal_location $driver] driver_x driver_y
-  } else {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+  remove_net_buffers $net
+  lassign [driver_location $net] driver_x driver_y
   set root [lindex [spine_position $spine $driver_x $driver_y] 0]
 
   # sinks in order along the spine, a new group where the group would span more than tap_span
@@ -324,6 +330,86 @@ proc build_trunk {net spine args} {
 
   lappend ::signal_trunk_cells {*}$cells
   lappend ::signal_trunk_nets {*}$trunk_nets
+  return $cells
+}
+
+# A net as a trunk along a spine without taps: from a root on the spine nearest the driver,
+# buffers run outwards on both sides, each driving the sinks of its stretch, nearest first, and
+# the next buffer, with no more than fanout loads. A buffer starts at the sink that the one
+# before has no room for, or step beyond the one before where no sink comes sooner. Sinks
+# within near of the driver stay on it. The buffers and the nets that they drive are held.
+proc build_chain {net spine args} {
+  array set option {-step 500.0 -near 0.0 -fanout 8 -cell sg13g2_buf_8 -name chain}
+  array set option $args
+  set step $option(-step)
+  remove_net_buffers $net
+  lassign [driver_location $net] driver_x driver_y
+  set root [lindex [spine_position $spine $driver_x $driver_y] 0]
+
+  set side_sinks(-1) {}
+  set side_sinks(1) {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [signal_location $iterm] x y
+    if {hypot($x - $driver_x, $y - $driver_y) < $option(-near)} {
+      continue
+    }
+    set offset [expr {[lindex [spine_position $spine $x $y] 0] - $root}]
+    lappend side_sinks([expr {$offset < 0 ? -1 : 1}]) [list [timer_pin $iterm] [expr {abs($offset)}]]
+  }
+
+  # plan: the root's sinks, and on each side nodes {distance from the root, sink pins}
+  set root_loads {}
+  set root_room [expr {$option(-fanout) - 2}]
+  foreach side {-1 1} {
+    set nodes($side) {}
+    set here 0.0
+    foreach item [lsort -real -index 1 $side_sinks($side)] {
+      lassign $item pin distance
+      while {$distance - $here > $step} {
+        set here [expr {$here + $step}]
+        lappend nodes($side) [list $here {}]
+      }
+      if {[llength $nodes($side)] == 0} {
+        if {[llength $root_loads] < $root_room} {
+          lappend root_loads $pin
+          continue
+        }
+        set here $distance
+        lappend nodes($side) [list $here {}]
+      } elseif {[llength [lindex $nodes($side) end 1]] >= $option(-fanout) - 1} {
+        set here $distance
+        lappend nodes($side) [list $here {}]
+      }
+      lset nodes($side) end 1 [concat [lindex $nodes($side) end 1] [list $pin]]
+    }
+  }
+
+  # buffers from the outer ends inwards, the root last
+  set cells {}
+  set first {}
+  foreach side {-1 1} {
+    set next {}
+    foreach node [lreverse $nodes($side)] {
+      lassign $node distance loads
+      set buffer [insert_buffer -buffer_cell $option(-cell) -load_pins [concat $loads $next] \
+        -location [spine_point $spine [expr {$root + $side * $distance}]] -buffer_name $option(-name) -net_name $option(-name)]
+      lappend cells $buffer
+      set next [input_pin $buffer]
+    }
+    lappend first {*}$next
+  }
+  set loads [concat $root_loads $first]
+  if {[llength $loads]} {
+    lappend cells [insert_buffer -buffer_cell $option(-cell) -load_pins $loads \
+      -location [spine_point $spine $root] -buffer_name $option(-name) -net_name $option(-name)]
+  }
+  foreach cell $cells {
+    lappend ::signal_trunk_nets [output_net $cell]
+  }
+  lappend ::signal_trunk_cells {*}$cells
   return $cells
 }
 

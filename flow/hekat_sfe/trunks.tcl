@@ -90,26 +90,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Beat fields of the stream input to the four slices, along a spine at the height of the slices'
-# queues. A trunk of sg13g2_buf_4 every 500 um left 0.82 ns of slew at sign-off's slow corner.
+# Beat fields of the stream input to the four slices. Each field's buffers run along a spine at
+# the mean height of its own sinks, on both sides of its register, each driving the queue entries
+# and broadcast queue pins of its stretch and the next buffer. As a trunk with a tap at each
+# slice, a tree under each tap of more than eight sinks and a trunk buffer every 500 um, a field
+# took about 12 repeaters where its fanout and length need 4 to 5. Stretches of 1000 um reached
+# 0.89 ns of slew at placement, so a buffer stands every 500 um at most.
 set beat_step 500.0
-set beat_span 300.0
-set beat_cell sg13g2_buf_4
-set beat_trunk_cell sg13g2_buf_8
+set beat_cell sg13g2_buf_8
 set beat_registers [lmap inst [$block getInsts] {
   expr {[string match {u_axis_in/beat_fields*} [$inst getName]] && [regexp {^sg13g2_s?dfrbpq} [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
-set queue_y {}
-foreach inst [$block getInsts] {
-  if {[string match {u_axis_in/gen_port*.u_feed.gen_entry*} [$inst getName]]} {
-    lappend queue_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
-  }
-}
-set beat_y [expr {[tcl::mathop::+ {*}$queue_y] / [llength $queue_y]}]
-set beat_spine [list [list [lindex $band_spine 0 0] $beat_y] [list [lindex $band_spine 1 0] $beat_y]]
 foreach inst $beat_registers {
-  build_trunk [driven_net $inst] $beat_spine -step $beat_step -tap_span $beat_span -near 50.0 \
-    -trunk_cell $beat_trunk_cell -tap_cell $beat_cell -leaf_cells $beat_cell -hold_trees 1 -name trunk_beat
+  set net [driven_net $inst]
+  set sink_y [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [lindex [signal_location $iterm] 1] : [continue]}}]
+  set beat_y [expr {[tcl::mathop::+ {*}$sink_y] / [llength $sink_y]}]
+  set beat_spine [list [list [lindex $band_spine 0 0] $beat_y] [list [lindex $band_spine 1 0] $beat_y]]
+  build_chain $net $beat_spine -step $beat_step -near 50.0 -cell $beat_cell -name trunk_beat
 }
 
 hold_signal_trunks
