@@ -402,6 +402,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,149,221
      - `Release 1.3 <release-4.rst>`_
+   * - trunks-1
+     - 43f9ca4
+     - ``sfe_port``
+     - GDS, at 7.5 ns
+     - +0.179
+     - 0
+     - +0.101
+     - 5 tracks, accepted
+     - 0
+     - 608,838
+     - `Partition reset and beat field trunks <trunks-1.rst>`_
+   * - trunks-1
+     - 43f9ca4
+     - ``hekat_sfe``
+     - GDS, at 7.5 ns
+     - +0.157
+     - 0
+     - +0.051
+     -
+     - 0
+     - 1,136,669
+     - `Partition reset and beat field trunks <trunks-1.rst>`_
 
 Other records
 -------------
@@ -445,3 +467,5 @@ Other records
      - the bench of release 1.2 at other seeds, periods and register clock offsets: the failing cases, their causes in the bench, and the sweep before and after
    * - `release-4 <release-4.rst>`_
      - Release 1.3: the recorded figures renewed for the bench's peak run, ``make signoff`` with ``--release`` from a clean checkout of afa8650 on release 1.2's layouts, views and CI
+   * - `trunks-1 <trunks-1.rst>`_
+     - the partition's reset as a placed trunk and the top's beat fields as trunks without taps, at 7.5 ns, before and after
