@@ -131,9 +131,9 @@ The paths from the partitions' reset stages to their ``rst_n`` pins now have 2.0
 
 The power row is the flow's estimate at the activity of 0.5 that the flow's peak drop analysis assumes, with each cell carrying the switching of the net that it drives. The flow's reports give no power by net, and the testbench's activity was not ready for this record: the build of the activity bench had not finished after 40 minutes.
 
-``make check-grid-kept GRID_REFERENCE=/var/cache/hekat/rel7build`` passed on the ``trunks-1`` layouts, as did ``make check-route-gate``, ``make check-clocks`` and ``make check-floorplan``. The partition's SRAM leads are 1.158 to 1.508 ns at the slow corner, and the boundary skew is 0.009, -0.044 and -0.063 ns at the slow, typical and fast corners.
+``make check-grid-kept`` against release 1.3's build passed on the ``trunks-1`` layouts, as did ``make check-route-gate``, ``make check-clocks`` and ``make check-floorplan``. The partition's SRAM leads are 1.158 to 1.508 ns at the slow corner, and the boundary skew is 0.009, -0.044 and -0.063 ns at the slow, typical and fast corners.
 
 Not checked
 -----------
 
-No sign-off run was made on these layouts. Slew and slack are the flow's, on its own extraction, which matched sign-off's within 2 ps in record ``correlation-2``. The partition's worst reset slew is 0.426 ns on one trunk net of 1,057 um, which drives two taps about 340 um west, in the middle band. Equivalence, scan shift, the BIST and the bench on the new netlists were not run. The inverter pair is taken out by the layout flow, so the equivalence check of the final netlist must pass on it before a release. The partition's ``scan_en`` is still built by the slew repair (1,047 repeaters, 36 deep). Power with the testbench's activity was not measured, and neither was the current density.
+No sign-off run was made on these layouts. Slew and slack are the flow's, on its own extraction, which matched sign-off's within 2 ps in record ``correlation-2``. The partition's worst reset slew is 0.426 ns on one trunk net of 1,057 um, which drives two taps about 340 um west, in the middle band. The final netlists of both levels were run through ``make equiv``, which proved each equivalent to its RTL (the partition's without the inverter pair that the flow takes out), ``make scan-sim``, which shifted through all 20 chains, and ``make xcheck-netlist``, which found every control output known. The BIST and the bench were not run on them. The partition's ``scan_en`` is still built by the slew repair (1,047 repeaters, 36 deep). Power with the testbench's activity was not measured, and neither was the current density.
