@@ -112,10 +112,18 @@ Results
      - 0.466 ns
      - 0.461 ns
      - 0.462 ns
-   * - power of the beat repeaters, typical corner, activity 0.5
+   * - power of the beat repeaters, typical corner, the peak run's activity
+     - 5.19 mW
+     - 4.07 mW
+     - 4.26 mW
+   * - the same at an activity of 0.5
      - 11.81 mW
      - 9.32 mW
      - 9.75 mW
+   * - power of the top's own cells, the peak run's activity
+     - 41.38 mW
+     - 39.07 mW
+     - 38.71 mW
    * - top cells, area
      - 46,707, 1,180,962 um2
      - 44,335, 1,144,005 um2
@@ -129,11 +137,11 @@ A field with repeaters now has 8 on average, against 13. The rest above the boun
 
 The paths from the partitions' reset stages to their ``rst_n`` pins now have 2.018 ns of setup slack or more. With the beat fields alone on the old views they were still the top's worst paths, at +0.002 ns. The top's figures mix the trunks with a new placement, clock tree and repairs. Most of the fall in hold cells (4,294 to 1,951) comes from that. In ``trunks-1`` the hold repair put 70 delay cells between a field's register and its root, where the beat fields alone on the old views took 2.
 
-The power row is the flow's estimate at the activity of 0.5 that the flow's peak drop analysis assumes, with each cell carrying the switching of the net that it drives. The flow's reports give no power by net, and the testbench's activity was not ready for this record: the build of the activity bench had not finished after 40 minutes.
+The flow's reports give no power by net, so the power rows come from a session of the router on each final layout with the flow's extraction at the typical corner, annotated as ``flow/ir_workload.tcl`` annotates it from the peak run of ``make activity``, or at the activity of 0.5 that the flow's peak drop analysis assumes. Each cell carries the switching of the net that it drives, and the partitions count nothing. Most of the beat repeaters' power is the switching of the nets that they drive, which fell by a quarter at peak (3.76 to 2.87 mW with the beat fields alone).
 
 ``make check-grid-kept`` against release 1.3's build passed on the ``trunks-1`` layouts, as did ``make check-route-gate``, ``make check-clocks`` and ``make check-floorplan``. The partition's SRAM leads are 1.158 to 1.508 ns at the slow corner, and the boundary skew is 0.009, -0.044 and -0.063 ns at the slow, typical and fast corners.
 
 Not checked
 -----------
 
-No sign-off run was made on these layouts. Slew and slack are the flow's, on its own extraction, which matched sign-off's within 2 ps in record ``correlation-2``. The partition's worst reset slew is 0.426 ns on one trunk net of 1,057 um, which drives two taps about 340 um west, in the middle band. The final netlists of both levels were run through ``make equiv``, which proved each equivalent to its RTL (the partition's without the inverter pair that the flow takes out), ``make scan-sim``, which shifted through all 20 chains, and ``make xcheck-netlist``, which found every control output known. The BIST and the bench were not run on them. The partition's ``scan_en`` is still built by the slew repair (1,047 repeaters, 36 deep). Power with the testbench's activity was not measured, and neither was the current density.
+No sign-off run was made on these layouts. Slew and slack are the flow's, on its own extraction, which matched sign-off's within 2 ps in record ``correlation-2``. The partition's worst reset slew is 0.426 ns on one trunk net of 1,057 um, which drives two taps about 340 um west, in the middle band. The final netlists of both levels were run through ``make equiv``, which proved each equivalent to its RTL (the partition's without the inverter pair that the flow takes out), ``make scan-sim``, which shifted through all 20 chains, and ``make xcheck-netlist``, which found every control output known. The BIST and the bench were not run on them. The partition's ``scan_en`` is still built by the slew repair (1,047 repeaters, 36 deep). The current density and the drop were not measured again, and sign-off's power was not run.
