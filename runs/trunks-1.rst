@@ -17,7 +17,7 @@ Run ``trunks-1``: the partition's ``rst_n`` and the top's beat fields built agai
      - the top from its baseline ``7_stitch`` on the baseline partition's views, ``8_placed`` to the final layout
    * - ``trunks-1``
      - 43f9ca4
-     - ``make route`` of both levels, 4 threads a stage; a second ``make route`` gave the same summaries and a third found nothing to do
+     - ``make route`` of both levels, 4 threads a stage, with the same summaries as a run before a change of comments only; a further ``make route`` found nothing to do
 
 The reset and beat field figures come from ``make trunk-figures`` (the flow's extraction, one corner a session, the slow corner's capacitance scaled by 1.12 as sign-off scales it). Repeater counts against the bound come from the buffer trees of ``scripts/cell_growth.tcl`` on the final layouts, as in record ``cells-3``. The other figures come from the flow's ``route/reports/summary.rpt``.
 
