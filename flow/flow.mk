@@ -63,6 +63,7 @@ $(BUILD)/%/place/8_placed.odb: $(BUILD)/%/place/7_stitch.odb $(call src,flow/rep
 	$(call place_stage,$*,flow/repair.tcl,8_placed)
 
 $(TOP_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(TOP)/trunks.tcl)
+$(PORT_PLACE)/8_placed.odb: $(call src,flow/signal_trunk.tcl flow/clock_trunk.tcl flow/$(PORT)/trunks.tcl)
 
 # Partition views of the placement, abstract and a timing model of each corner in a session of
 # its own. They are estimates with ideal clocks; the top is built from the routed partition's.
@@ -224,6 +225,20 @@ $(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_FINAL)/$(PORT).odb $(PORT_FINAL)/$(PORT).spe
 	  FLOW_VIEW_DB=$(PORT_FINAL)/$(PORT).odb FLOW_VIEW_SPEF=$(PORT_FINAL)/$(PORT).spef)
 
 $(BUILD)/$(TOP)/route/reports/ir.rpt: $(BUILD)/$(PORT)/route/reports/ir.rpt
+
+# the partition's reset tree and the top's beat field trees in the final layouts, at the slow and
+# fast corners on the extracted wires
+.PHONY: trunk-figures
+trunk-figures: $(BUILD)/$(PORT)/route/reports/summary.rpt $(BUILD)/$(TOP)/route/reports/summary.rpt $(call src,scripts/trunk_figures.tcl)
+	for level in $(PORT) $(TOP); do for corner in slow fast; do \
+	  mkdir -p $(BUILD)/$$level/reports/trunks; \
+	  FLOW_LEVEL=$$level FLOW_DIR=$(BUILD)/$$level/reports/trunks FLOW_THREADS=$(ROUTE_THREADS) FLOW_CORNER=$$corner \
+	    FLOW_SDC=$(SDC_ROOT)/$${level}_$(FLOW_GRADE).sdc FLOW_PORT_VIEWS=$(PORT_VIEWS) \
+	    FIGURES_DB=$(BUILD)/$$level/final/$$level.odb FIGURES_PARASITICS=$(BUILD)/$$level/final/$$level.spef \
+	    $(PNR) scripts/trunk_figures.tcl < /dev/null > $(BUILD)/$$level/reports/trunks_$$corner.log 2>&1; \
+	  grep -q '^worst slew' $(BUILD)/$$level/reports/trunks_$$corner.log || { tail -n 20 $(BUILD)/$$level/reports/trunks_$$corner.log; exit 1; }; \
+	  grep -v '^\[\|^read \|generated-by' $(BUILD)/$$level/reports/trunks_$$corner.log; \
+	done; done
 
 # The project's own checks on the routed levels: current density of the supply wires and vias,
 # clock figures across the hierarchy, and clock slew where the constraints limit it. Each

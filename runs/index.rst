@@ -457,6 +457,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,143,836
      - `The top's densest supply rail <grid-3.rst>`_
+   * - trunks-1
+     - 43f9ca4
+     - ``sfe_port``
+     - GDS, at 7.5 ns
+     - +0.179
+     - 0
+     - +0.101
+     - 5 tracks, accepted
+     - 0
+     - 608,838
+     - `Partition reset and beat field trunks <trunks-1.rst>`_
+   * - trunks-1
+     - 43f9ca4
+     - ``hekat_sfe``
+     - GDS, at 7.5 ns
+     - +0.157
+     - 0
+     - +0.051
+     -
+     - 0
+     - 1,136,669
+     - `Partition reset and beat field trunks <trunks-1.rst>`_
 
 Other records
 -------------
@@ -506,3 +528,5 @@ Other records
      - one port's transmit rate against the number of channels with frames waiting, long and short frames, at 8.0 and 7.5 ns, and why one or two channels leave the line idle
    * - `cutcopy-1 <cutcopy-1.rst>`_
      - the far end's rule for an SDF inside an open data frame on a spoiled transmit side, the rule before f1f9033 on peak seed 6, and the directed case that the rule misses
+   * - `trunks-1 <trunks-1.rst>`_
+     - the partition's reset as a placed trunk and the top's beat fields as trunks without taps, at 7.5 ns, before and after
