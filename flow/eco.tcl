@@ -82,10 +82,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set limit_nets $eco_nets
 
-  # the nets driven along paths within the margins
+  # the nets driven along paths within the margins, hold at every corner: a partition output
+  # into a gated register of the top came out at +0.040 ns at the slow corner alone
   set paths [concat \
     [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin] \
-    [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_margin]]
+    [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_margin]]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

@@ -50,9 +50,11 @@ set port_layer_adjustments {Metal2 0.3 Metal3 0.35 Metal4 0.0 Metal5 0.0}
 # 50% (60 to 66% in its middle), less than the partition's logic rows (58% before the repairs),
 # which route clean with 0.3 on Metal2, so Metal2 keeps that share. With 0.65 it held back more
 # than the detailed route used and took 3,758 of the first route's 5,435 tracks over (run record
-# route-6). Metal3 keeps 0.3 for the crossing bus and the slices' traffic to the centre. Metal4
-# and Metal5 hold no cell pin and keep nothing back, as in the partition.
-set top_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.15}
+# route-6). Metal3, Metal4 and Metal5 hold no cell pin and keep nothing back. With 0.3 on Metal3
+# the crossing bus, whose spacing rule makes each wire count as three tracks, and the slices'
+# traffic to the centre overflowed it by 2,000 tracks, and with 0.1 by 4; the detailed route
+# needs no share there (run record grade-2).
+set top_layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.15}
 
 # TopMetal1 straps: left edge in a slot, counted from the slot's west end on the die. The
 # partition's pair falls just east of its SRAM column, so that the rails of the strip beside
