@@ -150,7 +150,7 @@ A mutant of the partition's final netlist of 23:42 with one NAND gate in ``u_sch
 Gate after detailed routing
 ---------------------------
 
-CI runs the layout flow of both levels through detailed routing and then ``make check-route-gate`` (``flow/check_route.mk``). The gate fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router DRC marker or negative slack, unless ``signoff/pending`` lists the item. It reads what the flow has left and never starts the flow, so a missing database or report fails it. ``GATE_FINAL_<level>`` and ``GATE_REPORTS_<level>`` on the make command line select another final folder or report folder, and ``GATE_LEVELS`` selects the levels.
+CI runs the layout flow of both levels through detailed routing and then ``make check-route-gate`` (``flow/check_route.mk``). The gate fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router DRC marker or negative slack, unless ``tb/pending`` lists the item. It reads what the flow has left and never starts the flow, so a missing database or report fails it. ``GATE_FINAL_<level>`` and ``GATE_REPORTS_<level>`` on the make command line select another final folder or report folder, and ``GATE_LEVELS`` selects the levels.
 
 Each level is checked in five sessions of the router, each on 2 threads. One session reads the final database (``build/<level>/final/<level>.odb``) and the router's report (``build/<level>/route/reports/route_drc.rpt``) and checks the layout. Each of the other four times one mode (``func``, ``shift``) at one corner (slow, fast), as sign-off does, with only that corner's cell and SRAM libraries and, at the top, the partition's timing view of that corner from ``build/sfe_port/views``. A timing session reads the final database, its parasitics (``build/<level>/final/<level>.spef``) and the mode's constraints file in place, with ``clock_tree_built`` set and the clocks propagated. ``scan_free`` is left unset, so the functional mode holds scan enable at 0 as in sign-off. The parasitics must not be older than the database.
 
@@ -190,7 +190,7 @@ Each level is checked in five sessions of the router, each on 2 threads. One ses
 
 The timer's check lists two kinds of endpoint that are not unconstrained, and the gate and the flat check print them with their reason and do not count them (``scripts/unconstrained.tcl``): an input port that drives nothing, which the timer takes as an endpoint of itself (``s_axis_tkeep[0]``, which the design never reads), and a pin that only a ``set_max_delay`` from an unclocked input bounds, which ``report_checks`` times against that bound (the reset crossing into ``u_core_ready_sync`` and, in ``shift``, the partitions' ``rst_n`` pins).
 
-Each item prints one line that starts with PASS, FAIL or PENDING, and each session ends with a count. A row of ``signoff/pending`` is a key, spaces and a reason, and a row whose key is exactly an item's turns that item's failure into a PENDING line. Rows with other keys, such as the sign-off command's, which contain a colon, are left alone, and a missing file has no rows. A row without a reason lists nothing. A row whose item passes, or that names no item of the gate, is printed as STALE, so that it can be removed, and does not fail the gate. An item that cannot be checked (a missing file, a report that cannot be read, constraints that stop with an error) fails whatever the list says. A session exits with 0 when every item passed or is pending, 1 when an item failed, and 2 when an item could not be checked. Logs and exit status go to ``build/<level>/check/route_gate_<session>.{log,status}``, and the fresh DRC report and the grid check's markers to ``build/<level>/check/route_gate/``.
+Each item prints one line that starts with PASS, FAIL or PENDING, and each session ends with a count. A row of ``tb/pending`` (the one list of open items that sign-off reads beside the locked bench) is a key, spaces and a reason, and a row whose key is exactly an item's turns that item's failure into a PENDING line. Rows with other keys, such as the sign-off command's, which contain a colon, are left alone, and a missing file has no rows. A row without a reason lists nothing. A row whose item passes, or that names no item of the gate, is printed as STALE, so that it can be removed, and does not fail the gate. An item that cannot be checked (a missing file, a report that cannot be read, constraints that stop with an error) fails whatever the list says. A session exits with 0 when every item passed or is pending, 1 when an item failed, and 2 when an item could not be checked. Logs and exit status go to ``build/<level>/check/route_gate_<session>.{log,status}``, and the fresh DRC report and the grid check's markers to ``build/<level>/check/route_gate/``.
 
 ``make check-route-gate-bad`` spoils a copy of the partition's final database with ``tests/cases/route_bad.tcl``. The second SRAM by name is moved one database unit off the origin of the first, the third is unplaced, one standard cell's power pin is taken off its net, a floating 2 um square of VDD is added on TopMetal2, and the wires of one signal net are removed. The script also writes constraints that source the partition's functional constraints and add a false path to a missing pin, remove the output delay of ``lane_tx_data[0]``, and set an output delay of 9.0 ns on ``lane_tx_data[1]`` and an early input delay of -3.0 ns on ``lane_rx_data[0]``. A pending list of its own lists the unrouted net, the VSS grid, which is not spoiled, and a key that names no item. The target passes only if the layout session exits with 1 and fails the macros, supply pins, VDD grid and DRC items, shows the unrouted net as pending and the two stale rows, and the functional slow session exits with 1 and fails the unmatched, unconstrained, setup and hold items.
 
