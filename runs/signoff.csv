@@ -9,19 +9,42 @@ hekat_sfe,bench_rx_line_mbps,16000
 hekat_sfe,bench_tx_line_mbps,15884
 hekat_sfe,bench_window_end_ns,41780
 hekat_sfe,bench_window_start_ns,17780
-hekat_sfe,cell_area_um2,1.14922e+06
+hekat_sfe,cell_area_um2,1.11923e+06
 hekat_sfe,core_area_um2,9.02895e+06
 hekat_sfe,die_area_um2,9.06075e+06
 hekat_sfe,excepted_endpoints,25112
 hekat_sfe,exceptions,8
-hekat_sfe,hold_slack_ns,0.051164
+hekat_sfe,hold_slack_ns,0.054433
 hekat_sfe,max_delays_ns,48
 hekat_sfe,period_ns,8
-hekat_sfe,power_mw,193.031
-hekat_sfe,setup_slack_ns,0.151239
-hekat_sfe,synth_cells,26987
+hekat_sfe,power_mw,190.39
+hekat_sfe,setup_slack_ns,0.716204
+hekat_sfe,synth_cells,26940
 hekat_sfe,timed_endpoints,76380
-hekat_sfe,wire_length_um,5.414e+06
+hekat_sfe,wire_length_um,5.17067e+06
+hekat_sfe_g133,bench_nack_to_replay_cycles,6
+hekat_sfe_g133,bench_peak_end_ns,41479
+hekat_sfe_g133,bench_peak_replayed_percent,48
+hekat_sfe_g133,bench_peak_rx_line_mbps,17066
+hekat_sfe_g133,bench_peak_start_ns,18979
+hekat_sfe_g133,bench_peak_tx_line_mbps,16950
+hekat_sfe_g133,bench_rx_line_mbps,17066
+hekat_sfe_g133,bench_tx_line_mbps,16942
+hekat_sfe_g133,bench_window_end_ns,39229
+hekat_sfe_g133,bench_window_start_ns,16729
+hekat_sfe_g133,cell_area_um2,1.11923e+06
+hekat_sfe_g133,core_area_um2,9.02895e+06
+hekat_sfe_g133,die_area_um2,9.06075e+06
+hekat_sfe_g133,excepted_endpoints,25112
+hekat_sfe_g133,exceptions,8
+hekat_sfe_g133,hold_slack_ns,0.054433
+hekat_sfe_g133,max_delays_ns,55.5
+hekat_sfe_g133,period_ns,7.5
+hekat_sfe_g133,power_mw,203.339
+hekat_sfe_g133,setup_slack_ns,0.248502
+hekat_sfe_g133,synth_cells,26940
+hekat_sfe_g133,timed_endpoints,76380
+hekat_sfe_g133,wire_length_um,5.17067e+06
 sfe_port,bench_nack_to_replay_cycles,6
 sfe_port,bench_peak_end_ns,44180
 sfe_port,bench_peak_replayed_percent,48
@@ -32,15 +55,37 @@ sfe_port,bench_rx_line_mbps,16000
 sfe_port,bench_tx_line_mbps,15884
 sfe_port,bench_window_end_ns,41780
 sfe_port,bench_window_start_ns,17780
-sfe_port,cell_area_um2,607091
+sfe_port,cell_area_um2,607080
 sfe_port,core_area_um2,1.6591e+06
 sfe_port,die_area_um2,1.66794e+06
 sfe_port,excepted_endpoints,0
 sfe_port,exceptions,2
-sfe_port,hold_slack_ns,0.098025
+sfe_port,hold_slack_ns,0.093311
 sfe_port,period_ns,8
-sfe_port,power_mw,35.2089
-sfe_port,setup_slack_ns,0.212474
-sfe_port,synth_cells,23266
+sfe_port,power_mw,35.2452
+sfe_port,setup_slack_ns,0.701675
+sfe_port,synth_cells,23348
 sfe_port,timed_endpoints,32100
-sfe_port,wire_length_um,2.43343e+06
+sfe_port,wire_length_um,2.447e+06
+sfe_port_g133,bench_nack_to_replay_cycles,6
+sfe_port_g133,bench_peak_end_ns,41479
+sfe_port_g133,bench_peak_replayed_percent,48
+sfe_port_g133,bench_peak_rx_line_mbps,17066
+sfe_port_g133,bench_peak_start_ns,18979
+sfe_port_g133,bench_peak_tx_line_mbps,16950
+sfe_port_g133,bench_rx_line_mbps,17066
+sfe_port_g133,bench_tx_line_mbps,16942
+sfe_port_g133,bench_window_end_ns,39229
+sfe_port_g133,bench_window_start_ns,16729
+sfe_port_g133,cell_area_um2,607080
+sfe_port_g133,core_area_um2,1.6591e+06
+sfe_port_g133,die_area_um2,1.66794e+06
+sfe_port_g133,excepted_endpoints,0
+sfe_port_g133,exceptions,2
+sfe_port_g133,hold_slack_ns,0.093311
+sfe_port_g133,period_ns,7.5
+sfe_port_g133,power_mw,37.8432
+sfe_port_g133,setup_slack_ns,0.201675
+sfe_port_g133,synth_cells,23348
+sfe_port_g133,timed_endpoints,32100
+sfe_port_g133,wire_length_um,2.447e+06
