@@ -3,11 +3,43 @@ Hekat-SFE integration notes
 
 Hekat-SFE is placed on the payload interface chip as one hard block, the top level ``hekat_sfe``. It holds the four port partitions (``u_port0`` to ``u_port3``) and its own logic, and it is delivered with the views listed at the end of these notes. What is seen at the ports and registers is given in the Hekat-SFE interface manual, and the timing budgets of the ports in the Hekat-SFE timing constraints. These notes give what the chip must provide around the block: room, pins, supply, clocks, resets and test access.
 
-Unless a figure names another run, it comes from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), in which both levels gave SIGNOFF PASS.
+Unless a figure names another run, it comes from sign-off run ``signoff-3`` on the layouts of run ``route-4`` (commit c7b7c52), in which both levels gave SIGNOFF PASS; the section Speed grades and the figures of release 1.4 come from run ``release-5``.
 
 Release 1.1 differs only inside the partitions (ERR_COUNT, specification, section RTL freeze). The block's outline, pins, supply taps, straps and the top's own layout are those of release 1.0, cell for cell and wire for wire, and the partitions keep their pins, grid and clock tree (run ``eco-1``). Its views were written by ``make eco-views`` of commit 4b97cdf into ``build/eco/err_count/handoff``; the top's worst setup and hold slack are unchanged (+0.180 and +0.053 ns), and its power at peak is 209.36 mW against 209.12 mW.
 
 Release 1.2 keeps the block's outline, pins and pin order, supply taps and straps, and the partitions' places, abstract outline, pins and obstructions, as ``make check-grid-kept`` shows against release 1.1 (run record release-3). Its cells inside the outline are laid out anew. Its power at peak is 198.41 mW, and its worst setup and hold slack are +0.151 and +0.051 ns. The views are written by ``make views`` as for release 1.0; the clock insertion and boundary figures of the tables below are those of release 1.0.
+
+Speed grades
+------------
+
+Release 1.4 is sold in two grades from one set of layouts and views: ``clk`` at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) at the slow corner. The block was closed at 7.5 ns and signed off at both periods. The chip uses the grade's functional SDC of the hand-off, ``hekat_sfe_func_<corner>.sdc`` for 125 MHz and ``hekat_sfe_func_g133_<corner>.sdc`` for 133 MHz. The ``shift`` files serve both. The Liberty views are the same for both grades, since a timing model does not depend on the period, and the partition's views that the top was built with are those written from its layout closed at 7.5 ns.
+
+.. list-table:: The two grades (sign-off, run release-5)
+   :header-rows: 1
+
+   * - figure
+     - 125 MHz
+     - 133 MHz
+   * - ``clk`` in ``func``
+     - 8.0 ns
+     - 7.5 ns
+   * - lanes, AXI4-Stream, mass-memory bus budgets
+     - 3.2, 4.0, 4.4 ns
+     - 3.0, 3.75, 4.125 ns
+   * - setup slack (func, slow), top / partition
+     - +0.716 / +0.702 ns
+     - +0.249 / +0.202 ns
+   * - hold slack (fast), top / partition
+     - +0.054 / +0.093 ns
+     - +0.054 / +0.093 ns
+   * - power at peak, block / each partition
+     - 190.39 / 35.245 mW
+     - 203.34 / 37.843 mW
+   * - static drop at peak, top (VDD, VSS)
+     - 0.215%, 0.265%
+     - 0.230%, 0.282%
+
+The line carries one word a cycle, 16,000 Mb/s over the four lanes at 125 MHz and 17,067 Mb/s at 133 MHz. Peak power and supply current rise with the clock, so the chip's supply for the block follows the 133 MHz figure where both grades are used.
 
 Outline
 -------

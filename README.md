@@ -99,36 +99,36 @@ Open at release 1.2:
 
 ## Targets and results
 
-Figures of release 1.3 name the run (records in [runs/](runs/index.rst)) and the commit. Run release-4 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of afa8650, on layouts byte for byte those of release 1.2; its `record` check matched the figures recorded for 1.3 within sign-off's 2% at both levels.
+Figures of release 1.4 name the run (records in [runs/](runs/index.rst)) and the commit. Run release-5 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of ce7a239; its `record` check matched the figures recorded for 1.4 (sign-off with `--record` on the same layouts, built by commit 609a2a1) within sign-off's 2% at both levels and both grades. Where a figure differs between the grades, the 125 MHz figure comes first.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8 ns, setup slack >= 0 in sign-off | partition +0.212 ns, top +0.151 ns (func); +26.930 and +2.470 ns in shift | release-4, afa8650 |
-| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.051 ns (fast corner, both modes) | release-4, afa8650 |
-| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-4, afa8650 |
-| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2, AXI4-Stream 4.0, mass-memory 4.4, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels | release-4, afa8650 |
-| `tx_line_mbps` | at least 15,800 | 15,884 | release-4, afa8650 |
-| `rx_line_mbps` | at least 15,800 | 16,000 | release-4, afa8650 |
-| `nack_to_replay_cycles` | at most 7 | 6 | release-4, afa8650 |
-| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-4 and bench-2, afa8650 |
-| cells per partition | estimate 24,000, ceiling 48,000 | 23,266 synthesized, 33,832 placed and routed | release-4, afa8650 |
-| cells at the top | estimate 29,000, ceiling 58,000 | 26,987 synthesized, 44,614 placed and routed | release-4, afa8650 |
-| floorplan and grid of 1.1 | outlines, partition and SRAM places, pins and pin order, supply grid kept | final DEFs and GDS of both levels byte for byte those of release 1.2, whose grid and partition abstract equal 1.1's (`make check-grid-kept` against 1.2's build) | release-4, afa8650 |
-| outline | about 1.6 to 1, 62% starting utilization; die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (1.60 to 1, 9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) at 62.0% | release-4, afa8650 |
-| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 193.0 mW: partition 35.21 mW each, top's own logic 52.2 mW (typical corner) | release-4, afa8650 |
-| static IR drop, partition | 0.15% at peak | 0.051% VDD, 0.046% VSS | release-4, afa8650 |
-| static IR drop, top | 1.45% at peak | 0.241% VDD, 0.301% VSS | release-4, afa8650 |
-| static IR drop, both levels | 2% at 1.25 times peak | 0.366% VDD, 0.433% VSS | release-4, afa8650 |
-| supply current density | under 56% of the DC limit at peak, 70% at 1.25 times peak | 34.9% and 43.6% (top, VSS Metal1); partition 11.4% and 14.3% (VDD Metal1) (`make check-current-density` on sign-off's segment currents) | release-4, afa8650 |
-| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | no item on the merged top GDS (`make check-antenna`), and sign-off `antenna` PASS at both levels | release-4, afa8650 |
-| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-4, afa8650 |
-| DRC and LVS | no violation | PASS at both levels; the merged top GDS, byte for byte 1.2's, also with the kit's extra rules (`make drc-extra`, PASS in release-3) | release-4, afa8650 |
-| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-4, afa8650 |
-| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-4, afa8650 |
-| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-4, afa8650 |
-| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control), partition 93.3% and 100% | release-4, afa8650 |
-| memory BIST | all 16 SRAMs from the register port | pass on the final netlists with slow and fast delays (STATUS 0xAF0); a stuck bit in one SRAM of each partition names those four (0x8421) | release-4, afa8650 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port` and `hekat_sfe` in `make signoff` with `--release` | release-4, afa8650 |
+| core clock, slow corner (1.08 V, 125 C) | 8 ns (125 MHz) and 7.5 ns (133 MHz), setup slack >= 0 in sign-off | partition +0.702 and +0.202 ns, top +0.716 and +0.249 ns (func); +26.992 and +2.194 ns in shift | release-5, ce7a239 |
+| hold | slack >= 0 at every corner | partition +0.093 ns, top +0.054 ns (both grades, every corner and mode) | release-5, ce7a239 |
+| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-5, ce7a239 |
+| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2 / 3.0, AXI4-Stream 4.0 / 3.75, mass-memory 4.4 / 4.125, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels and both grades | release-5, ce7a239 |
+| `tx_line_mbps` | at least 15,800 / 16,850 | 15,884 / 16,942 | release-5, ce7a239 |
+| `rx_line_mbps` | at least 15,800 / 16,850 | 16,000 / 17,066 | release-5, ce7a239 |
+| `nack_to_replay_cycles` | at most 7 | 6 at both grades | release-5, ce7a239 |
+| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-5 and the bench sweep, ce7a239 |
+| cells per partition | estimate 24,000, ceiling 48,000 | 23,348 synthesized, 33,591 placed and routed | release-5, ce7a239 |
+| cells at the top | estimate 29,000, ceiling 58,000 | 26,940 synthesized, 42,755 placed and routed | release-5, ce7a239 |
+| floorplan and grid of 1.3 | outlines, partition and SRAM places, pins and pin order, supply grid kept | `make check-grid-kept` against release 1.3's build: grid of both levels and the partition's abstract unchanged | release-5, ce7a239 |
+| outline | die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) | release-5, ce7a239 |
+| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 190.39 / 203.34 mW: partition 35.245 / 37.843 mW each (typical corner) | release-5, ce7a239 |
+| static IR drop, partition | 0.15% at peak | 0.058% VDD, 0.055% VSS / 0.062%, 0.059% | release-5, ce7a239 |
+| static IR drop, top | 1.45% at peak | 0.215% VDD, 0.265% VSS / 0.230%, 0.282% | release-5, ce7a239 |
+| static IR drop, both levels | 2% at 1.25 times peak | 0.342% VDD, 0.400% VSS / 0.364%, 0.426%: 1.57 points of margin at 133 MHz | release-5, ce7a239 |
+| supply current density | under 70% of the DC limit at 1.25 times peak on every supply wire and via | top 27.1% / 28.9% (VSS Metal1), partition 16.0% / 17.1% (VSS Metal1): 41.1 points of margin at 133 MHz (`make check-current-density` on sign-off's segment currents) | release-5, ce7a239 |
+| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | `make check-antenna` on the merged top GDS, and sign-off `antenna` PASS at both levels | release-5, ce7a239 |
+| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-5, ce7a239 |
+| DRC and LVS | no violation | PASS at both levels; the merged top GDS with the kit's extra rules (`make drc-extra`) | release-5, ce7a239 |
+| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-5, ce7a239 |
+| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-5, ce7a239 |
+| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-5, ce7a239 |
+| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control) at 125 MHz, 96.7% and 95% at 133 MHz; partition 93.3% and 100% | release-5, ce7a239 |
+| memory BIST | all 16 SRAMs from the register port | `make bist-sim` on the final netlists with slow and fast delays, with a stuck bit in one SRAM of each partition | release-5, ce7a239 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port`, `hekat_sfe`, `sfe_port_g133` and `hekat_sfe_g133` in `make signoff` with `--release` | release-5, ce7a239 |
 
 ## Building
 
@@ -139,15 +139,15 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make synth` | synthesized netlists of both levels in `build/<level>/synth/` |
 | `make place` | both levels placed, with reports and pictures in `build/<level>/place/` |
 | `make route` | both levels through clock trees, routing, ECO and fill to `build/<level>/final/` (database, DEF, netlist, SPEF, GDS; the top's GDS holds the partitions'), and the partition's LEF and Liberty views in `build/sfe_port/views/` |
-| `make signoff` | `make route`, `signoff run` on `sfe_port` and `hekat_sfe`, then the project's own checks on the final layouts (current density on sign-off's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless both levels give SIGNOFF PASS and every check passes |
-| `make ci` | the test command that CI runs (`.ci/run`): sign-off's function checks (lock, design, bench, mutants, coverage) on both levels, the bench sweep's fixed set of 60 runs, the proof of the top's surviving control mutant, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
+| `make signoff` | `make route`, `signoff run` on the four configurations (`sfe_port` and `hekat_sfe` at 125 MHz, `sfe_port_g133` and `hekat_sfe_g133` at 133 MHz; the grades side by side, each top after its grade's partition), then the project's own checks on the final layouts at 7.5 ns (current density on the faster grade's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless all four give SIGNOFF PASS and every check passes |
+| `make ci` | the test command that CI runs (`.ci/run`): the check that the 133 MHz grade's design descriptions are those that `scripts/grade_design.py` writes, sign-off's function checks (lock, design, bench, mutants, coverage) on both levels and its design and bench checks at 7.5 ns, the bench sweep's fixed set of 60 runs, the proof of the top's surviving control mutant, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with sign-off's figures written to `runs/signoff.csv`, after a change that moves them |
 | `make drc-extra` | the merged top GDS with the kit's extra DRC rules, which the top's own runs leave out (over an hour; needs the partition's sign-off run) |
 | `make check-grid-kept GRID_REFERENCE=<build>` | the supply grid of both levels and the partition's abstract against those of another build, such as release 1.2's (the `build/` of commit 7f03301); `check-grid-kept-bad` fails on a spoiled copy |
 | `make checks` | the four-state, scan-shift and equivalence checks on the last netlists, each with its deliberately broken input |
 | `make check-route`, `make check-flat-timing`, `make check-route-gate` | current density, clock figures, clock slew, flat timing across the hierarchy and the flow's gate, each with a `-bad` target on a spoiled input |
-| `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner) and their read-back |
-| `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (879 runs, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
+| `make views`, `make check-views` | hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC for each mode and corner, with a functional SDC of each grade) and their read-back |
+| `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (1,383 runs at both grades' periods, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
 | `make cutcopy-check` | the far end's rule for an SDF inside an open data frame on scratch copies under `build/cutcopy/`: the design as written passes, a transmit side that starts a cut frame again at its SDF fails at that rule, and the rule before f1f9033 fails the design on peak seed 6 (run record cutcopy-1) |
 | `make cutcopy-replayed-broadcast` | the same spoiled transmit side in a directed case where the replay starts at a data frame's SDF and accepts a broadcast inside it; fails, as a listed miss of the locked bench (test plan, section Limits of the bench) |
 | `make tx-rates` | one port's transmit rate with frames waiting for 1, 2, 3, 4 and 16 channels, at 8.0 and 7.5 ns, on a scratch bench; table in `build/rates/tx_rates.txt` (run record rates-1) |
@@ -157,6 +157,8 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make cell-growth` | cells, area and power by kind from synthesis to the final layout |
 | `make doc-picture PICTURE_RUN=<run>`, `make doc-picture-eco PICTURE_RUN=<run> ECO_CELLS=<file>` | the pictures above, from the final DEFs, and a close-up of the partition's cells named in a file |
 | `make check-antenna` | the stricter antenna deck on the merged top GDS, with `check-antenna-bad` on a spoiled case |
+| `make grade-designs`, `make check-grade-designs` | the 133 MHz grade's design descriptions written from the 125 MHz grade's, and the check that the committed ones are those (`-bad` on a spoiled period) |
+| `make trunk-figures` | the partition's reset tree and the top's beat-field trees in the final layouts: repeaters, depth, insertion delay, recovery and removal, slack and slew |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not run in CI) |
 
 ## Documents
