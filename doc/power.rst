@@ -11,6 +11,8 @@ Release 1.2 lays the same RTL out anew on the same grid with less buffering (run
 
 Release 1.3 keeps the layouts of 1.2, and its bench's peak run now offers the broadcast beats that the peak load's definition asks for (run record bench-2). Each partition draws 35.209 mW and the die 193.03 mW at peak. The worst drops are 0.051% (VDD) and 0.046% (VSS) in the partition and 0.241% and 0.301% at the top; at 1.25 times peak both levels together drop 0.366% and 0.433%. The worst current density is 34.9% of the DC limit at peak and 43.6% at 1.25 times peak (top, VSS Metal1), as in 1.2 (run release-4).
 
+Release 1.4 is laid out anew at 7.5 ns on the same grid and signed off at 125 MHz and at 133 MHz (run release-5). At 125 MHz each partition draws 35.245 mW and the die 190.39 mW at peak, and at 133 MHz 37.843 mW and 203.34 mW, since the switching power follows the clock. The worst drops at 133 MHz are 0.062% (VDD) and 0.059% (VSS) in the partition and 0.230% and 0.282% at the top, and both levels together drop 0.364% and 0.426% at 1.25 times peak, 1.57 points under the requirement of 2%; at 125 MHz they drop 0.342% and 0.400%. The worst current density at 1.25 times peak is 28.9% of the DC limit at 133 MHz and 27.1% at 125 MHz (top, VSS Metal1, at the east end of the band), 41.1 points under 70%. It fell from the 43.6% of 1.2 and 1.3 because the crossing bus's first repeaters no longer stand on the rail ends west of the band's first VSS strap, which are fed from one side only (run record grid-3).
+
 Peak load
 ---------
 
