@@ -250,6 +250,8 @@ The sessions took the times below (wall clock, one session at a time, on a machi
 Flat timing across the hierarchy
 --------------------------------
 
+From release 1.4 the route gate, flat timing, clock figures, clock slew and current density run at the faster grade: they read the 133 MHz functional constraints (``constraints/<level>_g133.sdc``, the make variable ``FLOW_GRADE``) and the segment currents of the 133 MHz sign-off runs, whose peak load is the higher. The 125 MHz grade is judged by its own sign-off runs on the same layouts.
+
 Sign-off times each level alone, and the top sees each partition only through its timing view. The flat timing check times the whole design at once, so that the paths between the levels are timed from real registers at both ends and the partitions' own paths are timed with the clock that the top delivers. ``scripts/flat_timing.tcl`` reads both levels' final netlists (``build/<level>/final/<level>.v``), links the top with the partition's netlist in each of its four instances, and reads the top's SPEF and, once for each instance by its path, the partition's SPEF. A session times one mode at one corner, with the cell and SRAM libraries of that corner only (``slow_1p08V_125C``, or ``fast_1p32V_m40C`` with the SRAM's ``fast_1p32V_m55C``). The mode's constraints file is read where it stands, with ``clock_tree_built`` set and the clocks propagated, and with ``scan_free`` and ``port_drivers`` unset, as in sign-off. On-chip variation is the constraints' own 5% derate on cell and net delays, early and late, which the check reads back from the timer.
 
 The check prints the worst path of each figure in full, with the clock paths expanded, and ends with a verdict line for each figure.

@@ -284,7 +284,7 @@ The RTL is frozen at commit 02c80df. Its last change corrected the credit count 
      - ``sfe_credit`` leaves the channel held in its FCT register out of the round robin, so an FCT taken in the first cycle of its offer is not sent twice
      - the bench check ``dut_fct_repeat_has_cause``, which every run failed
 
-Release 1.0 counts ERR_COUNT by word. It adds one for each received word that is a frame error, so a stray data or end word and a K-flag misuse count even where no frame is discarded, and a word that discards two frames counts once. Release 1.1 counts discarded frames, as section Sequence numbers gives. The 1.1 change was made as an ECO on the frozen layout of 1.0, from a patch applied to a copy of the sources. After release 1.1 the patch was applied to ``rtl/`` and ``tb/`` themselves, in the commit that opened release 1.2, so ``rtl/`` holds the RTL of 1.1, and ``tb/`` at release 1.2 equals the specification's locked bench. Release 1.3 changes the bench only; its changes are listed in the test plan, section Failing cases of release 1.2 at other seeds and phases.
+Release 1.0 counts ERR_COUNT by word. It adds one for each received word that is a frame error, so a stray data or end word and a K-flag misuse count even where no frame is discarded, and a word that discards two frames counts once. Release 1.1 counts discarded frames, as section Sequence numbers gives. The 1.1 change was made as an ECO on the frozen layout of 1.0, from a patch applied to a copy of the sources. After release 1.1 the patch was applied to ``rtl/`` and ``tb/`` themselves, in the commit that opened release 1.2, so ``rtl/`` holds the RTL of 1.1, and ``tb/`` at release 1.2 equals the specification's locked bench. Release 1.3 changes the bench only; its changes are listed in the test plan, section Failing cases of release 1.2 at other seeds and phases. Release 1.4 adds the 133 MHz grade from the same RTL: every path class that release 1.3's layouts missed at 7.5 ns closed in the layout (Hekat-SFE run records, run grade-1), so the RTL of 1.4 is that of 1.3, and the table of RTL changes has no entry for it.
 
 In release 1.1 the receiver registers, beside its status flags, which frames were open at the word that the flags describe (``data_was_open``, ``bc_was_open``) and whether that word was an SBF or an EBF (``was_sbf``, ``was_ebf``). The port registers derive the number of discarded frames from these and the flags of the same cycle, so ERR_COUNT takes no logic of the receiver's decode and counts in the same cycle as release 1.0 did.
 

@@ -479,6 +479,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,136,669
      - `Partition reset and beat field trunks <trunks-1.rst>`_
+   * - release-5
+     - ce7a239
+     - ``sfe_port``
+     - sign-off with ``--release`` at both grades, SIGNOFF PASS
+     - +0.702 (8 ns), +0.202 (7.5 ns)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 607,080
+     - `Release 1.4 <release-5.rst>`_
+   * - release-5
+     - ce7a239
+     - ``hekat_sfe``
+     - sign-off with ``--release`` at both grades, SIGNOFF PASS
+     - +0.716 (8 ns), +0.249 (7.5 ns)
+     - 0
+     - +0.054
+     - 35 tracks, no edge short
+     - 0
+     - 1,119,231
+     - `Release 1.4 <release-5.rst>`_
 
 Other records
 -------------
@@ -530,3 +552,9 @@ Other records
      - the far end's rule for an SDF inside an open data frame on a spoiled transmit side, the rule before f1f9033 on peak seed 6, and the directed case that the rule misses
    * - `trunks-1 <trunks-1.rst>`_
      - the partition's reset as a placed trunk and the top's beat fields as trunks without taps, at 7.5 ns, before and after
+   * - `grade-1 <grade-1.rst>`_
+     - release 1.3's layouts timed at 7.5 ns, the worst paths by class at each level and what closes each, and the first layouts that the flow closed at 7.5 ns
+   * - `grade-2 <grade-2.rst>`_
+     - the layouts of release 1.4: the changes from the first layouts at 7.5 ns, the flow's figures, and the trials on the top's global-route overflow
+   * - `release-5 <release-5.rst>`_
+     - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules

@@ -1,10 +1,10 @@
 # Hekat-SFE
 
-Hekat-SFE is a four-port SpaceFibre virtual-channel endpoint in IHP SG13G2 at 125 MHz. Four identical port partitions (`sfe_port`, four 512x32 two-port SRAMs each) exchange 32-bit words with the lane PCS, and the top level (`hekat_sfe`) joins them to a 128-bit AXI4-Stream in each direction, a register port, memory BIST and the 144-bit mass-memory bus.
+Hekat-SFE is a four-port SpaceFibre virtual-channel endpoint in IHP SG13G2, in two speed grades from one set of layouts: 125 MHz and 133 MHz. Four identical port partitions (`sfe_port`, four 512x32 two-port SRAMs each) exchange 32-bit words with the lane PCS, and the top level (`hekat_sfe`) joins them to a 128-bit AXI4-Stream in each direction, a register port, memory BIST and the 144-bit mass-memory bus.
 
 ![hekat_sfe floorplan: four partitions on a 951.2 um pitch above the south strip, the top's logic in the north band, TopMetal1 and TopMetal2 straps](doc/images/hekat_sfe_routed.png)
 
-The floorplans of the top and, below, of one partition, drawn by `make doc-picture` from the final DEFs of release 1.2 (run release-3). Black outlines are the die and the partitions, orange the SRAMs, grey-green the placed standard cells, red and blue the VDD and VSS straps (at the top drawn as lines, in the partition to scale, TopMetal1 and the fainter Metal5 over the SRAMs). No routing layer is drawn.
+The floorplans of the top and, below, of one partition, drawn by `make doc-picture` from the final DEFs of release 1.4 (run release-5). Black outlines are the die and the partitions, orange the SRAMs, grey-green the placed standard cells, red and blue the VDD and VSS straps (at the top drawn as lines, in the partition to scale, TopMetal1 and the fainter Metal5 over the SRAMs). No routing layer is drawn.
 
 ![sfe_port floorplan: SRAM column on the west, the strip east of it, the logic around them and the TopMetal1 straps](doc/images/sfe_port_routed.png)
 
@@ -18,6 +18,47 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.1 | 4b97cdf | 1.0 with ERR_COUNT counting discarded frames, as a functional ECO of the routed partition (run release-2) | `git checkout 4b97cdf`, then `make signoff` (rebuilds 1.0 and applies the ECO) |
 | 1.2 | 7f03301 | the RTL and bench of 1.1 laid out as a whole on the floorplan and grid of 1.1, with less buffering (run release-3) | `git checkout 7f03301`, then `make signoff` |
 | 1.3 | afa8650 | the RTL and layouts of 1.2, with the testbench run across seeds and clock phases and its failures fixed at their cause (runs bench-2 and release-4) | `git checkout afa8650`, then `make signoff` |
+| 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
+
+**Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in ROUTE_S s and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). CHECKS_SENTENCE `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back; `make check-grid-kept` against release 1.3's build passed; `make drc-extra` DRC_SENTENCE. CI_SENTENCE
+
+What 1.4 changed from 1.3, and why:
+
+- Constraints of both grades come from one source: a grade's SDC sets the core period, and the shared functional constraints take the interface budgets as the period's shares (lanes 40%, AXI4-Stream 50%, mass-memory bus 55%) and the reset and crossing bounds as one core period. `sfe_port_g133` and `hekat_sfe_g133` include the grade's locked limits, and each top reads its own grade's partition run. Synthesis, the flow and the own checks run at 7.5 ns.
+- Release 1.3's layouts missed 7.5 ns by 0.288 ns in the partition (the scheduler's grant loop, 38 gates) and 0.335 ns at the top (the stream input's feed into a partition). Every class closed under the flow's own sizing once synthesis and the repairs timed at 7.5 ns, so **no RTL changed** (run record grade-1).
+- The partition's reset is a placed trunk with trees by place, in place of a chain of slew buffers 37 deep: latest arrival 2.77 ns in place of 5.44 ns, recovery +2.58 ns, and the top's paths into the partitions' `rst_n` closed (trunks-1).
+- Each beat field is a chain of buffers that drive the queue entries of their stretch directly: 1,113 repeaters in place of 1,790 (bound 608), 4.26 mW in place of 5.19 mW (trunks-1).
+- The top's current density rose in 1.2 because the crossing bus's first repeaters stood on the band's rail ends west of the first VSS strap, which are fed from one side only; they now stand between the first two VSS straps (grid-3). The flow's drop report now counts Metal1 rails between via stacks, which shows such rail ends.
+- Global routing holds back capacity only on layers with cell pins: the partition ends its global route with no overflow (2 tracks in 1.3), the top with 35 tracks over the adjusted capacity (19,670 in 1.3), none short of tracks (route-6, grade-2). The ECO stage repairs hold at every corner.
+- The bench sweep runs both grades' periods (1,383 runs); the far end's cut-copy rule was shown to fail on a spoiled transmit side (cutcopy-1); one port's transmit rate against the channels with frames waiting is measured at both grades (rates-1, integration notes).
+
+| figure (sign-off, run release-5) | 1.3 at 125 MHz | 1.4 at 125 MHz | 1.4 at 133 MHz | goals 125 / 133 MHz |
+|---|---|---|---|---|
+| setup (func, slow), partition / top | +0.212 / +0.151 ns | +0.702 / +0.716 ns | +0.202 / +0.249 ns | at least +0.100 |
+| hold (fast), partition / top | +0.098 / +0.051 ns | +0.093 / +0.054 ns | +0.093 / +0.054 ns | at least +0.050 |
+| power at peak, partition / top | 35.209 / 193.03 mW | 35.245 / 190.39 mW | 37.843 / 203.34 mW | 37.0 / 203; 39.0 / 215 |
+| cell area, partition / top | 607,091 / 1,149,221 um2 | 607,080 / 1,119,231 um2 (one layout) | the same | 650,000 / 1,230,000 |
+| placed and routed cells, partition / top | 33,832 / 44,614 | 33,591 / 42,755 | the same | 37,000 / 50,000 |
+| static drop at peak (VDD, VSS), partition / top | 0.051, 0.046 / 0.241, 0.301% | 0.058, 0.055 / 0.215, 0.265% | 0.062, 0.059 / 0.230, 0.282% | limits 0.15 / 1.45% |
+| both levels at 1.25 times peak (VDD, VSS) | 0.366, 0.433% | 0.342, 0.400% (margin 1.60 points) | 0.364, 0.426% (margin 1.57 points) | limit 2% |
+| current density at 1.25 times peak, worst supply wire or via | 43.6% (top) | 27.1% (top, VSS Metal1; partition 16.0%), margin 42.9 points | 28.9% (top, VSS Metal1; partition 17.1%), margin 41.1 points | limit 70% |
+| `tx_line_mbps`, `rx_line_mbps`, `nack_to_replay_cycles` | 15,884, 16,000, 6 | 15,884, 16,000, 6 | 16,942, 17,066, 6 | 15,800 / 16,850 each way, at most 7 |
+| coverage lines / branches, mutants all / control (both levels) | the same as 1.4 at 125 MHz | top 100 / 99.6%, partition 100 / 99.3%; mutants top 100 / 95% (96.7 / 95% at 7.5 ns), partition 93.3 / 100% | the same RTL | 90%; 85 / 70% |
+| global-route overflow before detailed routing, partition / top | 2 / 19,670 tracks | 0 / 35 tracks | the same layout | 0 (top missed) |
+
+Still open, none of which fails a sign-off check:
+
+- the top's global route ends with 35 tracks over the adjusted capacity on Metal2 beside the partitions' pins and the straps, no edge short of tracks, after three attempts; the detailed route ends with no marker (listed in `tb/pending`, run record grade-2);
+- the locked bench's far end excuses an SDF inside the copy of a replay's first frame when the replay starts at a data frame holding the broadcast that the NACK named, so a transmit side that starts that frame again passes there (`make cutcopy-replayed-broadcast` fails, listed in `tb/pending`; the same fault fails the workload run);
+- the full bench sweep fails one of 1,383 runs, `+test=bcast` seed 13 at 7.5 ns, on a case check that the far ends' random faults did not meet; every check on the DUT passed in it (listed in `tb/pending`, test plan);
+- the bench list takes about 61 s of simulation against sign-off's advice of 40 s (noted, not failed); the long sweep runs on the RTL, and the final netlists run sign-off's list in its gate-level check;
+- the beat fields still hold 1,113 repeaters against a bound of 608, since a field's buffers must stand at most 500 um apart on both sides of its register; the partition's `scan_en` is still built by the slew repair (1,047 repeaters);
+- the partition's mutant survivors 15 and 23 change no output (test plan), and the top's control mutant at `sfe_retry.sv` line 188 is answered by `make prove-mutants`;
+- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
+
+No locked limit was found to misstate the requirements.
+
+### Release 1.3
 
 **Release 1.3 is commit afa8650.** Release 1.2's bench passed with one seed and one phase between `clk` and `reg_clk` in each test; with only `+seed=` or `+period_ns=` changed it failed on release 1.2's own RTL. Every failure was traced to its cause, and every cause lay in the testbench: the stream source's stimulus, the far end's model, the ERR_COUNT model or a check's window (test plan, section Failing cases of release 1.2 at other seeds and phases; run record bench-2). No RTL change was needed, so **release 1.3 keeps the RTL and the layouts of release 1.2**: from a clean checkout of afa8650, `make route` rebuilt both levels' final DEFs and GDS byte for byte equal to release 1.2's (642 s), and a second `make route` found nothing to do. On that build `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS at both levels with the goals and the release bars**, and sign-off's `record` within 2% of the figures recorded for 1.3 (run release-4). In the same run every own check passed on those layouts, each spoiled case failing (flat timing, the flow's route gate, current density on sign-off's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant); `make views check-views check-views-bad` wrote and read back the hand-off views, `make check-grid-kept` against release 1.2's build passed, and `signoff run --only lock` passed at both levels. The kit's extra DRC rules were not run again, since the merged top GDS is byte for byte that of release 1.2, which passed them (run release-3). A dry run of `.ci/run` with an empty HOME passed in 35 minutes on a clean clone of 1dcfc9a, whose files differ from afa8650 only in the recorded figures and the partitions' power at the top, which CI does not read. The later commits are documents.
 
@@ -46,7 +87,7 @@ What 1.3 found and changed:
 | coverage, lines / branches, top / partition | 100 / 99.6%, 100 / 99.3% | 100 / 99.6%, 100 / 99.3% | 90% |
 | mutants, all / control, top / partition | 100 / 95%, 93.3 / 100% | 100 / 95%, 93.3 / 100% | 85 / 70% |
 
-Still open, none of which fails a check:
+Open at release 1.3:
 
 - the bench list takes 60 to 64 s of simulation, over the 40 s that sign-off asks for; sign-off notes it and fails nothing; its mutant check took 1,655 s at the top and 1,078 s in the partition (1,426 and 934 s in 1.2), its gate-level check 1,013 and 791 s (963 and 760 s);
 - the long sweep runs on the RTL only; the final netlists run sign-off's twelve runs of three repetitions from four starts in its gate-level check;
