@@ -20,7 +20,7 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.3 | afa8650 | the RTL and layouts of 1.2, with the testbench run across seeds and clock phases and its failures fixed at their cause (runs bench-2 and release-4) | `git checkout afa8650`, then `make signoff` |
 | 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
 
-**Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in ROUTE_S s and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). CHECKS_SENTENCE `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back; `make check-grid-kept` against release 1.3's build passed; `make drc-extra` DRC_SENTENCE. CI_SENTENCE
+**Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in 498 s, final DEFs and GDS byte for byte those of the recorded layouts, and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). In the same run, which exited with 0 in 4,424 s, every own check passed on those layouts at 7.5 ns, each spoiled case failing: flat timing of both levels in every mode and corner, the flow's route gate, current density on the faster grade's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant. On the recorded build, whose layouts the release run rebuilt byte for byte, `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back, `make check-grid-kept` against release 1.3's build passed, and `make drc-extra` passed the merged top GDS with the kit's extra rules (6,862 s). CI_SENTENCE
 
 What 1.4 changed from 1.3, and why:
 
