@@ -110,4 +110,6 @@ On the recorded build, whose layouts the release run rebuilt byte for byte:
 - ``make drc-extra`` (the kit's extra DRC rules on the merged top GDS, 2 threads) passed in 6,862 s: ``gds/wires``, ``gds/cells`` and ``deck`` pass.
 - The full bench sweep (``make bench-sweep``, 1,383 runs at both grades' periods) on the RTL of 1.4, which is that of 1.3, failed one run, ``+test=bcast`` seed 13 at 7.5 ns, on a case check that the stimulus did not meet (test plan, section Bench sweep). It is listed in ``tb/pending``.
 
-Not run: a dry run of ``.ci/run`` on the release commit (CI runs it at landing), and the bench sweep on the final netlists, which run sign-off's twelve runs of three repetitions in its gate-level check at each grade.
+A dry run of ``.ci/run`` with an empty HOME passed in 2,234 s on a clean clone of a6d0754, which differs from ce7a239 in documents only.
+
+Not run: the bench sweep on the final netlists, which run sign-off's twelve runs of three repetitions in its gate-level check at each grade.

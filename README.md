@@ -20,7 +20,7 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.3 | afa8650 | the RTL and layouts of 1.2, with the testbench run across seeds and clock phases and its failures fixed at their cause (runs bench-2 and release-4) | `git checkout afa8650`, then `make signoff` |
 | 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
 
-**Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in 498 s, final DEFs and GDS byte for byte those of the recorded layouts, and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). In the same run, which exited with 0 in 4,424 s, every own check passed on those layouts at 7.5 ns, each spoiled case failing: flat timing of both levels in every mode and corner, the flow's route gate, current density on the faster grade's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant. On the recorded build, whose layouts the release run rebuilt byte for byte, `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back, `make check-grid-kept` against release 1.3's build passed, and `make drc-extra` passed the merged top GDS with the kit's extra rules (6,862 s). CI_SENTENCE
+**Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in 498 s, final DEFs and GDS byte for byte those of the recorded layouts, and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). In the same run, which exited with 0 in 4,424 s, every own check passed on those layouts at 7.5 ns, each spoiled case failing: flat timing of both levels in every mode and corner, the flow's route gate, current density on the faster grade's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant. On the recorded build, whose layouts the release run rebuilt byte for byte, `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back, `make check-grid-kept` against release 1.3's build passed, and `make drc-extra` passed the merged top GDS with the kit's extra rules (6,862 s). A dry run of `.ci/run` with an empty HOME passed in 37 minutes on a clean clone of a6d0754, which differs from ce7a239 in documents only. The later commits are documents.
 
 What 1.4 changed from 1.3, and why:
 
@@ -29,7 +29,7 @@ What 1.4 changed from 1.3, and why:
 - The partition's reset is a placed trunk with trees by place, in place of a chain of slew buffers 37 deep: latest arrival 2.77 ns in place of 5.44 ns, recovery +2.58 ns, and the top's paths into the partitions' `rst_n` closed (trunks-1).
 - Each beat field is a chain of buffers that drive the queue entries of their stretch directly: 1,113 repeaters in place of 1,790 (bound 608), 4.26 mW in place of 5.19 mW (trunks-1).
 - The top's current density rose in 1.2 because the crossing bus's first repeaters stood on the band's rail ends west of the first VSS strap, which are fed from one side only; they now stand between the first two VSS straps (grid-3). The flow's drop report now counts Metal1 rails between via stacks, which shows such rail ends.
-- Global routing holds back capacity only on layers with cell pins: the partition ends its global route with no overflow (2 tracks in 1.3), the top with 35 tracks over the adjusted capacity (19,670 in 1.3), none short of tracks (route-6, grade-2). The ECO stage repairs hold at every corner.
+- Global routing holds back capacity only on layers with cell pins: the partition ends its global route with no overflow (2 tracks in 1.3), the top with 35 tracks over the adjusted capacity (22,065 in 1.3), none short of tracks (route-6, grade-2). The ECO stage repairs hold at every corner.
 - The bench sweep runs both grades' periods (1,383 runs); the far end's cut-copy rule was shown to fail on a spoiled transmit side (cutcopy-1); one port's transmit rate against the channels with frames waiting is measured at both grades (rates-1, integration notes).
 
 | figure (sign-off, run release-5) | 1.3 at 125 MHz | 1.4 at 125 MHz | 1.4 at 133 MHz | goals 125 / 133 MHz |
@@ -44,7 +44,7 @@ What 1.4 changed from 1.3, and why:
 | current density at 1.25 times peak, worst supply wire or via | 43.6% (top) | 27.1% (top, VSS Metal1; partition 16.0%), margin 42.9 points | 28.9% (top, VSS Metal1; partition 17.1%), margin 41.1 points | limit 70% |
 | `tx_line_mbps`, `rx_line_mbps`, `nack_to_replay_cycles` | 15,884, 16,000, 6 | 15,884, 16,000, 6 | 16,942, 17,066, 6 | 15,800 / 16,850 each way, at most 7 |
 | coverage lines / branches, mutants all / control (both levels) | the same as 1.4 at 125 MHz | top 100 / 99.6%, partition 100 / 99.3%; mutants top 100 / 95% (96.7 / 95% at 7.5 ns), partition 93.3 / 100% | the same RTL | 90%; 85 / 70% |
-| global-route overflow before detailed routing, partition / top | 2 / 19,670 tracks | 0 / 35 tracks | the same layout | 0 (top missed) |
+| global-route overflow before detailed routing, partition / top | 2 / 22,065 tracks | 0 / 35 tracks | the same layout | 0 (top missed) |
 
 Still open, none of which fails a sign-off check:
 
