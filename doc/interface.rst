@@ -294,7 +294,7 @@ The table below counts ``reg_clk`` edges from the edge E0 that takes the request
 
 At 125 MHz the seventh ``clk`` edge after E0 comes before E1 only when the first ``clk`` edge after E0 comes less than 2 ns after it, so a port register is usually acknowledged at E4, and a testbench must accept both E3 and E4. A master that lowers ``reg_req`` as soon as it sees ``reg_ack`` and raises it again as soon as it sees ``reg_ack`` low thus completes an access every 6 ``reg_clk`` cycles (300 ns) to the top registers and every 7 (350 ns), or 6, to the port registers. A request withdrawn before ``reg_ack`` rises is still carried out; ``reg_ack`` then rises for one cycle.
 
-Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
+Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with no write, and a read returns 0, or, where ``rst_n`` fell after the ``clk`` edge at which the read samples its register, either 0 or that value. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
 
 Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned: a write may or may not have taken effect. The core finishes its half of the handshake and starts no other access. The core's registers keep their values.
 
@@ -328,7 +328,7 @@ Registers
      - STATUS
      - RO
      - 0x00000000
-     - [3:0] link up (ACTIVE) per port; [7:4] port idle per port; [8] BIST running; [9] BIST done; [10] BIST refused; [11] BIST passed. A port is idle when its transmit buffer is empty, no frame is unacknowledged, its receive buffer is empty, no received frame is open and no broadcast waits in the port. Disabled ports are idle, so after a core reset bits 7:4 read 1111 in every access that returns data. Bits 7:0 follow the partitions two ``clk`` cycles late.
+     - [3:0] link up (ACTIVE) per port; [7:4] port idle per port; [8] BIST running; [9] BIST done; [10] BIST refused; [11] BIST passed, valid once [9] is 1. A port is idle when its transmit buffer is empty, no frame is unacknowledged, its receive buffer is empty, no received frame is open and no broadcast waits in the port. Disabled ports are idle, so after a core reset bits 7:4 read 1111 in every access that returns data. Bits 7:0 follow the partitions two ``clk`` cycles late.
    * - 0x003
      - BIST_CTRL
      - WO
@@ -370,7 +370,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - TIMEOUT
      - RW
      - 0x00000400
-     - [15:0] replay timeout in ``clk`` cycles; 0 turns the timeout off. A new value is loaded at the timer's next restart.
+     - [15:0] replay timeout in ``clk`` cycles; 0 turns the timeout off. The timer runs while a frame whose end word has been sent is unacknowledged. A new value is loaded at the timer's next restart.
    * - 0x02
      - FCT_IDLE
      - RW
@@ -380,12 +380,12 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - ERR_COUNT
      - RO; any write clears it
      - 0x00000000
-     - [15:0] frames discarded while the link is ACTIVE (specification, section Sequence numbers), saturating at 0xFFFF. Each open frame that a frame error discards counts one. A frame discarded at its end word (a bad CRC-16, a wrong word count or a sequence error) counts one, and so does a data frame refused at its SDF because its channel has no free receive slot. A word that discards a broadcast and the data frame that it preempted (a K-flag misuse inside the broadcast, for example) adds two, and an SDF that does so and is also refused adds three. A frame error while no frame is open (a data or end word outside every frame, or a K-flag misuse between frames) does not count, nor do the later words of a frame already being dropped, duplicates, refused broadcasts, a bad CRC-8 outside a frame and a start word that cuts a frame after a NACK. Release 1.0 counted one for each received word that was a frame error, however many frames that word discarded.
+     - [15:0] frames discarded while the link is ACTIVE (specification, section Sequence numbers), saturating at 0xFFFF. Each open frame that a frame error discards counts one. A frame discarded at its end word (a bad CRC-16, too few words or a sequence error) counts one, as does one discarded at a word beyond its start word's count, and so does a data frame refused at its SDF because its channel has no free receive slot. A word that discards a broadcast and the data frame that it preempted (a K-flag misuse inside the broadcast, for example) adds two, and an SDF that does so and is also refused adds three. A frame error while no frame is open (a data or end word outside every frame, or a K-flag misuse between frames) does not count, nor do the later words of a frame already being dropped, duplicates, refused broadcasts, a bad CRC-8 outside a frame and a start word that cuts a frame after a NACK. Release 1.0 counted one for each received word that was a frame error, however many frames that word discarded.
    * - 0x04
      - TX_FRAMES
      - RO
      - 0x00000000
-     - new data and broadcast frames sent, replays not counted; 32 bits, wrapping
+     - new data and broadcast frames sent, each counted when its end word is sent, replays not counted; 32 bits, wrapping
    * - 0x05
      - RX_FRAMES
      - RO
@@ -395,7 +395,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - REPLAYS
      - RO
      - 0x00000000
-     - replays started, after a NACK or a timeout, a restarted replay counted again; 32 bits, wrapping
+     - replays started, each counted at the decode of its NACK or at the timeout, a restarted replay counted again; 32 bits, wrapping
    * - 0x10 + *c*
      - VC_CFG *c*
      - RW
@@ -422,7 +422,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - a frame's CRC-16 is wrong, or a control word's CRC-8 is wrong
    * - 10
      - delimiter error
-     - a word out of place: a data or end word outside a frame, a frame whose word count differs from its start word's, an EDF inside an open broadcast, an SDF inside an open data frame or broadcast, or an SBF inside an open broadcast; the last two do not count while a NACK has been sent since the last accepted frame. An SBF inside an open data frame is a normal preemption.
+     - a word out of place: a data or end word outside a frame, a frame whose word count differs from its start word's, an EBF with no broadcast open, also inside a data frame, a word beyond the count that its start word gives, an EDF inside an open broadcast, an SDF inside an open data frame or broadcast, or an SBF inside an open broadcast; the last two do not count while a NACK has been sent since the last accepted frame. An SBF inside an open data frame is a normal preemption.
    * - 11
      - K-flag misuse
      - a word arrives with a K-flag pattern other than 0000 or 0001, or a control word arrives with a code that is none of the ten codes
@@ -441,12 +441,12 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
 
 Port enable. CTRL takes a written value at the fourth ``clk`` edge after E0 (section Register port). The top acts on it at the fifth edge and the partition at the sixth, so the lane changes to INIT words (enable) or IDLE words (disable) at the seventh. After a disable the port's ``s_axis_room`` bits fall at the sixth edge, and after an enable they rise at the ninth. A write that leaves a port's bit unchanged does not affect that port.
 
-Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, even if the port is enabled again before that end, and a frame that the top has already started toward m_axis is finished first. Since the m_axis output holds up to two beats, the first beat of that frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
+Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, even if the port is enabled again before that end, and the frames that the top has already started toward m_axis, two where the first is one beat long, are finished first. Since the m_axis output holds up to two beats, the first beat of such a frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
 
 BIST
 ~~~~
 
-A BIST start is refused, with STATUS[10] set, unless every port is disabled (CTRL[3:0] = 0) and idle (STATUS[7:4] = 1111), and the top's s_axis and m_axis paths are empty, which includes no beat waiting on m_axis. A start while BIST runs is refused too, and the run goes on. A refused start changes nothing else: STATUS[9] and [11] and BIST_RESULT keep their values. While BIST runs, ``s_axis_tready`` and ``s_axis_room`` are 0, CTRL writes are ignored, and every lane sends IDLE words. An accepted start sets STATUS[8] at the fifth ``clk`` edge after E0 of the BIST_CTRL write, and the run lasts exactly 5,144 ``clk`` cycles (41.2 us) from there. When it ends, STATUS[8] falls, STATUS[9] is set, STATUS[11] is 1 if no SRAM failed, and every buffer is empty; the ports stay disabled until CTRL is written. STATUS[11] and BIST_RESULT are final once STATUS[9] is 1. STATUS[9], [10] and [11] and BIST_RESULT clear when a start is accepted. A core reset stops a run and clears its results. The procedure is given in the Hekat-SFE integration notes, section Memory BIST.
+A BIST start is refused, with STATUS[10] set, unless every port is disabled (CTRL[3:0] = 0) and idle (STATUS[7:4] = 1111), and the top's s_axis and m_axis paths are empty, which includes no beat waiting on m_axis. A start while BIST runs is refused too, and the run goes on. A refused start changes nothing else: STATUS[9] and [11] and BIST_RESULT keep their values. While BIST runs, ``s_axis_tready`` and ``s_axis_room`` are 0, CTRL writes are ignored, and every lane sends IDLE words. An accepted start sets STATUS[8] at the fifth ``clk`` edge after E0 of the BIST_CTRL write, and the run lasts exactly 5,144 ``clk`` cycles (41.2 us) from there. When it ends, STATUS[8] falls, STATUS[9] is set and every buffer is empty, and STATUS[11] is 1 if no SRAM failed, though it may rise a few cycles before the end; the ports stay disabled until CTRL is written. STATUS[11] and BIST_RESULT are final once STATUS[9] is 1. STATUS[9], [10] and [11] and BIST_RESULT clear when a start is accepted. A core reset stops a run and clears its results. The procedure is given in the Hekat-SFE integration notes, section Memory BIST.
 
 Requests that meet
 ------------------
@@ -496,7 +496,7 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - a port disabled in the middle of an s_axis frame for it
      - the rest of the frame is taken and dropped, even if the port is enabled again before its end
    * - a port disabled while one of its frames is on m_axis
-     - that frame is finished; then the port's collected data is dropped, and the port delivers nothing new before that; up to three received broadcasts of the port may still follow (section Port enable)
+     - that frame is finished, and the next one too where the first is one beat long, since both are in the two-beat output; then the port's collected data is dropped, and the port delivers nothing new before that; up to three received broadcasts of the port may still follow (section Port enable)
    * - a received INIT while the link is ACTIVE (a restart by the far end), during traffic
      - the link goes to READY and PORT_STATUS[8] is set; frames and broadcasts that were unacknowledged are lost and not sent again; frames waiting in the transmit buffer stay and are sent once the link is ACTIVE, and a data frame or broadcast cut by the restart is sent again whole; frames already accepted are delivered on m_axis, and frames being received are discarded; ``s_axis_room`` does not change
    * - a CTRL write that disables a port during its link restart (INIT or READY)

@@ -341,8 +341,9 @@ is decided as stated.
   on.
 - INIT received in READY is ignored. In READY, the word that moves the port
   to ACTIVE is handled as in ACTIVE.
-- An SDF or EDF inside an open broadcast is a lost delimiter: the open frames
-  are discarded, the error is counted and NACK is sent once. An SDF or SBF that
+- An EDF inside an open broadcast is a lost delimiter, and so is an SDF unless
+  a NACK has been sent since the last accepted frame: the open frames are
+  discarded, the error is counted and NACK is sent once. An SDF or SBF that
   shows a lost delimiter then opens its own frame.
 - An ACK during a replay releases space as usual, and the replay still sends
   the released words. They stay intact because nothing is written before the

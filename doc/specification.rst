@@ -48,11 +48,11 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the logic leaves reset on the second clock edge after the pin rises. The partitions receive the synchronized core reset. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly.
 
-Each reset must be held low for at least 200 ns. The length is set by the register port. The core-in-reset flag that the front end samples must pass its two-stage synchronizer in ``reg_clk`` (up to three ``reg_clk`` edges, 150 ns) before the core leaves reset, so that an access in flight is answered with read data 0 and cannot be carried out a second time. For ``reg_rst_n`` the same length lets the core side see the request fall and finish its half of the handshake. Every other pipeline and handshake is cleared by the asynchronous assertion itself.
+Each reset must be held low for at least 200 ns. The length is set by the register port. The core-in-reset flag that the front end samples must pass its two-stage synchronizer in ``reg_clk`` (up to three ``reg_clk`` edges, 150 ns) before the core leaves reset, so that an access in flight is answered without a write and cannot be carried out a second time. For ``reg_rst_n`` the same length lets the core side see the request fall and finish its half of the handshake. Every other pipeline and handshake is cleared by the asynchronous assertion itself.
 
 A reset of one domain alone leaves the other running.
 
-- ``rst_n`` alone. Every port, queue and buffer of the core domain is cleared and every link goes to INIT; ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and the lanes send IDLE words. A register access in flight completes with read data 0 and no write, and a new request waits unacknowledged until the core leaves reset. After the reset the ports are disabled (CTRL is 0). Once enabled, each port restarts its link with the far end (see Link restart), so the far end also clears its state and no frame is taken for an old duplicate.
+- ``rst_n`` alone. Every port, queue and buffer of the core domain is cleared and every link goes to INIT; ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and the lanes send IDLE words. A register access in flight completes with no write, and a read returns 0 (or its register's value where ``rst_n`` fell after the ``clk`` edge at which the read sampled it), and a new request waits unacknowledged until the core leaves reset. After the reset the ports are disabled (CTRL is 0). Once enabled, each port restarts its link with the far end (see Link restart), so the far end also clears its state and no frame is taken for an old duplicate.
 - ``reg_rst_n`` alone. The front end's handshake state is cleared and ``reg_ack`` falls. An access in flight is abandoned, and a write may or may not have been done. The core's registers keep their values, and the core side finishes the handshake and does nothing more.
 
 In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. Every flip-flop is a scan flip-flop with reset. Clock gates are ``sg13g2_slgcp_1`` behind the ``sfe_clock_gate`` wrapper, with the scan enable on ``SCE``. Each partition has four chains on ``clk``; the top has three chains on ``clk`` and one on ``reg_clk``. The 20 chains reach the top's scan ports.
@@ -133,22 +133,22 @@ The receiver keeps the number that it expects next, *E*. At a frame's end word w
 
 A broadcast with a good CRC and number *E* is accepted only while the top can store it (``bc_rx_room``). Otherwise it is discarded, *E* stays, and a NACK is sent, so the far end replays it. An acknowledged broadcast therefore always reaches m_axis.
 
-These are frame errors: a bad CRC-16; a data word or end word outside a frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; a count of data words that differs from the SDF's; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame.
+These are frame errors: a bad CRC-16; a data word or end word outside a frame; an EBF with no broadcast open, also inside a data frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; an end word after fewer words than its start word gives; a word beyond the count that its start word gives (the SDF's length, or two message words), at that word; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame.
 
-An SDF or EDF inside an open broadcast is a lost delimiter (a frame error). An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
+An EDF inside an open broadcast is a lost delimiter (a frame error), and so is an SDF unless a NACK has been sent since the last accepted frame. An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
 
 Pending ACKs and NACKs are held in one register each, so a later one replaces an earlier one of the same kind. A NACK of *E* also acknowledges every frame before *E*. Control words go out ahead of new frames, in the order NACK, ACK, FCT.
 
-After a frame error the open frame takes in words silently until its end word or a new start word. A bad CRC-8 on a control word outside a frame only sets the CRC error flag. A sequence error on an EBF discards the broadcast but not a data frame around it.
+A frame that an error has discarded is no longer open. Its words up to its own end word count nothing and, a K-flag misuse aside, send no NACK. A start word among them opens a new frame without a delimiter error, and an SBF opens a broadcast nested in it, after which the words are dropped up to the data frame's own end word. A bad CRC-8 on a control word outside a frame only sets the CRC error flag. A sequence error on an EBF discards the broadcast but not a data frame around it.
 
-ERR_COUNT counts each discarded frame once, sequence errors included (so frames still in flight after a NACK are counted); duplicates and refused broadcasts are not counted. In detail, while the link is ACTIVE it rises by one for each open frame that a frame error discards, so by two where a broadcast inside a data frame is open. A frame discarded at its end word (a bad CRC-16, a word count that differs from its SDF's, or a sequence error) and a data frame refused at its SDF for want of a receive slot count one. A frame that is already being dropped after an error is not counted again at its later words. A frame error while no frame is open (a data or end word outside a frame, or a K-flag misuse between frames) discards no frame and is not counted. Nor are the cut copy that a start word discards after a NACK, and a bad CRC-8 outside a frame.
+ERR_COUNT counts each discarded frame once, sequence errors included (so frames still in flight after a NACK are counted); duplicates and refused broadcasts are not counted. In detail, while the link is ACTIVE it rises by one for each open frame that a frame error discards, so by two where a broadcast inside a data frame is open. A frame discarded at its end word (a bad CRC-16, fewer words than its start word gives, or a sequence error), a frame discarded at a word beyond that count and a data frame refused at its SDF for want of a receive slot count one. A frame that is already being dropped after an error is not counted again at its later words. A frame error while no frame is open (a data or end word outside a frame, or a K-flag misuse between frames) discards no frame and is not counted. Nor are the cut copy that a start word discards after a NACK, and a bad CRC-8 outside a frame.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~
 
 Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. The SRAM holds 32 bits, so whether each stored word is a control word (start or end word) or a data word is kept in a 512-bit register array beside it, written with the word and read with the replay. The space count starts at 511, not 512, so the write pointer never reaches the oldest stored word. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
 
-An ACK of *s* releases space up to the replay start of frame *s* + 1. When no numbered frame is outstanding after *s*, it releases up to the SDF of the open data frame, else up to the SBF of an open broadcast, else up to the write pointer. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while frames are unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off, which leaves some single faults (a corrupted word after a refused broadcast) to stall the link. TIMEOUT must exceed a round trip plus a whole 512-word replay. A NACK of the next number to be given (a frame whose start word was lost while it is still being sent) replays from the first word of the open data frame or open broadcast. A NACK of any other number outside the unacknowledged frames is ignored.
+An ACK of *s* releases space up to the replay start of frame *s* + 1. When no numbered frame is outstanding after *s*, it releases up to the SDF of the open data frame, else up to the SBF of an open broadcast, else up to the write pointer. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while a frame whose end word has been sent is unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off, which leaves some single faults (a corrupted word after a refused broadcast) to stall the link. TIMEOUT must exceed a round trip plus a whole 512-word replay. A NACK of the next number to be given (a frame whose start word was lost while it is still being sent) replays from the first word of the open data frame or open broadcast. A NACK of any other number outside the unacknowledged frames is ignored.
 
 From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay: the SRAM read address is loaded again, the at most two words already read still leave, and control words wait for the first word of the new replay. An ACK during a replay releases space, but the replay still sends the released words, and nothing new is written until it ends.
 
@@ -181,7 +181,7 @@ Each port has three link states.
      - a received INIT or INIT_ACK, to READY
    * - READY
      - INIT_ACK words
-     - a received INIT_ACK or any good word other than INIT, to ACTIVE
+     - a received INIT_ACK or any good word (a data word, or a control word with one of the ten codes and a good CRC-8 where it carries one) other than INIT, to ACTIVE
    * - ACTIVE
      - frames and control words, IDLE otherwise
      - a received INIT, to READY after a clear
@@ -254,7 +254,7 @@ Top level
 
 Room and head-of-line blocking. With 16 channels each channel has one transmit slot, so a frame for a channel without credit could hold the s_axis beat queue of its port and stop every port. ``s_axis_room`` shows, per port and channel, room for a whole frame. It is exact from the cycle after a frame's first beat is accepted, so a source that checks it at every frame boundary never stalls s_axis, and it may send to other channels meanwhile, since beats of different channels may interleave at frame boundaries.
 
-Register crossing. The front end passes each access to the core domain with a four-phase request and acknowledge through two-stage synchronizers. The core-side read-data register has no reset and holds its value while the acknowledge is high, so a core reset cannot tear it. A synchronized core-in-reset flag in ``reg_clk`` completes an access in flight with read data 0 and no write, and holds new requests until the core leaves reset.
+Register crossing. The front end passes each access to the core domain with a four-phase request and acknowledge through two-stage synchronizers. The core-side read-data register has no reset and holds its value while the acknowledge is high, so a core reset cannot tear it. A synchronized core-in-reset flag in ``reg_clk`` completes an access in flight with no write and, unless the read had already sampled its register, read data 0, and holds new requests until the core leaves reset.
 
 BIST
 ----
