@@ -296,7 +296,7 @@ At 125 MHz the seventh ``clk`` edge after E0 comes before E1 only when the first
 
 Core reset during an access. If ``rst_n`` asserts while an access is in flight, the access completes with ``reg_rdata`` = 0 and no write. The front end learns of the core reset through a two-stage synchronizer, so a request raised up to two ``reg_clk`` edges after ``rst_n`` falls is also in flight and completes the same way. A request made later, while the core is in reset, waits unacknowledged until the core has left reset, and is then carried out.
 
-Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned: a write may or may not have taken effect. The core finishes its half of the handshake and starts no other access. The core's registers keep their values.
+Register reset during an access. ``reg_ack`` falls at once, and the access in flight is abandoned. Its write takes effect whole or not at all, and no other register changes. The core finishes its half of the handshake and starts no other access. The core's registers keep their values.
 
 Minimum reset length. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 200 ns (4 ``reg_clk`` periods, 25 ``clk`` periods), with both clocks running. Both resets are released through two-stage synchronizers. After ``rst_n``, s_axis accepts a beat on the third ``clk`` edge after release, and the partitions leave reset two ``clk`` edges after the top. After ``reg_rst_n``, a request is taken on the fifth ``reg_clk`` edge after release, because the front end must first learn again, through its synchronizer, that the core is out of reset.
 
@@ -441,7 +441,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
 
 Port enable. CTRL takes a written value at the fourth ``clk`` edge after E0 (section Register port). The top acts on it at the fifth edge and the partition at the sixth, so the lane changes to INIT words (enable) or IDLE words (disable) at the seventh. After a disable the port's ``s_axis_room`` bits fall at the sixth edge, and after an enable they rise at the ninth. A write that leaves a port's bit unchanged does not affect that port.
 
-Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped: an s_axis frame for a disabled port is taken and dropped to its end, even if the port is enabled again before that end, and a frame that the top has already started toward m_axis is finished first. Since the m_axis output holds up to two beats, the first beat of that frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
+Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped, and a frame that the top has already started toward m_axis is finished first. An s_axis frame whose port is disabled in any cycle from the one in which its first beat is accepted is taken and dropped to its end. This holds even if that beat is still waiting in the input registers and the port is enabled again before the frame's end, and the channel's ``s_axis_room`` bit then stays 0 until the beat has been dropped. Since the m_axis output holds up to two beats, the first beat of that frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
 
 BIST
 ~~~~
@@ -493,8 +493,8 @@ The table gives the outcome wherever two requests can meet on one register or re
      - the order on m_axis between them is free; the data frames of one port keep the order in which the port accepted them, and so do its broadcasts
    * - frames of several ports and received broadcasts, for m_axis
      - served round robin at frame boundaries among the four ports and the broadcasts; a frame's beats are never split
-   * - a port disabled in the middle of an s_axis frame for it
-     - the rest of the frame is taken and dropped, even if the port is enabled again before its end
+   * - a port disabled in the middle of an s_axis frame for it, its first beat accepted
+     - the frame is taken and dropped to its end, even if its first beat has not left the input registers and the port is enabled again before the end (section Port enable)
    * - a port disabled while one of its frames is on m_axis
      - that frame is finished; then the port's collected data is dropped, and the port delivers nothing new before that; up to three received broadcasts of the port may still follow (section Port enable)
    * - a received INIT while the link is ACTIVE (a restart by the far end), during traffic

@@ -48,12 +48,12 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so the logic leaves reset on the second clock edge after the pin rises. The partitions receive the synchronized core reset. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins drive the resets directly.
 
-Each reset must be held low for at least 200 ns. The length is set by the register port. The core-in-reset flag that the front end samples must pass its two-stage synchronizer in ``reg_clk`` (up to three ``reg_clk`` edges, 150 ns) before the core leaves reset, so that an access in flight is answered with read data 0 and cannot be carried out a second time. For ``reg_rst_n`` the same length lets the core side see the request fall and finish its half of the handshake. Every other pipeline and handshake is cleared by the asynchronous assertion itself.
+Each reset must be held low for at least 200 ns. The length is set by the register port. The core-in-reset flag that the front end samples must pass its two-stage synchronizer in ``reg_clk`` (up to three ``reg_clk`` edges, 150 ns) before the core leaves reset, so that an access in flight is answered with read data 0 and cannot be carried out a second time. For ``reg_rst_n`` the same length lets the core side see the request fall and finish its half of the handshake before the front end can start another access. Every other pipeline and handshake is cleared by the asynchronous assertion itself.
 
 A reset of one domain alone leaves the other running.
 
 - ``rst_n`` alone. Every port, queue and buffer of the core domain is cleared and every link goes to INIT; ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and the lanes send IDLE words. A register access in flight completes with read data 0 and no write, and a new request waits unacknowledged until the core leaves reset. After the reset the ports are disabled (CTRL is 0). Once enabled, each port restarts its link with the far end (see Link restart), so the far end also clears its state and no frame is taken for an old duplicate.
-- ``reg_rst_n`` alone. The front end's handshake state is cleared and ``reg_ack`` falls. An access in flight is abandoned, and a write may or may not have been done. The core's registers keep their values, and the core side finishes the handshake and does nothing more.
+- ``reg_rst_n`` alone. The front end's handshake state is cleared and ``reg_ack`` falls. An access in flight is abandoned, and its write is done whole or not at all. The core's registers otherwise keep their values, and the core side finishes the handshake and does nothing more.
 
 In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. Every flip-flop is a scan flip-flop with reset. Clock gates are ``sg13g2_slgcp_1`` behind the ``sfe_clock_gate`` wrapper, with the scan enable on ``SCE``. Each partition has four chains on ``clk``; the top has three chains on ``clk`` and one on ``reg_clk``. The 20 chains reach the top's scan ports.
 
@@ -254,7 +254,7 @@ Top level
 
 Room and head-of-line blocking. With 16 channels each channel has one transmit slot, so a frame for a channel without credit could hold the s_axis beat queue of its port and stop every port. ``s_axis_room`` shows, per port and channel, room for a whole frame. It is exact from the cycle after a frame's first beat is accepted, so a source that checks it at every frame boundary never stalls s_axis, and it may send to other channels meanwhile, since beats of different channels may interleave at frame boundaries.
 
-Register crossing. The front end passes each access to the core domain with a four-phase request and acknowledge through two-stage synchronizers. The core-side read-data register has no reset and holds its value while the acknowledge is high, so a core reset cannot tear it. A synchronized core-in-reset flag in ``reg_clk`` completes an access in flight with read data 0 and no write, and holds new requests until the core leaves reset.
+Register crossing. The front end passes each access to the core domain with a four-phase request and acknowledge through two-stage synchronizers. The core-side read-data register has no reset and holds its value while the acknowledge is high, so a core reset cannot tear it. The command fields (write flag, address and write data) have no reset either and change only when the front end starts an access, so a register reset cannot alter an access that the core is decoding. A synchronized core-in-reset flag in ``reg_clk`` completes an access in flight with read data 0 and no write, and holds new requests until the core leaves reset.
 
 BIST
 ----
