@@ -441,7 +441,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
 
 Port enable. CTRL takes a written value at the fourth ``clk`` edge after E0 (section Register port). The top acts on it at the fifth edge and the partition at the sixth, so the lane changes to INIT words (enable) or IDLE words (disable) at the seventh. After a disable the port's ``s_axis_room`` bits fall at the sixth edge, and after an enable they rise at the ninth. A write that leaves a port's bit unchanged does not affect that port.
 
-Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped, and a frame that the top has already started toward m_axis is finished first. An s_axis frame whose port is disabled in any cycle from the one in which its first beat is accepted is taken and dropped to its end. This holds even if that beat is still waiting in the input registers and the port is enabled again before the frame's end, and the channel's ``s_axis_room`` bit then stays 0 until the beat has been dropped. Since the m_axis output holds up to two beats, the first beat of that frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
+Disabling a port clears it: the link goes to INIT, its buffers restart empty, and its lane sends IDLE words, even in the middle of a frame. Data held for it in the top's queues is dropped, and a frame that the top has already started toward m_axis is finished first. An s_axis frame whose port is disabled in any cycle from the one in which its first beat is accepted is taken and dropped to its end. This holds even if that beat is still waiting at the input, behind a beat that cannot move on, and the port is enabled again before the frame's end. The channel's ``s_axis_room`` bit then stays 0 until the beat has been dropped. Since the m_axis output holds up to two beats, the first beat of that frame may not yet be on m_axis when the disable reaches the top. The port's broadcast queues in both directions are emptied, except that up to three received broadcasts of the port that had already left its store of four, but were not yet on m_axis, still appear there. Nothing else that the port received appears after the disable. A broadcast goes only to the enabled ports of its mask, and is taken and dropped if none is enabled.
 
 BIST
 ~~~~
@@ -494,7 +494,7 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - frames of several ports and received broadcasts, for m_axis
      - served round robin at frame boundaries among the four ports and the broadcasts; a frame's beats are never split
    * - a port disabled in the middle of an s_axis frame for it, its first beat accepted
-     - the frame is taken and dropped to its end, even if its first beat has not left the input registers and the port is enabled again before the end (section Port enable)
+     - the frame is taken and dropped to its end, also when its first beat still waits at the input and the port is enabled again before the end (section Port enable)
    * - a port disabled while one of its frames is on m_axis
      - that frame is finished; then the port's collected data is dropped, and the port delivers nothing new before that; up to three received broadcasts of the port may still follow (section Port enable)
    * - a received INIT while the link is ACTIVE (a restart by the far end), during traffic
