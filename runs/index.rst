@@ -558,3 +558,5 @@ Other records
      - the layouts of release 1.4: the changes from the first layouts at 7.5 ns, the flow's figures, and the trials on the top's global-route overflow
    * - `release-5 <release-5.rst>`_
      - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules
+   * - `topfix-1 <topfix-1.rst>`_
+     - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
