@@ -370,7 +370,7 @@ In test mode (``test_mode`` = 1) the synchronizers are bypassed and the pins dri
 Scan
 ----
 
-Every flip-flop is a scan flip-flop with reset, and every clock gate is open while ``scan_en`` is 1. There are 20 chains, each on one clock, with no chain mixing clocks, so no lockup latch is needed. Partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``.
+Every flip-flop is a scan flip-flop, with an asynchronous reset but for the register port's command fields and read-data register, and every clock gate is open while ``scan_en`` is 1. There are 20 chains, each on one clock, with no chain mixing clocks, so no lockup latch is needed. Partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``.
 
 .. list-table:: Chains (``make scan-sim`` on the final netlists of run ``route-4``)
    :header-rows: 1

@@ -254,7 +254,7 @@ AXI4-Stream output
 
 Data beats carry ``m_axis_tdest`` = {0, port, channel}. A frame is sent on m_axis only once the top has collected all of it, and it leaves as contiguous beats with four words each, the last beat holding what remains; ``m_axis_tkeep`` is contiguous from byte 0. ``m_axis_tlast`` is 1 on the last beat of a packet. Frames of different ports or channels may interleave at frame boundaries. The data frames of one port leave in the order in which the port accepted them on its lane, whatever their channel, so the payload interconnect can rebuild each packet with its ``TKEEP`` and ``TLAST`` per ``TDEST``.
 
-A received broadcast is one beat with ``m_axis_tdest`` = {1, port, 0000}, where port is the port that received it, ``m_axis_tdata[63:0]`` the message, the upper bits 0, ``m_axis_tkeep`` = 16'h00FF and ``m_axis_tlast`` = 1. Each port keeps up to four received broadcasts for m_axis. A broadcast that arrives while its port's store is full is refused at the lane and replayed by the far end (specification, section Sequence numbers).
+A received broadcast is one beat with ``m_axis_tdest`` = {1, port, 0000}, where port is the port that received it, ``m_axis_tdata[63:0]`` the message, the upper bits 0, ``m_axis_tkeep`` = 16'h00FF and ``m_axis_tlast`` = 1. Each port keeps up to four received broadcasts for m_axis. A broadcast that arrives while its port's store is full is refused at the lane. The port sends a NACK at once, or, where it has sent one since its last accepted frame, as soon as the store has room again, and the far end replays the broadcast (specification, section Sequence numbers).
 
 ``m_axis_tvalid`` never falls without a transfer, except at a core reset, and the beat stays unchanged while ``m_axis_tready`` is 0. Bytes outside ``m_axis_tkeep`` are 0. While ``m_axis_tvalid`` is 0 the other m_axis outputs hold the last beat sent (0 after a core reset) and carry no meaning.
 
@@ -375,7 +375,7 @@ Port registers, at offset *a* in each port's window. Bits 31:16 of a write are i
      - FCT_IDLE
      - RW
      - 0x00000800
-     - [15:0] interval in ``clk`` cycles after which every channel's FCT count is sent again. A new value is loaded when the running interval ends, and in every cycle in which the link is not ACTIVE; 0 stops the resend after the running interval.
+     - [15:0] interval in ``clk`` cycles after which every channel's FCT count is sent again, counted from the cycle after the last count of the previous round has been sent. A new value is loaded when the running interval ends, while a round is being sent, at once while FCT_IDLE is 0, and in every cycle in which the link is not ACTIVE; 0 stops the resend after the running interval.
    * - 0x03
      - ERR_COUNT
      - RO; any write clears it
@@ -488,7 +488,7 @@ The table gives the outcome wherever two requests can meet on one register or re
    * - a broadcast for a port whose link is not ACTIVE
      - it waits in the port's broadcast queue; a third broadcast for that port holds s_axis for every port until the link is ACTIVE or the port is disabled
    * - transmitted frames and the control words of the receive direction, on one lane
-     - control words go out ahead of new frames, in the order NACK, ACK, FCT; from the decode of a NACK until the first replayed word has left, no broadcast or control word starts (specification, section Transmit and replay)
+     - control words go out ahead of new frames, in the order NACK, ACK, FCT; from the decode of a NACK that starts a replay until the first replayed word has left, no broadcast or control word starts, and a NACK that starts none changes nothing on the lane (specification, section Transmit and replay)
    * - received data frames and received broadcasts of one port
      - the order on m_axis between them is free; the data frames of one port keep the order in which the port accepted them, and so do its broadcasts
    * - frames of several ports and received broadcasts, for m_axis

@@ -55,7 +55,7 @@ A reset of one domain alone leaves the other running.
 - ``rst_n`` alone. Every port, queue and buffer of the core domain is cleared and every link goes to INIT; ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and the lanes send IDLE words. A register access in flight completes with no write, and a read returns 0 (or its register's value where ``rst_n`` fell after the ``clk`` edge at which the read sampled it), and a new request waits unacknowledged until the core leaves reset. After the reset the ports are disabled (CTRL is 0). Once enabled, each port restarts its link with the far end (see Link restart), so the far end also clears its state and no frame is taken for an old duplicate.
 - ``reg_rst_n`` alone. The front end's handshake state is cleared and ``reg_ack`` falls. An access in flight is abandoned, and its write is done whole or not at all. The core's registers otherwise keep their values, and the core side finishes the handshake and does nothing more.
 
-In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. Every flip-flop is a scan flip-flop with reset. Clock gates are ``sg13g2_slgcp_1`` behind the ``sfe_clock_gate`` wrapper, with the scan enable on ``SCE``. Each partition has four chains on ``clk``; the top has three chains on ``clk`` and one on ``reg_clk``. The 20 chains reach the top's scan ports.
+In the ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. Every flip-flop is a scan flip-flop, with an asynchronous reset but for the register port's command fields and read-data register. Clock gates are ``sg13g2_slgcp_1`` behind the ``sfe_clock_gate`` wrapper, with the scan enable on ``SCE``. Each partition has four chains on ``clk``; the top has three chains on ``clk`` and one on ``reg_clk``. The 20 chains reach the top's scan ports.
 
 Link protocol
 -------------
@@ -133,7 +133,7 @@ The receiver keeps the number that it expects next, *E*. At a frame's end word w
 
 A broadcast with a good CRC and number *E* is accepted only while the top can store it (``bc_rx_room``). Otherwise it is discarded, *E* stays, and a NACK is sent, so the far end replays it. An acknowledged broadcast therefore always reaches m_axis.
 
-These are frame errors: a bad CRC-16; a data word or end word outside a frame; an EBF with no broadcast open, also inside a data frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; an end word after fewer words than its start word gives; a word beyond the count that its start word gives (the SDF's length, or two message words), at that word; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame.
+These are frame errors: a bad CRC-16; a data word or end word outside a frame; an EBF with no broadcast open, also inside a data frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; an end word after fewer words than its start word gives; a word beyond the count that its start word gives (the SDF's length, or two message words), at that word; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame, with one exception. A frame refused for want of room in that time (a broadcast that the top cannot store, or a data frame whose channel has no free receive slot) is remembered, and one cycle after its room returns a NACK of *E* is sent, so the far end replays it without waiting for its time-out.
 
 An EDF inside an open broadcast is a lost delimiter (a frame error), and so is an SDF unless a NACK has been sent since the last accepted frame. An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
 
@@ -148,9 +148,9 @@ Transmit and replay
 
 Every frame word is written to the 512-word retry SRAM in line order as it is sent. Control words are not stored. The SRAM holds 32 bits, so whether each stored word is a control word (start or end word) or a data word is kept in a 512-bit register array beside it, written with the word and read with the replay. The space count starts at 511, not 512, so the write pointer never reaches the oldest stored word. A table of 64 entries, indexed by the low six bits of the sequence number, keeps the replay start of each unacknowledged frame: the address of its own first word, or, for a broadcast that completes inside a data frame, the address of that data frame's SDF.
 
-An ACK of *s* releases space up to the replay start of frame *s* + 1. When no numbered frame is outstanding after *s*, it releases up to the SDF of the open data frame, else up to the SBF of an open broadcast, else up to the write pointer. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while a frame whose end word has been sent is unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off, which leaves some single faults (a corrupted word after a refused broadcast) to stall the link. TIMEOUT must exceed a round trip plus a whole 512-word replay. A NACK of the next number to be given (a frame whose start word was lost while it is still being sent) replays from the first word of the open data frame or open broadcast. A NACK of any other number outside the unacknowledged frames is ignored.
+An ACK of *s* releases space up to the replay start of frame *s* + 1. When no numbered frame is outstanding after *s*, it releases up to the SDF of the open data frame, else up to the SBF of an open broadcast, else up to the write pointer. A NACK of *s* acknowledges every frame before *s* and starts a replay at the replay start of frame *s*. A replay sends every stored word from there to the write pointer, in line order, with the original sequence numbers and CRCs. If no ACK or NACK arrives for TIMEOUT cycles while a frame whose end word has been sent is unacknowledged, a replay starts from the oldest unacknowledged frame. The timer restarts at every ACK, NACK and replay start; TIMEOUT = 0 turns it off, which leaves some single faults (a corrupted word after a refused broadcast) to stall the link. TIMEOUT must exceed a round trip plus a whole 512-word replay. A NACK of the next number to be given (a frame whose start word was lost while it is still being sent) replays from the first word of the open data frame or open broadcast; with no frame open it starts a replay that ends at once. An ACK, or a NACK of any other number, outside the unacknowledged frames is ignored and changes nothing on the lane.
 
-From the decode of a NACK (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay: the SRAM read address is loaded again, the at most two words already read still leave, and control words wait for the first word of the new replay. An ACK during a replay releases space, but the replay still sends the released words, and nothing new is written until it ends.
+From the decode of a NACK that starts a replay (or a timeout) until the last replayed word has left, no new data or broadcast frame starts. A broadcast that has already started (at most 4 words) completes first. This keeps the shared numbering in line order: a broadcast started after the replay gets the next free number after every replayed frame. ACK and FCT words may be sent between replayed words, but not before the first replayed word has left. A NACK or timeout during a replay restarts the replay: the SRAM read address is loaded again, the at most two words already read still leave, and control words wait for the first word of the new replay. An ACK during a replay releases space, but the replay still sends the released words, and nothing new is written until it ends.
 
 The data frame in progress when a NACK arrives is cut at the next word boundary. Its words sent so far are already stored and are sent again inside the replay. After the last replayed word the frame resumes from its first unsent word and ends with its EDF, so the far end receives it whole. The cut frame keeps its credit and its reserved retry space.
 
@@ -163,7 +163,7 @@ Credit
 
 One credit is one receive slot of the far end. The receiver keeps, per channel, a cumulative count of the slots it has made available, modulo 256. After a link restart the count starts at the channel's free slots; it rises by one each time the top has read a frame out of one of the channel's slots. Each FCT carries the current count, so a later FCT makes good a lost one. The transmitter counts the frames it has sent on each channel since the link restart; its credit is the last received count minus that, modulo 256. A replayed frame uses no new credit.
 
-The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and every FCT_IDLE cycles (one timer for all channels). It also sends a channel's count whenever it rises. Each of these causes sends a channel's count once, so a count that has been sent is not sent again until it rises or another cause arrives. Channels with a count to send are served round robin. A received count that would give more credit than the channel has slots sets the credit-overflow flag.
+The receiver sends the count of every channel after the link becomes ACTIVE, after each NACK it sends, after each replay timeout, and FCT_IDLE cycles after every count of the last such round has been sent (one timer for all channels). It also sends a channel's count whenever it rises. Each of these causes sends a channel's count once, so a count that has been sent is not sent again until it rises or another cause arrives. Channels with a count to send are served round robin. A received count that would give more credit than the channel has slots sets the credit-overflow flag.
 
 Link restart
 ~~~~~~~~~~~~
@@ -186,7 +186,7 @@ Each port has three link states.
      - frames and control words, IDLE otherwise
      - a received INIT, to READY after a clear
 
-A port is in INIT after reset and while it is disabled. For the first 256 cycles in INIT (``LINK_FLUSH_CYCLES``) it sends INIT words and ignores every received word, since words still on the lane from before the restart (an INIT_ACK or an ACK of the old link) would otherwise move it on while the far end has not cleared. The flush must exceed the lane's round trip. INIT_ACK received in ACTIVE and INIT received in READY are ignored; the word that moves READY to ACTIVE is then handled as in ACTIVE. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
+A port is in INIT after reset and while it is disabled. For the first 256 cycles in INIT (``LINK_FLUSH_CYCLES``) it sends INIT words and ignores every received word, since words still on the lane from before the restart (an INIT_ACK or an ACK of the old link) would otherwise move it on while the far end has not cleared. The flush must exceed the lane's round trip. INIT_ACK received in ACTIVE and INIT received in READY are ignored; the word that moves READY to ACTIVE is then handled as in ACTIVE. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, pending ACK and NACK words, the record of a NACK sent and of a refused frame, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
 
 Since a port sends INIT only in INIT and the lane keeps word order, a far end that has reached ACTIVE receives no stale INIT. With the flush, a restart of one end restarts both ends before any frame is sent; the message model found a stale INIT_ACK moving a freshly reset end on without it. Frames that were unacknowledged at the restart are lost, and the restart is reported in PORT_STATUS.
 
