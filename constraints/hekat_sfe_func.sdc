@@ -27,10 +27,10 @@ set crossing_bound $clk_period
 
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]
 
-# Scan enable settles within a shift cycle. Its setup paths are timed by the shift mode at
-# 50 ns in sign-off, where the functional mode holds it low, so the flow does not repair
-# them at the core period: the setup repairs chased the partitions' scan-enable pins there and strung
-# buffers through the band. Its hold paths stay in the flow.
+# Scan enable is timed in the shift mode, from the tester's 20 ns to the end of the 50 ns shift
+# cycle. The layout flow bounds its setup paths in the same way instead of at the core period,
+# where the repairs chased the partitions' scan-enable pins and strung buffers through the band.
 if {[info exists ::scan_free] && $::scan_free} {
-    set_false_path -setup -from [get_ports scan_en]
+    set_input_delay {*}$core -max 20.0 [get_ports scan_en]
+    set_max_delay 50.0 -from [get_ports scan_en]
 }

@@ -5,8 +5,10 @@ set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # shift
-# The tester holds scan enable and test mode high for the whole load and unload.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test mode high for the whole load and unload. Scan enable is left free, so
+# that its paths to every SE and SCE pin, the partitions' included, are timed from the
+# tester's 20 ns against the 50 ns shift cycle.
+set_case_analysis 1 [get_ports test_mode]
 
 # tester budget
 set scan_delay 20.0
@@ -22,3 +24,9 @@ set reset_bound 40.0
 set crossing_bound 8.0
 
 source [file join [file dirname [info script]] hekat_sfe_io.sdc]
+
+# scan enable into the register clock's domain
+# The tester drives both clocks in shift and changes scan enable 20 ns after their edge, so its
+# paths to the reg_clk flip-flops are bounded by the 50 ns cycle, not by the 8 ns crossing bound.
+# Their hold side stays false with the crossing's.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]

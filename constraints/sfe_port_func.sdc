@@ -20,10 +20,11 @@ set lane_budget [expr {0.40 * $clk_period + 0.6}]
 
 source [file join [file dirname [info script]] sfe_port_io.sdc]
 
-# Scan enable settles within a shift cycle. The shift mode times its setup paths at 50 ns in
-# sign-off, where the functional mode holds it low, so the flow does not repair them at the core period:
-# the setup repairs sized and buffered the tree to its 5,000 scan pins for a budget that no
-# mode of sign-off sets. Its hold paths stay in the flow.
+# Scan enable is timed in the shift mode, from the top's tester budget at this pin (21.5 ns) to
+# the end of the 50 ns shift cycle. The layout flow bounds its setup paths in the same way
+# instead of at the core period, where the repairs sized and buffered the tree to its 5,000
+# scan pins.
 if {[info exists ::scan_free] && $::scan_free} {
-    set_false_path -setup -from [get_ports scan_en]
+    set_input_delay {*}$outside -max 21.5 [get_ports scan_en]
+    set_max_delay 50.0 -from [get_ports scan_en]
 }

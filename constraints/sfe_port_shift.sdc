@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # shift
-# The tester holds scan enable and test mode high for the whole load and unload.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test mode high for the whole load and unload. Scan enable is left free, so
+# that its paths to every SE and SCE pin are timed from the scan budget below: the top's 20 ns
+# tester budget and its route to this pin, against the 50 ns shift cycle.
+set_case_analysis 1 [get_ports test_mode]
 
 # scan ports follow the top's tester budget
 set scan_delay 21.5
