@@ -59,7 +59,7 @@ set_output_delay {*}$regs -max 20.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$regs -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # test pins, north edge
-# Chain 19 is the register clock's and the other chains run on the core clock. Scan enable and test mode are timed on the core clock. Test mode's paths into the register clock's domain fall under the crossing bound below, and the shift mode bounds scan enable's by its cycle.
+# Chain 19 is the register clock's and the other chains run on the core clock. Scan enable and test mode are timed on the core clock, and the shift mode bounds scan enable's paths into the register clock's domain by its cycle.
 set core_scan_in {scan_en test_mode}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

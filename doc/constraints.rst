@@ -48,7 +48,7 @@ Two Tcl variables change what the files apply. Both are unset in sign-off.
      - effect
      - used by
    * - ``scan_free`` = 1
-     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at the core period and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At both levels, the setup paths from ``scan_en`` are false in this variant: the ``shift`` mode times them at 50 ns in sign-off, where ``func`` holds the pin at 0. At the core period the top's repairs chased the partitions' scan-enable pins with chains of buffers, and the partition's sized and buffered the tree to its 5,000 scan pins
+     - the ``func`` files leave ``scan_en`` free instead of holding it at 0, so that shift paths are timed at the core period and get hold repair with the rest; ``test_mode`` stays at 0, since it only selects the reset bypass, which the ``shift`` files bound. At both levels, the setup paths from ``scan_en`` are bounded in this variant as the ``shift`` mode times them, by the ``shift`` input delay and a ``set_max_delay`` of the 50 ns shift cycle. At the core period the top's repairs chased the partitions' scan-enable pins with chains of buffers, and the partition's sized and buffered the tree to its 5,000 scan pins. Unlike a false path, the bound keeps the pin's setup arcs in the partition's timing views
      - the layout flow
    * - ``port_drivers`` = 0
      - the drive file is not sourced, so no port has a driving cell
@@ -147,9 +147,9 @@ The budgets of the top's ports are the specification's. Every ``-min`` delay is 
      - ``sg13g2_buf_4``
      -
 
-The mass-memory bus comes from the payload processor's long run along the die, so it is driven by a stronger buffer and loaded more heavily than the other interfaces. The test pins have no budget in the specification. In ``func`` their case analysis makes the figure matter only in the layout flow's variant, and 2.0 ns leaves the scan chains most of the period there. In ``shift`` the tester is given 20 ns, the same share of its 50 ns period as the register port has.
+The mass-memory bus comes from the payload processor's long run along the die, so it is driven by a stronger buffer and loaded more heavily than the other interfaces. The test pins have no budget in the specification. In ``func`` their case analysis makes the figure matter only in the layout flow's variant, and 2.0 ns leaves the scan chains most of the period there. In ``shift`` the tester is given 20 ns, the same share of its 50 ns period as the register port has. ``scan_en`` is timed only in ``shift``, where it is free of case analysis. The tester changes it 20 ns after a shift edge to switch between shift and capture, and it must reach every ``SE`` and ``SCE`` pin, the partitions' included, before the next edge.
 
-The scan chains are assigned to the scan ports as follows: partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, the top's three ``clk`` chains use bits 16 to 18, and the ``reg_clk`` chain uses bit 19. ``scan_en`` and ``test_mode`` are timed on ``clk``; their paths into the ``reg_clk`` domain fall under the bound between the clocks.
+The scan chains are assigned to the scan ports as follows: partition *p* uses ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, the top's three ``clk`` chains use bits 16 to 18, and the ``reg_clk`` chain uses bit 19. ``scan_en`` and ``test_mode`` are timed on ``clk``. The paths of ``scan_en`` into the ``reg_clk`` domain have the same 50 ns cycle instead of the bound between the clocks (see Exceptions).
 
 Port partition
 --------------
@@ -250,9 +250,12 @@ Only the top has exceptions beyond case analysis. Each line carries its reason i
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func``
      - In functional operation both pins are held low; the reset synchronizers are not bypassed and no flip-flop shifts.
-   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+   * - ``set_case_analysis 1`` on ``test_mode``
      - ``shift``
-     - The tester holds both pins high for the whole load and unload.
+     - The tester holds test mode high for the whole load and unload. ``scan_en`` is left free, so that it is timed.
+   * - ``set_max_delay 50.0 -ignore_clock_latency -from`` ``scan_en`` ``-to`` ``reg_clk``
+     - ``shift``
+     - The tester drives both clocks in shift and changes ``scan_en`` 20 ns after their edge, so its paths to the ``reg_clk`` flip-flops have the rest of the 50 ns cycle, as its paths to the ``clk`` flip-flops do, instead of the 8.0 ns bound between the clocks. Their hold side stays false with the crossing's.
    * - ``set_max_delay`` of one core period ``-ignore_clock_latency -from`` ``rst_n``, ``reg_rst_n`` (``func``), 40.0 (``shift``)
      - both
      - The resets assert asynchronously and are released through the synchronizer of their own domain, so no clock launches them. In ``func`` the pins reach only the synchronizers, and one core period bounds them. In ``shift`` the test-mode bypass lets the pins drive every flip-flop across the die (about 2.5 ns to the farthest partition pin plus the partition's own reset tree); the tester changes them only between shift cycles, so 40 ns of the 50 ns period is allowed.

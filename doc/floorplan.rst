@@ -374,7 +374,7 @@ A partition's registers are clocked the insertion delay of its tree (the slow vi
 Routing
 -------
 
-At the top, four groups of nets that cross the band, and in the partition its reset, are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/<level>/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` midway between the band's first two VSS straps (x = 155 um), since the rails west of the first one are fed from one side only, and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk without taps along the mean height of its own sinks. Its ``sg13g2_buf_8``, at most 500 um apart on each side of the field's register, drive the queue entries and broadcast queue pins of their stretch directly, eight loads at most. Each partition's reset stage is placed beside its ``rst_n`` pin. In the partition, ``rst_n`` is a trunk down the middle of the strip east of the SRAM column, with a tap for every 125 um of sinks and under each tap a tree built by place. It is built once the placement is legal and the two inverters that synthesis puts behind the port are taken out. These cells and the nets between them are held by every later repair. The buffers that synthesis left in the top's logic (2,354 ``sg13g2_buf_1`` and larger) are then removed, and the slew repair of the placement buffers again only the nets that need it.
+At the top, four groups of nets that cross the band, and in the partition its reset and ``scan_en``, are buffered by script before the slew repair of the placement (``flow/signal_trunk.tcl``, ``flow/<level>/trunks.tcl``). The core reset and ``scan_en`` are trunks along the middle of the band, with a tap for every 125 um of sinks and under each tap a tree built by place, eight loads at most on every net. The crossing bus has a ``sg13g2_buf_4`` midway between the band's first two VSS straps (x = 155 um), since the rails west of the first one are fed from one side only, and four more evenly to the east register, and its wires are routed with a free track beside each, since their switching is most of its power at peak load. Each beat field of ``u_axis_in`` is a trunk without taps along the mean height of its own sinks. Its ``sg13g2_buf_8``, at most 500 um apart on each side of the field's register, drive the queue entries and broadcast queue pins of their stretch directly, eight loads at most. Each partition's reset stage is placed beside its ``rst_n`` pin. In the partition, ``rst_n`` is a trunk down the middle of the strip east of the SRAM column, with a tap for every 125 um of sinks and under each tap a tree built by place. It is built once the placement is legal and the two inverters that synthesis puts behind the port are taken out. ``scan_en`` follows the same spine, built of the smaller cells of the top's scan enable trunk, after the buffers and inverter pairs that synthesis put in front of the clock gates' ``SCE`` pins are taken out. These cells and the nets between them are held by every later repair. The buffers that synthesis left in the top's logic (2,354 ``sg13g2_buf_1`` and larger) are then removed, and the slew repair of the placement buffers again only the nets that need it.
 
 After the tree, the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival behind the tree, and the flow repairs slew and load, setup (0.1 ns in hand) and hold, then legalizes. At the top the setup repair changes only the cells of failing paths and removes no buffer, and hold is padded with delay cells alone. The hold margin is 0.1 ns in the partition, which the SRAMs' write-data hold needs at sign-off, and 0.05 ns at the top, which has no SRAM of its own. Both repairs are timed at the slow and the fast corner together.
 
