@@ -501,6 +501,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      - 0
      - 1,119,231
      - `Release 1.4 <release-5.rst>`_
+   * - scanen-1
+     - d646601 on main's layouts
+     - ``sfe_port``
+     - sign-off slack at both grades, PASS
+     - +0.702 (8 ns), +0.202 (7.5 ns)
+     - 0
+     - +0.093
+     -
+     -
+     -
+     - `Scan enable timed in the shift mode <scanen-1.rst>`_
+   * - scanen-1
+     - d646601 on main's layouts
+     - ``hekat_sfe``
+     - sign-off slack at both grades, PASS
+     - +0.362 (8 ns), +0.112 (7.5 ns)
+     - 0
+     - +0.051
+     -
+     -
+     -
+     - `Scan enable timed in the shift mode <scanen-1.rst>`_
 
 Other records
 -------------
@@ -560,3 +582,5 @@ Other records
      - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules
    * - `topfix-1 <topfix-1.rst>`_
      - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
+   * - `scanen-1 <scanen-1.rst>`_
+     - ``scan_en`` timed in the shift mode against the tester's budget at both levels and grades, the partition's views with its setup arc, its trunk in the partition, and a spoiled budget
