@@ -145,7 +145,7 @@ proc read_corner_parasitics {spef} {
 }
 
 proc load_timing {} {
-  # scan enable and test mode stay free, so that shift paths are timed and repaired too
+  # scan enable stays free, so that shift paths and its own are timed and repaired too
   set ::scan_free 1
   read_sdc $::env(FLOW_SDC)
   set_wire_values
