@@ -73,7 +73,7 @@ At the partition, ``scan_en`` now gives the worst setup item of the shift mode a
   -5.5017   45.4082   library setup time
             18.5680   slack (MET)
 
-The flow reads the same budget. Its own timing of both final databases with the 7.5 ns ``func`` file as the flow sets it (scan enable free), on the slow SPEF, gave +20.53 ns from ``scan_en`` in the partition and +18.57 ns into ``u_port2/scan_en`` at the top, and the same worst setup and hold as before (+0.19 and +0.24 ns in the partition, +0.11 and +0.09 ns at the top).
+The flow reads the same budget. Its own timing of both final databases with the 7.5 ns ``func`` file as the flow sets it (scan enable free), on the slow SPEF, gave +20.53 ns from ``scan_en`` in the partition and +18.57 ns into ``u_port2/scan_en`` at the top, and the same worst setup and hold as with main's constraints and views (+0.19 and +0.24 ns in the partition, +0.11 and +0.09 ns at the top), under which it found no setup path from ``scan_en`` at either level.
 
 Sign-off's report keeps five paths a group, and the ``reg_clk`` paths of ``scan_en`` are not among them. The flow's own timing of the top's final database on its slow SPEF, with the shift file, gives +23.52 ns to ``u_regs/u_front.reg_rdata[27]/SCE`` under the 50 ns bound. Shift hold passes at every corner of every run, so ``scan_en``'s hold slack is at least the worst shown (+0.093 ns at the partition, +0.051 ns at the top).
 
