@@ -26,8 +26,8 @@ join_repeaters $reset
 build_trunk $reset $reset_spine -hold_trees 1 -name trunk_reset
 
 # Scan enable along the same spine, to its SE pins and, past the buffers and inverter pairs of
-# the clock gate wrappers, their SCE pins. Left to the slew repair, it reached them through
-# chains up to 28 buffers deep, 6.9 ns at the slow corner.
+# the clock gate wrappers, their SCE pins. Left to the slew repair, its slowest path ran through
+# 26 buffers and inverters, 6.85 ns at the slow corner.
 set scan_enable [port_loads_net scan_en]
 join_repeaters $scan_enable
 build_trunk $scan_enable $reset_spine -trunk_cell sg13g2_buf_8 -tap_cell sg13g2_buf_8 \
