@@ -13,7 +13,7 @@ Fix
 
 The shift files hold only ``test_mode`` at 1. ``scan_en`` keeps the shift input delay it already had (20.0 ns at the top, 21.5 ns at the partition's pin) and is timed against the next 50 ns edge at every ``SE`` and ``SCE`` pin. At the top its paths to the 87 ``reg_clk`` flip-flops would otherwise fall under the 8 ns crossing bound, which counts the 20 ns input delay. They get ``set_max_delay 50.0 -ignore_clock_latency`` instead, and their hold side stays false with the crossing's. In the flow's variant the false path gave way to the same budget: the shift input delay and ``set_max_delay 50.0 -from scan_en``. Unlike the false path, this keeps the arc in the views. Written again from the new constraints with the Makefile's rule, a corner in each session, the partition's views differ from main's only by a ``setup_rising`` arc on ``scan_en`` of 4.64 to 5.61 ns (slow), 2.66 to 3.35 ns (typical) and 1.60 to 2.00 ns (fast). The top's sign-off runs below read these views.
 
-The partition's ``scan_en`` was left to the slew repair, which reached the pins through chains up to 28 buffers deep (6.85 ns from the pin at the slow corner in the sign-off path below). The partition's trunk script now builds it like the reset, along the same spine, after joining the 32 buffers and inverters that synthesis put in front of the clock gates' ``SCE`` pins (commit 2abd843). Only the placement's repair stage was run again with it, on a copy of main's ``7_stitch.odb``:
+The partition's ``scan_en`` was left to the slew repair, whose slowest path ran through 26 buffers and inverters (6.85 ns from the pin at the slow corner in the sign-off path below). The partition's trunk script now builds it like the reset, along the same spine, after joining the 32 buffers and inverters that synthesis put in front of the clock gates' ``SCE`` pins (commit 2abd843). Only the placement's repair stage was run again with it, on a copy of main's ``7_stitch.odb``:
 
 .. list-table:: Partition placement after the repair stage, slow corner, estimated wires
    :header-rows: 1
@@ -36,6 +36,9 @@ The partition's ``scan_en`` was left to the slew repair, which reached the pins 
    * - hold slack from ``scan_en``, shift constraints, ideal clocks
      - +0.99 ns
      - +1.19 ns
+   * - the same at the fast corner
+     - +0.34 ns
+     - +0.45 ns
    * - the stage's own setup / hold at 7.5 ns
      - -2.290 / -0.661 ns
      - -1.883 / -0.655 ns
