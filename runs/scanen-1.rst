@@ -15,7 +15,7 @@ The shift files hold only ``test_mode`` at 1. ``scan_en`` keeps the shift input 
 
 The partition's ``scan_en`` was left to the slew repair, whose slowest path ran through 26 buffers and inverters (6.85 ns from the pin at the slow corner in the sign-off path below). The partition's trunk script now builds it like the reset, along the same spine, after joining the 32 buffers and inverters that synthesis put in front of the clock gates' ``SCE`` pins (commit 2abd843). Only the placement's repair stage was run again with it, on a copy of main's ``7_stitch.odb``:
 
-.. list-table:: Partition placement after the repair stage, slow corner, estimated wires
+.. list-table:: Partition placement after the repair stage, estimated wires, slow corner unless stated
    :header-rows: 1
 
    * - figure
@@ -78,7 +78,7 @@ At the partition, ``scan_en`` now gives the worst setup item of the shift mode a
 
 The flow reads the same budget. Its own timing of both final databases with the 7.5 ns ``func`` file as the flow sets it (scan enable free), on the slow SPEF, gave +20.53 ns from ``scan_en`` in the partition and +18.57 ns into ``u_port2/scan_en`` at the top, and the same worst setup and hold as with main's constraints and views (+0.19 and +0.24 ns in the partition, +0.11 and +0.09 ns at the top), under which it found no setup path from ``scan_en`` at either level.
 
-Sign-off's report keeps five paths a group, and the ``reg_clk`` paths of ``scan_en`` are not among them. The flow's own timing of the top's final database on its slow SPEF, with the shift file, gives +23.52 ns to ``u_regs/u_front.reg_rdata[27]/SCE`` under the 50 ns bound. Shift hold passes at every corner of every run, so ``scan_en``'s hold slack is at least the worst shown (+0.093 ns at the partition, +0.051 ns at the top).
+Sign-off's report keeps five paths a group, and the ``reg_clk`` paths of ``scan_en`` are not among them. The router's timing of the top's final database on the flow's slow SPEF, with the shift file, gives +23.52 ns to ``u_regs/u_front.reg_rdata[27]/SCE`` under the 50 ns bound. Shift hold passes at every corner of every run, so ``scan_en``'s hold slack is at least the worst shown (+0.093 ns at the partition, +0.051 ns at the top).
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -91,7 +91,7 @@ Sign-off's report keeps five paths a group, and the ``reg_clk`` paths of ``scan_
      - +20.524 ns, ``scan_en`` to ``u_retry/g_flag[61].u_gate.u_cell/SCE``
    * - ``sfe_port`` paths from ``scan_en``
      - none (``set_case_analysis 1`` in the effective SDC)
-     - 5,487 ``SE`` and ``SCE`` endpoints
+     - 5,487 ``SE`` and ``SCE`` endpoints at the slow corner, those that the spoiled run below fails
    * - ``sfe_port`` func setup / hold, 8.0 ns
      - +0.702 / +0.093 ns
      - +0.702 / +0.093 ns
