@@ -459,12 +459,44 @@ The 144-bit bus from the payload processor enters on the west edge (``mm_bus_in`
 
 Both stages are reset by the core reset, so ``mm_bus_out`` is 0 from the assertion of ``rst_n``. After release the west stage takes ``mm_bus_in`` on the third ``clk`` edge, and ``mm_bus_out`` carries it from the fourth. In ``shift`` both stages are in the scan chains, so ``mm_bus_out`` follows the shifted data. BIST, the port enables and the register port have no effect on the bus.
 
-Transmit rate and channels with frames waiting
-----------------------------------------------
+Line rate and the payload source
+--------------------------------
 
-A port has one transmit slot per channel. The slot is freed when the frame's EDF leaves, and the channel's ``s_axis_room`` bit then rises in the third cycle (Hekat-SFE interface manual, section AXI4-Stream input). The next frame for that channel must then cross s_axis, be written into the transmit SRAM at one word per cycle and be granted before its SDF leaves. In run ``rates-1`` this took 46 cycles from the EDF to the channel's next SDF with frames of 32 data words and 18 cycles with frames of 4, about *n* + 14 cycles for *n* data words. One channel therefore sends one frame every 2 *n* + 16 cycles, and a port reaches its line only while frames wait for enough channels to cover that time. The far end's credit did not limit these runs, since its FCT came back 2 cycles after the EDF and each channel has two receive slots there.
+The receive direction carries the full line of the four lanes (section Speed grades) whatever the traffic, as long as ``m_axis_tready`` is held at 1. Every run of ``rates-2`` received 16,000 Mb/s at 125 MHz and 17,066 Mb/s at 133 MHz. The transmit direction reaches the specification's limits (15,800 and 16,850 Mb/s) only while the payload source keeps to two rules, which the sign-off workload follows:
 
-.. list-table:: One port's transmit rate against the channels with frames waiting (run ``rates-1``, one lane, no traffic toward the port)
+- Frames wait at the source for at least three channels of every port, and for more with short frames (section Channels with frames waiting).
+- The source takes the ports in strict rotation, frame by frame. After a frame for port *p*, every other port with a frame to send gets one before *p* gets its next.
+
+Traffic that breaks either rule can lose part of the transmit line, as the two sections below give. A random port order missed the limits in every run, so for such traffic the block does not meet the requirement of 16 Gb/s each way with the four ports at line rate. Meeting it under any port order would need a deeper input queue per port.
+
+.. list-table:: Transmit rate of the four lanes under the sign-off workload and other traffic (run ``rates-2``, RTL of a94b413, seeds 1 to 4, both ``NUM_VC`` values)
+   :header-rows: 1
+
+   * - port order
+     - frames at the source
+     - 125 MHz grade
+     - 133 MHz grade
+   * - strict rotation
+     - at most 8 of a port's 24 on one channel (sign-off workload)
+     - 15,874 to 15,890 Mb/s (99.2 to 99.3%)
+     - 16,927 to 16,944 Mb/s (99.2 to 99.3%)
+   * - strict rotation
+     - no channel limit
+     - 15,869 to 15,900 Mb/s (99.2 to 99.4%)
+     - 16,594 to 16,932 Mb/s (97.2 to 99.2%), the lowest with one port's frames on fewer than three channels
+   * - random, never the port of the frame before while another port has a frame
+     - either
+     - 13,241 to 15,001 Mb/s (82.8 to 93.8%), missed
+     - 14,219 to 16,014 Mb/s (83.3 to 93.8%), missed
+
+The workload's traffic is described in the Hekat-SFE test plan, section Runs. About a fifth of its words are replays, which also count. The rates count every non-IDLE word on the lanes, and the share is that of the four lines.
+
+Channels with frames waiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port has one transmit slot per channel at ``NUM_VC`` = 16. The slot is freed when the frame's EDF leaves, and the channel's ``s_axis_room`` bit then rises in the third cycle (Hekat-SFE interface manual, section AXI4-Stream input). The next frame for that channel must then cross s_axis, be written into the transmit SRAM at one word per cycle and be granted before its SDF leaves. In run ``rates-1`` this took 46 cycles from the EDF to the channel's next SDF with frames of 32 data words and 18 cycles with frames of 4, about *n* + 14 cycles for *n* data words. One channel therefore sends one frame every 2 *n* + 16 cycles, and a port reaches its line only while frames wait for enough channels to cover that time. The far end's credit did not limit these runs, since its FCT came back 2 cycles after the EDF and each channel has two receive slots there.
+
+.. list-table:: One port's transmit rate against the channels with frames waiting (run ``rates-1``, one lane, no traffic toward the port, ``NUM_VC`` = 16)
    :header-rows: 1
 
    * - channels with frames waiting
@@ -498,9 +530,14 @@ A port has one transmit slot per channel. The slot is freed when the frame's EDF
      - 4,000 Mb/s (100%)
      - 4,266 Mb/s (100%)
 
-The rates count every non-IDLE word on the lane, SDF, EDF and the port's FCT words included, and the share is that of the lane's line of one word per cycle (4,000 Mb/s at 8.0 ns, 4,267 Mb/s at 7.5 ns). The core works in ``clk`` cycles, so both grades send the same words and keep the same share.
+These rates count the non-IDLE words of one lane, SDF, EDF and the port's FCT words included, against its line of 4,000 Mb/s at 8.0 ns and 4,267 Mb/s at 7.5 ns. The core works in ``clk`` cycles, so both grades send the same words and keep the same share.
 
-The payload source should keep frames waiting for at least three channels of every port that must run at line rate. This covers frames of 12 data words or more. Shorter frames need more channels, four for frames of 4 data words, and by the same turnaround about six for frames of one word (not run). A port whose traffic is on one or two channels sends at about 44% or 86% of its line with long frames, at either grade. Other ports loaded at the same time share s_axis with this one, which can lengthen the turnaround. Neither they nor traffic toward the port, replays or a far end that frees its receive slots late were part of these runs.
+Three channels cover frames of 12 data words or more. Shorter frames need more channels, four for frames of 4 data words, and by the same turnaround about six for frames of one word (not run). A port whose traffic is on one or two channels sends at about 44% or 86% of its line with long frames, at either grade. With all four ports loaded in strict rotation and no channel limit, one of the 8 runs at ``NUM_VC`` = 16 fell under the limit at 133 MHz, with one port's frames on fewer than three channels for a third of the window (run ``rates-2``). At ``NUM_VC`` = 4 each channel has four transmit slots, and the channel limit made no difference in those runs.
+
+Order of the ports
+~~~~~~~~~~~~~~~~~~
+
+Each port has a beat queue of 8 beats, which its path into the transmit SRAM empties at one word per cycle, a beat in four cycles. While the beat in the s_axis input register is for a port whose queue cannot take it, ``s_axis_tready`` is 0 for every port (Hekat-SFE interface manual, section AXI4-Stream input). In strict rotation the frames for three other ports pass between two frames of one port, about the 32 cycles that its queue needs for a frame of 8 beats. A random order often sends a port its next frame after a single frame for another port, so s_axis waits for that port's queue while the other ports' queues empty. At full line the lanes need about 0.75 s_axis beats a cycle of new data with the workload's replays. In rotation s_axis took 0.69 to 0.82 beats a cycle, and in random order 0.61 to 0.66, with the source offering a beat whenever the room rule allowed one (run ``rates-2``).
 
 Views
 -----
