@@ -164,7 +164,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - checks
      - covers
    * - ``+test=workload``
-     - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. The source queues a packet only while its channel then holds at most 8 frames there, a third of the port's 24, so that every port has frames for three channels or more. A channel has one transmit slot, which is freed only when its EDF leaves and is then filled again from s_axis, so one channel carries about a third of its line (seed 22 before this rule: port 1 had frames only for channels 3 and 14, sent a frame on each about every 100 cycles and left 178 of its 3,000 words idle). A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
+     - All four ports at line rate both ways (packets of 128 to 1,024 bytes on every channel), s_axis valid whenever the room rule allows, m_axis always ready, ``mm_bus_in`` toggling about every bit in every cycle. Each far end NACKs about every 500 cycles, half the time after a deaf stretch of 60 to 200 cycles, so about a quarter of the words sent in the window are replays. The source keeps to the two rules under which the line rate is stated (Hekat-SFE integration notes, section Line rate and the payload source). It takes the ports in strict rotation, frame by frame. It queues a packet only while its channel then holds at most 8 frames there, a third of the port's 24, so that every port has frames for three channels or more, since a channel with one transmit slot carries about a third of its line. ``+src_order=random`` and ``+src_vc_depth=0`` lift these rules for the rate runs (section Workload variants), and sign-off runs the defaults. A warm-up of 1,200 cycles, then a window of 3,000 cycles (24 us).
      - Prints the window's start and end and the figures ``tx_line_mbps`` (non-IDLE words on the four lane outputs), ``rx_line_mbps`` (non-IDLE words with ``lane<p>_rx_valid``) and ``nack_to_replay_cycles`` (most over the run), with their limits: 15,800, 15,800 and 7. The two line-rate limits are those of the 8 ns clock. A lane carries one word per cycle, so the checks ``workload_tx_line_rate`` and ``workload_rx_line_rate`` scale them with the period run (15,800 x 8 / period in ns), and the figure lines stay as they are. TX_FRAMES, RX_FRAMES and REPLAYS rise exactly by the far ends' counts.
      - Throughput figures; R1 figure
    * - ``+test=peak``
@@ -429,6 +429,13 @@ Figures
 
 The first repetition of the workload run prints ``FIGURE tx_line_mbps``, ``FIGURE rx_line_mbps`` and ``FIGURE nack_to_replay_cycles`` for the specification's limits, and ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, which bound its measurement window. The peak run prints ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, which bound the power window, and its own line rates and replay share (section Peak load). Each NACK costs about four idle words at the DUT's lane output (three while the replay is on its way, about one at the resumption), so the transmit figure depends on the NACK rate chosen here: one NACK about every 500 cycles per port.
 
+Workload variants
+-----------------
+
+``make workload-rates`` runs the workload run with the rules of its source lifted, on two scratch copies built by sign-off's bench check under ``build/rates/workload/``, one as committed and one with ``NUM_VC`` = 4. Both copies add lines that print the settings and count the s_axis beats and each lane's words in the window. ``+src_order=random`` draws each frame's port at random among the ports with a frame whose channel has room, leaving out the port of the frame before while another port has one, and ``+src_vc_depth=0`` removes the channel limit. Each of the four combinations runs at 8.0 and 7.5 ns with seeds 1 to 4 at both ``NUM_VC`` values, 64 runs of one repetition. ``tests/rates/workload_rates.py`` writes ``workload_rates.txt`` (tx and rx Mb/s by case and by run) and ``workload_rates.tsv``.
+
+A line rate under its limit is a result of the table and fails no run. A run fails the target when a figure or a count line is missing or cannot be parsed, when the settings that the log prints are not those asked for, when the log has no verdict, or when any check other than ``workload_tx_line_rate`` and ``workload_rx_line_rate`` fails. ``--from-logs`` judges the logs of the last run again without running the bench. The builds take about 8 minutes, so CI does not run the target. Run record rates-2 gives its results and the target failing on spoiled logs.
+
 Bench sweep
 -----------
 
@@ -462,7 +469,7 @@ A rule of the bench is shown to fail on a copy of the design or bench that break
 Failing cases of release 1.2 at other seeds and phases
 ------------------------------------------------------
 
-Release 1.2's bench passed with the one seed and the one phase between the clocks that each test ran. Runs with only ``+seed`` or ``+period_ns`` changed failed on the RTL of release 1.2, and the bench sweep found more. Every cause lay in the bench: the source, the far ends or a check's window. The RTL is that of release 1.2. Each fix was shown on the cases below and then on the full bench sweep.
+Release 1.2's bench passed with the one seed and the one phase between the clocks that each test ran. Runs with only ``+seed`` or ``+period_ns`` changed failed on the RTL of release 1.2, and the bench sweep found more. Every cause but one lay in the bench: the source, the far ends or a check's window. Workload seed 22 drove traffic outside the conditions under which the line rate is stated. The RTL is that of release 1.2. Each fix was shown on the cases below and then on the full bench sweep.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +509,8 @@ Release 1.2's bench passed with the one seed and the one phase between the clock
      - The limits scale as 15,800 x 8 / period; figures unchanged at 8 ns
    * - ``workload``, seed 22 at 8 ns
      - ``workload_tx_line_rate`` (15,648 Mb/s)
-     - Source. Port 1's waiting frames were all for two channels. A channel has one transmit slot, so each carried a frame about every 100 cycles and the port idled 178 words.
-     - The source queues a packet only while its channel holds at most 8 frames there, so every port has frames for three channels or more (traffic on every channel, section Runs)
+     - Traffic outside the stated conditions, not a fault of the source. Port 1's waiting frames were all for channels 3 and 14. A channel has one transmit slot, so each carried a frame about every 100 cycles and the port left 178 of its 3,000 words idle. From two channels a port sends at most about 86.5% of its line (run rates-1), so the design misses the limit for such traffic.
+     - Check kept, stimulus narrowed to the stated conditions: the source queues a packet only while its channel holds at most 8 frames there, so every port has frames for three channels or more (section Runs). ``make workload-rates`` measures the workload without this rule (section Workload variants)
    * - ``bcast``, seed 9 at 8 ns and offset 1 ns
      - ``err_count_refused_broadcast`` (read undecided)
      - Model. An SDF met the read of its channel's last frame out of its slot, and both outcomes gave the same ACK and NACK words (section ERR_COUNT).
@@ -518,6 +525,7 @@ The full sweep of the 1.4 RTL (equal to that of releases 1.2 and 1.3) failed one
 Limits of the bench
 -------------------
 
+- The line-rate checks hold the design to its limits only under the workload's traffic, with the ports in strict rotation and frames for three channels or more of every port. With the ports in random order the transmit direction misses the limit in every run of ``make workload-rates``, a miss of the requirement for such traffic (Hekat-SFE integration notes, section Line rate and the payload source).
 - SRAM faults cannot be injected from the ports, so only a passing BIST run is checked; a fault that BIST would miss, or a fail flag stuck at 0, is not found.
 - Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.
