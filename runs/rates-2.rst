@@ -127,7 +127,7 @@ Every stall met a full queue, in either order. In rotation, three frames for the
 Channel limit
 -------------
 
-In rotation without the limit, 31 of the 32 runs stayed over the limit. The run under it was ``NUM_VC`` = 16, seed 1 at 7.5 ns, at 16,594 Mb/s (97.2%), where port 3 sent 91.0% of its line. The diagnostic copy counted port 3 with frames waiting for fewer than three channels in 968 of the window's 3,000 cycles, and the other ports never. This is the channel rule of run rates-1: with one transmit slot a channel carries a frame about every 2 *n* + 16 cycles, so a port needs frames for three channels or more. At ``NUM_VC`` = 4 each channel has four transmit slots, and the limit made no difference in these runs.
+In rotation without the limit, 15 of the 16 runs stayed over the limit. The run under it was ``NUM_VC`` = 16, seed 1 at 7.5 ns, at 16,594 Mb/s (97.2%), where port 3 sent 91.0% of its line. The diagnostic copy counted port 3 with frames waiting for fewer than three channels in 968 of the window's 3,000 cycles, and the other ports never. This is the channel rule of run rates-1: with one transmit slot a channel carries a frame about every 2 *n* + 16 cycles, so a port needs frames for three channels or more. At ``NUM_VC`` = 4 each channel has four transmit slots, and the limit made no difference in these runs.
 
 Seed 22 at 8.0 ns, the run that first showed the channel rule, passes on this RTL and bench without the limit (15,869 Mb/s by hand on the same scratch bench, 15,866 with it). The source and the RTL have both changed since release 1.2, and why seed 22 no longer fails was not examined. Seed 1 at 7.5 ns now shows the same case.
 

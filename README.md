@@ -148,8 +148,10 @@ Figures of release 1.4 name the run (records in [runs/](runs/index.rst)) and the
 | hold | slack >= 0 at every corner | partition +0.093 ns, top +0.054 ns (both grades, every corner and mode) | release-5, ce7a239 |
 | register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-5, ce7a239 |
 | uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2 / 3.0, AXI4-Stream 4.0 / 3.75, mass-memory 4.4 / 4.125, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels and both grades | release-5, ce7a239 |
-| `tx_line_mbps` | at least 15,800 / 16,850 | 15,884 / 16,942 | release-5, ce7a239 |
-| `rx_line_mbps` | at least 15,800 / 16,850 | 16,000 / 17,066 | release-5, ce7a239 |
+| `tx_line_mbps`, sign-off workload: the ports taken in strict rotation, frame by frame, and frames waiting for three channels or more of every port ([integration notes](doc/integration.rst), section Line rate and the payload source) | at least 15,800 / 16,850 | 15,884 / 16,942 | release-5, ce7a239 |
+| `rx_line_mbps`, the same workload, `m_axis_tready` held at 1 | at least 15,800 / 16,850 | 16,000 / 17,066 | release-5, ce7a239 |
+| transmit line rate, the ports in random order (the requirement's 16 Gb/s each way with the four ports at line rate) | at least 15,800 / 16,850 | **missed**: 13,241 to 15,001 / 14,219 to 16,014 Mb/s (82.8 to 93.8% of the line) in all 32 runs, either channel limit and `NUM_VC`; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
+| transmit line rate, strict rotation without the channel limit | at least 15,800 / 16,850 | 15,869 to 15,900 / 16,594 to 16,932 Mb/s: 1 run of 16 under the limit, one port's frames on fewer than three channels; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
 | `nack_to_replay_cycles` | at most 7 | 6 at both grades | release-5, ce7a239 |
 | ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-5 and the bench sweep, ce7a239 |
 | cells per partition | estimate 24,000, ceiling 48,000 | 23,348 synthesized, 33,591 placed and routed | release-5, ce7a239 |
