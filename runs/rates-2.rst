@@ -122,7 +122,7 @@ Each port's beat queue holds 8 beats and is emptied into the transmit SRAM at on
      - 90 (36%)
      - 1,182 of 1,182
 
-Every stall met a full queue, in either order. In rotation, three frames for the other ports pass between two frames of a port, which is about the 32 cycles that its queue needs for a frame of 8 beats. A random order sends a port its next frame after a single frame for another port more often, s_axis then waits for that port's queue, and the other ports' queues empty meanwhile. The s_axis cycles lost are not made up later, since the lanes need nearly every beat that s_axis can carry. Keeping the line under any port order would need a deeper input queue per port.
+Every stall came with more than 4 beats in the waiting beat's queue, in either order, so the stalls are those of a port's queue and not of the room rule. In rotation, three frames for the other ports pass between two frames of a port, which is about the 32 cycles that its queue needs for a frame of 8 beats. A random order sends a port its next frame after a single frame for another port more often, s_axis then waits for that port's queue, and the other ports' queues empty meanwhile. The cycles lost are not made up later, since the lanes need about 0.75 beats a cycle and s_axis then carried 0.61 to 0.66. Keeping the line under any port order would need a deeper input queue per port.
 
 Channel limit
 -------------
