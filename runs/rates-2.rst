@@ -6,7 +6,7 @@ Run ``rates-2``: ``make workload-rates`` at commit d208df5, on the RTL of commit
 - ``+src_order``: ``rotation``, sign-off's, takes the ports with a frame to offer in strict rotation, frame by frame. ``random`` draws the port at random among those with a frame whose channel has room, leaving out the port of the frame before while another port has one. No run needed that exception before the end of its window.
 - ``+src_vc_depth``: 8, sign-off's, queues a packet only while its channel then holds at most 8 frames at the source. 0 sets no limit.
 
-Every run passed every check of the bench but the two line rates, and every run received 16,000 Mb/s at 8.0 ns and 17,066 Mb/s at 7.5 ns. Between 17.7% and 26.5% of the words sent were replays.
+The target was run again at commit 852ef07, whose bench and RTL are those of d208df5, and wrote the same table in 8 minutes 46 s. Every run passed every check of the bench but the two line rates, and every run received 16,000 Mb/s at 8.0 ns and 17,066 Mb/s at 7.5 ns. Between 17.7% and 26.5% of the words sent were replays.
 
 .. list-table:: Transmit line rate of the four lanes, seeds 1 to 4 (``build/rates/workload/workload_rates.txt``)
    :header-rows: 1
