@@ -584,3 +584,5 @@ Other records
      - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
    * - `scanen-1 <scanen-1.rst>`_
      - ``scan_en`` timed in the shift mode against the tester's budget at both levels and grades, the partition's views with its setup arc, its trunk in the partition, and a spoiled budget
+   * - `rates-2 <rates-2.rst>`_
+     - the workload's transmit and receive line rates with the ports in strict rotation and in random order, with and without the channel limit, at both grades and both ``NUM_VC`` values, and why a random order loses the line
