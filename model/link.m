@@ -13,6 +13,8 @@ const
   COUNT_MOD : 4;
   FAULTS : 1;
   RESETS : 1;
+  TIMEOUT_ON : true;
+  FCT_IDLE_ON : true;
 
   -- decisions under test; make model clears each in turn
   FIX_REPLAY_HOLD : true;
@@ -23,6 +25,8 @@ const
   FIX_RESTART_FLUSH : true;
   FIX_FREE_COUNT : true;
   FIX_WINDOW : true;
+  FIX_ROOM_NACK : true;
+  FIX_MOVING_WORD : true;
 
   DATA_FRAMES : CHANNELS * FRAMES;
   FRAME_COUNT : DATA_FRAMES + BROADCASTS;
@@ -114,6 +118,7 @@ var
   fct_count : array [channel_t] of count_t;
   fct_pending : array [channel_t] of boolean;
   occupied : array [channel_t] of 0..SLOTS;
+  refused : boolean;
 
   -- ghost state for the properties
   status : array [frame_t] of status_t;
@@ -534,6 +539,7 @@ begin
   nack_sent := false;
   ack_pending := false;
   nack_pending := false;
+  refused := false;
   for c : channel_t do
     if FIX_FREE_COUNT then
       fct_count[c] := SLOTS - occupied[c];
@@ -571,6 +577,7 @@ begin
   rx_expected := seq_inc(rx_expected);
   ack_pending := true;
   nack_sent := false;
+  refused := false;
 end;
 
 procedure sequence_check(f : frame_t; s : seq_t; room : boolean);
@@ -587,12 +594,17 @@ begin
     elsif room then
       deliver(f, s);
     elsif FIX_BROADCAST_ROOM then
-      nack_pending := true;
-      nack_sent := true;
+      if !nack_sent then
+        nack_pending := true;
+        nack_sent := true;
+      elsif FIX_ROOM_NACK then
+        refused := true;
+      end;
     else
       rx_expected := seq_inc(rx_expected);
       ack_pending := true;
       nack_sent := false;
+      refused := false;
     end;
   elsif behind >= 1 & behind <= HALF then
     ack_pending := true;
@@ -773,7 +785,8 @@ ruleset e : end_t do
     push(1 - e, control(INIT_ACK_WORD));
   end;
 
-  -- room is the top's broadcast buffer as seen by the far end's EBF
+  -- The top's broadcast store is shared with the other ports and can fill or
+  -- free at any time, so its room is chosen afresh at every word.
   ruleset room : boolean do
     rule "receive word"
       line[e].length > 0 & (e = 1 | room)
@@ -796,7 +809,7 @@ ruleset e : end_t do
       case READY:
         if w.kind != INIT_WORD & w.kind != ERROR_WORD then
           link[e] := ACTIVE;
-          if w.kind != INIT_ACK_WORD then
+          if w.kind != INIT_ACK_WORD & FIX_MOVING_WORD then
             if e = 0 then
               receive_at_near(w);
             else
@@ -1009,7 +1022,7 @@ end;
 
 -- the time-out interval is longer than a round trip and a whole replay
 rule "time out"
-  link[0] = ACTIVE & outstanding() > 0 & line[0].length = 0 & !replay
+  TIMEOUT_ON & link[0] = ACTIVE & outstanding() > 0 & line[0].length = 0 & !replay
 ==>
 begin
   start_replay(tx_oldest);
@@ -1047,7 +1060,7 @@ end;
 ruleset c : channel_t do
   rule "send FCT"
     link[1] = ACTIVE & line_free(0)
-    & (fct_pending[c] | (line[0].length = 0 & fct_last[c] != fct_count[c]))
+    & (fct_pending[c] | (FCT_IDLE_ON & line[0].length = 0 & fct_last[c] != fct_count[c]))
   ==>
   var w : word_t;
   begin
@@ -1066,6 +1079,18 @@ ruleset c : channel_t do
     fct_count[c] := (fct_count[c] + 1) % COUNT_MOD;
     fct_pending[c] := true;
   end;
+end;
+
+-- The room can return at any time. The design decides this NACK one cycle
+-- after it sees the room, and a frame accepted in that cycle raises the NACK's
+-- number; here a NACK takes the expected number when it is sent, which covers it.
+rule "broadcast room returns"
+  link[1] = ACTIVE & refused
+==>
+begin
+  refused := false;
+  nack_pending := true;
+  nack_sent := true;
 end;
 
 -- properties

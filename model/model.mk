@@ -8,6 +8,18 @@ MODEL_LIMIT ?= 300
 fix_off = -e 's/^  FIX_$(1) : true;/  FIX_$(1) : false;/'
 table_two = -e 's/^  TABLE_SIZE : 4;/  TABLE_SIZE : 2;/'
 
+# The link model with faults is checked from each start state in a run of its
+# own, so that each run stays within the time limit.
+power_up = -e '/^startstate "running link"/,/^end;/d'
+running = -e '/^startstate "power-up"/,/^end;/d'
+
+# TIMEOUT = 0, FCT_IDLE = 0 and no line fault, with two broadcasts
+timeout_off = -e 's/^  TIMEOUT_ON : true;/  TIMEOUT_ON : false;/' \
+  -e 's/^  FCT_IDLE_ON : true;/  FCT_IDLE_ON : false;/' \
+  -e 's/^  FAULTS : 1;/  FAULTS : 0;/' \
+  -e 's/^  BROADCASTS : 1;/  BROADCASTS : 2;/'
+link_stall = liveness property "every frame ends delivered, or lost at a restart" violated
+
 MODEL_RUNS :=
 
 # name, model, sed edits, threads, expected outcome
@@ -31,8 +43,13 @@ $(MODEL_DIR)/$(1).pass: $(call src,model/$(2).m) $(call src,model/model.mk)
 	touch $$@
 endef
 
-$(eval $(call model_run,link,link,,4,pass))
-$(eval $(call model_run,link-table-two,link,$(table_two),4,pass))
+$(eval $(call model_run,link,link,$(power_up),4,pass))
+$(eval $(call model_run,link-running,link,$(running),4,pass))
+$(eval $(call model_run,link-table-two,link,$(table_two) $(power_up),4,pass))
+$(eval $(call model_run,link-table-two-running,link,$(table_two) $(running),4,pass))
+$(eval $(call model_run,link-timeout-off,link,$(timeout_off),4,pass))
+$(eval $(call model_run,link-timeout-off-no-room-nack,link,$(timeout_off) $(call fix_off,ROOM_NACK),4,$(link_stall)))
+$(eval $(call model_run,link-timeout-off-no-moving-word,link,$(timeout_off) $(call fix_off,MOVING_WORD),4,$(link_stall)))
 $(eval $(call model_run,link-no-replay-hold,link,$(call fix_off,REPLAY_HOLD),1,end words leave out of sequence order))
 $(eval $(call model_run,link-no-restart,link,$(call fix_off,RESTART),1,ends disagree on the sequence number))
 $(eval $(call model_run,link-no-broadcast-room,link,$(call fix_off,BROADCAST_ROOM),1,frame acknowledged before it was delivered))
