@@ -621,6 +621,11 @@ var f : frame_t;
 begin
   switch w.kind
   case SDF:
+    -- The design refuses a frame here while its channel's slots are full, and
+    -- the model does not. This holds that case to copies of accepted frames.
+    if status[w.frame] = OPEN | status[w.frame] = SENT then
+      assert occupied[frame_channel(w.frame)] < SLOTS "receive slot over-full";
+    end;
     if rx_bc_open | (rx_data_open & !nack_sent) then
       rx_error();
     end;
