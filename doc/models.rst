@@ -14,7 +14,9 @@ one expected. It installs nothing and runs outside CI.
 
 Each model carries one constant per protocol rule under test (``FIX_...``). The
 passing runs set all of them. Every other run clears one rule and must fail
-with a named message, so each check is seen to fail once.
+with a named message, so each check is seen to fail once. Further constants
+set the sizes, the faults and whether the sender's time-out and the FCT
+interval are on, and ``model/model.mk`` changes them per run with ``sed``.
 
 Link model
 ----------
@@ -35,9 +37,28 @@ frame and the open broadcast, the NACK-once rule, the receive slots and the
 FCT counts. A word that the receiving state does not expect stops the run
 with an error.
 
+The top's broadcast store is shared with the other ports, so it can fill and
+free at any time. The model therefore chooses its room afresh at every word that
+reaches end 1. A broadcast refused for want of room sends a NACK unless one has
+been sent since the last accepted frame. Otherwise end 1 remembers the refusal,
+and the room can return at any later step, which sends a NACK of the expected
+number. The design also refuses a data frame at its SDF while every receive
+slot of its channel holds a frame, and the model does not. With the credit rule
+only a replayed copy of a frame that was already accepted can meet a full
+channel there, and the model checks this at every SDF.
+
+The sender's time-out and the idle interval of the FCT words are on in most
+runs and off in the ``link-timeout-off`` runs (TIMEOUT = 0 and FCT_IDLE = 0).
+Without them nothing is sent again unless a NACK or a read of a receive slot
+asks for it, so these runs show that the link does not stall without a fault.
+They have no line fault, because the specification accepts that a single fault
+can stall a link whose time-out is off, and they have two broadcasts, so that a
+refused broadcast can be followed by another.
+
 Two start states are explored: both ports at power-up in INIT with sequence
 numbers at 0, and a running link with all numbers at 6, so that the numbers
-wrap.
+wrap. With faults and the time-out on, each start state is checked in a run of
+its own (``link`` and ``link-running``) to keep each run within the time limit.
 
 .. list-table:: Link model sizes
    :header-rows: 1
@@ -49,7 +70,7 @@ wrap.
      - 1 channel, 2 frames (2 and 1 data words)
      - 4 to 16 channels, 1 to 32 words
    * - broadcasts
-     - 1 (SBF, one message word, EBF)
+     - 1 (SBF, one message word, EBF), 2 in the ``link-timeout-off`` runs
      - SBF, two message words, EBF
    * - sequence number
      - 3 bits
@@ -67,8 +88,12 @@ wrap.
      - 2 words in flight each way
      - lane latency
    * - faults and resets
-     - at most one lost or corrupt word and one reset of either port per run
+     - at most one lost or corrupt word and one reset of either port per run,
+       no fault in the ``link-timeout-off`` runs
      - any
+   * - replay time-out, FCT interval
+     - both on, or both off (``link-timeout-off``)
+     - any value, 0 included
 
 The model leaves out the following, and its results say nothing about them:
 
@@ -79,6 +104,10 @@ The model leaves out the following, and its results say nothing about them:
 - two resets in one run, two faults in one run, and a reset of both ports
   together after power-up;
 - the second message word of a broadcast;
+- a data frame refused at its SDF for want of a receive slot, and so the NACK
+  that is sent when a slot of its channel frees after such a refusal;
+- a line fault while the time-out is off (section `Weaknesses left as they
+  are`_);
 - a hardware reset that empties the receive buffer (the reset modelled is a
   restart that keeps the frames waiting for the top, as a port disable does).
 
@@ -173,7 +202,9 @@ Properties
        order; a frame is acknowledged only after it was delivered
      - link (delivery), both (line order)
    * - credit
-     - no frame is accepted into a full receive slot
+     - no frame is accepted into a full receive slot, and no frame that is
+       still to be accepted reaches its SDF while every slot of its channel is
+       full
      - link
    * - restart
      - when end 0 starts a frame and end 1 is ACTIVE, the expected number of
@@ -187,15 +218,18 @@ Properties
    * - deadlock
      - liveness: from every reachable state, a state is reachable in which
        every frame has been acknowledged (or, in the link model, was lost at a
-       restart)
+       restart); in the ``link-timeout-off`` runs this holds with neither the
+       time-out nor the FCT interval, so the link does not stall without a
+       fault
      - both
 
 Runs
 ----
 
-All figures are from one ``make model`` run on this machine (4 threads for the
-passing runs and for ``txpipe-no-retry-space``, 1 thread for the others); the
-whole target took 10 min 44 s. The passing link runs need about 0.9 GB.
+All figures are from one ``make model`` run on this machine at a load of about
+15 (4 threads for the passing runs and for the runs that end in a liveness
+failure, 1 thread for the others); the whole target took 18 min 36 s. A link
+run of 10 million states needs about 0.9 GB.
 
 .. list-table::
    :header-rows: 1
@@ -206,19 +240,44 @@ whole target took 10 min 44 s. The passing link runs need about 0.9 GB.
      - states
      - time
    * - ``link``
-     - none
+     - none, power-up start
      - no error
-     - 10,851,315
-     - 179 s
+     - 10,243,783
+     - 185 s
+   * - ``link-running``
+     - none, running start
+     - no error
+     - 10,227,833
+     - 187 s
    * - ``link-table-two``
-     - none, table of 2
+     - none, table of 2, power-up start
      - no error
-     - 9,409,711
-     - 159 s
+     - 9,121,217
+     - 176 s
+   * - ``link-table-two-running``
+     - none, table of 2, running start
+     - no error
+     - 9,105,267
+     - 167 s
+   * - ``link-timeout-off``
+     - none, TIMEOUT = 0, FCT_IDLE = 0
+     - no error
+     - 869,117
+     - 13 s
+   * - ``link-timeout-off-no-room-nack``
+     - NACK when the room of a refused broadcast returns
+     - liveness violated (the link stalls)
+     - 662,119
+     - 8 s
+   * - ``link-timeout-off-no-moving-word``
+     - word that moves READY to ACTIVE handled as in ACTIVE
+     - liveness violated (the link stalls)
+     - 871,347
+     - 13 s
    * - ``link-no-replay-hold``
      - hold until the last replayed word
      - end words leave out of sequence order
-     - 24,373
+     - 24,437
      - 0 s
    * - ``link-no-restart``
      - INIT, READY, ACTIVE handshake
@@ -243,23 +302,23 @@ whole target took 10 min 44 s. The passing link runs need about 0.9 GB.
    * - ``link-no-restart-flush``
      - restart flush
      - ACK outside the window
-     - 33,855
-     - 0 s
+     - 34,103
+     - 1 s
    * - ``link-no-free-count``
      - FCT count restarts at the free slots
      - receive slot over-full
-     - 179,784
-     - 2 s
+     - 70,352
+     - 0 s
    * - ``link-no-window``
      - frame-start table limit, table of 2
      - frame-start table overwrites an unacknowledged frame
-     - 114,686
+     - 116,659
      - 1 s
    * - ``txpipe``
      - none
      - no error
      - 361,743
-     - 58 s
+     - 59 s
    * - ``txpipe-no-replay-hold``
      - hold until the last replayed word
      - end words leave out of sequence order
@@ -269,7 +328,7 @@ whole target took 10 min 44 s. The passing link runs need about 0.9 GB.
      - retry space promised at the grant
      - liveness violated (deadlock)
      - 681,687
-     - 161 s
+     - 153 s
    * - ``txpipe-no-open-broadcast``
      - release stops at an open broadcast
      - release of an unacknowledged word
@@ -302,8 +361,13 @@ and they are part of the protocol from now on.
 #. A data grant needs retry space of at least length + 6 and subtracts
    length + 2; a broadcast starts only with space of at least 4 and subtracts 4.
 #. A broadcast that ends good and in order is accepted only when the top has
-   room; otherwise it is discarded, the expected number stays, and NACK is
-   sent.
+   room. Otherwise it is discarded, the expected number stays, and a NACK is
+   sent unless one has been sent since the last accepted frame. A broadcast
+   refused after such a NACK is remembered, and a NACK of the expected number
+   is sent once the room returns, so that the link carries it at any TIMEOUT.
+   The memory is cleared by an accepted frame, by that NACK and by a restart.
+   A data frame refused at its SDF for want of a receive slot is handled in
+   the same way.
 #. When nothing numbered is outstanding, a release stops at the first word of
    the oldest open frame: the open data frame's SDF, else the open broadcast's
    SBF, else the write pointer. Before, the open broadcast was missed and its
@@ -340,7 +404,8 @@ is decided as stated.
   cycle until it is ACTIVE itself, so several arrive after the port has moved
   on.
 - INIT received in READY is ignored. In READY, the word that moves the port
-  to ACTIVE is handled as in ACTIVE.
+  to ACTIVE is handled as in ACTIVE. Where that word is a port's first FCT and
+  FCT_IDLE is 0, dropping it leaves the channel without credit for good.
 - An EDF inside an open broadcast is a lost delimiter, and so is an SDF unless
   a NACK has been sent since the last accepted frame: the open frames are
   discarded, the error is counted and NACK is sent once. An SDF or SBF that
@@ -367,14 +432,14 @@ No frame is lost or delivered twice in these cases, so the protocol is kept
 and the property is not part of the runs.
 
 The time-out is part of the recovery from a single fault, not only from a lost
-NACK. In a separate run of the link model without the time-out rule and with
-faults only on the line toward end 1 (334,497 states), the liveness check
-failed. A broadcast is refused for want of room. In its replay, the SDF of
-the data frame that followed it arrives while the first copy of that frame is
-still open, which sends a NACK. One corrupt word in the next replay then finds
-a NACK already sent since the last accepted frame, so no NACK follows and
-nothing is resent. A time-out of 0
-therefore leaves such a link stalled.
+NACK. In a separate run of the link model with the time-out off and faults only
+on the line toward end 1 (345,119 states, one thread), the liveness check
+failed. A broadcast inside a data frame is refused for want of room, which
+sends a NACK. In the replay a message word of that broadcast is corrupt and
+finds a NACK already sent since the last accepted frame, so no NACK follows.
+The refusal memory does not help here, because the word is an error and not a
+refusal, and nothing is sent again. A time-out of 0 therefore leaves such a
+link stalled.
 
 With the hold of rule 1 removed and the line-order checks left out, the link
 model (11,856,866 states, 183 s) finds no lost, duplicated or reordered
@@ -429,6 +494,26 @@ number.
        frame leaves without a stall. The ACKs release nothing before the data
        frame's SDF. (Old rule: the second broadcast starts and the data frame
        stops with 4 (1) words missing, for good.)
+   * - ``link-timeout-off-no-room-nack``
+     - Link running, far end expecting ``n`` (0), TIMEOUT = 0 at the sender,
+       ``bc_rx_room`` low at the far end.
+     - Send broadcast ``n``, then a data frame with broadcast ``n`` + 1 inside
+       it (``n`` + 2). The far end refuses ``n`` with NACK(``n``) and takes the
+       others as sequence errors. Keep ``bc_rx_room`` low while the replay
+       brings ``n`` again, then raise it.
+     - The far end refuses the replayed ``n`` without a NACK, then sends
+       NACK(``n``) once the room is back, and the next replay delivers ``n``,
+       ``n`` + 1 and ``n`` + 2 once each. (Old rule: nothing more was sent, and
+       the three frames stayed unacknowledged.)
+   * - ``link-timeout-off-no-moving-word``
+     - Link running, TIMEOUT = 0 at the sender, FCT_IDLE = 0 at the far end, a
+       frame waiting for channel ``c``.
+     - Restart the sending port. The far end goes READY on its first INIT,
+       sends one INIT_ACK, goes ACTIVE on the port's INIT_ACK and sends
+       FCT(``c``) as its next word, which the port receives in READY.
+     - The port goes ACTIVE on the FCT with credit for ``c``, and the frame is
+       sent. (Old rule: the FCT was dropped, the credit stayed 0 and the frame
+       never left.)
    * - ``link-no-broadcast-room``
      - Link running, far end expecting ``n`` (6), ``bc_rx_room`` low at the far
        end.

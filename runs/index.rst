@@ -560,3 +560,5 @@ Other records
      - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules
    * - `topfix-1 <topfix-1.rst>`_
      - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
+   * - `model-1 <model-1.rst>`_
+     - the link model on the mended refusal rule: why it missed the stall of a twice-refused broadcast, the runs with the time-out off under the old and the mended rule, and the link runs split by start state
