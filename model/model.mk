@@ -30,6 +30,10 @@ $(MODEL_DIR)/$(1).pass: $(call src,model/$(2).m) $(call src,model/model.mk)
 	@command -v rumur > /dev/null || { echo "model: rumur is missing (Debian package rumur)"; exit 1; }
 	mkdir -p $(MODEL_DIR)
 	rm -f $$@
+	@set -- $(3); while [ $$$$# -ge 2 ]; do \
+	  sed "$$$$1" "$$$$2" model/$(2).m | cmp -s - model/$(2).m && { echo "$(1): sed edit $$$$2 changes nothing"; exit 1; }; \
+	  shift 2; \
+	done
 	sed -e '' $(3) model/$(2).m > $(MODEL_DIR)/$(1).m
 	rumur --threads $(4) --deadlock-detection off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	cc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
