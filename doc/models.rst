@@ -228,8 +228,8 @@ Runs
 
 All figures are from one ``make model`` run on this machine at a load of about
 15 (4 threads for the passing runs and for the runs that end in a liveness
-failure, 1 thread for the others); the whole target took 18 min 36 s. A link
-run of 10 million states needs about 0.9 GB.
+failure, 1 thread for the others); the whole target took 18 min 36 s. The
+``link`` run needs 0.94 GB.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +442,8 @@ refusal, and nothing is sent again. A time-out of 0 therefore leaves such a
 link stalled.
 
 With the hold of rule 1 removed and the line-order checks left out, the link
-model (11,856,866 states, 183 s) finds no lost, duplicated or reordered
-delivery: the receiver discards the broadcast that arrives ahead of the
+model from both start states (16,293,984 states, 325 s, outside ``make
+model``) finds no lost, duplicated or reordered delivery: the receiver discards the broadcast that arrives ahead of the
 replayed frames, or accepts it where it is next in sequence, and the replay
 brings it again. The hold is kept because the line order depends on it, and
 without it every such broadcast costs a discard and a second copy.

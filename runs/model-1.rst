@@ -73,7 +73,7 @@ The counterexample of ``link-timeout-off-no-room-nack`` is the fault of release 
 
 ``link-timeout-off-no-moving-word`` ends after a restart of end 0. End 1 went ACTIVE on the INIT_ACK of end 0 after sending a single INIT_ACK, and its next word is ``FCT``, ``channel:0``, ``count:1``, which end 0 receives in READY. With that word dropped the second data frame never gets credit.
 
-Two runs outside ``make model`` check the time-out off with one fault, on the line toward end 1 only. With the mended rule the liveness check failed after 345,119 states (one thread): a broadcast inside a data frame is refused, which sends a NACK, and in the replay a corrupt message word finds that NACK already sent. The word is an error, not a refusal, so the memory does not help. The old rule failed after 271,122 states (four threads). This stall is the single fault that the specification allows with TIMEOUT = 0. The link model with the old refusal rule and the time-out on, without the liveness check, found no error in 8,248,870 states.
+Two runs outside ``make model`` check the time-out off with one fault, on the line toward end 1 only. With the mended rule the liveness check failed after 345,119 states (one thread): a broadcast inside a data frame is refused, which sends a NACK, and in the replay a corrupt message word finds that NACK already sent. The word is an error, not a refusal, so the memory does not help. The old rule failed after 271,122 states (four threads). This stall is the single fault that the specification allows with TIMEOUT = 0. The link model with the old refusal rule and the time-out on, without the liveness check, found no error in 8,248,870 states. With the hold of rule 1 removed and the line-order checks left out, the link model from both start states found no error in 16,293,984 states (325 s, 1.56 GB), where the model of a94b413 was recorded with 11,856,866.
 
 Not run or not covered
 ----------------------
