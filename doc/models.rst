@@ -226,9 +226,9 @@ Properties
 Runs
 ----
 
-All figures are from one ``make model`` run on this machine at a load of about
-15 (4 threads for the passing runs and for the runs that end in a liveness
-failure, 1 thread for the others); the whole target took 18 min 36 s. The
+All figures are from one ``make model`` run on this machine, shared with other
+work (4 threads for the passing runs and for the runs that end in a liveness
+failure, 1 thread for the others); the whole target took 19 min 16 s. The
 ``link`` run needs 0.94 GB.
 
 .. list-table::
@@ -243,32 +243,32 @@ failure, 1 thread for the others); the whole target took 18 min 36 s. The
      - none, power-up start
      - no error
      - 10,243,783
-     - 185 s
+     - 197 s
    * - ``link-running``
      - none, running start
      - no error
      - 10,227,833
-     - 187 s
+     - 202 s
    * - ``link-table-two``
      - none, table of 2, power-up start
      - no error
      - 9,121,217
-     - 176 s
+     - 181 s
    * - ``link-table-two-running``
      - none, table of 2, running start
      - no error
      - 9,105,267
-     - 167 s
+     - 178 s
    * - ``link-timeout-off``
      - none, TIMEOUT = 0, FCT_IDLE = 0
      - no error
      - 869,117
-     - 13 s
+     - 14 s
    * - ``link-timeout-off-no-room-nack``
      - NACK when the room of a refused broadcast returns
      - liveness violated (the link stalls)
      - 662,119
-     - 8 s
+     - 10 s
    * - ``link-timeout-off-no-moving-word``
      - word that moves READY to ACTIVE handled as in ACTIVE
      - liveness violated (the link stalls)
@@ -318,7 +318,7 @@ failure, 1 thread for the others); the whole target took 18 min 36 s. The
      - none
      - no error
      - 361,743
-     - 59 s
+     - 56 s
    * - ``txpipe-no-replay-hold``
      - hold until the last replayed word
      - end words leave out of sequence order
@@ -328,7 +328,7 @@ failure, 1 thread for the others); the whole target took 18 min 36 s. The
      - retry space promised at the grant
      - liveness violated (deadlock)
      - 681,687
-     - 153 s
+     - 147 s
    * - ``txpipe-no-open-broadcast``
      - release stops at an open broadcast
      - release of an unacknowledged word
