@@ -586,3 +586,5 @@ Other records
      - ``scan_en`` timed in the shift mode against the tester's budget at both levels and grades, the partition's views with its setup arc, its trunk in the partition, and a spoiled budget
    * - `rates-2 <rates-2.rst>`_
      - the workload's transmit and receive line rates with the ports in strict rotation and in random order, with and without the channel limit, at both grades and both ``NUM_VC`` values, and why a random order loses the line
+   * - `model-1 <model-1.rst>`_
+     - the link model on the mended refusal rule: why it missed the stall of a twice-refused broadcast, the runs with the time-out off under the old and the mended rule, and the link runs split by start state
