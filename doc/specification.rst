@@ -186,7 +186,7 @@ Each port has three link states.
      - frames and control words, IDLE otherwise
      - a received INIT, to READY after a clear
 
-A port is in INIT after reset and while it is disabled. For the first 256 cycles in INIT (``LINK_FLUSH_CYCLES``) it sends INIT words and ignores every received word, since words still on the lane from before the restart (an INIT_ACK or an ACK of the old link) would otherwise move it on while the far end has not cleared. The flush must exceed the lane's round trip. INIT_ACK received in ACTIVE and INIT received in READY are ignored; the word that moves READY to ACTIVE is then handled as in ACTIVE. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, pending ACK and NACK words, the record of a NACK sent and of a refused frame, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
+A port is in INIT after reset and while it is disabled. For the first 256 cycles in INIT (``LINK_FLUSH_CYCLES``) it sends INIT words and ignores every received word, since words still on the lane from before the restart (an INIT_ACK or an ACK of the old link) would otherwise move it on while the far end has not cleared. The flush must exceed the lane's round trip. INIT_ACK received in ACTIVE and INIT received in READY are ignored, and so is every word in the first cycle of READY after a restart, while the link is cleared. The word that moves READY to ACTIVE is handled as in ACTIVE. Entering INIT, or READY from ACTIVE, clears the link: sequence numbers and expected numbers, the retry SRAM's contents and table, open frames, pending ACK and NACK words, the record of a NACK sent and of a refused frame, credit and FCT counts. Frames waiting in the transmit buffer stay; a frame cut by the restart is sent again whole. Frames already committed in the receive buffer stay and are delivered. No frame, ACK, NACK or FCT is sent outside ACTIVE, and frames received outside ACTIVE are discarded. A disabled port sends IDLE words.
 
 Since a port sends INIT only in INIT and the lane keeps word order, a far end that has reached ACTIVE receives no stale INIT. With the flush, a restart of one end restarts both ends before any frame is sent; the message model found a stale INIT_ACK moving a freshly reset end on without it. Frames that were unacknowledged at the restart are lost, and the restart is reported in PORT_STATUS.
 
