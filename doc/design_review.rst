@@ -154,7 +154,7 @@ These were found by working cases through the mended rules and are not changed i
    * - W1
      - After a NACK, a replayed broadcast accepted inside the open cut copy of a data frame ends the NACK's exemption, so the replayed SDF of that frame that follows in the same replay is taken as a delimiter error: ERR_COUNT rises by one, PORT_STATUS[10] is set and a further NACK and replay follow. The NACK on returned room makes this more frequent than in release 1.4.
      - medium
-     - The behaviour is the specification's rule (section Sequence numbers), so the far end and the ERR_COUNT views expect it; no frame is lost or delivered twice. A separate exemption for the cut copy would change the protocol and is left open.
+     - The behaviour follows the specification's rule (section Sequence numbers), which the bench's far end keeps as a receiver too, and no frame is lost or delivered twice. A separate exemption for the cut copy would change the protocol and is left open.
    * - W2
      - A NACK sent when room returns can meet the copy of a time-out's replay that is already on the lane, with the same effect as W1.
      - low
