@@ -13,7 +13,7 @@ Structure
    * - part
      - job
    * - far end (one per lane)
-     - A behavioural SpaceFibre endpoint written from the specification, section Link protocol: link restart with INIT, READY and ACTIVE; data and broadcast frames with CRC-16 and sequence numbers, preemption of its own data frames by broadcasts; ACK, NACK and FCT with cumulative counts; retry store in line order, replay after a NACK or its own timeout, resumption of a cut frame; receive slots freed after a set delay. It injects errors on request (below), checks every word that the lane output carries, and keeps its own count of the frames that it made the DUT discard (section ERR_COUNT).
+     - A behavioural SpaceFibre endpoint written from the specification, section Link protocol: link restart with INIT, READY and ACTIVE; data and broadcast frames with CRC-16 and sequence numbers, preemption of its own data frames by broadcasts; ACK, NACK and FCT with cumulative counts; retry store in line order, replay after a NACK or its own timeout, resumption of a cut frame; receive slots freed after a set delay, and a broadcast store of a set size whose entries free after a set delay, with the refusal rule of a receiver. It injects errors on request (below), checks every word that the lane output carries, and keeps its own count of the frames that it made the DUT discard (section ERR_COUNT).
    * - reference model
      - The frames that each lane must carry for what s_axis took, the beats that m_axis must deliver for what the far ends sent, the register values that the bench can predict, and the receive rules by which the DUT discards frames, which give ERR_COUNT.
    * - AXI4-Stream source
@@ -56,7 +56,7 @@ Outputs are judged from the first clock edge on which a reset has acted.
 Error injection
 ~~~~~~~~~~~~~~~
 
-Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. It can also send an SDF whose length names one word more or fewer than the frame carries, with both CRCs good over the words sent, place its broadcasts at a chosen word of its data frames, send only IDLE or only INIT words, and NACK the next number in the second word of a new link. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's ACKs or FCTs and hold receive slots.
+Toward the DUT a far end can flip a bit of one frame word, drop a word (data, SDF, EDF, SBF or EBF), give a word a wrong K-flag pattern, put a control word with a bad CRC-8 inside a frame or between frames, lose its own FCTs, withhold or delay ACKs, send a NACK outside the unacknowledged frames, send an FCT count above the slots, restart its link, and go deaf for a while (frame words toward it lost) before a NACK of everything since. It can also send an SDF whose length names one word more or fewer than the frame carries, with both CRCs good over the words sent, place its broadcasts at a chosen word of its data frames, send only IDLE or only INIT words, and NACK the next number in the second word of a new link. On its own receive side it can damage one received data word, NACK at a chosen word of a data or broadcast frame, lose the DUT's ACKs or FCTs, hold receive slots and refuse broadcasts for want of room. It can also place NACK words at chosen cycles, turn its replay timeout off, send its READY word with ``lane<p>_rx_valid`` = 0, and start a new link with a chosen channel's count or with a broadcast.
 
 ERR_COUNT
 ~~~~~~~~~
@@ -82,7 +82,7 @@ Each far end passes every word that it puts on the lane, in the cycle in which t
    * - a data word, end word or K-flag misuse while no frame is open; any word of a frame that is being dropped; a bad CRC-8 outside a frame; a duplicate; a refused broadcast; after a NACK, an SDF inside an open frame or an SBF inside an open broadcast (the cut copy)
      - none
 
-Two outcomes depend on the top and cannot be seen on the lane: whether a receive slot is free at an SDF, and whether a broadcast finds room at its EBF. A slot is taken as free while the DUT's latest FCT count for the channel exceeds the frames committed on the channel since the link came up, since the count only rises. Otherwise, and at every EBF that would be accepted, the far end keeps both outcomes as separate views. A view is dropped when an ACK or NACK of the DUT is not one that it owes, or when it still owes an answer for a word 20 cycles before an IDLE word of the DUT (control words go out ahead of IDLE) or 800 cycles before the present one. A read is judged only when every view left gives the same bounds, and the bench waits up to 900 cycles for that. Views that still differ then owe no answer that could tell them apart, and they differ only in ERR_COUNT. The read is then judged against the views whose bounds hold its value, and the others are dropped, so that later reads keep to the same outcomes. A value that no view holds fails. This happens where an SDF meets the read of the channel's last frame out of its slot: the specification gives no time from that read to the next FCT or to m_axis, so either outcome is allowed (``+test=bcast`` seed 9 at 8 ns and 1 ns, port 3 channel 13 at cycle 10343, once in the 292 runs of the last sweep of four tests).
+Two outcomes depend on the top and cannot be seen on the lane: whether a receive slot is free at an SDF, and whether a broadcast finds room at its EBF. A slot is taken as free while the DUT's latest FCT count for the channel exceeds the frames committed on the channel since the link came up, since the count only rises. Otherwise, and at every EBF that would be accepted, the far end keeps both outcomes as separate views. A view in which a frame was refused for want of room after a NACK owes a NACK of the expected number with no time limit, since the lane does not show when the room returns, until a frame is accepted or that NACK arrives. A view is dropped when an ACK or NACK of the DUT is not one that it owes, or when it still owes an answer for a word 20 cycles before an IDLE word of the DUT (control words go out ahead of IDLE) or 800 cycles before the present one. A read is judged only when every view left gives the same bounds, and the bench waits up to 900 cycles for that. Views that still differ then owe no answer that could tell them apart, and they differ only in ERR_COUNT. The read is then judged against the views whose bounds hold its value, and the others are dropped, so that later reads keep to the same outcomes. A value that no view holds fails. This happens where an SDF meets the read of the channel's last frame out of its slot: the specification gives no time from that read to the next FCT or to m_axis, so either outcome is allowed (``+test=bcast`` seed 9 at 8 ns and 1 ns, port 3 channel 13 at cycle 10343, once in the 292 runs of the last sweep of four tests).
 
 A port register read samples at the sixth ``clk`` edge after E0, or the seventh where the crossing takes one more edge, and E0 lies between the first register edge of the access and the third before its acknowledge (interface manual, section Register port). A discard is taken to reach ERR_COUNT one to eight cycles after the DUT samples the word that decides it. A read must therefore lie between the far end's count of the discards that are surely counted at the earliest sample edge and the count of those that may be counted at the latest. A clearing write has a window of its own, found in the same way, and keeps the discards that may fall in or after it. At quiet points the two bounds are equal. The run prints how many reads allowed one value and the widest range allowed.
 
@@ -312,6 +312,34 @@ These cases reach branches that the runs above left unreached, answer mutants th
      - ``resets``
      - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes. The beat is offered from inside the reset, and the resets are released between two ``clk`` edges, so the check holds at any clock period and finds a beat taken while the core is in reset.
 
+Directed cases for refusals, link start and ignored NACKs
+---------------------------------------------------------
+
+These cases are appended to three runs of sign-off's list and also run alone, each group after its own reset: ``+test=refusal`` (the two refusal cases on port 0), ``+test=ready_word`` (both READY cases on port 2) and ``+test=ignored_nack`` (both placements on port 0). The refusal cases follow the receive rule for a frame refused for want of room after a NACK: it sends no NACK of its own, and the receiver sends a NACK of the expected number once the room returns. The far end keeps that rule as a receiver, and the ERR_COUNT views owe that NACK from such a refusal until a frame is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - check
+     - run
+     - how it is driven and what it requires
+   * - ``refusal_as_receiver_recovers``, ``refusal_as_receiver_refused``, ``err_count_refusal_as_receiver``
+     - ``bcast``
+     - Port 0 with TIMEOUT = 0, and the far end's replay timeout off. m_axis is held for 3,500 cycles while the far end sends eight broadcasts back to back and then two data frames of 8 words. The port stores what it can, refuses the next broadcast with a NACK and the replayed copy without one, and takes the later frames as sequence errors. From the release, every broadcast and frame must be on m_axis and acknowledged within 200 cycles, which only a NACK of the port itself can start. PORT_STATUS[15] must be set, at least two NACKs must reach the far end, and ERR_COUNT must rise as the far end's count. The bound allows 16 cycles for the store and the held beats to leave, 8 for the NACK, 36 replayed words, and 40 for the ACKs and the beats on m_axis, with about twice that in hand.
+   * - ``refusal_as_sender_recovers``, ``refusal_as_sender_refused``
+     - ``bcast``
+     - Port 0 with TIMEOUT = 0. Its far end stores one received broadcast and frees it 3,000 cycles after accepting it. Three broadcasts and then two data frames of 8 words are offered for the port on s_axis. The far end accepts the first broadcast, refuses the second with a NACK and its replayed copy without one, and sends a NACK when its store frees; the third broadcast goes the same way. Within 6,400 cycles of the offer (two holds, and 400 cycles for the NACKs, replays and ACKs) everything must be delivered and STATUS must show the port idle, with at least two refusals and one NACK on returned room.
+   * - ``ready_word_fct_counted``
+     - ``restart``
+     - Port 2 quiet. The far end restarts its link, so the port goes to READY. The far end sends its one READY word (INIT_ACK) with ``lane2_rx_valid`` = 0 and then, as its first word in ACTIVE, the FCT of channel 1 with the channel's full count (2, or 8 at ``NUM_VC`` = 4). That word moves the port to ACTIVE and must be counted: VC_STATUS 1 must show the full credit 20 cycles after the link is up. The far end does not send the count again (FCT_IDLE of a million cycles).
+   * - ``ready_word_broadcast_accepted``
+     - ``restart``
+     - As above, with a broadcast as the far end's first words in ACTIVE (SBF, two message words, EBF with number 0). The broadcast must be accepted with ACK 0, with no NACK and no delimiter error (PORT_STATUS[10]), and reach m_axis.
+   * - ``ignored_nack_replay_latency``
+     - ``nack``
+     - Port 0 quiet, ACKs withheld at the far end while three full frames numbered *s* - 1 to *s* + 1 are sent. The far end NACKs *s* at cycle *t*, and *s* - 1, which that NACK acknowledged, at *t* + 3, *t* + 4 and *t* + 5; then again with one NACK of *s* - 1 at *t* + 3. The later NACKs are ignored and must change nothing: the first replayed word, the SDF of *s*, must leave exactly 6 cycles after *t*, as the interface manual gives (the requirement allows 7).
+
 Answers to surviving mutants
 ----------------------------
 
@@ -528,6 +556,7 @@ Limits of the bench
 - The latency from a word on the lane to ERR_COUNT is not specified. The bench allows one to eight cycles.
 - A frame whose EDF the port sends after the far end has restarted, but before the port has taken the far end's INIT, is taken as sent whole and unacknowledged at the port's restart, so it is lost with the retry store and its transmit slot is free (specification, section Link restart; interface manual, section Requests that meet). The far end counts such a frame on the channel of the last SDF on the line, which may have come before its own restart, and counts a replayed copy only once.
 - The specification is read in three places where it is not explicit. An SBF inside an open broadcast discards the broadcast alone, as its own sentence says, and not a data frame around it. An SDF inside an open broadcast after a NACK is a cut copy, as it is inside a data frame. A broadcast with a third message word is discarded at that word.
+- The NACK that follows returned room is owed in the ERR_COUNT views with no time limit, so a receiver that never sends it is found only by the refusal cases, through their delivery bounds.
 - Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words, and where these leave it open, from the ERR_COUNT read itself. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
 - The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
