@@ -48,6 +48,7 @@ include flow/antenna.mk
 include model/model.mk
 include tests/mutants/mutants.mk
 include tests/cutcopy/cutcopy.mk
+include tests/refusal/refusal.mk
 include tests/rates/rates.mk
 include tests/bench_sweep.mk
 

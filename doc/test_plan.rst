@@ -176,11 +176,11 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - Each frame error is answered by a NACK within 300 cycles and sets its PORT_STATUS flag (CRC, delimiter, K-flag); flags clear on writing 1. A lost EDF sets the delimiter flag when the next start word is an SDF. When it is an SBF, the broadcast is a legal preemption of the data frame still open at the DUT, its EBF carries a number ahead of the expected one, and the loss sets the sequence flag instead. The next SDF then meets the open frame after the NACK has been decided, though before it is on the lane, and is taken as a cut copy, which counts nothing (specification, section Sequence numbers). The bench reads a NACK as sent from the cycle in which the receiver decides it, as its reference model does. The run prints which start word followed the lost EDF. After every case ERR_COUNT equals the far end's count, and it clears on a write, also among discards (section ERR_COUNT). The timeout replays and sets its flag; delayed ACKs cause no replay; TIMEOUT = 0 causes none. Sequence numbers wrap with every frame delivered once. The window stops the sender at its limits. No frame without credit. A bad CRC-8 between frames sets only the CRC flag. The outside NACK is ignored. The count sets the credit-overflow flag.
      - Error cases of the plan; R3 counts
    * - ``+test=bcast``
-     - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Finally m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames.
+     - 48 broadcasts to single ports, all four and mixed masks among long data frames, some between two beats of an s_axis frame. On port 1, 24 back-to-back broadcasts with ACKs withheld. On port 2, a deaf far end lets the retry SRAM fill to within 40 words, then 4 broadcasts, then a NACK of everything. On port 3, a deaf stretch, a NACK and 6 broadcasts offered during the replay. Then m_axis held low for 1,000 cycles while the far ends send broadcasts and short frames. Finally the two refusal cases on port 0 (section Directed cases for refusals, link start and ignored NACKs).
      - Broadcasts preempt data frames on the lanes (several inside one frame); every port gets exactly its messages in order; the replays stay in order and deliver every frame and broadcast once; no deadlock; with m_axis held, broadcasts are refused (PORT_STATUS[15]) and every one reaches m_axis afterwards, with the held beat unchanged; ERR_COUNT then equals the far end's count.
      - R2, R7, S1 (case 1), S3 (case 3), S4 (case 4)
    * - ``+test=nack``
-     - NACK at every word of an 8-word frame (SDF, each data word, EDF) on port 0 and of a 32-word frame on port 1; at each of the four words of a broadcast on port 2; on port 3 a NACK sent right after the far end's own EDF, so that an ACK and FCTs are pending in the DUT; then NACKs on every port at random words with traffic both ways.
+     - NACK at every word of an 8-word frame (SDF, each data word, EDF) on port 0 and of a 32-word frame on port 1; at each of the four words of a broadcast on port 2; on port 3 a NACK sent right after the far end's own EDF, so that an ACK and FCTs are pending in the DUT; then NACKs on every port at random words with traffic both ways; finally NACKs ignored just after a replay start on port 0.
      - The NACK-to-replay bound of 7 cycles for each timed NACK (at least 60), the replay start, replay order, delivery once.
      - R1
    * - ``+test=credit``
@@ -204,7 +204,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - Refusals set STATUS[10] and change nothing (BIST_RESULT, CTRL, traffic, the last result); the run takes 4,500 to 7,000 cycles, keeps s_axis stalled and the lanes idle, passes with BIST_RESULT 0, ignores the CTRL write and leaves every buffer empty; the links restart and carry traffic.
      - R8
    * - ``+test=restart``
-     - Traffic until sequence numbers have advanced, then a 200 ns ``rst_n`` pulse while the far ends keep their state; then far ends 1 and 3 restart in mid-traffic; then port 2 disabled and enabled again.
+     - Traffic until sequence numbers have advanced, then a 200 ns ``rst_n`` pulse while the far ends keep their state; then far ends 1 and 3 restart in mid-traffic; then port 2 disabled and enabled again; finally two restarts of far end 2 whose first word in ACTIVE moves the port out of READY.
      - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
      - S2 (case 2)
    * - ``+test=room_sched``
@@ -486,6 +486,8 @@ A rule of the bench is shown to fail on a copy of the design or bench that break
 ``make cutcopy-check`` covers the far end's rule for an SDF inside an open data frame (section Limits of the bench, on frames cut for a replay). The copies are the design as written, a transmit side that starts a cut frame again at its SDF after the replay instead of resuming it, and the far end with the rule as it was before its cut-copy excuse. The target passes only when the design as written passes workload seed 1 (8.0 and 7.5 ns) and peak seed 6 (8.0 ns), the spoiled transmit side fails workload seed 1 at both periods with ``dut_frames_wellformed`` (SDF inside an open data frame) as its first miss, and the older rule fails peak seed 6 the same way on port 2.
 
 ``make cutcopy-replayed-broadcast`` runs a directed case on copies of the bench, in which the replay starts at a data frame's SDF and accepts inside it the broadcast that the NACK named. It fails, because the rule excuses the spoiled transmit side there, and it is listed in section Limits of the bench. Run record cutcopy-1 gives both targets' results.
+
+``make refusal-old-rule`` runs ``+test=refusal`` on a copy of the bench whose far end never sends the NACK on returned room (``tests/refusal/no_room_nack.sed``). With the port's replay timeout off, the refused broadcast then never comes back, so the target passes only when ``refusal_as_sender_recovers`` fails there, the receiver's case still passes and the run ends with ``BENCH FAIL``. The sender's case passes on release 1.4's RTL too, because the NACK that ends that stall comes from the far end, so this copy is where that check is seen to fail.
 
 Failing cases of release 1.2 at other seeds and phases
 ------------------------------------------------------
