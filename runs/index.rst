@@ -560,3 +560,5 @@ Other records
      - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules
    * - `topfix-1 <topfix-1.rst>`_
      - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
+   * - `protocol-1 <protocol-1.rst>`_
+     - bench cases for a refusal after a NACK with the replay timeouts off, the word that moves READY to ACTIVE and NACKs ignored after a replay start, on release 1.4's receive, retry and port units and on the current RTL at both channel counts
