@@ -191,6 +191,7 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make bench-sweep`, `make bench-sweep SWEEP=ci` | the testbench over seeds, core clock periods and register clock offsets (1,383 runs at both grades' periods, or 60), `SWEEP_JOBS` at once (4 unless set), with a summary in `build/sweep/<set>/`; fails when any run fails (test plan, section Bench sweep) |
 | `make cutcopy-check` | the far end's rule for an SDF inside an open data frame on scratch copies under `build/cutcopy/`: the design as written passes, a transmit side that starts a cut frame again at its SDF fails at that rule, and the rule before f1f9033 fails the design on peak seed 6 (run record cutcopy-1) |
 | `make cutcopy-replayed-broadcast` | the same spoiled transmit side in a directed case where the replay starts at a data frame's SDF and accepts a broadcast inside it; fails, as a listed miss of the locked bench (test plan, section Limits of the bench) |
+| `make refusal-old-rule` | the sender's refusal case on a scratch bench whose far end never NACKs when its broadcast room returns; passes only when that case fails there and the receiver's case passes (test plan, section Rules of the bench on spoiled copies) |
 | `make tx-rates` | one port's transmit rate with frames waiting for 1, 2, 3, 4 and 16 channels, at 8.0 and 7.5 ns, on a scratch bench; table in `build/rates/tx_rates.txt` (run record rates-1) |
 | `make prove-mutants`, `make prove-mutants-bad` | the proof that the top's surviving control mutant changes no output (equivalence of the partition with the mutant against the partition as written), and the proof that must fail on a spoiled edit |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
