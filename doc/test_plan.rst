@@ -315,7 +315,7 @@ These cases reach branches that the runs above left unreached, answer mutants th
 Directed cases for refusals, link start and ignored NACKs
 ---------------------------------------------------------
 
-These cases are appended to three runs of sign-off's list and also run alone, each group after its own reset: ``+test=refusal`` (the two refusal cases on port 0), ``+test=ready_word`` (both READY cases on port 2) and ``+test=ignored_nack`` (both placements on port 0). The refusal cases follow the receive rule for a frame refused for want of room after a NACK: it sends no NACK of its own, and the receiver sends a NACK of the expected number once the room returns. The far end keeps that rule as a receiver, and the ERR_COUNT views owe that NACK from such a refusal until a frame is accepted.
+These cases are appended to three runs of sign-off's list and also run alone, each group after its own reset: ``+test=refusal`` (the two refusal cases on port 0), ``+test=ready_word`` (both READY cases on port 2) and ``+test=ignored_nack`` (both placements on port 0). The refusal cases follow the receive rule for a frame refused for want of room after a NACK: it sends no NACK of its own, and the receiver sends a NACK of the expected number once the room returns. The far end keeps that rule as a receiver, and the ERR_COUNT views allow for it (section ERR_COUNT).
 
 .. list-table::
    :header-rows: 1
