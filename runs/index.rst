@@ -588,3 +588,5 @@ Other records
      - the workload's transmit and receive line rates with the ports in strict rotation and in random order, with and without the channel limit, at both grades and both ``NUM_VC`` values, and why a random order loses the line
    * - `model-1 <model-1.rst>`_
      - the link model on the mended refusal rule: why it missed the stall of a twice-refused broadcast, the runs with the time-out off under the old and the mended rule, and the link runs split by start state
+   * - `protocol-1 <protocol-1.rst>`_
+     - bench cases for a refusal after a NACK with the replay timeouts off, the word that moves READY to ACTIVE and NACKs ignored after a replay start, on release 1.4's receive, retry and port units and on the current RTL at both channel counts
