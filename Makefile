@@ -36,6 +36,7 @@ $(shell scripts/stamp_sources.sh $(SRC_STAMPS) $(SOURCE_FILES))
 include tools/tools.mk
 include tools/checks.mk
 include tools/bist.mk
+include tools/regreset_skew.mk
 include flow/flow.mk
 include flow/pictures.mk
 include flow/cell_growth.mk
@@ -83,7 +84,7 @@ CI_THREADS := 12
 
 # function, placement with the early sign-off, routing of both levels with the flow's gate,
 # then the netlist checks on the routed netlists
-ci: check-grade-designs check-grade-designs-bad ci-function ci-sweep prove-mutants prove-mutants-bad place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
+ci: check-grade-designs check-grade-designs-bad regreset-skew regreset-skew-bad ci-function ci-sweep prove-mutants prove-mutants-bad place ci-early check-floorplan check-floorplan-bad route check-route-gate check-route-gate-bad checks
 
 ci-function:
 	signoff run signoff/$(PORT).toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_OUT)/$(PORT).function
