@@ -45,7 +45,7 @@ Outputs are judged from the first clock edge on which a reset has acted.
    * - register port
      - ``reg_rdata`` is 0 while ``reg_ack`` is 0 and on write acknowledges, and does not change while ``reg_ack`` stays 1 (checked on every ``reg_clk`` edge); ``reg_ack`` rises only after a request, falls only after the request falls, and falls at once when ``reg_rst_n`` asserts. Every third access keeps ``reg_req`` up for two more register cycles after the acknowledge, and ``reg_ack`` must stay 1 meanwhile (not in the workload run, whose window this would move). Reads of fixed, reset and written values equal the reference model.
    * - FCT words
-     - A count that a channel has already sent is sent again only after a cause: a NACK of the DUT or a replay timeout since the channel's last FCT, or the FCT_IDLE timer. A timeout is seen as ACKs withheld by the far end, or as a frame replayed with no NACK of the far end in the 2,000 cycles before. The bench cannot see the timer's phase, but the timer's resends of one channel lie a whole interval apart, less the few cycles of round robin before each, so two repeats without a NACK or timeout that lie closer than half the lowest FCT_IDLE since the earlier one fail ``dut_fct_repeat_has_cause``. The check is off while FCT_IDLE is under 128. The run prints how many repeats had no NACK or timeout before them and how many of those the timer cannot explain.
+     - A count that a channel has already sent is sent again only after a cause: a NACK of the DUT or a replay timeout since the channel's last FCT, or the FCT_IDLE timer. A timeout is seen as ACKs withheld by the far end, or as a frame replayed with no NACK of the far end in the 2,000 cycles before. The timer's interval starts only once every count of its last round has gone out, so its resends of one channel lie at least a whole interval apart, however long the round robin delayed each. Two repeats without a NACK or timeout that lie closer than the lowest FCT_IDLE since the earlier one fail ``dut_fct_repeat_has_cause``, at every FCT_IDLE from 1 up. The run prints how many repeats had no NACK or timeout before them and how many of those the timer cannot explain.
    * - replay order
      - After a timed NACK that names a frame already sent, from the first replayed word until the replayed end word of the highest number sent before the replay, no end word with a higher number may leave (``replay_hold_line_order``).
    * - at the end
@@ -185,7 +185,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - R1
    * - ``+test=credit``
      - Port 0 channel 3 with held slots: one lost FCT between two slot releases, then two lost FCTs in a row (far end FCT_IDLE of 400 cycles). Port 1: m_axis held, then every FCT of the DUT lost for 350 cycles with FCT_IDLE = 500. Port 2 channel 5 without credit while every other channel of every port runs at line rate. The source's depth of 24 frames per port counts only the other channels' frames there, since the held channel's frames would otherwise fill it.
-     - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend brings the far end's count up to the DUT's latest on every channel. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles.
+     - One lost FCT is made good by the next count at once; after two, the channel waits and recovers through the resend. The DUT's own resend brings the far end's count up to the DUT's latest on every channel. Port 2 stays at least 90% busy, s_axis never stalls more than 8 cycles. The first repetition then runs the FCT_IDLE cases (section Directed cases of the stream input, the FCT interval and the register reset).
      - R3, R5
    * - ``+test=lengths``
      - Packets of every length from 1 to 300 bytes through s_axis and from the far ends, spread over ports and channels, with gaps on ``lane<p>_rx_valid`` and s_axis, m_axis ready 70% of cycles, and random TKEEP on beats without TLAST.
@@ -205,7 +205,7 @@ Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3
      - R8
    * - ``+test=restart``
      - Traffic until sequence numbers have advanced, then a 200 ns ``rst_n`` pulse while the far ends keep their state; then far ends 1 and 3 restart in mid-traffic; then port 2 disabled and enabled again.
-     - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask.
+     - Each far end restarts exactly once through the handshake, every frame offered after a restart is delivered once, PORT_STATUS[8] marks the ports whose far end restarted, a disabled port is in INIT and out of STATUS's link mask. The run ends with the cases of a first beat that waits while its port is disabled (section Directed cases of the stream input, the FCT interval and the register reset).
      - S2 (case 2)
    * - ``+test=room_sched``
      - Two parts, each after its own reset. First the room rule: full-length frames to every channel of every port at full rate, with port 0 channel 5 without credit; then a source that breaks the rule on that channel. Before the rule is broken, frames are offered to that channel under the rule until the far end holds both of its receive slots and a third frame waits in the transmit slot (``s_axis_rule_breaker_slot_held``), since the random traffic alone may leave the slot free. Then the scheduler: port 0 with its retry window full and a frame waiting on each of 8 channels (4 at ``NUM_VC`` = 4), released by one ACK, with priorities 3 and 2 on two channels, with the whole line reserved for one channel and none for the others, and with equal settings. Then the same over every channel in two bursts, with the even and then the odd channels reserved for 32/256 of the line and the others at 0, after every channel has sent a frame.
@@ -311,6 +311,35 @@ These cases reach branches that the runs above left unreached, answer mutants th
    * - ``s_axis_takes_first_edge_in_test_mode``
      - ``resets``
      - ``test_mode`` at 1 and both resets pulsed: the reset pins drive the resets directly, so s_axis takes a beat on the first edge after ``rst_n`` rises and a register read right after ``reg_rst_n`` completes. The beat is offered from inside the reset, and the resets are released between two ``clk`` edges, so the check holds at any clock period and finds a beat taken while the core is in reset.
+
+Directed cases of the stream input, the FCT interval and the register reset
+---------------------------------------------------------------------------
+
+The stream-input cases end every repetition of ``+test=restart``, and the FCT_IDLE cases end the first repetition of ``+test=credit``. Each group also runs alone, every repetition, as ``+test=waiting_beat`` and ``+test=fct_interval``, which sign-off's list does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - check
+     - run
+     - how it is driven and what it requires
+   * - ``s_axis_first_beat_waits_in_skid``, ``s_axis_room_held_by_waiting_beat``, ``s_axis_waiting_frame_dropped``, ``s_axis_room_back_after_drop``
+     - ``restart``
+     - Ports 0 and 1 enabled, port 1 held in INIT by a far end that sends only IDLE words. Three broadcasts with mask 0010: two fill port 1's broadcast queue and the third waits in the input register. Then an 8-beat frame for port 0 channel 3, whose first beat is taken into the skid register, after which ``s_axis_tready`` stays 0. CTRL is written 0x2, then 0x3, and once port 0's link is up its channel 3 must still show no room while channel 2 does. CTRL is then written 0x1, which drops the broadcast. The frame must be taken to its end and never appear on lane 0, and the room bit of port 0 channel 3 must rise within 16 cycles of the first IDLE word on lane 1 (1 cycle in the runs of the RTL as written). A frame for that channel afterwards arrives whole.
+   * - ``s_axis_first_beat_waits_in_input_register``, ``s_axis_waiting_frame_dropped``
+     - ``restart``
+     - Port 0 channel 3 without a transmit slot (the far end holds its receive slots and frames fill the transmit slots), then a frame for it from a source that breaks the room rule: its first beat waits in the input register, and the source offers no further beat. Port 0 is disabled and enabled again, and the rest of the frame follows only after the enable. It must be taken to its end and never appear on lane 0.
+   * - ``fct_idle_frames_flow``
+     - ``credit``
+     - Four rounds, each with every port disabled, FCT_IDLE written to 4 *r* + *p* + 1 on port *p* in round *r* (1 to 16 over the rounds), and the ports enabled. Then 1,500 cycles with frames of 64 to 512 bytes on s_axis for every port, two broadcasts for each port alone, and frames from every far end. Each port must send at least 3 data frames and both of its broadcasts in the window. The run prints the frames, broadcasts and FCT words of each port.
+   * - ``fct_idle_zero_sends_no_round``, ``fct_idle_loaded_at_once``
+     - ``credit``
+     - Port 0 quiet, FCT_IDLE written 0 before the enable: no FCT word in 1,000 cycles after the counts of the link-up. FCT_IDLE is then written 300. The first FCT word must leave between 300 cycles after the earliest edge at which the write can take effect and 308 cycles after the latest (304 and 291 in the runs of the RTL as written).
+
+The FCT repeat check (section Checks made in every run) runs through these rounds at every value.
+
+``make regreset-skew`` simulates the register block ``sfe_regs`` alone in four states, event by event, since the rule that an abandoned write is done whole or not at all under ``reg_rst_n`` alone depends on when the reset reaches each access field. Two copies take the same inputs, and one of them takes ``reg_rst_n`` 0.2 ns earlier. Chosen access fields of the other copy's core are driven from the early copy's front end, which stands for a reset tree that reaches those flip-flops first. Each trial resets both domains, writes CTRL to 0xF, and writes 0x00000400 to port 1's TIMEOUT (0x201) with ``reg_rst_n`` asserted at one of 331 times, 0.1 ns apart, from three ``clk`` cycles before the edge that starts the core's DECODE to 1 ns after the edge that ends it. The fields reached early are none, ``access_addr[9]``, ``access_addr[0]``, ``access_we``, ``access_wdata``, and ``access_addr`` with ``access_wdata``. After each trial CTRL is read back through the port. A trial fails when CTRL or ``port_enable`` is not 0xF, when a write other than 0x400 to port 1 offset 0x01 reaches the partitions, when more than one does, or when BIST is started. ``make regreset-skew-bad`` runs a copy of the front end whose access fields are reset by ``reg_rst_n`` again and must fail with the write seen as a CTRL write. ``make ci`` runs both.
 
 Answers to surviving mutants
 ----------------------------
@@ -531,7 +560,9 @@ Limits of the bench
 - Where the DUT's FCT words leave a receive slot in doubt, and at every broadcast that would be accepted, the outcome is taken from the DUT's ACK and NACK words, and where these leave it open, from the ERR_COUNT read itself. A refusal there that the top did not call for is not found by the ERR_COUNT checks.
 - The far end injects one fault at a time, so cases that need two faults in one frame, such as a K-flag misuse inside a broadcast whose data frame is already being dropped, are not driven.
 - A frame sent without credit is expected to set PORT_STATUS[13]. The specification names no flag for it; the credit-overflow flag is the one that describes a far end sending beyond its credit.
-- The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within half an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least half an interval after the last one is not found.
+- The FCT check cannot tell a repeat caused by the FCT_IDLE timer from one caused by a replay timeout that falls within an interval of it, and would then fail the DUT wrongly. Timeouts arise only where the far end withholds or loses ACKs, and the check is off for 4,000 cycles after ACKs were withheld. An extra repeat that falls at least an interval after the last one is not found, and neither is an interval that starts later than the last count of its round.
+- A first beat taken in the very cycle in which its port is disabled (the cycle before its room bits fall) is not driven. It waits in the skid register through the rest of the disable, so the outcome is the same as for a beat taken before the disable.
+- The register reset cases use a copy of ``sfe_regs`` to stand for a reset tree that reaches some fields first. They cover each field reached 0.2 ns early, not a field sampled while it is changing, and they do not run on a netlist.
 - In ``+test=credit``, the DUT's resend after lost FCTs is judged by the far end's counts catching up with the DUT's latest count on every channel, not by every channel having credit at once: the far end keeps sending, so some channel is at zero credit in most cycles.
 - In ``+test=peak`` a broadcast keeps s_axis valid only in a cycle where no channel with a waiting frame has room. With 64 frames waiting per port that is rare: the window of the plain build had none, and other seeds gave up to 53. s_axis carries what the ports accept, about 0.5 beats per cycle, and not a beat in every cycle.
 - A data frame that the DUT cuts for a replay stays open at the far end. When the replay starts with a broadcast, the far end accepts it, so its own NACK no longer excuses the SDF that follows, and it sends a NACK as the receive rules give (Hekat-SFE protocol models, section Weaknesses left as they are). That SDF is not held against the DUT's frames (``dut_frames_wellformed``), because the open frame began after the far end's NACK. The extra replay costs line time but loses no frame.
