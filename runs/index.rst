@@ -560,3 +560,5 @@ Other records
      - Release 1.4: the recorded figures of the four configurations, ``make signoff`` with ``--release`` at both grades from a clean checkout of ce7a239, the own checks at 7.5 ns, views, grid and the extra DRC rules
    * - `topfix-1 <topfix-1.rst>`_
      - an s_axis frame dropped when its port is disabled and enabled again before its first beat is routed, the register port's command fields kept through a register reset, and the bench and the top's synthesis before and after
+   * - `topcases-1 <topcases-1.rst>`_
+     - bench cases for a first beat that waits while its port is disabled, FCT_IDLE from 1 to 16 and the FCT repeat check at a whole interval, and the register reset swept across the access fields, on the RTL of release 1.4 and of a94b413 at both ``NUM_VC`` values
