@@ -339,6 +339,8 @@ The stream-input cases end every repetition of ``+test=restart``, and the FCT_ID
 
 The FCT repeat check (section Checks made in every run) runs through these rounds at every value.
 
+Each check above was seen to fail (run record topcases-1). On the RTL of release 1.4 the frame with its first beat in the skid register reached lane 0 and its room bit came back 77 cycles late, ``fct_idle_frames_flow`` failed at every value with ``NUM_VC`` = 16 and at 1 and 2 with ``NUM_VC`` = 4, and the FCT repeat check failed in ten of the twelve runs. On scratch copies of the RTL: with ``!skid_start`` left out of the room logic of ``sfe_axis_in``, ``s_axis_room_held_by_waiting_beat`` failed; with ``s_axis_tready`` no longer held low by a full skid register, both ``s_axis_first_beat_waits_`` checks failed; with the timer of ``sfe_credit`` starting a round whenever it is at 0 or 1, ``fct_idle_zero_sends_no_round`` failed (841 FCT words in 1,000 quiet cycles); and with the timer reloaded only at 1, so that a value written while it is 0 waits for the count to wrap, ``fct_idle_loaded_at_once`` failed.
+
 ``make regreset-skew`` simulates the register block ``sfe_regs`` alone in four states, event by event, since the rule that an abandoned write is done whole or not at all under ``reg_rst_n`` alone depends on when the reset reaches each access field. Two copies take the same inputs, and one of them takes ``reg_rst_n`` 0.2 ns earlier. Chosen access fields of the other copy's core are driven from the early copy's front end, which stands for a reset tree that reaches those flip-flops first. Each trial resets both domains, writes CTRL to 0xF, and writes 0x00000400 to port 1's TIMEOUT (0x201) with ``reg_rst_n`` asserted at one of 331 times, 0.1 ns apart, from three ``clk`` cycles before the edge that starts the core's DECODE to 1 ns after the edge that ends it. The fields reached early are none, ``access_addr[9]``, ``access_addr[0]``, ``access_we``, ``access_wdata``, and ``access_addr`` with ``access_wdata``. After each trial CTRL is read back through the port. A trial fails when CTRL or ``port_enable`` is not 0xF, when a write other than 0x400 to port 1 offset 0x01 reaches the partitions, when more than one does, or when BIST is started. ``make regreset-skew-bad`` runs a copy of the front end whose access fields are reset by ``reg_rst_n`` again and must fail with the write seen as a CTRL write. ``make ci`` runs both.
 
 Answers to surviving mutants

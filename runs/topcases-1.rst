@@ -36,6 +36,25 @@ Register reset during the decode
    MISS regreset_skew access_addr[0] early, reg_rst_n 8.00 ns after the edge that starts DECODE: CTRL read 0000000f (done 1), port_enable 1111, 1 writes, 1 wrong (cfg_req 0010 addr 00 data 00000400), 0 BIST starts
    MISS regreset_skew access_wdata early, reg_rst_n 8.00 ns after the edge that starts DECODE: CTRL read 0000000f (done 1), port_enable 1111, 1 writes, 1 wrong (cfg_req 0010 addr 01 data 00000000), 0 BIST starts
 
+Checks seen to fail
+-------------------
+
+The checks that release 1.4 passes were run on scratch copies of the RTL of a94b413, each with one change, built by ``scripts/scratch_bench.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - check that failed
+   * - ``sfe_axis_in``: ``&& !skid_start[p*16 + c]`` left out of ``room_next``
+     - ``s_axis_room_held_by_waiting_beat`` (``port 0 room 1111111111111111 after the enable``), and ``s_axis_room_exact``
+   * - ``sfe_axis_in``: ``ready <= !hold && ...``, without ``!skid_valid_next``
+     - ``s_axis_first_beat_waits_in_skid`` (frame beat 5, tready 1) and ``s_axis_first_beat_waits_in_input_register`` (beat 2, tready 1)
+   * - ``sfe_credit``: ``resend_all`` at ``timer <= 16'd1`` instead of ``== 16'd1``
+     - ``fct_idle_zero_sends_no_round`` (841 FCT words in 1,000 quiet cycles) and ``fct_idle_loaded_at_once``
+   * - ``sfe_credit``: timer reloaded at ``timer == 16'd1`` instead of ``<= 16'd1``
+     - ``fct_idle_loaded_at_once`` (no FCT word in 700 cycles)
+
 Results
 -------
 
