@@ -53,7 +53,7 @@ The checks that release 1.4 passes were run on scratch copies of the RTL of a94b
    * - ``sfe_credit``: ``resend_all`` at ``timer <= 16'd1`` instead of ``== 16'd1``
      - ``fct_idle_zero_sends_no_round`` (841 FCT words in 1,000 quiet cycles) and ``fct_idle_loaded_at_once``
    * - ``sfe_credit``: timer reloaded at ``timer == 16'd1`` instead of ``<= 16'd1``
-     - ``fct_idle_loaded_at_once`` (no FCT word in 700 cycles)
+     - ``fct_idle_loaded_at_once`` (no FCT word came in the 700 cycles watched)
 
 Results
 -------
