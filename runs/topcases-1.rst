@@ -1,7 +1,7 @@
 Bench cases for the stream input, the FCT interval and the register reset
 =========================================================================
 
-Run ``topcases-1`` adds directed cases for three rules that the RTL of release 1.4 broke and the RTL of a94b413 keeps: a data frame whose first beat waits before it is routed while its port is disabled and enabled again, FCT_IDLE below a round of counts, and a register reset that reaches the access fields at different times in the core's decode. The cases were written from the specification, the interface manual and the mended rules, and run on the RTL of a94b413 and on a copy with release 1.4's RTL (``sfe_axis_in``, ``sfe_credit``, ``sfe_port``, ``sfe_regs_front``, ``sfe_retry`` and ``sfe_rx`` of ce7a239), each at ``NUM_VC`` = 16 and 4. The bench is that of a9460e8.
+Run ``topcases-1`` adds directed cases for three rules that the RTL of release 1.4 broke and the RTL of a94b413 keeps: a data frame whose first beat waits before it is routed while its port is disabled and enabled again, FCT_IDLE below a round of counts, and a register reset that reaches the access fields at different times in the core's decode. The cases were written from the specification, the interface manual and the mended rules, and run on the RTL of a94b413 and on a copy with release 1.4's RTL (``sfe_axis_in``, ``sfe_credit``, ``sfe_port``, ``sfe_regs_front``, ``sfe_retry`` and ``sfe_rx`` of ce7a239), each at ``NUM_VC`` = 16 and 4. The bench is that of a9460e8, whose later commits change only comments and one message; sign-off's bench at 288c39c (``build/so-final``) gave the same outcome as at a9460e8.
 
 Stream input
 ------------
@@ -113,7 +113,7 @@ Runs of sign-off's bench at 8 ns with ``+runs=3``, the twelve runs of its list a
 
 The bench sweep ran on the binary of ``build/so-tb2``. Its ``ci`` set failed 10 of 60 runs, all of them ``+test=errors`` and ``+test=bcast`` with ``err_count_answers_fit`` as above. Its ``full`` set for ``credit``, ``restart``, ``nack``, ``workload`` and ``peak`` passed all 575 runs (seeds, periods from 7.5 to 9 ns and register clock offsets), so the FCT repeat check at a whole interval held at every phase tried.
 
-The cases add 140 us of simulated time to ``+test=credit`` (256 us to 396 us, the FCT_IDLE cases in the first repetition only). ``+test=waiting_beat`` alone takes 111 us for three repetitions with their bring-up, which bounds what the same cases add to ``+test=restart``. Sign-off gave 72 s for the list, against 64 s in ``build/so-base`` on the loaded machine, 40 s being its advice.
+The cases add 140 us of simulated time to ``+test=credit`` (256 us to 396 us, the FCT_IDLE cases in the first repetition only). ``+test=waiting_beat`` alone takes 111 us for three repetitions with their bring-up, which bounds what the same cases add to ``+test=restart``. Sign-off gave 72 s for the list in ``build/so-tb2`` and 64 s in ``build/so-final``, against 64 s in ``build/so-base`` before the cases, on a machine whose load varied; its advice is 40 s.
 
 Not run
 -------
