@@ -153,7 +153,7 @@ A run repeats its test ``+runs`` times (1 if absent). Repetition *k* takes the s
 
 The checks count over every repetition, and a failure in any repetition fails the run; each repetition prints its own count of failed checks. A watchdog stops the whole run and names the repetitions left out. ``FIGURE`` lines come from the first repetition alone, which is the run of the same plusargs without ``+runs``; later repetitions print their figures as ``repetition`` *k* ``figure``. The figures keep the times of the run, and the first repetition starts at time 0, so the workload and peak windows are those of a single run and later repetitions follow their end.
 
-Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3 and offsets 0, 0.667 and 1.334 ns at the period that sign-off adds. Sign-off's bench check gave 64 to 72 s of simulation for the twelve runs in run ``topcases-1``, as the machine's load varied, and 22.6 s with one repetition each in an earlier run. The cases of the stream input and the FCT interval add about 1.5 s of simulation at the speed of those runs. It notes that a total over 40 s slows its gate-level and mutant checks, which repeat the runs.
+Sign-off's list holds the twelve runs below, each with ``+runs=3``: seeds 1 to 3 and offsets 0, 0.667 and 1.334 ns at the period that sign-off adds. Sign-off's bench check gave 64 to 72 s of simulation for the twelve runs in run ``topcases-1``, as the machine's load varied, and 22.6 s with one repetition each in an earlier run. The cases of the stream input and the FCT interval add at most 250 us of simulated time, about 2.5 s at the speed of those runs. It notes that a total over 40 s slows its gate-level and mutant checks, which repeat the runs.
 
 .. list-table::
    :header-rows: 1
