@@ -111,11 +111,11 @@ Runs of sign-off's bench at 8 ns with ``+runs=3``, the twelve runs of its list a
 
 ``signoff run signoff/hekat_sfe.toml --only design,bench`` on a9460e8 (``build/so-tb2``): design passed, bench failed 14 of 16 items, with ``+test=errors`` and ``+test=bcast`` failing ``err_count_answers_fit``. The same two runs fail in the same way on a94b413 with the bench of release 1.4 (``build/so-base``), before any change of this run. The receiver of a94b413 sends a NACK when room returns after a refusal, and the far end's view of the DUT's receiver does not yet have that rule, so its ERR_COUNT views drop out. These two misses stay until the far end follows the receiver. Every run with the new cases passed. ``signoff run signoff/hekat_sfe_g133.toml --only design,bench`` at 7.5 ns (``build/so-tb2-g133``) gave the same outcome: ``+test=errors`` and ``+test=bcast`` fail ``err_count_answers_fit`` and the other ten runs pass, the new cases with the same figures (5 frames at FCT_IDLE 1, the first FCT word 304 cycles after the write of 300).
 
-The bench sweep ran on the binary of ``build/so-tb2``. Its ``ci`` set failed 10 of 60 runs, all of them ``+test=errors`` and ``+test=bcast`` with ``err_count_answers_fit`` as above. Its ``full`` set for ``credit``, ``restart``, ``nack``, ``workload`` and ``peak`` passed all 575 runs (seeds, periods from 7.5 to 9 ns and register clock offsets), so the FCT repeat check at a whole interval held at every phase tried.
+The bench sweep ran on the binary of ``build/so-tb2``. Its ``ci`` set failed 10 of 60 runs, all of them ``+test=errors`` and ``+test=bcast`` with ``err_count_answers_fit`` as above. Its ``full`` set for ``credit``, ``restart``, ``nack``, ``workload`` and ``peak`` passed all 575 runs (seeds, periods from 7.5 to 9 ns and register clock offsets), so the FCT repeat check at a whole interval held at every phase tried. The ``full`` set for ``lengths``, ``resets``, ``regreset``, ``bist`` and ``room_sched``, on the binary of ``build/so-final``, passed all 575 runs too.
 
 The cases add 140 us of simulated time to ``+test=credit`` (256 us to 396 us, the FCT_IDLE cases in the first repetition only). ``+test=waiting_beat`` alone takes 111 us for three repetitions with their bring-up, which bounds what the same cases add to ``+test=restart``. Sign-off gave 72 s for the list in ``build/so-tb2`` and 64 s in ``build/so-final``, against 64 s in ``build/so-base`` before the cases, on a machine whose load varied; its advice is 40 s.
 
 Not run
 -------
 
-Coverage, mutants and the netlist runs of sign-off were not run, so the discard marks of ``sfe_axis_in`` may still leave mutants alive. A first beat taken in the very cycle of a disable is not driven. The full sweep of the other seven tests was not run, and the 1.4 copies were run at 8 ns only. The register reset cases run on RTL only.
+Coverage, mutants and the netlist runs of sign-off were not run, so the discard marks of ``sfe_axis_in`` may still leave mutants alive. A first beat taken in the very cycle of a disable is not driven. The full sweep of ``errors``, ``bcast`` and ``saturation`` was not run, and the 1.4 copies were run at 8 ns only. The register reset cases run on RTL only.
