@@ -590,3 +590,5 @@ Other records
      - the link model on the mended refusal rule: why it missed the stall of a twice-refused broadcast, the runs with the time-out off under the old and the mended rule, and the link runs split by start state
    * - `protocol-1 <protocol-1.rst>`_
      - bench cases for a refusal after a NACK with the replay timeouts off, the word that moves READY to ACTIVE and NACKs ignored after a replay start, on release 1.4's receive, retry and port units and on the current RTL at both channel counts
+   * - `topcases-1 <topcases-1.rst>`_
+     - bench cases for a first beat that waits while its port is disabled, FCT_IDLE from 1 to 16 and the FCT repeat check at a whole interval, and the register reset swept across the access fields, on the RTL of release 1.4 and of a94b413 at both ``NUM_VC`` values
