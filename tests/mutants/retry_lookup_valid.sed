@@ -1,1 +1,1 @@
-s/lookup_valid = link_active & ~link_clear & (ackn_valid | timeout_fire);/lookup_valid = link_active \& 1'b1 \& (ackn_valid | timeout_fire);/
+s/lookup_valid = ackn_valid | (link_active & ~link_clear & timeout_fire);/lookup_valid = ackn_valid | (link_active \& 1'b1 \& timeout_fire);/

@@ -1,1 +1,1 @@
-s/lookup_valid = link_active & ~link_clear & (ackn_valid | timeout_fire);/lookup_valid = 1'b1 \& ~link_clear \& (ackn_valid | timeout_fire);/
+s/lookup_valid = ackn_valid | (link_active & ~link_clear & timeout_fire);/lookup_valid = ackn_valid | (1'b1 \& ~link_clear \& timeout_fire);/
