@@ -29,7 +29,7 @@ The cases are listed in the test plan (section Directed cases for refusals, link
 Results
 -------
 
-Each configuration ran sign-off's bench check (``signoff run signoff/hekat_sfe.toml --only design,bench`` on the clone, and the same check through ``scripts/scratch_bench.py`` on the copies), that is the twelve runs of sign-off's list with ``+runs=3`` at 8 ns, and then ``+test=refusal``, ``+test=ready_word`` and ``+test=ignored_nack`` alone with seed 1 on the same binary. The figures below are the same in all three repetitions unless a range is given.
+Each configuration ran sign-off's bench check (``signoff run signoff/hekat_sfe.toml --only design,bench`` on the clone, and the same check through ``scripts/scratch_bench.py`` on the copies), that is the twelve runs of sign-off's list with ``+runs=3`` at 8 ns, and then ``+test=refusal``, ``+test=ready_word`` and ``+test=ignored_nack`` alone with seed 1 on the same binary. The bench was that of b369266 and again that of c2ab817, whose ignored-NACK case also counts the NACKs that reached the lane; both gave the figures below, which are the same in all three repetitions unless a range is given. The simulation times are those of the first build, on a machine shared with other builds.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,9 @@ On release 1.4 the port sent one NACK for the refused broadcast and none after i
 
 The old bench on the RTL of a94b413 took 67 s of simulation for the twelve runs, and the new bench 68 s, on a machine shared with other builds. The two refusal cases add to each repetition of ``+test=bcast`` the 3,500 cycles of held m_axis, the 6,050 cycles of the sender's case and the drains around them.
 
+``make ci-function CI_THREADS=4`` at c2ab817 passed in 75 minutes. At both levels sign-off's lock check had no lock folder to compare (N/A), and design, bench (15 items and 69 s of simulation in the partition, 16 items and 63 s at the top), coverage (6 of 6 items) and mutants (2 of 2 items) passed at 125 MHz, with the survivors listed before: 15 and 23 in the partition and the top's control mutant in ``sfe_retry`` line 188. At 133 MHz design and bench passed at both levels (66 s in the partition, 65 s at the top), with a replay 6 cycles after the NACK. ``make check-grade-designs`` passed, and the design descriptions were not changed.
+
 Not run
 -------
 
-The bench sweep was not run, and the three cases alone are not in its list, since ``bcast``, ``restart`` and ``nack`` carry them. The cases were run at 8 ns only; the 133 MHz grade's bench check runs them at 7.5 ns within ``make ci-function``. Coverage, mutants and simulation of the netlists were not run on the 1.4 copies. The protocol model of the link was not changed or run again, and the specification (section Sequence numbers) still gives the rule that a receiver sends no further NACK until it has accepted a frame, which the NACK on returned room breaks (``refusal_as_receiver_refused`` counts two NACKs with no frame accepted between them). The interface manual gives no time from the return of broadcast room to that NACK, so the bound of 200 cycles is the bench's own. The refusal of a data frame for want of a receive slot after a NACK is covered by ``frame_without_slot_counted`` in ``+test=errors`` and the ERR_COUNT views, with no case that bounds the time to its recovery.
+The bench sweep was not run, and the three cases alone are not in its list, since ``bcast``, ``restart`` and ``nack`` carry them. The copies of release 1.4 ran at 8 ns only; at 7.5 ns the cases ran on the current RTL alone, in ``make ci-function``. Coverage, mutants and simulation of the netlists were not run on the 1.4 copies. The protocol model of the link was not changed or run again, and the specification (section Sequence numbers) still gives the rule that a receiver sends no further NACK until it has accepted a frame, which the NACK on returned room breaks (``refusal_as_receiver_refused`` counts two NACKs with no frame accepted between them). The interface manual gives no time from the return of broadcast room to that NACK, so the bound of 200 cycles is the bench's own. The refusal of a data frame for want of a receive slot after a NACK is covered by ``frame_without_slot_counted`` in ``+test=errors`` and the ERR_COUNT views, with no case that bounds the time to its recovery.
