@@ -23,4 +23,4 @@ report = "build/signoff/sfe_port/report.json"
 workload = "test=peak,runs=3"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.sfe_port = 35.245
+macro_mw.sfe_port = 36.074

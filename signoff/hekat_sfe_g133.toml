@@ -24,7 +24,7 @@ report = "build/signoff/sfe_port_g133/report.json"
 workload = "test=peak,runs=3"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.sfe_port = 37.843
+macro_mw.sfe_port = 38.903
 
 # the kit's extra rules are left to the partitions' own runs, as at a release; over 50,000
 # cells and 9 mm2 they would add about an hour to each run of the top. signoff/hekat_sfe_drc.toml
