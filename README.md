@@ -183,7 +183,7 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make place` | both levels placed, with reports and pictures in `build/<level>/place/` |
 | `make route` | both levels through clock trees, routing, ECO and fill to `build/<level>/final/` (database, DEF, netlist, SPEF, GDS; the top's GDS holds the partitions'), and the partition's LEF and Liberty views in `build/sfe_port/views/` |
 | `make signoff` | `make route`, `signoff run` on the four configurations (`sfe_port` and `hekat_sfe` at 125 MHz, `sfe_port_g133` and `hekat_sfe_g133` at 133 MHz; the grades side by side, each top after its grade's partition), then the project's own checks on the final layouts at 7.5 ns (current density on the faster grade's segment currents), BIST on the final netlists and the antenna check of the merged top GDS; fails unless all four give SIGNOFF PASS and every check passes |
-| `make ci` | the test command that CI runs (`.ci/run`): the check that the 133 MHz grade's design descriptions are those that `scripts/grade_design.py` writes, sign-off's function checks (lock, design, bench, mutants, coverage) on both levels and its design and bench checks at 7.5 ns, the bench sweep's fixed set of 60 runs, the proof of the top's surviving control mutant, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
+| `make ci` | the test command that CI runs (`.ci/run`): the check that the 133 MHz grade's design descriptions are those that `scripts/grade_design.py` writes, the register reset skew simulation and its spoiled case, sign-off's function checks (lock, design, bench, mutants, coverage) on both levels and its design and bench checks at 7.5 ns, the bench sweep's fixed set of 60 runs, the proof of the top's surviving control mutant, placement with sign-off's early checks, the floorplan check, routing of both levels with the flow's gate, and the four-state, scan-shift and equivalence checks on the routed netlists |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with sign-off's figures written to `runs/signoff.csv`, after a change that moves them |
 | `make drc-extra` | the merged top GDS with the kit's extra DRC rules, which the top's own runs leave out (over an hour; needs the partition's sign-off run) |
 | `make check-grid-kept GRID_REFERENCE=<build>` | the supply grid of both levels and the partition's abstract against those of another build, such as release 1.2's (the `build/` of commit 7f03301); `check-grid-kept-bad` fails on a spoiled copy |
@@ -194,6 +194,8 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make cutcopy-check` | the far end's rule for an SDF inside an open data frame on scratch copies under `build/cutcopy/`: the design as written passes, a transmit side that starts a cut frame again at its SDF fails at that rule, and the rule before f1f9033 fails the design on peak seed 6 (run record cutcopy-1) |
 | `make cutcopy-replayed-broadcast` | the same spoiled transmit side in a directed case where the replay starts at a data frame's SDF and accepts a broadcast inside it; fails, as a listed miss of the locked bench (test plan, section Limits of the bench) |
 | `make refusal-old-rule` | the sender's refusal case on a scratch bench whose far end never NACKs when its broadcast room returns; passes only when that case fails there and the receiver's case passes (test plan, section Rules of the bench on spoiled copies) |
+| `make workload-rates` | the workload with the ports in strict rotation and in random order, with and without the limit of 8 waiting frames a channel, at 8.0 and 7.5 ns, seeds 1 to 4, at both `NUM_VC` values, on scratch benches; table of transmit and receive Mb/s in `build/rates/workload` (about 8 minutes, not run in CI; run record rates-2) |
+| `make regreset-skew`, `make regreset-skew-bad` | the register block in four states with `reg_rst_n` reaching the access fields at different times around the core's decode, on the front end as written and on a copy whose fields are reset again, which must fail (run in CI) |
 | `make tx-rates` | one port's transmit rate with frames waiting for 1, 2, 3, 4 and 16 channels, at 8.0 and 7.5 ns, on a scratch bench; table in `build/rates/tx_rates.txt` (run record rates-1) |
 | `make prove-mutants`, `make prove-mutants-bad` | the proof that the top's surviving control mutant changes no output (equivalence of the partition with the mutant against the partition as written), and the proof that must fail on a spoiled edit |
 | `make bist-sim` | memory BIST on the final netlists with the corner delays, and the run with stuck bits that must fail |
