@@ -133,7 +133,7 @@ The receiver keeps the number that it expects next, *E*. At a frame's end word w
 
 A broadcast with a good CRC and number *E* is accepted only while the top can store it (``bc_rx_room``). Otherwise it is discarded, *E* stays, and a NACK is sent, so the far end replays it. An acknowledged broadcast therefore always reaches m_axis.
 
-These are frame errors: a bad CRC-16; a data word or end word outside a frame; an EBF with no broadcast open, also inside a data frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; an end word after fewer words than its start word gives; a word beyond the count that its start word gives (the SDF's length, or two message words), at that word; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame, with one exception. A frame refused for want of room in that time (a broadcast that the top cannot store, or a data frame whose channel has no free receive slot) is remembered, and one cycle after its room returns a NACK of *E* is sent, so the far end replays it without waiting for its time-out.
+These are frame errors: a bad CRC-16; a data word or end word outside a frame; an EBF with no broadcast open, also inside a data frame; a control word with a bad CRC-8 inside a frame; a K-flag misuse; an end word after fewer words than its start word gives; a word beyond the count that its start word gives (the SDF's length, or two message words), at that word; and a data frame for a channel with no free receive slot. A frame error discards the open frame or frames and sends a NACK. After a NACK the receiver sends no further NACK until it has accepted a frame, with one exception. A frame refused for want of room in that time (a broadcast that the top cannot store, or a data frame whose channel has no free receive slot) is remembered, and a NACK of *E* is raised in the cycle after its room returns, so the far end replays it without waiting for its time-out.
 
 An EDF inside an open broadcast is a lost delimiter (a frame error), and so is an SDF unless a NACK has been sent since the last accepted frame. An SDF inside an open data frame, or an SBF inside an open broadcast, discards the open frame and starts a new one. It counts as a delimiter error and sends a NACK, unless a NACK has been sent since the last accepted frame: the open frame is then the cut copy of a frame that is being replayed, and nothing is wrong.
 
