@@ -39,6 +39,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through sfe_reset_sync in their own domains"
 
+# In shift, scan_en is no longer held by case analysis, so sign-off searches the functional
+# paths with it at 0, where the test-mode bypass lets the reset pins reach every flip-flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the pins drive the flip-flops of both clocks directly; the tester changes rst_n and reg_rst_n only between shift cycles and holds both high while shifting (integration notes, Modes)"
+
 # drivers and loads of the neighbours, and the test ports' budgets (constraints manual); the
 # interface budgets are the grade's limits
 
