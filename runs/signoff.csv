@@ -4,47 +4,47 @@ hekat_sfe,bench_peak_end_ns,44180
 hekat_sfe,bench_peak_replayed_percent,48
 hekat_sfe,bench_peak_rx_line_mbps,16000
 hekat_sfe,bench_peak_start_ns,20180
-hekat_sfe,bench_peak_tx_line_mbps,15894
+hekat_sfe,bench_peak_tx_line_mbps,15889
 hekat_sfe,bench_rx_line_mbps,16000
-hekat_sfe,bench_tx_line_mbps,15884
+hekat_sfe,bench_tx_line_mbps,15877
 hekat_sfe,bench_window_end_ns,41780
 hekat_sfe,bench_window_start_ns,17780
-hekat_sfe,cell_area_um2,1.11923e+06
+hekat_sfe,cell_area_um2,1.13306e+06
 hekat_sfe,core_area_um2,9.02895e+06
 hekat_sfe,die_area_um2,9.06075e+06
-hekat_sfe,excepted_endpoints,25112
-hekat_sfe,exceptions,8
-hekat_sfe,hold_slack_ns,0.054433
-hekat_sfe,max_delays_ns,48
+hekat_sfe,excepted_endpoints,25318
+hekat_sfe,exceptions,9
+hekat_sfe,hold_slack_ns,0.054478
+hekat_sfe,max_delays_ns,98
 hekat_sfe,period_ns,8
-hekat_sfe,power_mw,190.39
-hekat_sfe,setup_slack_ns,0.716204
-hekat_sfe,synth_cells,26940
-hekat_sfe,timed_endpoints,76380
-hekat_sfe,wire_length_um,5.17067e+06
+hekat_sfe,power_mw,194.931
+hekat_sfe,setup_slack_ns,0.505442
+hekat_sfe,synth_cells,27134
+hekat_sfe,timed_endpoints,88716
+hekat_sfe,wire_length_um,5.18687e+06
 hekat_sfe_g133,bench_nack_to_replay_cycles,6
 hekat_sfe_g133,bench_peak_end_ns,41479
-hekat_sfe_g133,bench_peak_replayed_percent,48
+hekat_sfe_g133,bench_peak_replayed_percent,47
 hekat_sfe_g133,bench_peak_rx_line_mbps,17066
 hekat_sfe_g133,bench_peak_start_ns,18979
-hekat_sfe_g133,bench_peak_tx_line_mbps,16950
+hekat_sfe_g133,bench_peak_tx_line_mbps,16944
 hekat_sfe_g133,bench_rx_line_mbps,17066
 hekat_sfe_g133,bench_tx_line_mbps,16942
 hekat_sfe_g133,bench_window_end_ns,39229
 hekat_sfe_g133,bench_window_start_ns,16729
-hekat_sfe_g133,cell_area_um2,1.11923e+06
+hekat_sfe_g133,cell_area_um2,1.13306e+06
 hekat_sfe_g133,core_area_um2,9.02895e+06
 hekat_sfe_g133,die_area_um2,9.06075e+06
-hekat_sfe_g133,excepted_endpoints,25112
-hekat_sfe_g133,exceptions,8
-hekat_sfe_g133,hold_slack_ns,0.054433
-hekat_sfe_g133,max_delays_ns,55.5
+hekat_sfe_g133,excepted_endpoints,25318
+hekat_sfe_g133,exceptions,9
+hekat_sfe_g133,hold_slack_ns,0.054478
+hekat_sfe_g133,max_delays_ns,105.5
 hekat_sfe_g133,period_ns,7.5
-hekat_sfe_g133,power_mw,203.339
-hekat_sfe_g133,setup_slack_ns,0.248502
-hekat_sfe_g133,synth_cells,26940
-hekat_sfe_g133,timed_endpoints,76380
-hekat_sfe_g133,wire_length_um,5.17067e+06
+hekat_sfe_g133,power_mw,209.335
+hekat_sfe_g133,setup_slack_ns,0.209843
+hekat_sfe_g133,synth_cells,27134
+hekat_sfe_g133,timed_endpoints,88716
+hekat_sfe_g133,wire_length_um,5.18687e+06
 sfe_port,bench_nack_to_replay_cycles,6
 sfe_port,bench_peak_end_ns,44180
 sfe_port,bench_peak_replayed_percent,48
