@@ -19,6 +19,48 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.2 | 7f03301 | the RTL and bench of 1.1 laid out as a whole on the floorplan and grid of 1.1, with less buffering (run release-3) | `git checkout 7f03301`, then `make signoff` |
 | 1.3 | afa8650 | the RTL and layouts of 1.2, with the testbench run across seeds and clock phases and its failures fixed at their cause (runs bench-2 and release-4) | `git checkout afa8650`, then `make signoff` |
 | 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
+| 1.5 | 6a0a061 | seven faults of 1.4 mended in the RTL, the register port's reset crossing and the timing of `scan_en`, laid out anew on the floorplan and grid of 1.4 (run release-6) | `git checkout 6a0a061`, then `make route` and `signoff run` on the four configurations as in run record release-6 |
+
+**Release 1.5 is commit 6a0a061.** It mends the seven faults found at the ports of release 1.4 (design review, section Faults found in release 1.4), in one layout: five in the protocol and stream-input RTL, the register port's reset crossing, and the timing of `scan_en`. Both levels were laid out anew from the mended RTL on the floorplan and grid of 1.4 and closed at 7.5 ns. From a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, `make route` built both levels in 1,331 s on a loaded machine, final DEFs and GDS byte for byte those of the build on which the partition's figures were recorded, and a second `make route` found nothing to do, also after the checkout moved to 6a0a061. On that build sign-off with `--release` gave **SIGNOFF PASS for the partition at both grades**, with the goals, the release bars and `record` within 2% of the partition's recorded figures, and sign-off with `--record` gave **SIGNOFF PASS for the top at both grades**, whose figures it wrote; the tops were not run again with `--release` in this release, so their release bars and `record` comparison are open (run release-6). On that build `make signoff` ran every own check at 7.5 ns after its sign-off part had stopped on a refused pair of flags, and every check passed with each spoiled case failing. On an identical build, `make views check-views check-views-bad` wrote and read back the hand-off views, and `make check-grid-kept` found the grid of both levels and the partition's abstract equal to those of a build with release 1.4's partition. A dry run of `.ci/run` with an empty HOME passed in 91 minutes (5,445 s) on a clean clone of 86e2195; the commits up to 6a0a061 change documents, the pending list, the top's sign-off configuration and the recorded figures, none of which CI's checks read. The kit's extra DRC rules were not run on the merged top GDS of 1.5 (`make drc-extra`, over an hour). The later commits are documents and recorded figures.
+
+What 1.5 changed from 1.4, and why:
+
+- A frame refused for want of room after a NACK is remembered, and a NACK is raised in the cycle after its room returns, so a refused broadcast no longer waits for the far end's time-out, and with TIMEOUT = 0 the link no longer stalls (P1). The word that moves READY to ACTIVE is handled as in ACTIVE (P4). Only a NACK that starts a replay holds new output, so the first replayed word leaves 6 cycles after it however many ignored NACKs follow (P5). The FCT_IDLE interval starts once the last round of counts has been sent, so frames flow at every value (P3). A frame whose first beat waits in the stream input while its port is disabled and enabled again is dropped to its end (P2), and the register port's command fields lose their reset, so a register reset during the core's decode leaves an abandoned write whole or undone (P6).
+- The specification, the interface manual, the link model and the testbench's far end follow the mended rules. Each fault has a test that fails on 1.4 and passes on 1.5, in the bench runs of sign-off's list (`bcast`, `restart`, `nack`, `credit`, each also alone), in `make regreset-skew` and `make refusal-old-rule`, and in the link model's runs with the time-out off (run records protocol-1, topcases-1, topfix-1 and model-1).
+- `scan_en` is timed in the `shift` mode from the tester's 20 ns to every SE and SCE pin at both levels, and the layout flow bounds it the same way instead of false-pathing it. The partition's timing views keep its setup arc, and the partition builds it as a trunk of 809 cells along the reset's spine, so that the slew repair places 704 buffers in place of 1,674 (P7, run record scanen-1).
+- The first layout of the mended RTL left the partition at +0.048 ns after routing at 7.5 ns, on the scheduler's grant loop from the transmit unit's replay count. The grant is now searched among the channels alone and the port's conditions gate its result, and an ACK or NACK word is qualified by the link state directly. A proof by induction found both units equal to their previous RTL, and the partition closed at +0.200 ns in the flow.
+- The line rates of the targets hold for the sign-off workload: the ports in strict rotation and each port's frames on three channels or more. With the ports in random order the transmit direction reaches 82.8 to 93.8% of the line (`make workload-rates`, run record rates-2), a miss of the requirement for such traffic, listed in `tb/pending`.
+
+| figure (sign-off, run release-6) | 1.4 at 125 MHz | 1.5 at 125 MHz | 1.5 at 133 MHz | goals 125 / 133 MHz |
+|---|---|---|---|---|
+| setup (func, slow), partition / top | +0.702 / +0.716 ns | +0.701 / +0.505 ns | +0.201 / +0.210 ns | at least +0.100 |
+| hold (fast), partition / top | +0.093 / +0.054 ns | +0.098 / +0.054 ns | +0.098 / +0.054 ns | at least +0.050 |
+| power at peak, partition / top | 35.245 / 190.39 mW | 36.074 / 194.93 mW | 38.903 / 209.34 mW | 37.0 / 203; 39.0 / 215 |
+| cell area, partition / top | 607,080 / 1,119,231 um2 | 612,128 / 1,133,060 um2 (one layout) | the same | 650,000 / 1,230,000 |
+| placed and routed cells, partition / top | 33,591 / 42,755 | 34,024 / 43,593 | the same | 37,000 / 50,000 |
+| static drop at peak (VDD, VSS), partition / top | 0.058, 0.055 / 0.215, 0.265% | 0.064, 0.051 / 0.209, 0.366% | 0.068, 0.054 / 0.223, 0.392% | limits 0.15 / 1.45% |
+| current density at 1.25 times peak, worst supply wire or via | 27.1% (top, VSS Metal1; partition 16.0%) | 21.7% (top, VSS Metal1; partition 20.1%), margin 48.3 points | the same layout | limit 70% |
+| `tx_line_mbps`, `rx_line_mbps`, `nack_to_replay_cycles` | 15,884, 16,000, 6 | 15,877, 16,000, 6 | 16,942, 17,066, 6 | 15,800 / 16,850 each way, at most 7 |
+| coverage lines / branches, mutants all / control | top 100 / 99.6%, partition 100 / 99.3%; mutants top 100 / 95%, partition 93.3 / 100% | top 100 / 99.6%, partition 100 / 99.3%; mutants top 100 / 90%, partition 93.3 / 100% | the same RTL | 90%; 85 / 70% |
+| global-route overflow before detailed routing, partition / top | 0 / 35 tracks | 2 / 10 tracks | the same layout | 0 (missed at both levels) |
+
+Still open, none of which fails a sign-off check run in this release:
+
+- the tops' sign-off with `--release` (release bars and the `record` comparison) was not run on 1.5; their runs with `--record` gave SIGNOFF PASS (run release-6);
+- the bench sweep stopped after 1,035 of its 1,383 runs to free the machine for the release's sign-off; one of them, `+test=bcast` seed 2 at 7.7 ns, fails `err_count_answers_fit` on port 0, whose cause was not established (listed in `tb/pending`); `restart`, `room_sched`, `peak` and `saturation` were not reached;
+- the transmit direction misses the requirement's line rate when the ports come in random order (82.8 to 93.8% of the line, listed in `tb/pending`, run record rates-2);
+- the weaknesses W1 to W4 of the mended rules (design review, section Weaknesses of the mended rules), chief among them that a replayed broadcast accepted inside the cut copy of a data frame ends the NACK's exemption, so the replayed SDF that follows counts a delimiter error and costs a further replay, more often now that room returns with a NACK;
+- the global route ends with 2 tracks over the adjusted capacity in the partition and 10 at the top, no edge short of tracks, and both detailed routes end with no marker (listed in `tb/pending`);
+- the bench's far end excuses an SDF inside the copy of a replay's first frame when the replay starts at a data frame holding the broadcast that the NACK named (`make cutcopy-replayed-broadcast` fails, listed in `tb/pending`), and the full sweep of 1.4 failed `+test=bcast` seed 13 at 7.5 ns on a case check (listed in `tb/pending`);
+- the bench list takes 65 to 74 s of simulation against sign-off's advice of 40 s (noted, not failed);
+- the beat fields hold 1,113 repeaters against a bound of 608, since a field's buffers must stand at most 500 um apart on both sides of its register;
+- the partition's mutant survivors 15 and 23 change no output (test plan), and the top's control mutant 107 in `sfe_retry.sv` (`~link_clear` stuck at 1 in `lookup_valid`) is answered by `make prove-mutants`; the top's control mutant 108, new in 1.5 (`sfe_sched.sv` line 257, `frames_next >= 7'd2` stuck at 1 in port 1's `frames_ok`), survives sign-off's mutant check with no test yet that kills it (control mutants 90% against the limit of 70%);
+- the kit's extra DRC rules were not run on the merged top GDS of 1.5;
+- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
+
+No locked limit was found to misstate the requirements.
+
+### Release 1.4
 
 **Release 1.4 is commit ce7a239.** The block is closed at 7.5 ns and signed off at 8.0 ns (125 MHz) and at 7.5 ns (133 MHz) on one set of layouts, laid out anew on the floorplan and grid of release 1.3 from the RTL of 1.3, which no path class needed changed (run record grade-1). From a clean checkout of ce7a239, `make route` built both levels in 498 s, final DEFs and GDS byte for byte those of the recorded layouts, and a second `make route` found nothing to do; `make signoff SIGNOFF_FLAGS=--release` then gave **SIGNOFF PASS at both levels at both grades**, with the goals, the release bars and sign-off's `record` within 2% of the figures recorded for 1.4 (run release-5). In the same run, which exited with 0 in 4,424 s, every own check passed on those layouts at 7.5 ns, each spoiled case failing: flat timing of both levels in every mode and corner, the flow's route gate, current density on the faster grade's segment currents, clock figures and clock slew, four-state, scan shift through every chain, equivalence, BIST on the final netlists with its stuck-bit case, the antenna check of the merged top GDS and the proof of the surviving control mutant. On the recorded build, whose layouts the release run rebuilt byte for byte, `make views check-views check-views-bad` wrote the hand-off views, a standalone functional SDC of each grade among them, and read them back, `make check-grid-kept` against release 1.3's build passed, and `make drc-extra` passed the merged top GDS with the kit's extra rules (6,862 s). A dry run of `.ci/run` with an empty HOME passed in 37 minutes on a clean clone of a6d0754, which differs from ce7a239 in documents only. The later commits are documents.
 
@@ -45,18 +87,6 @@ What 1.4 changed from 1.3, and why:
 | `tx_line_mbps`, `rx_line_mbps`, `nack_to_replay_cycles` | 15,884, 16,000, 6 | 15,884, 16,000, 6 | 16,942, 17,066, 6 | 15,800 / 16,850 each way, at most 7 |
 | coverage lines / branches, mutants all / control (both levels) | the same as 1.4 at 125 MHz | top 100 / 99.6%, partition 100 / 99.3%; mutants top 100 / 95% (96.7 / 95% at 7.5 ns), partition 93.3 / 100% | the same RTL | 90%; 85 / 70% |
 | global-route overflow before detailed routing, partition / top | 2 / 22,065 tracks | 0 / 35 tracks | the same layout | 0 (top missed) |
-
-Still open, none of which fails a sign-off check:
-
-- the top's global route ends with 35 tracks over the adjusted capacity on Metal2 beside the partitions' pins and the straps, no edge short of tracks, after three attempts; the detailed route ends with no marker (listed in `tb/pending`, run record grade-2);
-- the locked bench's far end excuses an SDF inside the copy of a replay's first frame when the replay starts at a data frame holding the broadcast that the NACK named, so a transmit side that starts that frame again passes there (`make cutcopy-replayed-broadcast` fails, listed in `tb/pending`; the same fault fails the workload run);
-- the full bench sweep fails one of 1,383 runs, `+test=bcast` seed 13 at 7.5 ns, on a case check that the far ends' random faults did not meet; every check on the DUT passed in it (listed in `tb/pending`, test plan);
-- the bench list takes about 61 s of simulation against sign-off's advice of 40 s (noted, not failed); the long sweep runs on the RTL, and the final netlists run sign-off's list in its gate-level check;
-- the beat fields still hold 1,113 repeaters against a bound of 608, since a field's buffers must stand at most 500 um apart on both sides of its register; the partition's `scan_en` is still built by the slew repair (1,047 repeaters);
-- the partition's mutant survivors 15 and 23 change no output (test plan), and the top's control mutant at `sfe_retry.sv` line 188 is answered by `make prove-mutants`;
-- one stop of the top's ECO stage with a bus error in release 1.0's build was not seen again and its cause was not established (run record make-1).
-
-No locked limit was found to misstate the requirements.
 
 ### Release 1.3
 
@@ -140,38 +170,38 @@ Open at release 1.2:
 
 ## Targets and results
 
-Figures of release 1.4 name the run (records in [runs/](runs/index.rst)) and the commit. Run release-5 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of ce7a239; its `record` check matched the figures recorded for 1.4 (sign-off with `--record` on the same layouts, built by commit 609a2a1) within sign-off's 2% at both levels and both grades. Where a figure differs between the grades, the 125 MHz figure comes first.
+Figures of release 1.5 name the run (records in [runs/](runs/index.rst)) and the commit. Run release-6 built the layouts from a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, signed off the partition with `--release` at both grades (its `record` check within sign-off's 2% of the partition's recorded figures) and the top with `--record` at both grades; the tops' release bars were not run. Where a figure differs between the grades, the 125 MHz figure comes first.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8 ns (125 MHz) and 7.5 ns (133 MHz), setup slack >= 0 in sign-off | partition +0.702 and +0.202 ns, top +0.716 and +0.249 ns (func); +26.992 and +2.194 ns in shift | release-5, ce7a239 |
-| hold | slack >= 0 at every corner | partition +0.093 ns, top +0.054 ns (both grades, every corner and mode) | release-5, ce7a239 |
-| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check | release-5, ce7a239 |
-| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2 / 3.0, AXI4-Stream 4.0 / 3.75, mass-memory 4.4 / 4.125, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels and both grades | release-5, ce7a239 |
-| `tx_line_mbps`, sign-off workload: the ports taken in strict rotation, frame by frame, and frames waiting for three channels or more of every port ([integration notes](doc/integration.rst), section Line rate and the payload source) | at least 15,800 / 16,850 | 15,884 / 16,942 | release-5, ce7a239 |
-| `rx_line_mbps`, the same workload, `m_axis_tready` held at 1 | at least 15,800 / 16,850 | 16,000 / 17,066 | release-5, ce7a239 |
+| core clock, slow corner (1.08 V, 125 C) | 8 ns (125 MHz) and 7.5 ns (133 MHz), setup slack >= 0 in sign-off | partition +0.701 and +0.201 ns, top +0.505 and +0.210 ns (func); partition +24.351 ns and top +2.927 ns in shift, where `scan_en` is timed from the tester's 20 ns | release-6, 6a0a061 |
+| hold | slack >= 0 at every corner | partition +0.098 ns, top +0.054 ns (both grades, every corner and mode) | release-6, 6a0a061 |
+| register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check; the resets' direct paths in `shift` listed as a test-mode entry | release-6, 6a0a061 |
+| uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2 / 3.0, AXI4-Stream 4.0 / 3.75, mass-memory 4.4 / 4.125, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels and both grades | release-6, 6a0a061 |
+| `tx_line_mbps`, sign-off workload: the ports taken in strict rotation, frame by frame, and frames waiting for three channels or more of every port ([integration notes](doc/integration.rst), section Line rate and the payload source) | at least 15,800 / 16,850 | 15,877 / 16,942 | release-6, 6a0a061 |
+| `rx_line_mbps`, the same workload, `m_axis_tready` held at 1 | at least 15,800 / 16,850 | 16,000 / 17,066 | release-6, 6a0a061 |
 | transmit line rate, the ports in random order (the requirement's 16 Gb/s each way with the four ports at line rate) | at least 15,800 / 16,850 | **missed**: 13,241 to 15,001 / 14,219 to 16,014 Mb/s (82.8 to 93.8% of the line) in all 32 runs, either channel limit and `NUM_VC`; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
 | transmit line rate, strict rotation without the channel limit | at least 15,800 / 16,850 | 15,869 to 15,900 / 16,594 to 16,932 Mb/s: 1 run of 16 under the limit, one port's frames on fewer than three channels; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
-| `nack_to_replay_cycles` | at most 7 | 6 at both grades | release-5, ce7a239 |
-| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-5 and the bench sweep, ce7a239 |
-| cells per partition | estimate 24,000, ceiling 48,000 | 23,348 synthesized, 33,591 placed and routed | release-5, ce7a239 |
-| cells at the top | estimate 29,000, ceiling 58,000 | 26,940 synthesized, 42,755 placed and routed | release-5, ce7a239 |
-| floorplan and grid of 1.3 | outlines, partition and SRAM places, pins and pin order, supply grid kept | `make check-grid-kept` against release 1.3's build: grid of both levels and the partition's abstract unchanged | release-5, ce7a239 |
-| outline | die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) | release-5, ce7a239 |
-| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 190.39 / 203.34 mW: partition 35.245 / 37.843 mW each (typical corner) | release-5, ce7a239 |
-| static IR drop, partition | 0.15% at peak | 0.058% VDD, 0.055% VSS / 0.062%, 0.059% | release-5, ce7a239 |
-| static IR drop, top | 1.45% at peak | 0.215% VDD, 0.265% VSS / 0.230%, 0.282% | release-5, ce7a239 |
-| static IR drop, both levels | 2% at 1.25 times peak | 0.342% VDD, 0.400% VSS / 0.364%, 0.426%: 1.57 points of margin at 133 MHz | release-5, ce7a239 |
-| supply current density | under 70% of the DC limit at 1.25 times peak on every supply wire and via | top 27.1% / 28.9% (VSS Metal1), partition 16.0% / 17.1% (VSS Metal1): 41.1 points of margin at 133 MHz (`make check-current-density` on sign-off's segment currents) | release-5, ce7a239 |
-| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | `make check-antenna` on the merged top GDS, and sign-off `antenna` PASS at both levels | release-5, ce7a239 |
-| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-5, ce7a239 |
-| DRC and LVS | no violation | PASS at both levels; the merged top GDS with the kit's extra rules (`make drc-extra`) | release-5, ce7a239 |
-| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`) | release-5, ce7a239 |
-| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-5, ce7a239 |
-| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-5, ce7a239 |
-| mutants | 85% of 30, 70% of 20 | top 100% and 95% (control) at 125 MHz, 96.7% and 95% at 133 MHz; partition 93.3% and 100% | release-5, ce7a239 |
-| memory BIST | all 16 SRAMs from the register port | `make bist-sim` on the final netlists with slow and fast delays, with a stuck bit in one SRAM of each partition | release-5, ce7a239 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port`, `hekat_sfe`, `sfe_port_g133` and `hekat_sfe_g133` in `make signoff` with `--release` | release-5, ce7a239 |
+| `nack_to_replay_cycles` | at most 7 | 6 at both grades, also with ignored NACKs just after the one that starts the replay (`ignored_nack_replay_latency`) | release-6, 6a0a061 |
+| ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-6, 6a0a061; `+test=saturation` in the sweep of release 1.4 (ce7a239), not reached by the sweep of 1.5 |
+| cells per partition | estimate 24,000, ceiling 48,000 | 23,477 synthesized, 34,024 placed and routed | release-6, 6a0a061 |
+| cells at the top | estimate 29,000, ceiling 58,000 | 27,134 synthesized, 43,593 placed and routed | release-6, 6a0a061 |
+| floorplan and grid of 1.4 | outlines, partition and SRAM places, pins and pin order, supply grid kept | `make check-grid-kept` against the build of 94b3a08, whose partition has the RTL and flow of 1.4: grid of both levels and the partition's abstract unchanged | release-6, on a build byte for byte that of 86e2195 |
+| outline | die at most 9,270,000 um2 (top) and 1,670,000 um2 (partition) | 3804.80 x 2381.40 um (9,060,751 um2); partition 921.20 x 1810.62 um (1,667,943 um2) | release-6, 6a0a061 |
+| peak power | all ports at line rate with continuous replays, both streams saturated, mass-memory bus toggling | 194.93 / 209.34 mW: partition 36.074 / 38.903 mW each (typical corner) | release-6, 6a0a061 |
+| static IR drop, partition | 0.15% at peak | 0.064% VDD, 0.051% VSS / 0.068%, 0.054% | release-6, 6a0a061 |
+| static IR drop, top | 1.45% at peak | 0.209% VDD, 0.366% VSS / 0.223%, 0.392% | release-6, 6a0a061 |
+| static IR drop, both levels | 2% at 1.25 times peak | not run on 1.5; the two levels' drops at peak add to 0.291% VDD and 0.446% VSS at 133 MHz | release-6, 6a0a061 |
+| supply current density | under 70% of the DC limit at 1.25 times peak on every supply wire and via | top 21.7% (VSS Metal1), partition 20.1% (VSS Metal1): 48.3 points of margin (`make check-current-density` in `make signoff`'s own checks) | release-6, 86e2195 |
+| antennas across the partition edge | the kit's limit, up to a ratio of 220 with the stricter deck | `make check-antenna` on the merged top GDS, and sign-off `antenna` PASS at both levels | release-6, 6a0a061 |
+| layers | partition signals Metal1 to Metal5; top through TopMetal1, TopMetal2 for power | sign-off `routing` PASS at both levels | release-6, 6a0a061 |
+| DRC and LVS | no violation | PASS at both levels; the merged top GDS of 1.5 was not run with the kit's extra rules (`make drc-extra`; 1.4's passed) | release-6, 6a0a061 |
+| scan | 20 chains, full scan with clock gating | every chain of the final netlists shifts end to end (`make scan-sim`); `scan_en` timed in `shift` from the tester's 20 ns | release-6, 6a0a061 |
+| equivalence | final netlist equal to RTL | EQUIVALENT at both levels (`make equiv`), and sign-off `equiv` and `rtl` PASS | release-6, 6a0a061 |
+| coverage | 90% of lines and branches | top 100% and 99.6%, partition 100% and 99.3% | release-6, 6a0a061 |
+| mutants | 85% of 30, 70% of 20 | top 100% and 90% (control) at both grades, control mutant 108 new and not yet killed; partition 93.3% and 100% | release-6, 6a0a061 |
+| memory BIST | all 16 SRAMs from the register port | `make bist-sim` on the final netlists with slow and fast delays, with a stuck bit in one SRAM of each partition | release-6, 86e2195 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS on `sfe_port` and `sfe_port_g133` with `--release`, and on `hekat_sfe` and `hekat_sfe_g133` with `--record` (their release bars not run) | release-6, 6a0a061 |
 
 ## Building
 
