@@ -523,6 +523,28 @@ One row per run that reached a stage. Timing is at the slow corner as the layout
      -
      -
      - `Scan enable timed in the shift mode <scanen-1.rst>`_
+   * - release-6
+     - 6a0a061 (layouts of 86e2195)
+     - ``sfe_port``
+     - sign-off with ``--release`` at both grades, SIGNOFF PASS
+     - +0.701 (8 ns), +0.201 (7.5 ns)
+     - 0
+     - +0.098
+     - 2 tracks, no edge short
+     - 0
+     - 612,128
+     - `Release 1.5 <release-6.rst>`_
+   * - release-6
+     - 6a0a061 (layouts of 86e2195)
+     - ``hekat_sfe``
+     - sign-off with ``--record`` at both grades, SIGNOFF PASS
+     - +0.505 (8 ns), +0.210 (7.5 ns)
+     - 0
+     - +0.054
+     - 10 tracks, no edge short
+     - 0
+     - 1,133,060
+     - `Release 1.5 <release-6.rst>`_
 
 Other records
 -------------
@@ -592,3 +614,5 @@ Other records
      - bench cases for a refusal after a NACK with the replay timeouts off, the word that moves READY to ACTIVE and NACKs ignored after a replay start, on release 1.4's receive, retry and port units and on the current RTL at both channel counts
    * - `topcases-1 <topcases-1.rst>`_
      - bench cases for a first beat that waits while its port is disabled, FCT_IDLE from 1 to 16 and the FCT repeat check at a whole interval, and the register reset swept across the access fields, on the RTL of release 1.4 and of a94b413 at both ``NUM_VC`` values
+   * - `release-6 <release-6.rst>`_
+     - Release 1.5: the layouts built from a clean checkout, the partition signed off with ``--release`` and the top with ``--record`` at both grades, the recorded figures, the own checks at 7.5 ns, views, grid and the CI dry run
