@@ -483,7 +483,7 @@ The top's control mutant 107 (``~link_clear`` stuck at 1 in ``lookup_valid`` of 
 - ``sfe_port`` 15, the bandwidth accounts without their reset. ``link_clear`` is 1 in every cycle in which a port is disabled, as every reset leaves it, and clears the accounts before the port can grant.
 - ``sfe_port`` 23, a transmit descriptor without its reset. A descriptor is written when its frame closes, two cycles before the frame is offered to the scheduler, and until then its value reaches no output.
 
-In release 1.5 the top's control mutant 108 (``frames_next >= 7'd2`` stuck at 1 in ``frames_ok`` of port 1's scheduler, ``sfe_sched.sv`` line 257) also survives, at both grades (run release-6). With it the scheduler may grant a frame when fewer than two entries of the retry unit's frame table are free. No run of the bench fills that table on port 1, so no check meets it; a case that withholds ACKs on every port until the frame table is full is still to be written, and until then the mutant is a listed miss.
+In release 1.5 the top's control mutant 108 (``frames_next >= 7'd2`` stuck at 1 in ``frames_ok`` of port 1's scheduler, ``sfe_sched.sv`` line 257) also survives, at both grades (run release-6). With it the scheduler may grant a frame when fewer than two entries of the retry unit's frame table are free. The bench fills that table only on port 2 (``retry_window_frames_filled`` in ``errors``), so no check meets the mutant on port 1; a case that withholds ACKs on every port until the frame table is full is still to be written, and until then the mutant is a listed miss.
 
 Figures
 -------
