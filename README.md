@@ -21,7 +21,7 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
 | 1.5 | 6a0a061 | seven faults of 1.4 mended in the RTL, the register port's reset crossing and the timing of `scan_en`, laid out anew on the floorplan and grid of 1.4 (run release-6) | `git checkout 6a0a061`, then `make route` and `signoff run` on the four configurations as in run record release-6 |
 
-**Release 1.5 is commit 6a0a061.** It mends the seven faults found at the ports of release 1.4 (design review, section Faults found in release 1.4), in one layout: five in the protocol and stream-input RTL, the register port's reset crossing, and the timing of `scan_en`. Both levels were laid out anew from the mended RTL on the floorplan and grid of 1.4 and closed at 7.5 ns. From a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, `make route` built both levels in 1,331 s on a loaded machine, final DEFs and GDS byte for byte those of the build on which the partition's figures were recorded, and a second `make route` found nothing to do, also after the checkout moved to 6a0a061. On that build sign-off with `--release` gave **SIGNOFF PASS for the partition at both grades**, with the goals, the release bars and `record` within 2% of the partition's recorded figures, and sign-off with `--record` gave **SIGNOFF PASS for the top at both grades**, whose figures it wrote; the tops were not run again with `--release` in this release, so their release bars and `record` comparison are open (run release-6). On that build `make signoff` ran every own check at 7.5 ns after its sign-off part had stopped on a refused pair of flags, and every check passed with each spoiled case failing. On an identical build, `make views check-views check-views-bad` wrote and read back the hand-off views, and `make check-grid-kept` found the grid of both levels and the partition's abstract equal to those of a build with release 1.4's partition. A dry run of `.ci/run` with an empty HOME passed in 91 minutes (5,445 s) on a clean clone of 86e2195; the commits up to 6a0a061 change documents, the pending list, the top's sign-off configuration and the recorded figures, which change no check that CI runs. The kit's extra DRC rules were not run on the merged top GDS of 1.5 (`make drc-extra`, over an hour). The later commits are documents and recorded figures.
+**Release 1.5 is commit 6a0a061.** It mends the seven faults found at the ports of release 1.4 (design review, section Faults found in release 1.4), in one layout: five in the protocol and stream-input RTL, the register port's reset crossing, and the timing of `scan_en`. Both levels were laid out anew from the mended RTL on the floorplan and grid of 1.4 and closed at 7.5 ns. From a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, `make route` built both levels in 1,331 s on a loaded machine, final DEFs and GDS byte for byte those of the build on which the partition's figures were recorded, and a second `make route` found nothing to do, also after the checkout moved to 6a0a061. On that build sign-off with `--release` gave **SIGNOFF PASS for the partition at both grades**, with the goals, the release bars and `record` within 2% of the partition's recorded figures, and sign-off with `--record` gave **SIGNOFF PASS for the top at both grades**, whose figures it wrote; the tops were not run again with `--release` in this release, so their release bars and `record` comparison are open (run release-6). On that build `make signoff` ran every own check at 7.5 ns after its sign-off part had stopped on a refused pair of flags, and every check passed with each spoiled case failing. On an identical build, `make views check-views check-views-bad` wrote and read back the hand-off views, and `make check-grid-kept` found the grid of both levels and the partition's abstract equal to those of a build with release 1.4's partition. A dry run of `.ci/run` with an empty HOME passed in 91 minutes (5,445 s) on a clean clone of 86e2195; the commits up to 6a0a061 change documents, the pending list, the top's sign-off configuration and the recorded figures, which change no check that CI runs. The kit's extra DRC rules were not run on the merged top GDS of 1.5 (`make drc-extra`, over an hour). The later commits are documents.
 
 What 1.5 changed from 1.4, and why:
 
