@@ -10,11 +10,13 @@ tx-rates:
 	  --edit tb/hekat_sfe_tb.sv=tests/rates/hekat_sfe_tb.sed --add tests/rates/rates_test.svh=tb/rates_test.svh
 	$(PYTHON) tests/rates/tx_rates.py --bench $(RATES)/bench --jobs $(RATES_JOBS) --out $(RATES)
 
-# The workload with its port order (+src_order) and channel limit (+src_vc_depth) varied, at both
-# grades' periods, seeds 1 to 4, on two scratch benches that count s_axis and each lane in the
-# window, one of them at NUM_VC = 4. The two builds take about 8 minutes and the 64 runs 20 s, so
-# CI does not run it. A line rate under its limit is a figure of the table; a run fails the target
-# only when a figure is missing or unparsed, or a check other than the two line rates fails.
+# The workload with its port order (+src_order), channel limit (+src_vc_depth) and the far ends'
+# NACKs (+far_nacks) varied, at both grades' periods, seeds 1 to 4, on two scratch benches that
+# count s_axis and each lane in the window, one of them at NUM_VC = 4. The two builds take about
+# 8 minutes and the 128 runs under a minute, so CI does not run it. A line rate under its limit is a
+# figure of the table; a run fails the target only when a figure is missing or unparsed, a check
+# other than the two line rates fails (or, without NACKs, the count of NACKs measured), or its
+# replays do not match its NACK setting.
 # Table in build/rates/workload/workload_rates.txt.
 WORKLOAD_RATES := $(RATES)/workload
 WORKLOAD_EDIT := --edit tb/hekat_sfe_tb.sv=tests/rates/workload_window.sed
