@@ -12,8 +12,8 @@ tx-rates:
 
 # The workload with its port order (+src_order), channel limit (+src_vc_depth) and the far ends'
 # NACKs (+far_nacks) varied, at both grades' periods, seeds 1 to 4, on two scratch benches that
-# count s_axis and each lane in the window, one of them at NUM_VC = 4. The two builds take about
-# 8 minutes and the 128 runs under a minute, so CI does not run it. A line rate under its limit is a
+# count s_axis and each lane in the window, one of them at NUM_VC = 4. The two builds take 8 to 15
+# minutes and the 128 runs under a minute, so CI does not run it. A line rate under its limit is a
 # figure of the table; a run fails the target only when a figure is missing or unparsed, a check
 # other than the two line rates fails (or, without NACKs, the count of NACKs measured), or its
 # replays do not match its NACK setting.
