@@ -462,34 +462,53 @@ Both stages are reset by the core reset, so ``mm_bus_out`` is 0 from the asserti
 Line rate and the payload source
 --------------------------------
 
-The receive direction carries the full line of the four lanes (section Speed grades) whatever the traffic, as long as ``m_axis_tready`` is held at 1. Every run of ``rates-2`` received 16,000 Mb/s at 125 MHz and 17,066 Mb/s at 133 MHz. The transmit direction reaches the specification's limits (15,800 and 16,850 Mb/s) only while the payload source keeps to two rules, which the sign-off workload follows:
+The receive direction carries the full line of the four lanes (section Speed grades) whatever the traffic, as long as ``m_axis_tready`` is held at 1. Every run of ``rates-3`` received 16,000 Mb/s at 125 MHz and 17,066 Mb/s at 133 MHz. The transmit direction reaches the specification's limits (15,800 and 16,850 Mb/s) only while the payload source keeps to two rules, which the sign-off workload follows:
 
 - Frames wait at the source for at least three channels of every port, and for more with short frames (section Channels with frames waiting).
 - The source takes the ports in strict rotation, frame by frame. After a frame for port *p*, every other port with a frame to send gets one before *p* gets its next.
 
-Traffic that breaks either rule can lose part of the transmit line, as the two sections below give. A random port order missed the limits in every run, so for such traffic the block does not meet the requirement of 16 Gb/s each way with the four ports at line rate. Meeting it under any port order would need a deeper input queue per port.
+Traffic that breaks either rule can lose part of the transmit line, as the two sections below give. A random port order missed the limits in every run. On a link without faults, where every word sent crosses s_axis, the four lanes then carry 69.3 to 77.7% of the line, so for such traffic the block does not meet the requirement of 16 Gb/s each way with the four ports at line rate. Meeting it under any port order would need a deeper input queue per port. At ``NUM_VC`` = 4 the channel limit of the sign-off workload also cost line on a link without faults (section Channels with frames waiting).
 
-.. list-table:: Transmit rate of the four lanes under the sign-off workload and other traffic (run ``rates-2``, RTL of a94b413, seeds 1 to 4, both ``NUM_VC`` values)
+.. list-table:: Transmit rate of the four lanes under the sign-off workload and other traffic (run ``rates-3``, RTL of release 1.5, seeds 1 to 4, both ``NUM_VC`` values unless named)
    :header-rows: 1
 
    * - port order
      - frames at the source
+     - far end
      - 125 MHz grade
      - 133 MHz grade
    * - strict rotation
-     - at most 8 of a port's 24 on one channel (sign-off workload)
+     - at most 8 of a port's 24 on one channel
+     - NACKs of the sign-off workload
      - 15,874 to 15,890 Mb/s (99.2 to 99.3%)
      - 16,927 to 16,944 Mb/s (99.2 to 99.3%)
    * - strict rotation
+     - at most 8 of a port's 24 on one channel
+     - no faults
+     - ``NUM_VC`` = 16: 16,000 Mb/s (100%); ``NUM_VC`` = 4: 15,588 to 15,800 Mb/s (97.4 to 98.8%), 3 of 4 runs missed
+     - ``NUM_VC`` = 16: 17,052 to 17,066 Mb/s (99.9 to 100%); ``NUM_VC`` = 4: 16,593 to 17,066 Mb/s (97.2 to 100%), 3 of 4 runs missed
+   * - strict rotation
      - no channel limit
+     - NACKs of the sign-off workload
      - 15,869 to 15,900 Mb/s (99.2 to 99.4%)
      - 16,594 to 16,932 Mb/s (97.2 to 99.2%), the lowest with one port's frames on fewer than three channels
+   * - strict rotation
+     - no channel limit
+     - no faults
+     - 15,990 to 16,000 Mb/s (99.9 to 100%)
+     - 16,991 to 17,066 Mb/s (99.6 to 100%)
    * - random, never the port of the frame before while another port has a frame
      - either
+     - no faults
+     - 11,602 to 12,276 Mb/s (72.5 to 76.7%), missed
+     - 11,835 to 13,257 Mb/s (69.3 to 77.7%), missed
+   * - random, as above
+     - either
+     - NACKs of the sign-off workload
      - 13,241 to 15,001 Mb/s (82.8 to 93.8%), missed
      - 14,219 to 16,014 Mb/s (83.3 to 93.8%), missed
 
-The workload's traffic is described in the Hekat-SFE test plan, section Runs. About a fifth of its words are replays, which also count. The rates count every non-IDLE word on the lanes, and the share is that of the four lines.
+The workload's traffic is described in the Hekat-SFE test plan, section Runs. Its far ends NACK about every 500 cycles a port, and 17.7 to 26.5% of the words sent in these runs were replays. A replay takes no s_axis beat, so with these NACKs the lanes carry more than s_axis delivers, and the same source carries less on a link without faults. The rates count every non-IDLE word on the lanes, and the share is that of the four lines.
 
 Channels with frames waiting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,12 +551,14 @@ A port has one transmit slot per channel at ``NUM_VC`` = 16. The slot is freed w
 
 These rates count the non-IDLE words of one lane, SDF, EDF and the port's FCT words included, against its line of 4,000 Mb/s at 8.0 ns and 4,267 Mb/s at 7.5 ns. The core works in ``clk`` cycles, so both grades send the same words and keep the same share.
 
-Three channels cover frames of 12 data words or more. Shorter frames need more channels, four for frames of 4 data words, and by the same turnaround about six for frames of one word (not run). A port whose traffic is on one or two channels sends at about 44% or 86% of its line with long frames, at either grade. With all four ports loaded in strict rotation and no channel limit, one of the 8 runs at ``NUM_VC`` = 16 fell under the limit at 133 MHz, with one port's frames on fewer than three channels for a third of the window (run ``rates-2``). At ``NUM_VC`` = 4 each channel has four transmit slots, and the channel limit made no difference in those runs.
+Three channels cover frames of 12 data words or more. Shorter frames need more channels, four for frames of 4 data words, and by the same turnaround about six for frames of one word (not run). A port whose traffic is on one or two channels sends at about 44% or 86% of its line with long frames, at either grade. With all four ports loaded in strict rotation, the workload's NACKs and no channel limit, one of the 8 runs at ``NUM_VC`` = 16 fell under the limit at 133 MHz, with one port's frames on fewer than three channels for a third of the window (run ``rates-2``, repeated in ``rates-3``).
+
+At ``NUM_VC`` = 4 each channel has four transmit slots, and a port never had frames for fewer than three channels under the limit of 8. There the limit itself costs line on a link without faults: in strict rotation 6 of its 8 runs fell under the specification's limit, while the same source without the channel limit carried the full line in every run (run ``rates-3``). The limit takes a packet of *k* frames only while its channel then holds at most 8 frames, and a port's 24 frames fill its four channels to about 6 each, so long packets are seldom taken: at 8.0 ns s_axis took the last beat of 144 to 155 packets in the window against 63 to 95 in the other runs in strict rotation without faults, and stalled in 0.13 to 0.15 of the cycles against 0.08 to 0.12. With shorter packets more frames end part-full, the frames between two frames of one port take fewer cycles, and the port's queue more often still holds beats when its next frame comes (section Order of the ports). With the workload's NACKs the replays fill the cycles lost and the same source met the limits.
 
 Order of the ports
 ~~~~~~~~~~~~~~~~~~
 
-Each port has a beat queue of 8 beats, which its path into the transmit SRAM empties at one word per cycle, a beat in four cycles. While the beat in the s_axis input register is for a port whose queue cannot take it, ``s_axis_tready`` is 0 for every port (Hekat-SFE interface manual, section AXI4-Stream input). In strict rotation the frames for three other ports pass between two frames of one port, about the 32 cycles that its queue needs for a frame of 8 beats. A random order often sends a port its next frame after a single frame for another port, so s_axis waits for that port's queue while the other ports' queues empty. At full line the lanes need about 0.75 s_axis beats a cycle of new data with the workload's replays. In rotation s_axis took 0.69 to 0.82 beats a cycle, and in random order 0.61 to 0.66, with the source offering a beat whenever the room rule allowed one (run ``rates-2``).
+Each port has a beat queue of 8 beats, which its path into the transmit SRAM empties at one word per cycle, a beat in four cycles. While the beat in the s_axis input register is for a port whose queue cannot take it, ``s_axis_tready`` is 0 for every port (Hekat-SFE interface manual, section AXI4-Stream input). In strict rotation the frames for three other ports pass between two frames of one port, about the 32 cycles that its queue needs for a frame of 8 beats. A random order often sends a port its next frame after a single frame for another port, so s_axis waits for that port's queue while the other ports' queues empty. With the source offering a beat whenever the room rule allowed one, s_axis took 0.59 to 0.67 beats a cycle in random order and stalled in the rest, with or without faults on the link (run ``rates-3``). At full line the lanes need about 0.9 beats a cycle on a link without faults, where every word sent crosses s_axis (s_axis took 0.88 to 0.93 in the runs in rotation that carried the full line), and about 0.75 with the workload's replays (0.69 to 0.82 in rotation), so a random order loses more of the line on a link without faults.
 
 Views
 -----

@@ -493,9 +493,9 @@ The first repetition of the workload run prints ``FIGURE tx_line_mbps``, ``FIGUR
 Workload variants
 -----------------
 
-``make workload-rates`` runs the workload run with the rules of its source lifted, on two scratch copies built by sign-off's bench check under ``build/rates/workload/``, one as committed and one with ``NUM_VC`` = 4. Both copies add lines that print the settings and count the s_axis beats and each lane's words in the window. ``+src_order=random`` draws each frame's port at random among the ports with a frame whose channel has room, leaving out the port of the frame before while another port has one, and ``+src_vc_depth=0`` removes the channel limit. Each of the four combinations runs at 8.0 and 7.5 ns with seeds 1 to 4 at both ``NUM_VC`` values, 64 runs of one repetition. ``tests/rates/workload_rates.py`` writes ``workload_rates.txt`` (tx and rx Mb/s by case and by run) and ``workload_rates.tsv``.
+``make workload-rates`` runs the workload run with the rules of its source lifted, on two scratch copies built by sign-off's bench check under ``build/rates/workload/``, one as committed and one with ``NUM_VC`` = 4. Both copies add lines that print the settings and count the s_axis beats and each lane's words in the window. ``+src_order=random`` draws each frame's port at random among the ports with a frame whose channel has room, leaving out the port of the frame before while another port has one, ``+src_vc_depth=0`` removes the channel limit, and ``+far_nacks=0`` stops the far ends' NACKs and deaf stretches, a link without faults on which no word is replayed. Each of the eight combinations runs at 8.0 and 7.5 ns with seeds 1 to 4 at both ``NUM_VC`` values, 128 runs of one repetition. ``tests/rates/workload_rates.py`` writes ``workload_rates.txt`` (tx and rx Mb/s by case and by run) and ``workload_rates.tsv``.
 
-A line rate under its limit is a result of the table and fails no run. A run fails the target when a figure or a count line is missing or cannot be parsed, when the settings that the log prints are not those asked for, when the log has no verdict, or when any check other than ``workload_tx_line_rate`` and ``workload_rx_line_rate`` fails. ``--from-logs`` judges the logs of the last run again without running the bench. The builds take about 8 minutes, so CI does not run the target. Run record rates-2 gives its results and the target failing on spoiled logs.
+A line rate under its limit is a result of the table and fails no run. A run fails the target when a figure or a count line is missing or cannot be parsed, when the settings that the log prints are not those asked for, when the log has no verdict, or when any check other than ``workload_tx_line_rate`` and ``workload_rx_line_rate`` fails, apart from ``workload_replays_measured`` in a run without NACKs. A run without NACKs that replayed a word, or one with NACKs that replayed none, fails too. ``--from-logs`` judges the logs of the last run again without running the bench. The builds take 8 to 15 minutes, so CI does not run the target. Run records rates-2 and rates-3 give its results and the target failing on spoiled logs.
 
 Bench sweep
 -----------
@@ -588,7 +588,7 @@ The full sweep of the 1.4 RTL (equal to that of releases 1.2 and 1.3) failed one
 Limits of the bench
 -------------------
 
-- The line-rate checks hold the design to its limits only under the workload's traffic, with the ports in strict rotation and frames for three channels or more of every port. With the ports in random order the transmit direction misses the limit in every run of ``make workload-rates``, a miss of the requirement for such traffic (Hekat-SFE integration notes, section Line rate and the payload source).
+- The line-rate checks hold the design to its limits only under the workload's traffic, with the ports in strict rotation, frames for three channels or more of every port and the workload's NACKs, whose replays carry about a fifth of the words sent. With the ports in random order the transmit direction misses the limit in every run of ``make workload-rates``, with 69.3 to 77.7% of the line on a link without faults, a miss of the requirement for such traffic; at ``NUM_VC`` = 4 the workload's source without the NACKs misses it in strict rotation too (Hekat-SFE integration notes, section Line rate and the payload source).
 - SRAM faults cannot be injected from the ports, so only a passing BIST run is checked; a fault that BIST would miss, or a fail flag stuck at 0, is not found.
 - Words between a NACK and the first replayed word are not checked against the rule that no control word starts there; the 7-cycle bound is measured instead.
 - The room bit is checked only where it must be 0; a bit that rises late is found through stalls and the drain at the end.

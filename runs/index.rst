@@ -616,3 +616,5 @@ Other records
      - bench cases for a first beat that waits while its port is disabled, FCT_IDLE from 1 to 16 and the FCT repeat check at a whole interval, and the register reset swept across the access fields, on the RTL of release 1.4 and of a94b413 at both ``NUM_VC`` values
    * - `release-6 <release-6.rst>`_
      - Release 1.5: the layouts built from a clean checkout, the partition signed off with ``--release`` and the top with ``--record`` at both grades, the recorded figures, the own checks at 7.5 ns, views, grid and the CI dry run
+   * - `rates-3 <rates-3.rst>`_
+     - the workload's transmit line rate on a link without faults beside that with its NACKs, in strict rotation and in random order, with and without the channel limit, at both grades and both ``NUM_VC`` values, and why the channel limit costs line at ``NUM_VC`` = 4

@@ -21,7 +21,7 @@ The floorplans of the top and, below, of one partition, drawn by `make doc-pictu
 | 1.4 | ce7a239 | the RTL of 1.3 laid out anew at 7.5 ns on the floorplan and grid of 1.3, signed off at 125 MHz and at 133 MHz (runs grade-1, grade-2, release-5) | `git checkout ce7a239`, then `make signoff` |
 | 1.5 | 6a0a061 | seven faults of 1.4 mended in the RTL, the register port's reset crossing and the timing of `scan_en`, laid out anew on the floorplan and grid of 1.4 (run release-6) | `git checkout 6a0a061`, then `make route` and `signoff run` on the four configurations as in run record release-6 |
 
-**Release 1.5 is commit 6a0a061.** It mends the seven faults found at the ports of release 1.4 (design review, section Faults found in release 1.4), in one layout: five in the protocol and stream-input RTL, the register port's reset crossing, and the timing of `scan_en`. Both levels were laid out anew from the mended RTL on the floorplan and grid of 1.4 and closed at 7.5 ns. From a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, `make route` built both levels in 1,331 s on a loaded machine, final DEFs and GDS byte for byte those of the build on which the partition's figures were recorded, and a second `make route` found nothing to do, also after the checkout moved to 6a0a061. On that build sign-off with `--release` gave **SIGNOFF PASS for the partition at both grades**, with the goals, the release bars and `record` within 2% of the partition's recorded figures, and sign-off with `--record` gave **SIGNOFF PASS for the top at both grades**, whose figures it wrote; the tops were not run again with `--release` in this release, so their release bars and `record` comparison are open (run release-6). On that build `make signoff` ran every own check at 7.5 ns after its sign-off part had stopped on a refused pair of flags, and every check passed with each spoiled case failing. On an identical build, `make views check-views check-views-bad` wrote and read back the hand-off views, and `make check-grid-kept` found the grid of both levels and the partition's abstract equal to those of a build with release 1.4's partition. A dry run of `.ci/run` with an empty HOME passed in 91 minutes (5,445 s) on a clean clone of 86e2195; the commits up to 6a0a061 change documents, the pending list, the top's sign-off configuration and the recorded figures, which change no check that CI runs. The kit's extra DRC rules were not run on the merged top GDS of 1.5 (`make drc-extra`, over an hour). The later commits are documents.
+**Release 1.5 is commit 6a0a061.** It mends the seven faults found at the ports of release 1.4 (design review, section Faults found in release 1.4), in one layout: five in the protocol and stream-input RTL, the register port's reset crossing, and the timing of `scan_en`. Both levels were laid out anew from the mended RTL on the floorplan and grid of 1.4 and closed at 7.5 ns. From a clean checkout of 86e2195, whose layout inputs are those of 6a0a061, `make route` built both levels in 1,331 s on a loaded machine, final DEFs and GDS byte for byte those of the build on which the partition's figures were recorded, and a second `make route` found nothing to do, also after the checkout moved to 6a0a061. On that build sign-off with `--release` gave **SIGNOFF PASS for the partition at both grades**, with the goals, the release bars and `record` within 2% of the partition's recorded figures, and sign-off with `--record` gave **SIGNOFF PASS for the top at both grades**, whose figures it wrote; the tops were not run again with `--release` in this release, so their release bars and `record` comparison are open (run release-6). On that build `make signoff` ran every own check at 7.5 ns after its sign-off part had stopped on a refused pair of flags, and every check passed with each spoiled case failing. On an identical build, `make views check-views check-views-bad` wrote and read back the hand-off views, and `make check-grid-kept` found the grid of both levels and the partition's abstract equal to those of a build with release 1.4's partition. A dry run of `.ci/run` with an empty HOME passed in 91 minutes (5,445 s) on a clean clone of 86e2195; the commits up to 6a0a061 change documents, the pending list, the top's sign-off configuration and the recorded figures, which change no check that CI runs. The kit's extra DRC rules were not run on the merged top GDS of 1.5 (`make drc-extra`, over an hour). The later commits change documents, the pending list and `make workload-rates`, which CI does not run.
 
 What 1.5 changed from 1.4, and why:
 
@@ -29,7 +29,7 @@ What 1.5 changed from 1.4, and why:
 - The specification, the interface manual, the link model and the testbench's far end follow the mended rules. Each fault has a test that fails on 1.4 and passes on 1.5, in the bench runs of sign-off's list (`bcast`, `restart`, `nack`, `credit`, each also alone), in `make regreset-skew` and `make refusal-old-rule`, and in the link model's runs with the time-out off (run records protocol-1, topcases-1, topfix-1 and model-1).
 - `scan_en` is timed in the `shift` mode from the tester's 20 ns to every SE and SCE pin at both levels, and the layout flow bounds it the same way instead of false-pathing it. The partition's timing views keep its setup arc, and the partition builds it as a trunk of 809 cells along the reset's spine, so that the slew repair places 704 buffers in place of 1,674 (P7, run record scanen-1).
 - The first layout of the mended RTL left the partition at +0.048 ns after routing at 7.5 ns, on the scheduler's grant loop from the transmit unit's replay count. The grant is now searched among the channels alone and the port's conditions gate its result, and an ACK or NACK word is qualified by the link state directly. A proof by induction found both units equal to their previous RTL, and the partition closed at +0.200 ns in the flow.
-- The line rates of the targets hold for the sign-off workload: the ports in strict rotation and each port's frames on three channels or more. With the ports in random order the transmit direction reaches 82.8 to 93.8% of the line (`make workload-rates`, run record rates-2), a miss of the requirement for such traffic, listed in `tb/pending`.
+- The line rates of the targets hold for the sign-off workload: the ports in strict rotation, each port's frames on three channels or more, and far ends that NACK about every 500 cycles, so that about a fifth of the words sent are replays, which take no s_axis beat. With the ports in random order the transmit direction reaches 69.3 to 77.7% of the line on a link without faults, and 82.8 to 93.8% with the workload's replays, a miss of the requirement for such traffic. At `NUM_VC` = 4, which is not laid out, the workload's source in strict rotation also falls short of the line on a link without faults in 6 of 8 runs (97.2 to 100% of the line). Both are listed in `tb/pending` (`make workload-rates`, run record rates-3).
 
 | figure (sign-off, run release-6) | 1.4 at 125 MHz | 1.5 at 125 MHz | 1.5 at 133 MHz | goals 125 / 133 MHz |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ Still open, none of which fails a sign-off check run in this release:
 
 - the tops' sign-off with `--release` (release bars and the `record` comparison) was not run on 1.5; their runs with `--record` gave SIGNOFF PASS (run release-6);
 - the bench sweep stopped after 1,035 of its 1,383 runs to free the machine for the release's sign-off; one of them, `+test=bcast` seed 2 at 7.7 ns, fails `err_count_answers_fit` on port 0, whose cause was not established (listed in `tb/pending`); `restart`, `room_sched`, `peak` and `saturation` were not reached;
-- the transmit direction misses the requirement's line rate when the ports come in random order (82.8 to 93.8% of the line, listed in `tb/pending`, run record rates-2);
+- the transmit direction misses the requirement's line rate when the ports come in random order: 69.3 to 77.7% of the line on a link without faults, 82.8 to 93.8% with the sign-off workload's replays; and at `NUM_VC` = 4, which is not laid out, in strict rotation on a link without faults in 6 of 8 runs (listed in `tb/pending`, run record rates-3);
 - the weaknesses W1 to W4 of the mended rules (design review, section Weaknesses of the mended rules), chief among them that a replayed broadcast accepted inside the cut copy of a data frame ends the NACK's exemption, so the replayed SDF that follows counts a delimiter error and costs a further replay, more often now that room returns with a NACK;
 - the global route ends with 2 tracks over the adjusted capacity in the partition and 10 at the top, no edge short of tracks, and both detailed routes end with no marker (listed in `tb/pending`);
 - the bench's far end excuses an SDF inside the copy of a replay's first frame when the replay starts at a data frame holding the broadcast that the NACK named (`make cutcopy-replayed-broadcast` fails, listed in `tb/pending`), and the full sweep of 1.4 failed `+test=bcast` seed 13 at 7.5 ns on a case check (listed in `tb/pending`);
@@ -178,10 +178,11 @@ Figures of release 1.5 name the run (records in [runs/](runs/index.rst)) and the
 | hold | slack >= 0 at every corner | partition +0.098 ns, top +0.054 ns (both grades, every corner and mode) | release-6, 6a0a061 |
 | register clock | 50 ns, asynchronous | crossings through `sfe_sync`, listed and passed by sign-off's crossings check; the resets' direct paths in `shift` listed as a test-mode entry | release-6, 6a0a061 |
 | uncertainty, modes, port delays | 240/50 ps; `func`, `shift`; lanes 3.2 / 3.0, AXI4-Stream 4.0 / 3.75, mass-memory 4.4 / 4.125, register 20 ns | sign-off `sdc`, `constrained`, `exceptions` PASS at both levels and both grades | release-6, 6a0a061 |
-| `tx_line_mbps`, sign-off workload: the ports taken in strict rotation, frame by frame, and frames waiting for three channels or more of every port ([integration notes](doc/integration.rst), section Line rate and the payload source) | at least 15,800 / 16,850 | 15,877 / 16,942 | release-6, 6a0a061 |
+| `tx_line_mbps`, sign-off workload: the ports taken in strict rotation, frame by frame, frames waiting for three channels or more of every port, and a NACK about every 500 cycles a port, so that about a fifth of the words sent are replays ([integration notes](doc/integration.rst), section Line rate and the payload source) | at least 15,800 / 16,850 | 15,877 / 16,942 | release-6, 6a0a061 |
 | `rx_line_mbps`, the same workload, `m_axis_tready` held at 1 | at least 15,800 / 16,850 | 16,000 / 17,066 | release-6, 6a0a061 |
-| transmit line rate, the ports in random order (the requirement's 16 Gb/s each way with the four ports at line rate) | at least 15,800 / 16,850 | **missed**: 13,241 to 15,001 / 14,219 to 16,014 Mb/s (82.8 to 93.8% of the line) in all 32 runs, either channel limit and `NUM_VC`; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
-| transmit line rate, strict rotation without the channel limit | at least 15,800 / 16,850 | 15,869 to 15,900 / 16,594 to 16,932 Mb/s: 1 run of 16 under the limit, one port's frames on fewer than three channels; receive 16,000 / 17,066 | rates-2, RTL of a94b413 |
+| transmit line rate, the ports in random order (the requirement's 16 Gb/s each way with the four ports at line rate) | at least 15,800 / 16,850 | **missed**: 11,602 to 12,276 / 11,835 to 13,257 Mb/s on a link without faults (69.3 to 77.7% of the line); 13,241 to 15,001 / 14,219 to 16,014 Mb/s with the sign-off workload's NACKs, whose replays take no s_axis beat (82.8 to 93.8%); in all 64 runs, either channel limit and `NUM_VC`; receive 16,000 / 17,066 | rates-3, RTL of 6a0a061 |
+| transmit line rate, strict rotation with the channel limit, on a link without faults | at least 15,800 / 16,850 | `NUM_VC` = 16: 16,000 / 17,052 to 17,066 Mb/s; `NUM_VC` = 4, not laid out: **missed** in 6 of 8 runs, 15,588 to 15,800 / 16,593 to 17,066 Mb/s; receive 16,000 / 17,066 | rates-3, RTL of 6a0a061 |
+| transmit line rate, strict rotation without the channel limit | at least 15,800 / 16,850 | with the sign-off workload's NACKs 15,869 to 15,900 / 16,594 to 16,932 Mb/s, 1 run of 16 under the limit, one port's frames on fewer than three channels; on a link without faults 15,990 to 16,000 / 16,991 to 17,066 Mb/s; receive 16,000 / 17,066 | rates-3, RTL of 6a0a061 |
 | `nack_to_replay_cycles` | at most 7 | 6 at both grades, also with ignored NACKs just after the one that starts the replay (`ignored_nack_replay_latency`) | release-6, 6a0a061 |
 | ERR_COUNT | each discarded frame once (specification, section Sequence numbers) | exact against the far end's count in every case of the bench; held at 0xFFFF on every port by `+test=saturation` (bench sweep) | release-6, 6a0a061; `+test=saturation` in the sweep of release 1.4 (ce7a239), not reached by the sweep of 1.5 |
 | cells per partition | estimate 24,000, ceiling 48,000 | 23,477 synthesized, 34,024 placed and routed | release-6, 6a0a061 |
@@ -224,7 +225,7 @@ Tools that the project needs: the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD fl
 | `make cutcopy-check` | the far end's rule for an SDF inside an open data frame on scratch copies under `build/cutcopy/`: the design as written passes, a transmit side that starts a cut frame again at its SDF fails at that rule, and the rule before f1f9033 fails the design on peak seed 6 (run record cutcopy-1) |
 | `make cutcopy-replayed-broadcast` | the same spoiled transmit side in a directed case where the replay starts at a data frame's SDF and accepts a broadcast inside it; fails, as a listed miss of the locked bench (test plan, section Limits of the bench) |
 | `make refusal-old-rule` | the sender's refusal case on a scratch bench whose far end never NACKs when its broadcast room returns; passes only when that case fails there and the receiver's case passes (test plan, section Rules of the bench on spoiled copies) |
-| `make workload-rates` | the workload with the ports in strict rotation and in random order, with and without the limit of 8 waiting frames a channel, at 8.0 and 7.5 ns, seeds 1 to 4, at both `NUM_VC` values, on scratch benches; table of transmit and receive Mb/s in `build/rates/workload` (about 8 minutes, not run in CI; run record rates-2) |
+| `make workload-rates` | the workload with the ports in strict rotation and in random order, with and without the limit of 8 waiting frames a channel, with the workload's NACKs and on a link without faults, at 8.0 and 7.5 ns, seeds 1 to 4, at both `NUM_VC` values, on scratch benches; table of transmit and receive Mb/s in `build/rates/workload` (8 to 15 minutes, not run in CI; run record rates-3) |
 | `make regreset-skew`, `make regreset-skew-bad` | the register block in four states with `reg_rst_n` reaching the access fields at different times around the core's decode, on the front end as written and on a copy whose fields are reset again, which must fail (run in CI) |
 | `make tx-rates` | one port's transmit rate with frames waiting for 1, 2, 3, 4 and 16 channels, at 8.0 and 7.5 ns, on a scratch bench; table in `build/rates/tx_rates.txt` (run record rates-1) |
 | `make prove-mutants`, `make prove-mutants-bad` | the proof that the top's surviving control mutant changes no output (equivalence of the partition with the mutant against the partition as written), and the proof that must fail on a spoiled edit |
